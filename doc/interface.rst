@@ -1,0 +1,542 @@
+========================
+Phlogopite-ULC Interface
+========================
+
+.. sectnum::
+   :suffix: .
+
+Phlogopite-ULC combines the 32 antenna streams of half a 100 MHz carrier into
+8 uplink layers. Samples and factor words enter on valid/ready ports, layer
+samples leave on a valid-only port, and a 4-phase register port sets the
+block up. All of these run on the core clock clk except the register port,
+which runs on reg_clk. The downlink precoder's bus passes through two register
+stages on dl_clk and shares nothing with the rest of the block.
+
+This document gives everything that can be seen at the ports and registers.
+The arithmetic behind each layer sample is given in the Phlogopite-ULC
+Specification, section 1, and the internal schedule in its section 3. LANES
+(4 or 5) is read from the ID register, and C = ceil(64 / LANES) is 16 at
+LANES = 4 and 13 at LANES = 5.
+
+Edges are rising clock edges. A transfer on a valid/ready port takes place at
+an edge where valid and ready are both high. Edge numbers in this document
+count from the edge that accepts beat 7 of a subcarrier (edge 0) unless a
+section says otherwise.
+
+
+Ports
+=====
+
+The block's ports are listed below by interface. The budget is the external
+delay at the port in nanoseconds, counted from the clock edge at the port's
+registers, and applies to inputs and outputs alike. Its minimum is 0.
+
+=============  ============  ===  =====  =======  =====  ======  ===========================================
+Interface      Port          Dir  Width  Clock    Edge   Budget  Meaning
+=============  ============  ===  =====  =======  =====  ======  ===========================================
+Samples        samp_valid    in   1      clk      north  0.40    sample beat offered
+Samples        samp_ready    out  1      clk      north  0.40    beat accepted at this edge if valid
+Samples        samp_sos      in   1      clk      north  0.40    beat is beat 0 of subcarrier 0 of a symbol
+Samples        samp_data     in   128    clk      north  0.40    four antenna samples
+Factor write   fac_valid     in   1      clk      north  0.50    factor write offered
+Factor write   fac_ready     out  1      clk      north  0.50    write accepted at this edge if valid
+Factor write   fac_addr      in   10     clk      north  0.50    {bank[1:0], slot, entry[6:0]}
+Factor write   fac_data      in   192    clk      north  0.50    factor word
+Layer output   lay_valid     out  1      clk      south  0.45    layer sample valid (no ready)
+Layer output   lay_sos       out  1      clk      south  0.45    layer 0 of a subcarrier that began a symbol
+Layer output   lay_layer     out  3      clk      south  0.45    layer index 0 to 7
+Layer output   lay_data      out  32     clk      south  0.45    {Q[15:0], I[15:0]}
+Register port  reg_req       in   1      reg_clk  north  5.0     4-phase request
+Register port  reg_wr        in   1      reg_clk  north  5.0     1 for a write
+Register port  reg_addr      in   8      reg_clk  north  5.0     word address
+Register port  reg_wdata     in   32     reg_clk  north  5.0     write data
+Register port  reg_ack       out  1      reg_clk  north  5.0     4-phase acknowledge
+Register port  reg_rdata     out  32     reg_clk  north  5.0     read data
+Downlink       dl_in_valid   in   1      dl_clk   west   0.41    downlink word valid
+Downlink       dl_in_data    in   128    dl_clk   west   0.41    downlink word
+Downlink       dl_out_valid  out  1      dl_clk   east   0.41    downlink word valid, two stages later
+Downlink       dl_out_data   out  128    dl_clk   east   0.41    downlink word, two stages later
+Clock, reset   clk           in   1               north          core clock, 1.0 GHz
+Clock, reset   rst_n         in   1      async    north          core reset, active low
+Clock, reset   reg_clk       in   1               north          register port clock, 100 MHz
+Clock, reset   reg_rst_n     in   1      async    north          register port reset, active low
+Clock, reset   dl_clk        in   1               west           downlink clock, 983.04 MHz
+Clock, reset   dl_rst_n      in   1      async    west           downlink reset, active low
+Test           scan_en       in   1               south  5.0     scan enable, 0 in functional mode
+Test           scan_mode     in   1               south  5.0     scan mode, 0 in functional mode
+Test           scan_in       in   20     chain    south  5.0     scan chain inputs
+Test           scan_out      out  20     chain    south  5.0     scan chain outputs
+=============  ============  ===  =====  =======  =====  ======  ===========================================
+
+The test ports' budget of 5.0 ns applies in shift mode, in which all three
+clocks run at 10 ns. In functional mode scan_en and scan_mode are held at 0,
+and scan_in and scan_out are given 0.40 ns against the clock of their chain
+so that no port is left unconstrained. The chains are listed in section 9.
+
+Every input is registered in the block at its first flip-flop, and every
+output comes from a flip-flop. samp_ready, fac_ready, reg_ack and
+dl_out_valid each pass through one AND gate with their domain's synchronized
+reset after the flip-flop, so they fall as soon as that reset is asserted.
+
+
+Sample input
+============
+
+Beat format
+-----------
+
+A subcarrier arrives as 8 beats in antenna order. Beat b (0 to 7) holds
+antennas 4b to 4b+3, and antenna 4b+j lies in samp_data[32j+31:32j]. Within
+that field, I is in bits [15:0] and Q in bits [31:16], both 16-bit two's
+complement.
+
+Handshake and pacing
+--------------------
+
+A beat is transferred at an edge where samp_valid and samp_ready are both
+high. samp_data and samp_sos are read only at such an edge. The block does
+not require an offered beat to be held, so the host may withdraw or change a
+beat that has not been accepted. samp_ready comes from a flip-flop that is
+computed one cycle ahead. It may depend on samp_valid, but never on
+samp_sos.
+
+samp_ready is low in reset and while CTRL.ENABLE is 0. Otherwise it is high,
+except when the next beat is beat 7 of a subcarrier and beat 7 cannot yet be
+accepted. Beats 0 to 6 are therefore accepted at every edge at which
+samp_valid is high. samp_ready follows a write to CTRL.ENABLE within 2 clk
+edges after the write is performed, and so before that write's reg_ack
+rises.
+
+Beat 7 starts the combination of its subcarrier (the start). It is accepted
+at the first edge at which samp_valid is high and both of these hold.
+
+* The previous start was at least C edges earlier.
+* If the subcarrier is the first of a 4-PRB group, that group's weights are
+  complete.
+
+The weights of a group are complete at most 40 edges after their expansion
+starts. Section 2.4 says when expansions start. A beat that the block
+expects as beat 7 is accepted under these conditions even if it carries
+samp_sos, and is then handled as an early samp_sos.
+
+With samp_valid held high and the weights ready, starts are exactly C edges
+apart. One subcarrier is combined every C cycles, which is 62.5 M
+subcarriers/s at LANES = 4 and 76.9 M subcarriers/s at LANES = 5.
+
+Symbols and groups
+------------------
+
+A symbol has NSC = 12 x NPRB subcarriers, numbered 0 to NSC-1, and NG =
+ceil(NPRB / 4) groups of 48 subcarriers. The last group holds
+12 x (NPRB - 4 x (NG - 1)) subcarriers, which is 12 at the reset value of
+137 PRBs. NPRB is read at every group start (the edge that accepts beat 7
+of the group's first subcarrier), where it fixes that group's size and
+whether the group is the last of its symbol. The host changes NPRB only while
+the block is not framed.
+
+Expansions
+----------
+
+An expansion reads one group's factors from the factor store and writes that
+group's weights into the lane buffers. The block starts one in these cases,
+and the edge named is the start edge s.
+
+* The edge that accepts beat 7 of the first subcarrier of a group starts the
+  expansion of the next group, with the slot of the group that starts. When
+  that group is the last of the symbol, the next one is group 0 of the next
+  symbol (the prefetch), which takes its slot from CTRL.SLOT at s.
+* The edge that accepts a samp_sos beat that frames the block, or that comes
+  early, starts the expansion of group 0 with the slot from CTRL.SLOT at s.
+* The edge that accepts an expected samp_sos beat starts the expansion of
+  group 0 again if CTRL.SLOT at s differs from the slot of the prefetch.
+
+Every group of a symbol thus uses the slot of the symbol's group 0. A new
+expansion abandons the one in flight, if any. Only weights that the
+block will use are ever combined, so abandoned work cannot be seen at the
+ports.
+
+An expansion reads word k (k = 0 to 11) of its group from the factor store at
+edge s + 3 + 2k, in the order given in section 3.2. The time of each read
+decides which factor words it sees (section 8).
+
+Framing by samp_sos
+-------------------
+
+The block is not framed after rst_n, after CTRL.ENABLE changes from 0 to 1,
+and while CTRL.ENABLE is 0. samp_sos is read on every accepted beat. The
+outcome of each beat depends on the framing state and on the beat's place,
+as listed below. The expected place is beat 0 of subcarrier 0, which follows
+beat 7 of subcarrier NSC-1 of the previous symbol.
+
+==========  ========  ========  ==========================================================
+State       Place     samp_sos  Outcome
+==========  ========  ========  ==========================================================
+Not framed  any       0         The beat is accepted and discarded.
+Not framed  any       1         The beat frames the block and is taken as beat 0 of
+                                subcarrier 0. Group 0 is expanded with the slot from
+                                CTRL.SLOT, and beat 7 waits for it. The beat is not
+                                counted as early.
+Framed      expected  1         Expected. If CTRL.SLOT differs from STATUS.PREFETCH_SLOT,
+                                group 0 is expanded again with CTRL.SLOT and beat 7 waits
+                                for it. Otherwise the prefetched group 0 is used.
+Framed      expected  0         Missing. SOS_MISSING counts it. The subcarrier is combined
+                                as subcarrier 0 of the next symbol with the prefetched
+                                group 0, and its lay_sos is 0.
+Framed      other     1         Early. SOS_EARLY counts it. A partly received subcarrier
+                                is discarded, the beat is taken as beat 0 of subcarrier 0,
+                                group 0 is expanded with the slot from CTRL.SLOT, and beat
+                                7 waits for it. Subcarriers already started finish and
+                                their outputs appear.
+Framed      other     0         Normal beat.
+==========  ========  ========  ==========================================================
+
+A symbol's group 0 therefore always uses the value that CTRL.SLOT has at the
+edge that accepts the symbol's samp_sos beat, except after a missing
+samp_sos, where it uses the prefetched slot. STATUS.ACTIVE_SLOT shows the
+slot in use from the start of the first subcarrier of group 0.
+
+Clearing CTRL.ENABLE drops samp_ready, discards a partly received subcarrier
+and leaves the block not framed. Subcarriers already started finish and
+their outputs appear.
+
+
+Factor write port
+=================
+
+Address and word formats
+------------------------
+
+fac_addr holds {bank[1:0], slot, entry[6:0]}. Bank j holds layers 2j and
+2j+1, and slot selects one of two copies of the factor set. For group g the
+entries of a bank are used as follows.
+
+==========  =====================================================
+Entry       Content
+==========  =====================================================
+3g          H word of layer 2j
+3g+1        H word of layer 2j+1
+3g+2        V/P word of layers 2j and 2j+1
+==========  =====================================================
+
+Groups run from 0 to 41 at the largest NPRB of 168, so entries up to 125 are
+used. Entries 126 and 127 can be written and are never read.
+
+A factor is 24 bits, with I in bits [11:0] and Q in bits [23:12], both
+12-bit two's complement with 11 fraction bits. An H word holds H[l][h] for
+h = 0 to 7 in bits [24h+23:24h]. The V/P word of bank j is laid out as
+follows.
+
+============  ==============
+fac_data      Factor
+============  ==============
+[23:0]        V[2j][0]
+[47:24]       V[2j][1]
+[71:48]       P[2j][0]
+[95:72]       P[2j][1]
+[119:96]      V[2j+1][0]
+[143:120]     V[2j+1][1]
+[167:144]     P[2j+1][0]
+[191:168]     P[2j+1][1]
+============  ==============
+
+Order of the words read by an expansion
+---------------------------------------
+
+An expansion of group g reads 12 words of one slot. Words 0 to 3 are the V/P
+words (entry 3g+2) of banks 0, 1, 2 and 3. Words 4 to 11 are the H words of
+layers 0 to 7, where layer l is read from bank l >> 1 at entry 3g + (l & 1).
+
+Handshake and ordering
+----------------------
+
+A write is accepted at an edge where fac_valid and fac_ready are both high.
+fac_ready is low in reset. Outside reset it is low for at most 2 cycles in a
+row, which happens when a write must wait for an expansion's read of its
+bank. Every accepted write is performed exactly once, and writes are
+performed in the order in which they were accepted.
+
+The host normally writes the slot that CTRL.SLOT does not select. Writes to
+a slot that no expansion reads never disturb anything. The outcome of a
+write into the slot being read is given in section 8.
+
+
+Layer output
+============
+
+lay_data holds {y_Q[15:0], y_I[15:0]}, both 16-bit two's complement. When
+lay_valid is 0, lay_sos, lay_layer and lay_data are all 0. There is no ready,
+so the receiver takes every sample. Subcarriers leave in the order in which
+they started, each as 8 samples in layer order 0 to 7. lay_sos is 1 only
+with layer 0 of a subcarrier whose beat 0 carried a samp_sos that the block
+took (framing, expected or early).
+
+The receiver samples layer l of a subcarrier at edge 11 + c_l, where
+c_l = floor((8l + 7) / LANES). The lay_* register is loaded one edge earlier.
+The latency from the edge that accepts beat 7 to the edge that samples
+layer 0 is 12 cycles at both values of LANES, against the specification's
+limit of 13. The edges are listed below.
+
+=====  =================  =================
+Layer  Edge, LANES = 4    Edge, LANES = 5
+=====  =================  =================
+0      12                 12
+1      14                 14
+2      16                 15
+3      18                 17
+4      20                 18
+5      22                 20
+6      24                 22
+7      26                 23
+=====  =================  =================
+
+Subcarriers that start C edges apart give no overlap, since layer 0 of the
+next subcarrier is sampled at edge C + 12.
+
+
+Register port
+=============
+
+Four-phase handshake
+--------------------
+
+The register port uses a 4-phase handshake on reg_clk with these rules.
+
+1. The host raises reg_req with reg_wr, reg_addr and, for a write, reg_wdata
+   valid, and holds all four stable until it sees reg_ack high.
+2. The block performs the access in clk and then raises reg_ack. reg_ack
+   rises within 8 reg_clk cycles of the edge that first samples reg_req
+   high.
+3. The host drops reg_req. It may change reg_wr, reg_addr and reg_wdata from
+   the cycle after it saw reg_ack high.
+4. The block drops reg_ack within 8 reg_clk cycles of the edge that first
+   samples reg_req low.
+5. The host raises the next request only after it has seen reg_ack low.
+
+A write is performed in clk before reg_ack rises. After a read, reg_rdata
+holds the data while reg_ack is high and keeps it until the next read
+completes. A write does not change reg_rdata. reg_rdata is 0 after reg_rst_n.
+
+Register map
+------------
+
+Addresses are word addresses. Unmapped addresses (0x06, 0x07 and 0x10 to
+0xFF) read 0 and ignore writes. Bits not listed read 0 and ignore writes. A
+write to a read-only register is acknowledged and has no effect, apart from
+the clearing writes noted in the table.
+
+=========  ===========  ===========  ===========  ===========================================================
+Address    Name         Access       Reset        Fields
+=========  ===========  ===========  ===========  ===========================================================
+0x00       ID           RO           0x554C_0000  [31:16] 0x554C, [15:0] LANES
+                                     + LANES
+0x01       CTRL         RW           0x0000_0000  [0] ENABLE, [1] SLOT (slot for the next group-0 expansion)
+0x02       NPRB         RW           0x0000_0089  [7:0] PRBs per symbol, 1 to 168 (reset 137). A write of 0
+                                                  or above 168 is ignored
+0x03       STATUS       RO           0x0000_0000  [0] ACTIVE_SLOT, [1] FRAMED, [2] PREFETCH_SLOT
+0x04       SOS_EARLY    RO, write    0x0000_0000  [15:0] count of early samp_sos, saturating at 0xFFFF
+                        clears
+0x05       SOS_MISSING  RO, write    0x0000_0000  [15:0] count of missing samp_sos, saturating at 0xFFFF
+                        clears
+0x08+l     GAIN0 to     RW           0x000E_4000  [15:0] G[l], unsigned. [21:16] S[l], 0 to 63
+           GAIN7
+=========  ===========  ===========  ===========  ===========================================================
+
+The reset value of GAIN is unity gain (G = 16384, S = 14). The status bits
+are defined as follows.
+
+* ACTIVE_SLOT is the slot of the group being combined. It is loaded at the
+  start of the first subcarrier of each group 0.
+* FRAMED is 1 from the edge that accepts a framing samp_sos until the block
+  is no longer framed.
+* PREFETCH_SLOT is the slot of the latest group-0 expansion, whether a
+  prefetch or one started by a samp_sos.
+
+A write of any value to SOS_EARLY or SOS_MISSING clears it. A marker that
+arrives at the edge at which the clearing write is performed is not counted.
+A read returns the value at the edge at which it is performed.
+
+
+Downlink bus
+============
+
+The downlink bus passes through two register stages on dl_clk. Stage 1
+loads its valid flip-flop from dl_in_valid at every edge and its data when
+dl_in_valid is 1. Stage 2 loads its valid from stage 1's valid at every edge
+and its data when stage 1's valid is 1. dl_out_valid is stage 2's valid, and
+dl_out_data is stage 2's data, which holds its value across gaps.
+
+A word presented with dl_in_valid at edge e is output with dl_out_valid in
+the cycle after edge e+1, and the receiver samples it at edge e+2. Every word
+leaves exactly once and in order, whatever the pattern of gaps.
+
+
+Resets
+======
+
+Release and minimum length
+--------------------------
+
+Each reset is active low, is asserted asynchronously and is released through
+its own two-stage synchronizer. The logic behind a port leaves reset at the
+third edge of the port's clock after the reset input rises, and no port
+accepts a transfer before then. In simulation a reset should be released away
+from the clock's rising edge, because a release close to an edge may add one
+cycle.
+
+Each reset must last at least three periods of the slowest clock that must
+see it plus one period for its synchronizer. The minimum lengths are listed
+below.
+
+=========  =======  =======  ======================================================
+Reset      Length   Domain   Derivation
+=========  =======  =======  ======================================================
+rst_n      40 ns    clk      must reach the reg_clk side, 3 x 10 ns + 10 ns
+reg_rst_n  40 ns    reg_clk  3 x 10 ns + 10 ns
+dl_rst_n   6 ns     dl_clk   4 x 1.017 ns = 4.07 ns, given 6 ns with margin
+=========  =======  =======  ======================================================
+
+rst_n alone
+-----------
+
+rst_n clears all clk state: framing, counters, the register file (CTRL, NPRB,
+STATUS, counters, GAIN), the pipelines, the broadcast and all expansions.
+Subcarriers in flight are lost, and so is a factor write that was accepted
+but not yet performed. The contents of the factor store and of the lane
+buffers are not cleared, but they are not specified after rst_n, so the host
+writes the factors again. The reg_clk side of the register handshake is held
+cleared through a synchronizer of rst_n in reg_clk. The downlink bus is not
+affected.
+
+The ports behave as follows during and after rst_n.
+
+===============  ================================  ========================================================
+Port             During rst_n                      After the release
+===============  ================================  ========================================================
+samp_ready       falls at once, stays 0            stays 0 until CTRL.ENABLE is written 1 (section 2.2).
+                                                   The block is then not framed
+fac_ready        falls at once, stays 0            rises at the third clk edge after the release, so the
+                                                   first write can be accepted at the fourth
+lay_*            0 from the next clk edge          0 until a subcarrier started after the reset completes
+reg_ack          falls at once, stays 0            a request is served once reg_req has been low at the
+                                                   second reg_clk edge after the release or at any later
+                                                   edge. A request held high through the reset is served
+                                                   only after reg_req has been seen low
+reg_rdata        keeps its value                   keeps its value until the next read completes
+dl_*             not affected                      not affected
+===============  ================================  ========================================================
+
+reg_rst_n alone
+---------------
+
+reg_rst_n clears the reg_clk port registers and synchronizers and sets
+reg_rdata to 0. The clk side of the handshake is cleared through an ordinary
+two-flip-flop synchronizer of reg_rst_n in clk, which delays the assertion
+by two clk edges as well as the release. A write that the clk side has begun
+is therefore completed, and one that it has not begun is never started. The
+register file is not reset, and the sample, factor, layer and downlink ports
+are not affected.
+
+===============  ================================  ========================================================
+Port             During reg_rst_n                  After the release
+===============  ================================  ========================================================
+reg_ack          falls at once, stays 0            a request is served once reg_req has been low at the
+                                                   second reg_clk edge after the release or at any later
+                                                   edge. A request held high through the reset is served
+                                                   only after reg_req has been seen low
+reg_rdata        0 from the next reg_clk edge      0 until the next read completes
+other ports      not affected                      not affected
+===============  ================================  ========================================================
+
+dl_rst_n alone
+--------------
+
+dl_rst_n clears both valid flip-flops of the downlink stages. The data
+registers keep their value, and a word in the stages is lost. No other port
+is affected.
+
+===============  ================================  ========================================================
+Port             During dl_rst_n                   After the release
+===============  ================================  ========================================================
+dl_out_valid     falls at once, stays 0            0 until the first word that passes reaches stage 2
+dl_out_data      may take the data of a lost word  holds its value until a word reaches stage 2
+dl_in_*          words are dropped                 a word presented at the third dl_clk edge after the
+                                                   release or later passes. Words at earlier edges are
+                                                   dropped
+===============  ================================  ========================================================
+
+Resets together
+---------------
+
+When resets overlap, each acts as it does alone. The register port waits for
+the later of the rst_n and reg_rst_n releases, and the rule for reg_req
+applies from that release.
+
+
+Requests that meet
+==================
+
+This section gives the outcome wherever two requests meet on one address or
+resource. Edge a is the edge that accepts a factor write, and edge r is the
+edge at which an expansion reads a word (section 2.4).
+
+===================================  ============================================================================
+Case                                 Outcome
+===================================  ============================================================================
+Write and read of one bank           The read goes first and the write waits, with fac_ready low for at most 2
+                                     cycles in a row. The write is performed once, in order.
+Two writes to one entry              Both are performed, in the order accepted. The later word remains.
+Write into the slot being read       A read of the same entry at r > a + 3 sees the new word. A read at a <= r <=
+                                     a + 3 may see either word (the order is free). A read at r < a sees the old
+                                     word.
+Write into the other slot            No effect on any expansion or output.
+CTRL.SLOT write near a symbol start  The symbol's group 0 uses CTRL.SLOT as it is at the edge that accepts its
+                                     samp_sos beat. A write whose reg_ack rose before that edge applies to this
+                                     symbol. One whose reg_req rose after that edge applies from the next symbol.
+                                     Otherwise either symbol may be the first (the order is free).
+CTRL.SLOT write within a symbol      Applies from the next symbol, through the next prefetch and the check at the
+                                     next expected samp_sos.
+Slot change during the prefetch      The prefetch finishes with the old slot. At the expected samp_sos the slots
+                                     differ, so group 0 is expanded again and beat 7 of subcarrier 0 waits for
+                                     it, at most 40 edges after the samp_sos beat.
+samp_sos early or missing            As in section 2.5. An early one abandons the expansion in flight, and a
+                                     missing one uses the prefetched group 0.
+NPRB write                           Read at the next group start. A write performed near that edge may apply
+                                     to that group or the next (the order is free).
+GAIN write while samples flow        A layer sample output after reg_ack of the write rose uses the new G and S.
+                                     A sample output before reg_req rose uses the old ones. A sample between the
+                                     two may use the old or the new value of each field.
+Counter clear and a marker           A marker at the edge that performs the clear is not counted.
+CTRL.ENABLE cleared in traffic       samp_ready falls within 2 clk edges after the write is performed. A partly
+                                     received subcarrier is discarded, and started ones finish.
+Register access cut by rst_n         reg_ack falls at once and the access is not completed. The register file is
+                                     reset anyway, so a write has no lasting effect. A read leaves reg_rdata
+                                     unchanged. The host drops reg_req and repeats the access if it needs it.
+Register access cut by reg_rst_n     reg_ack falls at once. A write that had reached the clk side is performed
+                                     exactly once, otherwise not at all, and the host reads back to tell which. A
+                                     read leaves reg_rdata at 0. The host drops reg_req.
+Transfer as a reset asserts          samp_ready, fac_ready and reg_ack fall at once, so no transfer is accepted
+                                     at the next edge. A beat or write accepted at an earlier edge is either lost
+                                     with the state behind it or performed. A downlink word presented at the
+                                     first edge in reset is dropped, and words in the stages are lost.
+===================================  ============================================================================
+
+
+Test ports
+==========
+
+In functional mode scan_en and scan_mode are 0. In shift mode both are 1 and
+clk, dl_clk and reg_clk run at 10 ns. scan_mode releases every synchronized
+reset and opens every clock gate, and scan_en is the test enable of every
+clock gate. The 20 chains are assigned as follows.
+
+==============  =========  =====================================
+scan_in bits    Clock      Flip-flops
+==============  =========  =====================================
+4r to 4r+3      clk        partition of row r (u_row0 to u_row3)
+16, 17          clk        top
+18              dl_clk     top, downlink stages
+19              reg_clk    top, register port
+==============  =========  =====================================
+
+scan_out has the same assignment. It is tied to 0 in the RTL, and the chains
+are stitched in the layout.
