@@ -1,0 +1,498 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed partition against floorplan and scan targets
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+TARGETS = {
+    "utilization": 54.0,     # percent, after the scan swap, taps included
+    "utilization_margin": 2.0,
+    "pin_edge": "right",     # the spine edge at R0
+    "scan_chains": 4,
+    "top_layer": "M6",
+}
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+# Pin edge of a macro in the die frame, from its edge in the LEF frame and
+# the DEF orientation
+TURN = {
+    "N":  {"left": "left", "right": "right", "bottom": "bottom", "top": "top"},
+    "FN": {"left": "right", "right": "left", "bottom": "bottom", "top": "top"},
+    "S":  {"left": "right", "right": "left", "bottom": "top", "top": "bottom"},
+    "FS": {"left": "left", "right": "right", "bottom": "top", "top": "bottom"},
+    "E":  {"left": "top", "right": "bottom", "bottom": "left", "top": "right"},
+    "W":  {"left": "bottom", "right": "top", "bottom": "right", "top": "left"},
+    "FE": {"left": "bottom", "right": "top", "bottom": "left", "top": "right"},
+    "FW": {"left": "top", "right": "bottom", "bottom": "right", "top": "left"},
+}
+
+# Cells that pass a signal on unchanged or inverted, which repair may put
+# into a chain
+REPEATER = re.compile(r"^(BUF|INV|HB)[A-Za-z0-9]*_ASAP7")
+
+
+class CheckError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+def read_config(path):
+    """The flow's settings: 'set name value' lines of a Tcl file."""
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0].strip()
+            match = re.match(r"^set\s+(\w+)\s+(.+)$", line)
+            if not match:
+                continue
+            value = match.group(2).strip()
+            if value.startswith("{") and value.endswith("}"):
+                value = value[1:-1].split()
+            settings[match.group(1)] = value
+    for name in ("utilization", "core_margin", "macro_halo", "pin_edge", "pin_layer",
+                 "signal_layers", "clock_layers", "top_layer", "scan_chains",
+                 "weight_buffer", "pin_region_fbc", "pin_region_psum"):
+        if name not in settings:
+            raise CheckError(f"config: {name} is not set in {path}")
+    return settings
+
+
+def read_lef(paths):
+    """Size, class and signal pin boxes of every macro of the LEF files."""
+    macros = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+([A-Z ]+?)\s*;", body)
+            if not size or not kind:
+                raise CheckError(f"lef: macro {name} without SIZE or CLASS in {path}")
+            pins = []
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+                if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+                    continue
+                for rect in re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2)):
+                    pins.append(tuple(float(v) for v in rect.groups()))
+            macros[name] = {
+                "width": float(size.group(1)),
+                "height": float(size.group(2)),
+                "class": kind.group(1).strip(),
+                "pins": pins,
+            }
+    if not macros:
+        raise CheckError("lef: no macros read")
+    return macros
+
+
+def sections(tokens):
+    """Splits DEF tokens into top-level statements and named sections."""
+    index = 0
+    found = {"statements": [], "sections": {}}
+    while index < len(tokens):
+        word = tokens[index]
+        if word in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS",
+                    "GROUPS", "REGIONS", "NONDEFAULTRULES", "PROPERTYDEFINITIONS",
+                    "FILLS", "SCANCHAINS", "STYLES"):
+            end = tokens.index("END", index)
+            while tokens[end + 1] != word:
+                end = tokens.index("END", end + 1)
+            body = tokens[index + 1:end]
+            if word != "PROPERTYDEFINITIONS":
+                body = body[body.index(";") + 1:]
+            found["sections"][word] = body
+            index = end + 2
+            continue
+        end = tokens.index(";", index) if ";" in tokens[index:index + 200] else index
+        found["statements"].append(tokens[index:end + 1])
+        index = end + 1
+    return found
+
+
+def items(body):
+    """The '- name ... ;' items of a DEF section."""
+    result = []
+    current = None
+    for word in body:
+        if word == "-" and current is None:
+            current = []
+        elif word == ";" and current is not None:
+            result.append(current)
+            current = None
+        elif current is not None:
+            current.append(word)
+    return result
+
+
+def read_def(path):
+    with open(path) as handle:
+        tokens = handle.read().split()
+    if "DESIGN" not in tokens:
+        raise CheckError(f"def: {path} has no DESIGN statement")
+    parts = sections(tokens)
+    design = {"units": None, "die": None, "rows": [], "components": {}, "pins": {},
+              "nets": {}, "layers": set()}
+    for statement in parts["statements"]:
+        if statement[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            design["units"] = float(statement[3])
+        elif statement and statement[0] == "DIEAREA":
+            numbers = [float(v) for v in statement if re.match(r"^-?\d+(\.\d+)?$", v)]
+            xs, ys = numbers[0::2], numbers[1::2]
+            design["die"] = (min(xs), min(ys), max(xs), max(ys))
+        elif statement and statement[0] == "ROW":
+            x, y = float(statement[3]), float(statement[4])
+            count = int(statement[statement.index("DO") + 1])
+            step = float(statement[statement.index("STEP") + 1]) if "STEP" in statement else 0.0
+            design["rows"].append((x, y, x + count * step))
+    if design["units"] is None or design["die"] is None:
+        raise CheckError(f"def: {path} lacks UNITS or DIEAREA")
+    scale = design["units"]
+    design["die"] = tuple(v / scale for v in design["die"])
+
+    for item in items(parts["sections"].get("COMPONENTS", [])):
+        name, master = item[0], item[1]
+        status = next((w for w in item if w in ("PLACED", "FIXED", "FIRM", "COVER", "UNPLACED")), None)
+        location = None
+        orient = None
+        if status and status != "UNPLACED":
+            at = item.index(status)
+            location = (float(item[at + 2]) / scale, float(item[at + 3]) / scale)
+            orient = item[at + 5]
+        design["components"][name] = {"master": master, "status": status,
+                                      "location": location, "orient": orient}
+
+    for item in items(parts["sections"].get("PINS", [])):
+        pin = {"name": item[0], "layer": None, "location": None, "use": "SIGNAL"}
+        for at, word in enumerate(item):
+            if word == "LAYER":
+                pin["layer"] = item[at + 1]
+            elif word in ("PLACED", "FIXED", "COVER"):
+                pin["location"] = (float(item[at + 2]) / scale, float(item[at + 3]) / scale)
+            elif word == "USE":
+                pin["use"] = item[at + 1]
+            elif word == "NET":
+                pin["net"] = item[at + 1]
+        design["pins"][pin["name"]] = pin
+        if pin["layer"]:
+            design["layers"].add(pin["layer"])
+
+    for section in ("NETS", "SPECIALNETS"):
+        for item in items(parts["sections"].get(section, [])):
+            name = item[0]
+            connections = []
+            at = 1
+            while at < len(item) and item[at] == "(":
+                connections.append((item[at + 1], item[at + 2]))
+                at += 4
+            for position, word in enumerate(item):
+                if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and position + 1 < len(item):
+                    layer = item[position + 1]
+                    if layer in LAYER_ORDER:
+                        design["layers"].add(layer)
+            if section == "NETS":
+                design["nets"][name] = connections
+    return design
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+def box_of(component, lef):
+    master = lef[component["master"]]
+    x, y = component["location"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        return (x, y, x + master["height"], y + master["width"])
+    return (x, y, x + master["width"], y + master["height"])
+
+
+def overlaps(a, b, tolerance=1e-6):
+    return a[0] < b[2] - tolerance and b[0] < a[2] - tolerance and a[1] < b[3] - tolerance and b[1] < a[3] - tolerance
+
+
+def layer_index(layer):
+    if layer not in LAYER_ORDER:
+        raise CheckError(f"unknown layer {layer}")
+    return LAYER_ORDER.index(layer)
+
+
+def core_box(design, settings):
+    margin = float(settings["core_margin"])
+    x0, y0, x1, y1 = design["die"]
+    return (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
+
+
+def check_utilization(design, lef, settings, misses, notes):
+    core = core_box(design, settings)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for name, component in design["components"].items():
+        master = lef.get(component["master"])
+        if master is None:
+            raise CheckError(f"lef: no size for {component['master']} ({name})")
+        if master["class"].startswith("CORE SPACER") or master["class"].startswith("CORE ANTENNA"):
+            continue
+        used += master["width"] * master["height"]
+    utilization = 100.0 * used / core_area
+    target = TARGETS["utilization"]
+    margin = TARGETS["utilization_margin"]
+    notes.append(f"utilization {utilization:.2f} % (target {target:.0f} +- {margin:.0f})")
+    if abs(utilization - target) > margin:
+        misses.append(f"utilization {utilization:.2f} % is outside {target:.0f} +- {margin:.0f} %")
+    if abs(float(settings["utilization"]) - target) > 1e-9:
+        misses.append(f"the flow sizes the core for {settings['utilization']} %, not {target:.0f} %")
+
+
+def check_macros(design, lef, settings, misses, notes):
+    core = core_box(design, settings)
+    halo_x, halo_y = (float(v) for v in settings["macro_halo"])
+    macros = {n: c for n, c in design["components"].items() if lef[c["master"]]["class"].startswith("BLOCK")}
+    buffers = {n: c for n, c in macros.items() if c["master"] == settings["weight_buffer"]}
+    if not buffers:
+        misses.append(f"no {settings['weight_buffer']} in the design")
+        return
+    boxes = {}
+    for name, component in macros.items():
+        if component["status"] not in ("FIXED", "FIRM", "PLACED"):
+            misses.append(f"macro {name} is not placed")
+            continue
+        box = box_of(component, lef)
+        boxes[name] = box
+        if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
+            misses.append(f"macro {name} leaves the core")
+    names = sorted(boxes)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            if overlaps(boxes[first], boxes[second]):
+                misses.append(f"macros {first} and {second} overlap")
+
+    # keep-outs: no standard cell inside a halo
+    intruders = 0
+    halos = [(b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y) for b in boxes.values()]
+    for name, component in design["components"].items():
+        if name in macros or component["location"] is None:
+            continue
+        box = box_of(component, lef)
+        if any(overlaps(box, halo) for halo in halos):
+            intruders += 1
+            if intruders <= 5:
+                misses.append(f"cell {name} lies in the keep-out of a macro")
+    if intruders > 5:
+        misses.append(f"{intruders} cells in all lie in macro keep-outs")
+
+    # orientation: each pin edge faces the lanes between the two columns
+    centres = {n: (boxes[n][0] + boxes[n][2]) / 2 for n in buffers if n in boxes}
+    if not centres:
+        return
+    middle = (min(centres.values()) + max(centres.values())) / 2
+    columns = {"west": 0, "east": 0}
+    for name, centre in centres.items():
+        master = lef[buffers[name]["master"]]
+        edge = pin_edge(master)
+        facing = TURN[buffers[name]["orient"]][edge]
+        wanted = "right" if centre < middle else "left"
+        columns["west" if centre < middle else "east"] += 1
+        if facing != wanted:
+            misses.append(f"weight buffer {name} at {buffers[name]['orient']} has its pins on the {facing}, away from its lane")
+    notes.append(f"weight buffers: {columns['west']} west, {columns['east']} east")
+    if abs(columns["west"] - columns["east"]) > 1 or min(columns.values()) == 0:
+        misses.append(f"weight buffers are not in two facing columns ({columns['west']} and {columns['east']})")
+
+
+def pin_edge(master):
+    """The edge of the macro (LEF frame) that holds its signal pins."""
+    if not master["pins"]:
+        raise CheckError("lef: weight buffer without signal pins")
+    distances = {"left": 0.0, "right": 0.0, "bottom": 0.0, "top": 0.0}
+    for x0, y0, x1, y1 in master["pins"]:
+        distances["left"] = max(distances["left"], x0)
+        distances["right"] = max(distances["right"], master["width"] - x1)
+        distances["bottom"] = max(distances["bottom"], y0)
+        distances["top"] = max(distances["top"], master["height"] - y1)
+    edge, distance = min(distances.items(), key=lambda item: item[1])
+    if distance > 0.5:
+        raise CheckError("lef: the weight buffer's signal pins are not on one edge")
+    return edge
+
+
+def check_pins(design, settings, misses, notes):
+    x0, y0, x1, y1 = design["die"]
+    edge = settings["pin_edge"]
+    if edge != TARGETS["pin_edge"]:
+        misses.append(f"the flow puts pins on the {edge} edge, not the {TARGETS['pin_edge']}")
+    signal = {n: p for n, p in design["pins"].items() if p["use"] not in ("POWER", "GROUND")}
+    if not signal:
+        misses.append("the design has no signal pins")
+        return
+    tolerance = 0.5
+    height = y1 - y0
+    off_edge = []
+    for name, pin in signal.items():
+        if pin["location"] is None:
+            misses.append(f"pin {name} is not placed")
+            continue
+        x, y = pin["location"]
+        sides = {"left": abs(x - x0), "right": abs(x1 - x), "bottom": abs(y - y0), "top": abs(y1 - y)}
+        side = min(sides, key=sides.get)
+        if side != TARGETS["pin_edge"] or sides[side] > tolerance:
+            off_edge.append(name)
+        for prefix, region in (("fbc_", settings["pin_region_fbc"]), ("psum_", settings["pin_region_psum"])):
+            low, high = (float(v) * height + y0 for v in region)
+            if name.startswith(prefix) and not (low - tolerance <= y <= high + tolerance):
+                misses.append(f"pin {name} at y {y:.2f} is outside its region {low:.2f}-{high:.2f}")
+    for name in off_edge[:5]:
+        misses.append(f"pin {name} is not on the {TARGETS['pin_edge']} edge")
+    if len(off_edge) > 5:
+        misses.append(f"{len(off_edge)} pins in all are off the {TARGETS['pin_edge']} edge")
+    notes.append(f"{len(signal)} signal pins, {len(signal) - len(off_edge)} on the {TARGETS['pin_edge']} edge")
+
+
+def check_chains(design, settings, misses, notes):
+    chains = int(settings["scan_chains"])
+    if chains != TARGETS["scan_chains"]:
+        misses.append(f"the flow stitches {chains} chains, not {TARGETS['scan_chains']}")
+    components = design["components"]
+    scan = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    plain = [n for n, c in components.items() if re.match(r"^DFF[HL]Q", c["master"])]
+    for name in plain[:5]:
+        misses.append(f"flip-flop {name} ({components[name]['master']}) was not swapped for a scan flip-flop")
+
+    # loads of each net by instance pin, and the net of each instance pin
+    loads = {}
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            loads.setdefault(net, []).append((inst, pin))
+
+    def follow(net, seen):
+        """Flops whose SI this net reaches through repeaters, and ports reached."""
+        flops, ports = [], []
+        for inst, pin in loads.get(net, []):
+            if inst == "PIN":
+                ports.append(pin)
+            elif inst in scan and pin == "SI":
+                flops.append(inst)
+            elif inst in components and REPEATER.match(components[inst]["master"]) and pin == "A":
+                out = net_of.get((inst, "Y"))
+                if out and out not in seen:
+                    seen.add(out)
+                    more_flops, more_ports = follow(out, seen)
+                    flops += more_flops
+                    ports += more_ports
+        return flops, ports
+
+    inputs = sorted(p for p in design["pins"] if p.startswith(settings.get("scan_in", "scan_in")))
+    outputs = {p for p in design["pins"] if p.startswith(settings.get("scan_out", "scan_out"))}
+    on_chain = {}
+    lengths = []
+    for port in inputs:
+        net = design["pins"][port].get("net")
+        if net is None:
+            misses.append(f"scan input {port} is not connected")
+            continue
+        chain = []
+        seen = {net}
+        ending = None
+        while True:
+            flops, ports = follow(net, seen)
+            if len(flops) > 1:
+                misses.append(f"chain from {port} forks into {len(flops)} flip-flops after {len(chain)}")
+                break
+            if not flops:
+                reached = [p for p in ports if p in outputs]
+                if len(reached) == 1:
+                    ending = reached[0]
+                else:
+                    misses.append(f"chain from {port} ends after {len(chain)} flip-flops at no scan output")
+                break
+            flop = flops[0]
+            if flop in on_chain:
+                misses.append(f"flip-flop {flop} is on the chains of {on_chain[flop]} and {port}")
+                break
+            on_chain[flop] = port
+            chain.append(flop)
+            net = net_of.get((flop, "QN"))
+            if net is None:
+                misses.append(f"chain from {port} stops at {flop}, whose QN is open")
+                break
+            seen.add(net)
+        if ending:
+            lengths.append(len(chain))
+    if len(lengths) != TARGETS["scan_chains"]:
+        misses.append(f"{len(lengths)} complete chains, not {TARGETS['scan_chains']}")
+    missing = sorted(scan - set(on_chain))
+    for name in missing[:5]:
+        misses.append(f"scan flip-flop {name} is on no chain")
+    if len(missing) > 5:
+        misses.append(f"{len(missing)} scan flip-flops in all are on no chain")
+    notes.append(f"{len(scan)} scan flip-flops, chains of {', '.join(str(n) for n in lengths) or 'none'}")
+
+
+def check_layers(design, settings, misses, notes):
+    top = TARGETS["top_layer"]
+    limit = layer_index(top)
+    for name in ("signal_layers", "clock_layers"):
+        low, high = settings[name].split("-")
+        if layer_index(high) > limit:
+            misses.append(f"{name} {settings[name]} reaches above {top}")
+        if layer_index(low) < layer_index("M1"):
+            misses.append(f"{name} {settings[name]} is not a layer range")
+    if settings["top_layer"] != top:
+        misses.append(f"the flow's top layer is {settings['top_layer']}, not {top}")
+    if layer_index(settings["pin_layer"]) > limit:
+        misses.append(f"pins on {settings['pin_layer']}, above {top}")
+    above = sorted(layer for layer in design["layers"] if layer_index(layer) > limit)
+    if above:
+        misses.append(f"the design has shapes on {', '.join(above)}, above {top}")
+    notes.append(f"layers in use: {', '.join(sorted(design['layers'], key=layer_index)) or 'none'}")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Check a placed partition against its floorplan and scan targets.")
+    parser.add_argument("--floorplan", required=True, help="DEF after the scan swap and taps")
+    parser.add_argument("--placed", required=True, help="DEF after placement and stitching")
+    parser.add_argument("--config", required=True, help="the partition's layout settings (Tcl)")
+    parser.add_argument("--lef", action="append", required=True, help="LEF files, technology first")
+    parser.add_argument("--report", help="file for the figures")
+    args = parser.parse_args()
+
+    misses, notes = [], []
+    try:
+        settings = read_config(args.config)
+        lef = read_lef(args.lef)
+        floorplan = read_def(args.floorplan)
+        placed = read_def(args.placed)
+        check_utilization(floorplan, lef, settings, misses, notes)
+        check_macros(placed, lef, settings, misses, notes)
+        check_pins(placed, settings, misses, notes)
+        check_chains(placed, settings, misses, notes)
+        check_layers(placed, settings, misses, notes)
+    except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
+        print(f"check_floorplan: cannot check: {error}")
+        return 1
+
+    lines = [f"note: {note}" for note in notes] + [f"miss: {miss}" for miss in misses]
+    lines.append(f"check_floorplan: {'FAIL' if misses else 'PASS'} ({len(misses)} misses)")
+    text = "\n".join(lines)
+    print(text)
+    if args.report:
+        with open(args.report, "w") as handle:
+            handle.write(text + "\n")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
