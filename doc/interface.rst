@@ -505,7 +505,7 @@ NPRB write                           Read at the next group start. A write perfo
 GAIN write while samples flow        A layer sample output after reg_ack of the write rose uses the new G and S.
                                      A sample output before reg_req rose uses the old ones. A sample between the
                                      two may use the old or the new value of each field.
-Counter clear and a marker           A marker at the edge that performs the clear is not counted.
+Counter clear and a marker           A marker at the edge that performs the clear is counted: the count reads 1.
 CTRL.ENABLE cleared in traffic       samp_ready falls within 2 clk edges after the write is performed. A partly
                                      received subcarrier is discarded, and started ones finish.
 Register access cut by rst_n         reg_ack falls at once and the access is not completed. The register file is
