@@ -5,7 +5,7 @@
 include tools/tools.mk
 
 THREADS ?= 8
-LANES   ?= 4
+LANES   ?= 5
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -25,6 +25,10 @@ LEF_DIR       = $(PLATFORM_DIR)/lef
 # Threshold flavours; the slow corner is the one that synthesis and placement see
 FLAVOURS      = RVT LVT SLVT
 SLOW_LIBS     = $(foreach flavour,$(FLAVOURS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*)))
+# The fast corner takes the releases of the slow one, not the later SIMPLE RVT
+# file, whose arcs differ.
+FAST_LIBS     = $(subst _SS_,_FF_,$(SLOW_LIBS))
+RCX_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_LEFS     = $(LEF_DIR)/asap7_tech_1x_201209.lef \
                 $(foreach flavour,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 TRACKS        = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -39,8 +43,8 @@ SIGNOFF_SDC_DIR = /opt/signoff
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
-# A LANES other than 4 builds into a folder of its own under the level.
-VARIANT       = $(if $(filter 4,$(LANES)),,/lanes$(LANES))
+# A LANES other than 5 builds into a folder of its own under the level.
+VARIANT       = $(if $(filter 5,$(LANES)),,/lanes$(LANES))
 RTL           = rtl/ulc_pkg.sv $(filter-out rtl/ulc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 ulc_row_BUILD      = build/ulc_row$(VARIANT)
@@ -51,8 +55,10 @@ ulc_row_SDC        = constraints/ulc_row_func.sdc
 ulc_row_SDCS       = constraints/ulc_row_func.sdc constraints/ulc_row_shift.sdc
 
 ulc_BUILD          = build/ulc$(VARIANT)
-ulc_MACRO_LIBS     = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
-ulc_MACRO_LEFS     = $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram_256x64.lef
+# The partition enters the top as a macro, by its abstract and slow view
+ulc_PARTITION      = $(ulc_BUILD)/views/ulc_row
+ulc_MACRO_LIBS     = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib $(ulc_PARTITION)_slow.lib
+ulc_MACRO_LEFS     = $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram_256x64.lef $(ulc_PARTITION).lef
 ulc_BOXES          = ulc_row
 ulc_SDC            = constraints/ulc_func.sdc
 ulc_SDCS           = constraints/ulc_func.sdc constraints/ulc_shift.sdc
@@ -105,12 +111,19 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # router's .odb and as DEF, with a report and a log.
 FLOW_ENV = FLOW_TOP=$(1) FLOW_OUT=$($(1)_BUILD) FLOW_SDC=$($(1)_SDC) \
            FLOW_LEFS="$(CELL_LEFS) $($(1)_MACRO_LEFS)" FLOW_LIBS="$(SLOW_LIBS) $($(1)_MACRO_LIBS)" \
+           FLOW_FAST_LIBS="$(FAST_LIBS) $($(1)_MACRO_LIBS)" FLOW_RCX=$(RCX_RULES) \
            FLOW_TRACKS=$(TRACKS) FLOW_RC=$(WIRE_RC) FLOW_DONT_USE="$(DONT_USE)"
+
+# A stage's stamp takes its own script and the shared ones, not the scripts
+# of the other stages.
+STAGES        = floorplan place cts route eco finish views
+STAGE_SCRIPTS = flow/$(1)/$(2).tcl \
+                $(filter-out $(foreach stage,$(STAGES),flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl))
 
 # $(call layout_rules,level,stage,previous database)
 define layout_rules
 $($(1)_BUILD)/$(2).stamp: $(3) FORCE
-	$$(call stamp,$(3) $(wildcard flow/$(1)/*.tcl) $($(1)_SDCS),$(1) $(2) $(LANES) $(DONT_USE) $(PNR))
+	$$(call stamp,$(3) $(call STAGE_SCRIPTS,$(1),$(2)) $($(1)_SDCS),$(1) $(2) $(LANES) $(DONT_USE) $(PNR))
 
 $($(1)_BUILD)/$(2).odb: $($(1)_BUILD)/$(2).stamp
 	@echo "$(2): $(1), LANES $(LANES), log $($(1)_BUILD)/$(2).log"
@@ -125,9 +138,50 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),floorplan,$($(level)_BUILD)/synth.v)))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),place,$($(level)_BUILD)/floorplan.odb)))
 
+# Clock tree, routing and the ECO round, for the levels that have scripts
+ROUTED_LEVELS = $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/finish.tcl),$(level)))
+$(foreach level,$(ROUTED_LEVELS),$(eval $(call layout_rules,$(level),cts,$($(level)_BUILD)/place.odb)))
+$(foreach level,$(ROUTED_LEVELS),$(eval $(call layout_rules,$(level),route,$($(level)_BUILD)/cts.odb)))
+$(foreach level,$(ROUTED_LEVELS),$(eval $(call layout_rules,$(level),eco,$($(level)_BUILD)/route.odb)))
+
+# ----------------------------------------------------------------------------
+# Finish and hand-off views
+# ----------------------------------------------------------------------------
+# The finish stage writes the final database, DEF, netlist, SPEF and abstract.
+# Each corner's timing view is written in a session of its own, since a
+# session with both corners gives the fast view the slow clock-to-output.
+# The level's macros have no layout and stay empty cells in the GDS.
+KIT_GDS       = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+LAYER_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE   ?= python3
+
+# $(call finish_rules,level)
+define finish_rules
+$(call layout_rules,$(1),finish,$($(1)_BUILD)/eco.odb)
+
+$($(1)_BUILD)/views/$(1).gds: $($(1)_BUILD)/finish.odb flow/$(1)/views.tcl scripts/merge_gds.py
+	@echo "views: $(1), log $($(1)_BUILD)/views.log"
+	@for corner in slow fast; do \
+	    $(FLOW_ENV) FLOW_INPUT=$($(1)_BUILD)/finish.odb FLOW_CORNER=$$$$corner \
+	    $(call PNR_RUN,$($(1)_BUILD)/views_$$$$corner.log,flow/$(1)/views.tcl) > /dev/null \
+	        || { tail -20 $($(1)_BUILD)/views_$$$$corner.log; exit 1; }; done
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $($(1)_BUILD)/finish.def --tech $(LAYER_TECH) \
+	    $(foreach lef,$(CELL_LEFS) $($(1)_MACRO_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) \
+	    $(foreach macro,$(basename $(notdir $($(1)_MACRO_LEFS))),--empty $(macro)) \
+	    --out $$@ > $($(1)_BUILD)/views.log 2>&1 \
+	    || { tail -20 $($(1)_BUILD)/views.log; exit 1; }
+	@ls -1 $($(1)_BUILD)/views
+
+.PHONY: views-$(1)
+views-$(1): $($(1)_BUILD)/views/$(1).gds
+finish-$(1): views-$(1)
+endef
+$(foreach level,$(ROUTED_LEVELS),$(eval $(call finish_rules,$(level))))
+
 # Stages still to come
-.PHONY: $(foreach level,$(LEVELS),cts-$(level) route-$(level) finish-$(level))
-$(foreach level,$(LEVELS),cts-$(level) route-$(level) finish-$(level)):
+UNROUTED_LEVELS = $(filter-out $(ROUTED_LEVELS),$(LEVELS))
+.PHONY: $(foreach level,$(UNROUTED_LEVELS),cts-$(level) route-$(level) eco-$(level) finish-$(level))
+$(foreach level,$(UNROUTED_LEVELS),cts-$(level) route-$(level) eco-$(level) finish-$(level)):
 	@echo "$@: not yet" >&2; exit 1
 
 # ----------------------------------------------------------------------------
@@ -170,3 +224,46 @@ versions:
 .PHONY: clean-ulc_row clean-ulc
 clean-ulc_row clean-ulc: clean-%:
 	rm -rf $($*_BUILD)
+
+# ----------------------------------------------------------------------------
+# Top level: partition views and floorplan check
+# ----------------------------------------------------------------------------
+# Views of the placed partition, one session a corner, until the partition's
+# own hand-off views replace them.
+ulc_PARTITION_VIEWS = $(ulc_PARTITION).lef $(ulc_PARTITION)_slow.lib $(ulc_PARTITION)_fast.lib
+
+$(ulc_PARTITION_VIEWS) &: $(ulc_row_BUILD)/place.odb flow/ulc/views.tcl $(ulc_row_SDC)
+	@mkdir -p $(ulc_BUILD)/views
+	@echo "partition views: ulc_row for ulc, log $(ulc_BUILD)/views/views_*.log"
+	@for corner in slow fast; do \
+	    $(call FLOW_ENV,ulc_row) FLOW_OUT=$(ulc_BUILD)/views FLOW_INPUT=$(ulc_row_BUILD)/place.odb FLOW_CORNER=$$corner \
+	    $(call PNR_RUN,$(ulc_BUILD)/views/views_$$corner.log,flow/ulc/views.tcl) > /dev/null \
+	        || { tail -20 $(ulc_BUILD)/views/views_$$corner.log; exit 1; }; done
+
+$(ulc_BUILD)/synth.stamp: $(ulc_PARTITION_VIEWS)
+
+.PHONY: partition-views-ulc
+partition-views-ulc: $(ulc_PARTITION_VIEWS)
+
+CHECK_TOP_FLOORPLAN = python3 scripts/check_floorplan.py --level top --config flow/ulc/config.tcl \
+                      $(foreach lef,$(CELL_LEFS) $(ulc_MACRO_LEFS),--lef $(lef))
+
+# One miss of each kind that the top's bad case holds
+TOP_BAD_CASE_MISSES = "die aspect" "away from the spine" "away from the spine's centre" "is over 12 um" \
+                      "not the bottom edge" "above M7" "no full-height blockage" "on a reserved track" \
+                      "does not reach" "breaks after"
+
+.PHONY: check-floorplan-ulc check-floorplan-ulc-bad
+check-floorplan-ulc: $(ulc_BUILD)/place.odb
+	$(CHECK_TOP_FLOORPLAN) --floorplan $(ulc_BUILD)/floorplan.def --placed $(ulc_BUILD)/place.def \
+	    --report $(ulc_BUILD)/check_floorplan.rpt
+
+check-floorplan-ulc-bad: $(ulc_PARTITION).lef
+	@mkdir -p $(ulc_BUILD)
+	@if $(CHECK_TOP_FLOORPLAN) --floorplan tests/cases/floorplan_top_bad.def --placed tests/cases/floorplan_top_bad.def \
+	    > $(ulc_BUILD)/check_floorplan_bad.log 2>&1; then \
+	    echo "check-floorplan-ulc-bad: the bad case passed"; exit 1; fi
+	@for miss in $(TOP_BAD_CASE_MISSES); do \
+	    grep -q -- "$$miss" $(ulc_BUILD)/check_floorplan_bad.log || \
+	    { echo "check-floorplan-ulc-bad: no miss for '$$miss'"; exit 1; }; done
+	@echo "check-floorplan-ulc-bad: refused, with every expected miss"

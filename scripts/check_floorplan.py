@@ -18,6 +18,16 @@ TARGETS = {
     "top_layer": "M6",
 }
 
+# Targets of the top level
+TOP_TARGETS = {
+    "aspect": (1.99, 2.01),  # die width over height
+    "channel": 12.0,         # widest plain channel, microns
+    "top_layer": "M7",       # signals and clocks
+    "supply_layer": "M9",
+    "reserved_layer": "M7",
+    "reserved_every": 4,
+}
+
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # Pin edge of a macro in the die frame, from its edge in the LEF frame and
@@ -458,19 +468,407 @@ def check_layers(design, settings, misses, notes):
 
 
 # ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+def read_top_config(path):
+    """'set name value' commands of a Tcl file, values in braces over lines."""
+    settings = {}
+    with open(path) as handle:
+        lines = [line.split("#", 1)[0] if not line.lstrip().startswith("#") else "" for line in handle]
+    text = "\n".join(lines)
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+", text, re.M):
+        start = match.end()
+        if text[start] == "{":
+            depth, end = 0, start
+            while True:
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                end += 1
+                if depth == 0:
+                    break
+            value = text[start + 1:end - 1]
+        else:
+            value = text[start:].split("\n", 1)[0].strip()
+        settings[match.group(1)] = value
+    for name in ("partition", "bank_wide", "bank_narrow", "partitions", "banks", "pin_groups",
+                 "pin_layers_vertical", "pin_layers_horizontal", "signal_layers", "clock_layers",
+                 "top_layer", "reserved_layer", "reserved_every", "scan_chains", "scan_in", "scan_out",
+                 "partition_chains"):
+        if name not in settings:
+            raise CheckError(f"config: {name} is not set in {path}")
+    return settings
+
+
+def tcl_groups(value):
+    """Words and braced groups of a Tcl list, one level deep."""
+    return [word if word else group for group, word in re.findall(r"\{([^{}]*)\}|([^\s{}]+)", value)]
+
+
+def read_wiring(path):
+    """M7 blockages, and special wiring and vias with their layer, from a DEF."""
+    with open(path) as handle:
+        text = handle.read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    blockages = []
+    block = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    if block:
+        for layer, x0, y0, x1, y1 in re.findall(r"LAYER (\S+)\s.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block.group(1)):
+            blockages.append((layer, float(x0) / scale, float(y0) / scale, float(x1) / scale, float(y1) / scale))
+    vias = {}
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
+    if section:
+        for item in section.group(1).split(";"):
+            name = re.search(r"-\s+(\S+)", item)
+            if not name:
+                continue
+            if "VIARULE" in item:
+                cut = [float(v) for v in re.search(r"CUTSIZE (\d+) (\d+)", item).groups()]
+                spacing = [float(v) for v in re.search(r"CUTSPACING (\d+) (\d+)", item).groups()]
+                enclosure = [float(v) for v in re.search(r"ENCLOSURE (\d+) (\d+) (\d+) (\d+)", item).groups()]
+                rows, cols = [int(v) for v in re.search(r"ROWCOL (\d+) (\d+)", item).groups()] if "ROWCOL" in item else (1, 1)
+                bottom, _, top = re.search(r"LAYERS (\S+) (\S+) (\S+)", item).groups()
+                width = cols * cut[0] + (cols - 1) * spacing[0]
+                height = rows * cut[1] + (rows - 1) * spacing[1]
+                vias[name.group(1)] = {
+                    bottom: (width / 2 + enclosure[0], height / 2 + enclosure[1]),
+                    top: (width / 2 + enclosure[2], height / 2 + enclosure[3]),
+                }
+            else:
+                shapes = {}
+                for layer, x0, y0, x1, y1 in re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item):
+                    shapes[layer] = (max(abs(float(x0)), abs(float(x1))), max(abs(float(y0)), abs(float(y1))))
+                vias[name.group(1)] = shapes
+    shapes = []
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if special:
+        for layer, width, points, via in re.findall(
+                r"(?:ROUTED|NEW) (\S+) (\d+)(?: \+ SHAPE \S+)? ((?:\( [-\d*]+ [-\d*]+(?: -?\d+)? \) ?)+)(\S+)?", special.group(1)):
+            coordinates = re.findall(r"\( ([-\d*]+) ([-\d*]+)", points)
+            resolved, last = [], None
+            for x, y in coordinates:
+                point = (float(last[0] if x == "*" else x), float(last[1] if y == "*" else y))
+                resolved.append(point)
+                last = point
+            half = float(width) / 2
+            if via and via != ";" and not via.startswith("+") and not via.startswith("("):
+                shapes.append(("via", via, resolved[-1]))
+            if len(resolved) >= 2:
+                (x0, y0), (x1, y1) = resolved[0], resolved[-1]
+                if x0 == x1:
+                    shapes.append(("rect", layer, (x0 - half, min(y0, y1), x0 + half, max(y0, y1))))
+                else:
+                    shapes.append(("rect", layer, (min(x0, x1), y0 - half, max(x0, x1), y0 + half)))
+    tracks = {}
+    for origin, step, layer in re.findall(r"^TRACKS X (-?\d+) DO \d+ STEP (\d+) LAYER (\S+) ;", text, re.M):
+        tracks.setdefault(layer, (float(origin) / scale, float(step) / scale))
+    return {"scale": scale, "blockages": blockages, "vias": vias, "shapes": shapes, "tracks": tracks}
+
+
+def read_tech_vias(paths):
+    """Half extents of each fixed via of the technology LEF, by layer, in microns."""
+    vias = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^VIA (\S+)(?: DEFAULT| Default)?\s*$(.*?)^END \1", text, re.S | re.M):
+            shapes = {}
+            for layer, body in re.findall(r"LAYER (\S+) ;\s*((?:RECT[^;]*;\s*)+)", match.group(2)):
+                for x0, y0, x1, y1 in re.findall(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", body):
+                    shapes[layer] = (max(abs(float(x0)), abs(float(x1))), max(abs(float(y0)), abs(float(y1))))
+            vias[match.group(1)] = shapes
+    return vias
+
+
+def check_top_outline(design, misses, notes):
+    x0, y0, x1, y1 = design["die"]
+    aspect = (x1 - x0) / (y1 - y0)
+    low, high = TOP_TARGETS["aspect"]
+    notes.append(f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, aspect {aspect:.4f}")
+    if not low <= aspect <= high:
+        misses.append(f"die aspect {aspect:.4f} is outside {low}-{high}")
+
+
+def check_top_macros(design, lef, settings, misses, notes):
+    components = design["components"]
+    boxes, facing = {}, {}
+    for name, component in components.items():
+        master = lef.get(component["master"])
+        if master is None or not master["class"].startswith("BLOCK"):
+            continue
+        if component["status"] not in ("FIXED", "FIRM", "PLACED"):
+            misses.append(f"macro {name} is not placed")
+            continue
+        boxes[name] = box_of(component, lef)
+        facing[name] = TURN[component["orient"]][pin_edge(master)]
+    x0, y0, x1, y1 = design["die"]
+    middle = (x0 + x1) / 2
+
+    # partitions in their corners, pin edges toward the spine
+    words = tcl_groups(settings["partitions"])
+    for name, corner, orientation in zip(words[0::3], words[1::3], words[2::3]):
+        if name not in boxes:
+            misses.append(f"partition {name} is not placed")
+            continue
+        box = boxes[name]
+        vertical, horizontal = corner.split("-")
+        at_x = abs(box[0] - x0) < 1e-3 if horizontal == "west" else abs(box[2] - x1) < 1e-3
+        at_y = abs(box[1] - y0) < 1e-3 if vertical == "south" else abs(box[3] - y1) < 1e-3
+        if not (at_x and at_y):
+            misses.append(f"partition {name} is not in the {corner} corner")
+        wanted = "right" if horizontal == "west" else "left"
+        if facing[name] != wanted:
+            misses.append(f"partition {name} at {components[name]['orient']} has its pins on the {facing[name]}, away from the spine")
+    for name in boxes:
+        if components[name]["master"] == settings["partition"] and name not in words[0::3]:
+            misses.append(f"partition {name} has no corner in the flow's settings")
+
+    # banks: pins toward the centre of the spine
+    banks = [n for n in boxes if components[n]["master"] in (settings["bank_wide"], settings["bank_narrow"])]
+    if not banks:
+        misses.append("no factor bank in the design")
+    for name in banks:
+        box = boxes[name]
+        wanted = "right" if (box[0] + box[2]) / 2 < middle else "left"
+        if facing[name] != wanted:
+            misses.append(f"bank RAM {name} at {components[name]['orient']} has its pins on the {facing[name]}, away from the spine's centre")
+
+    # plain channels between neighbouring macros; the centre strip between the
+    # inner banks holds logic and is left out
+    limit = TOP_TARGETS["channel"]
+    west = [n for n in banks if (boxes[n][0] + boxes[n][2]) / 2 < middle]
+    east = [n for n in banks if n not in west]
+    west_inner = {n for n in west if abs(boxes[n][2] - max(boxes[m][2] for m in west)) < 1e-3}
+    east_inner = {n for n in east if abs(boxes[n][0] - min(boxes[m][0] for m in east)) < 1e-3}
+    widest = 0.0
+    names = sorted(boxes)
+    for first in names:
+        for second in names:
+            a, b = boxes[first], boxes[second]
+            if first >= second:
+                continue
+            for low, high, span_a, span_b, axis in (
+                    (a[2], b[0], (a[1], a[3]), (b[1], b[3]), "x"), (b[2], a[0], (a[1], a[3]), (b[1], b[3]), "x"),
+                    (a[3], b[1], (a[0], a[2]), (b[0], b[2]), "y"), (b[3], a[1], (a[0], a[2]), (b[0], b[2]), "y")):
+                gap = high - low
+                if gap <= 1e-6 or min(span_a[1], span_b[1]) - max(span_a[0], span_b[0]) <= 1e-6:
+                    continue
+                between = False
+                for other in names:
+                    if other in (first, second):
+                        continue
+                    o = boxes[other]
+                    if axis == "x" and o[0] >= low - 1e-6 and o[2] <= high + 1e-6 and o[3] > max(span_a[0], span_b[0]) and o[1] < min(span_a[1], span_b[1]):
+                        between = True
+                    if axis == "y" and o[1] >= low - 1e-6 and o[3] <= high + 1e-6 and o[2] > max(span_a[0], span_b[0]) and o[0] < min(span_a[1], span_b[1]):
+                        between = True
+                if between or {first, second} & west_inner and {first, second} & east_inner:
+                    if not between:
+                        notes.append(f"centre strip {gap:.3f} um between {first} and {second}")
+                    continue
+                widest = max(widest, gap)
+                if gap > limit + 1e-6:
+                    misses.append(f"channel of {gap:.3f} um between {first} and {second} is over {limit:.0f} um")
+    notes.append(f"{len(boxes)} macros, widest plain channel {widest:.3f} um")
+
+
+def check_top_pins(design, settings, misses, notes):
+    x0, y0, x1, y1 = design["die"]
+    groups = tcl_groups(settings["pin_groups"])
+    edges = {}
+    for edge, patterns in zip(groups[0::2], groups[1::2]):
+        for pattern in patterns.split():
+            edges[pattern] = edge
+    layers = {"top": settings["pin_layers_vertical"].split(), "bottom": settings["pin_layers_vertical"].split(),
+              "left": tcl_groups(settings["pin_layers_horizontal"]), "right": tcl_groups(settings["pin_layers_horizontal"])}
+    wrong = 0
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        bus = re.sub(r"\[\d+\]$", "", name)
+        wanted = next((edge for pattern, edge in edges.items() if re.fullmatch(pattern.replace("*", ".*"), bus)), None)
+        if wanted is None:
+            misses.append(f"pin {name} belongs to no edge in the flow's settings")
+            continue
+        if pin["location"] is None:
+            misses.append(f"pin {name} is not placed")
+            continue
+        x, y = pin["location"]
+        sides = {"left": abs(x - x0), "right": abs(x1 - x), "bottom": abs(y - y0), "top": abs(y1 - y)}
+        side = min(sides, key=sides.get)
+        if side != wanted or sides[side] > 0.5 or pin["layer"] not in layers[wanted]:
+            wrong += 1
+            if wrong <= 5:
+                misses.append(f"pin {name} is on the {side} edge on {pin['layer']}, not the {wanted} edge on {'/'.join(layers[wanted])}")
+    if wrong > 5:
+        misses.append(f"{wrong} pins in all are off their edge or layer")
+    notes.append(f"{len(design['pins'])} pins, {wrong} off their edge or layer")
+
+
+def check_top_layers(design, wiring, tech_vias, settings, misses, notes):
+    top = TOP_TARGETS["top_layer"]
+    for name in ("signal_layers", "clock_layers"):
+        low, high = settings[name].split("-")
+        if layer_index(high) > layer_index(top):
+            misses.append(f"{name} {settings[name]} reaches above {top}")
+    if layer_index(settings["clock_layers"].split("-")[0]) < layer_index("M5"):
+        misses.append(f"clock_layers {settings['clock_layers']} start below M5")
+    if settings["top_layer"] != top:
+        misses.append(f"the flow's top layer is {settings['top_layer']}, not {top}")
+    for name, pin in design["pins"].items():
+        if pin["use"] not in ("POWER", "GROUND") and pin["layer"] and layer_index(pin["layer"]) > layer_index(top):
+            misses.append(f"signal pin {name} is on {pin['layer']}, above {top}")
+    supply = {shape[1] for shape in wiring["shapes"] if shape[0] == "rect"}
+    above = sorted(layer for layer in supply if layer_index(layer) > layer_index(TOP_TARGETS["supply_layer"]))
+    if above:
+        misses.append(f"supply wiring on {', '.join(above)}, above {TOP_TARGETS['supply_layer']}")
+    notes.append(f"supply layers: {', '.join(sorted(supply, key=layer_index)) or 'none'}")
+
+    # reserved tracks: blocked, and crossed by no supply shape
+    layer = settings["reserved_layer"]
+    every = int(settings["reserved_every"])
+    if layer != TOP_TARGETS["reserved_layer"] or every != TOP_TARGETS["reserved_every"]:
+        misses.append(f"the flow reserves every {every}th track of {layer}")
+    x0, y0, x1, y1 = design["die"]
+    if layer not in wiring["tracks"]:
+        raise CheckError(f"def: no vertical tracks on {layer}")
+    origin, pitch = wiring["tracks"][layer]
+    origin -= x0
+    step = every * pitch
+    count = int((x1 - x0 - origin) / step) + 1
+    lines = [x0 + origin + k * step for k in range(count)]
+    blocked = set()
+    for blockage in wiring["blockages"]:
+        if blockage[0] != layer or blockage[2] > y0 + 1e-3 or blockage[4] < y1 - 1e-3:
+            continue
+        for k, line in enumerate(lines):
+            if blockage[1] <= line <= blockage[3]:
+                blocked.add(k)
+    if len(blocked) != len(lines):
+        misses.append(f"{len(lines) - len(blocked)} of {len(lines)} reserved {layer} tracks carry no full-height blockage")
+    crossing = 0
+    scale = wiring["scale"]
+    for shape in wiring["shapes"]:
+        if shape[0] == "rect":
+            if shape[1] != layer:
+                continue
+            left, right = shape[2][0] / scale, shape[2][2] / scale
+        else:
+            extents = wiring["vias"].get(shape[1]) or tech_vias.get(shape[1])
+            if extents is None:
+                raise CheckError(f"def: via {shape[1]} is not defined")
+            if layer not in extents:
+                continue
+            half = extents[layer][0] / (scale if shape[1] in wiring["vias"] else 1.0)
+            left, right = shape[2][0] / scale - half, shape[2][0] / scale + half
+        k = round((left - x0 - origin) / step)
+        if any(left <= x0 + origin + j * step <= right for j in (k - 1, k, k + 1)):
+            crossing += 1
+            if crossing <= 5:
+                misses.append(f"supply shape on {layer} at x {left:.3f}-{right:.3f} lies on a reserved track")
+    if crossing > 5:
+        misses.append(f"{crossing} supply shapes in all lie on reserved tracks")
+    notes.append(f"{len(lines)} reserved {layer} tracks from x {origin:.3f} um at {step:.3f} um, {len(blocked)} blocked, {crossing} crossed")
+
+
+def check_top_chains(design, settings, misses, notes):
+    components = design["components"]
+    scan = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    loads, net_of = {}, {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            loads.setdefault(net, []).append((inst, pin))
+
+    def step(net, seen):
+        """Loads that the net reaches through repeaters."""
+        reached = []
+        for inst, pin in loads.get(net, []):
+            if inst in components and REPEATER.match(components[inst]["master"]) and pin == "A":
+                out = net_of.get((inst, "Y"))
+                if out and out not in seen:
+                    seen.add(out)
+                    reached += step(out, seen)
+            else:
+                reached.append((inst, pin))
+        return reached
+
+    scan_in, scan_out = settings["scan_in"], settings["scan_out"]
+    per_row = int(settings["partition_chains"])
+    words = tcl_groups(settings["partitions"])
+    for name in words[0::3]:
+        row = int(re.search(r"(\d+)$", name).group(1))
+        for bit in range(per_row):
+            chain = per_row * row + bit
+            start = design["pins"].get(f"{scan_in}[{chain}]", {}).get("net")
+            if (name, f"{scan_in}[{bit}]") not in step(start, {start}):
+                misses.append(f"{scan_in}[{chain}] does not reach {name}/{scan_in}[{bit}]")
+            out = net_of.get((name, f"{scan_out}[{bit}]"))
+            if ("PIN", f"{scan_out}[{chain}]") not in step(out, {out}):
+                misses.append(f"{name}/{scan_out}[{bit}] does not reach {scan_out}[{chain}]")
+
+    groups = tcl_groups(settings["scan_chains"])
+    on_chain, lengths = set(), []
+    for clock, chains in zip(groups[0::2], groups[1::2]):
+        for chain in chains.split():
+            net = design["pins"].get(f"{scan_in}[{chain}]", {}).get("net")
+            seen, length, last = {net}, 0, None
+            while True:
+                reached = step(net, seen)
+                flops = [inst for inst, pin in reached if inst in scan and pin == "SI"]
+                if len(flops) != 1:
+                    ends = [pin for inst, pin in reached if inst == "PIN"]
+                    if flops or f"{scan_out}[{chain}]" not in ends:
+                        misses.append(f"chain {chain} ({clock}) breaks after {length} flip-flops")
+                    break
+                last = flops[0]
+                if last in on_chain:
+                    misses.append(f"flip-flop {last} is on two chains")
+                    break
+                on_chain.add(last)
+                length += 1
+                net = net_of.get((last, "QN"))
+                seen.add(net)
+            if last and re.search(r"\.first\$", last):
+                misses.append(f"chain {chain} ends on {last}, a synchronizer's first stage")
+            lengths.append(f"{chain}:{length}")
+    missing = sorted(scan - on_chain)
+    for name in missing[:5]:
+        misses.append(f"scan flip-flop {name} is on no chain")
+    if len(missing) > 5:
+        misses.append(f"{len(missing)} scan flip-flops in all are on no chain")
+    notes.append(f"{len(scan)} scan flip-flops, chains {', '.join(lengths)}")
+
+
+def check_top(args, misses, notes):
+    settings = read_top_config(args.config)
+    lef = read_lef(args.lef)
+    tech_vias = read_tech_vias(args.lef[:1])
+    placed = read_def(args.placed)
+    wiring = read_wiring(args.placed)
+    check_top_outline(placed, misses, notes)
+    check_top_macros(placed, lef, settings, misses, notes)
+    check_top_pins(placed, settings, misses, notes)
+    check_top_layers(placed, wiring, tech_vias, settings, misses, notes)
+    check_top_chains(placed, settings, misses, notes)
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Check a placed partition against its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Check a placed partition or top against its floorplan and scan targets.")
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap and taps")
     parser.add_argument("--placed", required=True, help="DEF after placement and stitching")
     parser.add_argument("--config", required=True, help="the partition's layout settings (Tcl)")
     parser.add_argument("--lef", action="append", required=True, help="LEF files, technology first")
     parser.add_argument("--report", help="file for the figures")
+    parser.add_argument("--level", choices=("partition", "top"), default="partition")
     args = parser.parse_args()
 
     misses, notes = [], []
     try:
+        if args.level == "top":
+            check_top(args, misses, notes)
+            return finish(misses, notes, args.report)
         settings = read_config(args.config)
         lef = read_lef(args.lef)
         floorplan = read_def(args.floorplan)
@@ -483,13 +881,16 @@ def main():
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"check_floorplan: cannot check: {error}")
         return 1
+    return finish(misses, notes, args.report)
 
+
+def finish(misses, notes, report):
     lines = [f"note: {note}" for note in notes] + [f"miss: {miss}" for miss in misses]
     lines.append(f"check_floorplan: {'FAIL' if misses else 'PASS'} ({len(misses)} misses)")
     text = "\n".join(lines)
     print(text)
-    if args.report:
-        with open(args.report, "w") as handle:
+    if report:
+        with open(report, "w") as handle:
             handle.write(text + "\n")
     return 1 if misses else 0
 

@@ -18,7 +18,7 @@ set weight_buffer      fakeregfile_32x46
 # swap.  The aspect ratio is core height over width.
 set utilization        54
 set utilization_margin 2
-set aspect_ratio       0.80
+set aspect_ratio       0.72
 set core_margin        1.08
 
 # The east column of weight buffers stands at this share of the core width

@@ -101,7 +101,11 @@ foreach name $buffers {
     set slot   [expr {$index < $west_count ? $index : $index - $west_count}]
     set x      [expr {$column eq "west" ? $west_x : $east_x}]
     set y      [expr {$column_bottom + $slot * $macro_height}]
-    place_macro -macro_name $name -location [list $x $y] -orientation [expr {$column eq "west" ? "MY" : "R0"}] -exact
+
+    # Placed without -exact, so that the macro is moved the few nm that put
+    # its M4 pins on the M4 tracks; off the tracks the router finds no access
+    # to any of them.
+    place_macro -macro_name $name -location [list $x $y] -orientation [expr {$column eq "west" ? "MY" : "R0"}]
     incr index
 }
 
