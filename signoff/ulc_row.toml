@@ -1,0 +1,68 @@
+# ============================================================================
+# ulc_row.toml : sign-off configuration of the row partition
+# ============================================================================
+include = "signoff/ulc_row.limits.toml"
+design  = "designs/ulc_row.json"
+patience = 3
+
+[files]
+synth = "build/ulc_row/synth.v"
+def   = "build/ulc_row/final.def"
+gds   = "build/ulc_row/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ulc_row_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ulc_row_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets: the project's split of each boundary path with the top
+# ----------------------------------------------------------------------------
+# Drivers and loads stand for the top's port registers and the partition pins'
+# wire to them.
+[[timing.port]]
+name    = ["*"]
+modes   = ["func", "shift"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Every input is registered at its pin; the top's register and the wire over
+# the spine take the first 550 ps.
+[[timing.port]]
+name     = ["smp_*", "seq_*", "fbc_*", "row_id*", "rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.550]
+
+# The four-way adder in the top needs 600 ps of the cycle after psum_ leaves.
+[[timing.port]]
+name      = ["psum_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after placement"
