@@ -3,7 +3,7 @@
 // ============================================================================
 
 `ifndef ULC_LANES
-`define ULC_LANES 4
+`define ULC_LANES 5
 `endif
 
 package ulc_pkg;
