@@ -55,8 +55,9 @@ ulc_row_SDC        = constraints/ulc_row_func.sdc
 ulc_row_SDCS       = constraints/ulc_row_func.sdc constraints/ulc_row_shift.sdc
 
 ulc_BUILD          = build/ulc$(VARIANT)
-# The partition enters the top as a macro, by its abstract and slow view
-ulc_PARTITION      = $(ulc_BUILD)/views/ulc_row
+# The partition enters the top as a macro, by the hand-off views of its
+# routed database
+ulc_PARTITION      = $(ulc_row_BUILD)/views/ulc_row
 ulc_MACRO_LIBS     = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib $(ulc_PARTITION)_slow.lib
 ulc_MACRO_LEFS     = $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram_256x64.lef $(ulc_PARTITION).lef
 ulc_BOXES          = ulc_row
@@ -111,8 +112,9 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # router's .odb and as DEF, with a report and a log.
 FLOW_ENV = FLOW_TOP=$(1) FLOW_OUT=$($(1)_BUILD) FLOW_SDC=$($(1)_SDC) \
            FLOW_LEFS="$(CELL_LEFS) $($(1)_MACRO_LEFS)" FLOW_LIBS="$(SLOW_LIBS) $($(1)_MACRO_LIBS)" \
-           FLOW_FAST_LIBS="$(FAST_LIBS) $($(1)_MACRO_LIBS)" FLOW_RCX=$(RCX_RULES) \
-           FLOW_TRACKS=$(TRACKS) FLOW_RC=$(WIRE_RC) FLOW_DONT_USE="$(DONT_USE)"
+           FLOW_FAST_LIBS="$(FAST_LIBS) $(subst _slow.lib,_fast.lib,$($(1)_MACRO_LIBS))" FLOW_RCX=$(RCX_RULES) \
+           FLOW_TRACKS=$(TRACKS) FLOW_RC=$(WIRE_RC) FLOW_DONT_USE="$(DONT_USE)" \
+           $(if $(PNR_HOOKS),FLOW_HOOKS="$(PNR_HOOKS)")
 
 # A stage's stamp takes its own script and the shared ones, not the scripts
 # of the other stages.
@@ -123,7 +125,7 @@ STAGE_SCRIPTS = flow/$(1)/$(2).tcl \
 # $(call layout_rules,level,stage,previous database)
 define layout_rules
 $($(1)_BUILD)/$(2).stamp: $(3) FORCE
-	$$(call stamp,$(3) $(call STAGE_SCRIPTS,$(1),$(2)) $($(1)_SDCS),$(1) $(2) $(LANES) $(DONT_USE) $(PNR))
+	$$(call stamp,$(3) $(call STAGE_SCRIPTS,$(1),$(2)) $($(1)_SDCS) $(PNR_HOOKS),$(1) $(2) $(LANES) $(DONT_USE) $(PNR))
 
 $($(1)_BUILD)/$(2).odb: $($(1)_BUILD)/$(2).stamp
 	@echo "$(2): $(1), LANES $(LANES), log $($(1)_BUILD)/$(2).log"
@@ -147,34 +149,51 @@ $(foreach level,$(ROUTED_LEVELS),$(eval $(call layout_rules,$(level),eco,$($(lev
 # ----------------------------------------------------------------------------
 # Finish and hand-off views
 # ----------------------------------------------------------------------------
-# The finish stage writes the final database, DEF, netlist, SPEF and abstract.
-# Each corner's timing view is written in a session of its own, since a
-# session with both corners gives the fast view the slow clock-to-output.
-# The level's macros have no layout and stay empty cells in the GDS.
+# The finish stage writes the final database and DEF, and the netlist, SPEF,
+# constraints and abstract into views/.  Each corner's timing view is written
+# in a session of its own, since a session with both corners gives the fast
+# view the slow clock-to-output.  The level's macros have no layout and stay
+# empty cells in the GDS.
 KIT_GDS       = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 LAYER_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE   ?= python3
 
 # $(call finish_rules,level)
 define finish_rules
-$(call layout_rules,$(1),finish,$($(1)_BUILD)/eco.odb)
+$($(1)_BUILD)/finish.stamp: $($(1)_BUILD)/eco.odb FORCE
+	$$(call stamp,$($(1)_BUILD)/eco.odb $(call STAGE_SCRIPTS,$(1),finish) $($(1)_SDCS) $(PNR_HOOKS),$(1) finish $(LANES) $(PNR))
 
-$($(1)_BUILD)/views/$(1).gds: $($(1)_BUILD)/finish.odb flow/$(1)/views.tcl scripts/merge_gds.py
-	@echo "views: $(1), log $($(1)_BUILD)/views.log"
+$($(1)_BUILD)/final.odb: $($(1)_BUILD)/finish.stamp
+	@echo "finish: $(1), LANES $(LANES), log $($(1)_BUILD)/finish.log"
+	@$(FLOW_ENV) FLOW_INPUT=$($(1)_BUILD)/eco.odb \
+	$(call PNR_RUN,$($(1)_BUILD)/finish.log,flow/$(1)/finish.tcl) > /dev/null \
+	    || { tail -20 $($(1)_BUILD)/finish.log; exit 1; }
+	@cat $($(1)_BUILD)/finish.rpt
+
+$($(1)_BUILD)/views/$(1)_slow.lib $($(1)_BUILD)/views/$(1)_fast.lib &: $($(1)_BUILD)/final.odb flow/$(1)/views.tcl
+	@echo "timing views: $(1), logs $($(1)_BUILD)/views_*.log"
 	@for corner in slow fast; do \
-	    $(FLOW_ENV) FLOW_INPUT=$($(1)_BUILD)/finish.odb FLOW_CORNER=$$$$corner \
+	    $(FLOW_ENV) FLOW_INPUT=$($(1)_BUILD)/final.odb FLOW_CORNER=$$$$corner \
 	    $(call PNR_RUN,$($(1)_BUILD)/views_$$$$corner.log,flow/$(1)/views.tcl) > /dev/null \
-	        || { tail -20 $($(1)_BUILD)/views_$$$$corner.log; exit 1; }; done
-	@$(PYTHON_EXE) scripts/merge_gds.py --def $($(1)_BUILD)/finish.def --tech $(LAYER_TECH) \
-	    $(foreach lef,$(CELL_LEFS) $($(1)_MACRO_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) \
-	    $(foreach macro,$(basename $(notdir $($(1)_MACRO_LEFS))),--empty $(macro)) \
-	    --out $$@ > $($(1)_BUILD)/views.log 2>&1 \
-	    || { tail -20 $($(1)_BUILD)/views.log; exit 1; }
-	@ls -1 $($(1)_BUILD)/views
+	        || { tail -20 $($(1)_BUILD)/views_$$$$corner.log; exit 1; }; \
+	    cat $($(1)_BUILD)/views_$$$$corner.rpt; done
 
-.PHONY: views-$(1)
-views-$(1): $($(1)_BUILD)/views/$(1).gds
-finish-$(1): views-$(1)
+# A level's hardened blocks come in with their own GDS, their macros empty.
+$($(1)_BUILD)/final.gds: $($(1)_BUILD)/final.odb scripts/merge_gds.py $(foreach box,$($(1)_BOXES),$($(box)_BUILD)/final.gds)
+	@echo "gds: $(1), log $($(1)_BUILD)/gds.log"
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $($(1)_BUILD)/final.def --tech $(LAYER_TECH) \
+	    $(foreach lef,$(CELL_LEFS) $($(1)_MACRO_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(KIT_GDS) $(foreach box,$($(1)_BOXES),$($(box)_BUILD)/final.gds),--gds $(gds)) \
+	    $(foreach macro,$(filter-out $($(1)_BOXES),$(basename $(notdir $($(1)_MACRO_LEFS)))) \
+	        $(foreach box,$($(1)_BOXES),$(basename $(notdir $($(box)_MACRO_LEFS)))),--empty $(macro)) \
+	    --out $$@ > $($(1)_BUILD)/gds.log 2>&1 \
+	    || { tail -20 $($(1)_BUILD)/gds.log; exit 1; }
+	@tail -1 $($(1)_BUILD)/gds.log
+	@ln -sf ../final.gds $($(1)_BUILD)/views/$(1).gds
+
+.PHONY: finish-$(1) views-$(1)
+views-$(1): $($(1)_BUILD)/views/$(1)_slow.lib $($(1)_BUILD)/views/$(1)_fast.lib $($(1)_BUILD)/final.gds
+finish-$(1): $($(1)_BUILD)/final.odb views-$(1)
 endef
 $(foreach level,$(ROUTED_LEVELS),$(eval $(call finish_rules,$(level))))
 
@@ -228,22 +247,16 @@ clean-ulc_row clean-ulc: clean-%:
 # ----------------------------------------------------------------------------
 # Top level: partition views and floorplan check
 # ----------------------------------------------------------------------------
-# Views of the placed partition, one session a corner, until the partition's
-# own hand-off views replace them.
+# The top is built on the routed partition's hand-off views: its abstract,
+# written with the final database, and one timing view a corner.
 ulc_PARTITION_VIEWS = $(ulc_PARTITION).lef $(ulc_PARTITION)_slow.lib $(ulc_PARTITION)_fast.lib
 
-$(ulc_PARTITION_VIEWS) &: $(ulc_row_BUILD)/place.odb flow/ulc/views.tcl $(ulc_row_SDC)
-	@mkdir -p $(ulc_BUILD)/views
-	@echo "partition views: ulc_row for ulc, log $(ulc_BUILD)/views/views_*.log"
-	@for corner in slow fast; do \
-	    $(call FLOW_ENV,ulc_row) FLOW_OUT=$(ulc_BUILD)/views FLOW_INPUT=$(ulc_row_BUILD)/place.odb FLOW_CORNER=$$corner \
-	    $(call PNR_RUN,$(ulc_BUILD)/views/views_$$corner.log,flow/ulc/views.tcl) > /dev/null \
-	        || { tail -20 $(ulc_BUILD)/views/views_$$corner.log; exit 1; }; done
+$(ulc_PARTITION).lef: $(ulc_row_BUILD)/final.odb
 
 $(ulc_BUILD)/synth.stamp: $(ulc_PARTITION_VIEWS)
 
 .PHONY: partition-views-ulc
-partition-views-ulc: $(ulc_PARTITION_VIEWS)
+partition-views-ulc: $(ulc_PARTITION_VIEWS) $(ulc_row_BUILD)/final.gds
 
 CHECK_TOP_FLOORPLAN = python3 scripts/check_floorplan.py --level top --config flow/ulc/config.tcl \
                       $(foreach lef,$(CELL_LEFS) $(ulc_MACRO_LEFS),--lef $(lef))
@@ -267,3 +280,8 @@ check-floorplan-ulc-bad: $(ulc_PARTITION).lef
 	    grep -q -- "$$miss" $(ulc_BUILD)/check_floorplan_bad.log || \
 	    { echo "check-floorplan-ulc-bad: no miss for '$$miss'"; exit 1; }; done
 	@echo "check-floorplan-ulc-bad: refused, with every expected miss"
+
+# ----------------------------------------------------------------------------
+# The project's own checks
+# ----------------------------------------------------------------------------
+include signoff/own_checks.mk

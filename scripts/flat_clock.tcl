@@ -1,0 +1,68 @@
+# ============================================================================
+# flat_clock.tcl : core clock insertion delay and skew across the hierarchy
+# ============================================================================
+
+source [file join [file dirname [info script]] flat_session.tcl]
+
+# The specification's limits, in ps
+set insertion_limit 595.0
+set skew_limit      100.0
+set clock_name      [flat_setting FLAT_CLOCK]
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+# Flip-flop and SRAM clock pins of the clock; clock gates pass the clock on
+# and are no sinks.
+set port_arrival [get_property [get_ports $clock_name] arrival_max_rise]
+if {$port_arrival eq ""} { set port_arrival 0.0 }
+set arrivals {}
+set groups {}
+foreach pin [all_registers -rise_clock [get_clocks $clock_name] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set gate 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[sta::is_clock $output]} { set gate 1 }
+    }
+    if {$gate} continue
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq "" || $late eq "INF" || $late eq "-INF"} {
+        flat_miss "no clock arrival at [get_full_name $pin]"
+        continue
+    }
+    set late [expr {$late - $port_arrival}]
+    set name [get_full_name $pin]
+    set group [expr {[lsearch -exact $flat_instances [lindex [split $name /] 0]] >= 0 ? [lindex [split $name /] 0] : $flat_top}]
+    dict lappend groups $group $late
+    lappend arrivals [list $late $name]
+}
+if {![llength $arrivals]} { error "flat: no sink of $clock_name" }
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+set sorted    [lsort -real -index 0 $arrivals]
+set earliest  [lindex $sorted 0]
+set latest    [lindex $sorted end]
+set insertion [lindex $latest 0]
+set skew      [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+
+flat_line "corner" [flat_setting FLAT_CORNER]
+flat_line "sinks of $clock_name" [llength $arrivals]
+dict for {group times} $groups {
+    set times [lsort -real $times]
+    flat_line "  $group" "[format %.1f [lindex $times 0]]-[format %.1f [lindex $times end]]" "ps ([llength $times] sinks)"
+}
+flat_line "insertion delay, latest" [format %.1f $insertion] "ps at [lindex $latest 1]"
+flat_line "insertion delay, earliest" [format %.1f [lindex $earliest 0]] "ps at [lindex $earliest 1]"
+flat_line "skew over all sinks" [format %.1f $skew] ps
+
+if {$insertion > $insertion_limit} {
+    flat_miss "insertion delay [format %.1f $insertion] ps is over $insertion_limit ps"
+}
+if {$skew > $skew_limit} {
+    flat_miss "skew [format %.1f $skew] ps is over $skew_limit ps"
+}
+puts $flat_report "flat_clock: [expr {$flat_misses ? "FAIL" : "PASS"}]"
+close $flat_report
+if {$flat_misses} { exit 1 }

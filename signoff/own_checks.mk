@@ -1,0 +1,268 @@
+# ============================================================================
+# own_checks.mk : the project's own checks beside the sign-off command
+# ============================================================================
+
+CHECK_THREADS ?= 2
+PYTHON        ?= python3
+
+BUILD_CHECKS  = build/checks$(VARIANT)
+check_dir     = $(BUILD_CHECKS)/$(1)
+
+# Layout tool in the checks' own thread count
+check_pnr     = $(let THREADS,$(CHECK_THREADS),$(call PNR_RUN,$(1),$(2)))
+
+# Latest layout database and DEF of a level
+latest_database = $(firstword $(wildcard $(addprefix $($(1)_BUILD)/,final.odb place.odb)))
+latest_layout   = $(firstword $(wildcard $(addprefix $($(1)_BUILD)/,final.def place.def synth.v)))
+
+# Netlist of a layout database: $(call write_netlist,database,netlist)
+write_netlist = mkdir -p $(dir $(2)) && NETLIST_DATABASE=$(1) NETLIST_OUTPUT=$(2) \
+                $(call check_pnr,$(2:.v=.log),scripts/write_netlist.tcl) > /dev/null \
+                || { tail -20 $(2:.v=.log); exit 1; }
+
+# A bad case must fail with the expected message:
+# $(call expect_failure,label,command,message)
+expect_failure = mkdir -p $(BUILD_CHECKS); \
+                 if $(2) > $(BUILD_CHECKS)/expect.log 2>&1; then echo "$(1): the bad case passed"; exit 1; fi; \
+                 grep -qF -- "$(3)" $(BUILD_CHECKS)/expect.log \
+                     || { tail -20 $(BUILD_CHECKS)/expect.log; echo "$(1): failed without '$(3)'"; exit 1; }; \
+                 echo "$(1): refused as expected"
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+# The top's own check reads its partition as a netlist too, so the
+# partition's timing view stays out of the top's libraries here.
+ulc_row_CLOCKS     = clk
+ulc_row_CHAINS     = 4
+ulc_row_LEVEL      = partition
+ulc_row_NETLISTS   = ulc_row
+ulc_row_CHECK_LIBS = $(ulc_row_MACRO_LIBS)
+ulc_row_MODELS     = tb/models/fakeregfile_32x46.sv
+
+ulc_CLOCKS         = clk dl_clk reg_clk
+ulc_CHAINS         = 20
+ulc_LEVEL          = top
+ulc_NETLISTS       = ulc ulc_row
+ulc_CHECK_LIBS     = $(filter-out %/ulc_row_slow.lib,$(ulc_MACRO_LIBS)) $(ulc_row_MACRO_LIBS)
+ulc_MODELS         = tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_32x46.sv
+
+KIT_MODELS    = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+CHECK_LIBS    = $(foreach lib,$(SLOW_LIBS) $($(1)_CHECK_LIBS),--lib $(lib))
+
+# Netlists of a level and of the partitions below it, from their latest databases
+level_netlists = $(foreach level,$($(1)_NETLISTS),$(call write_netlist,$(or $(call latest_database,$(level)),$($(level)_BUILD)/final.odb),$(call check_dir,$(1))/netlists/$(level).v);)
+netlist_files  = $(foreach level,$($(1)_NETLISTS),$(call check_dir,$(1))/netlists/$(level).v)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed partition with the RTL
+# ----------------------------------------------------------------------------
+# Scan is compared in func: scan_en and scan_mode held at 0, and scan_out
+# left out of both sides.
+EQUIV_JOB = $(PYTHON) tools/equiv.py --synth "$(SYNTH_TOOL)" --equiv "$(EQUIV)" \
+            --threads $(CHECK_THREADS) --budget 3600 \
+            --design designs/ulc_row.json --top ulc_row --define ULC_LANES=$(LANES) \
+            $(call CHECK_LIBS,ulc_row) \
+            --remove-port scan_out --hold scan_en=0 --hold scan_mode=0 --clock clk \
+            --netlist $(call check_dir,ulc_row)/place.v
+
+.PHONY: equiv-ulc_row equiv-bad
+equiv-ulc_row: $(ulc_row_BUILD)/place.odb
+	@$(call write_netlist,$<,$(call check_dir,ulc_row)/place.v)
+	$(EQUIV_JOB) --work $(call check_dir,ulc_row)/equiv
+
+# Two accumulator bits with their D nets exchanged must be proved different.
+equiv-bad: $(ulc_row_BUILD)/place.odb
+	@$(call write_netlist,$<,$(call check_dir,ulc_row)/place.v)
+	$(EQUIV_JOB) --work $(call check_dir,ulc_row)/equiv_bad --swap tests/cases/equiv_swap.txt
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+.PHONY: $(foreach level,$(LEVELS),check-slvt-$(level)) check-slvt-bad
+$(foreach level,$(LEVELS),check-slvt-$(level)): check-slvt-%:
+	@mkdir -p $(call check_dir,$*)
+	$(PYTHON) scripts/check_slvt.py --report $(call check_dir,$*)/slvt.rpt \
+	    $(or $(call latest_layout,$*),$($*_BUILD)/final.def)
+
+# Over the limit, unreadable and missing inputs must each fail.
+check-slvt-bad:
+	@$(call expect_failure,slvt over the limit,$(PYTHON) scripts/check_slvt.py tests/cases/slvt_bad.v,SLVT share 30.00 %)
+	@$(call expect_failure,slvt unreadable netlist,$(PYTHON) scripts/check_slvt.py tests/cases/slvt_unparsed.v,cannot read)
+	@$(call expect_failure,slvt missing netlist,$(PYTHON) scripts/check_slvt.py tests/cases/missing.v,no file)
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+# Chains are traced from the netlist, then a simulation shifts a random fill,
+# a walking one and more random bits through all chains at once, with
+# scan_en and scan_mode at 1 and every clock running.
+.PHONY: $(foreach level,$(LEVELS),scan-shift-$(level)) scan-shift-bad
+$(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
+	@$(call level_netlists,$*)
+	$(PYTHON) scripts/scan_shift.py --top $* --chains $($*_CHAINS) $(foreach clock,$($*_CLOCKS),--clock $(clock)) \
+	    $(foreach netlist,$(call netlist_files,$*),--netlist $(netlist)) $(call CHECK_LIBS,$*) \
+	    --out $(call check_dir,$*)/scan | tee $(call check_dir,$*)/scan_chains.rpt
+	@$(SIM) $(KIT_MODELS) $($*_MODELS) -f $(call check_dir,$*)/scan/netlists.f --top scan_shift_tb \
+	    > $(call check_dir,$*)/scan_shift.log 2>&1 || { tail -25 $(call check_dir,$*)/scan_shift.log; exit 1; }
+	@grep "SCAN SHIFT PASS" $(call check_dir,$*)/scan_shift.log
+
+# A flop left out of shift must fail the simulation; a missing netlist the trace.
+SCAN_BAD = $(PYTHON) scripts/scan_shift.py --top scan_bad --chains 2 --clock clk $(call CHECK_LIBS,ulc_row) \
+           --out $(BUILD_CHECKS)/cases/scan_bad
+
+scan-shift-bad:
+	@$(SCAN_BAD) --netlist tests/cases/scan_bad.v > /dev/null
+	@$(call expect_failure,scan flop out of shift,$(SIM) $(KIT_MODELS) -f $(BUILD_CHECKS)/cases/scan_bad/netlists.f --top scan_shift_tb,SCAN SHIFT FAIL)
+	@$(call expect_failure,scan missing netlist,$(SCAN_BAD) --netlist tests/cases/missing.v,no file)
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+# The RTL at the build's LANES, then the top's latest netlist with its
+# partitions.
+XCHECK_RTL = +define+ULC_LANES=$(LANES) $(RTL) tb/models/ICGx1_ASAP7_75t_R.sv \
+             tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_32x46.sv
+
+.PHONY: xcheck xcheck-netlist xcheck-bad
+xcheck:
+	@mkdir -p $(BUILD_CHECKS)
+	@$(SIM) $(XCHECK_RTL) tb/ulc_xcheck_tb.sv --top ulc_xcheck_tb > $(BUILD_CHECKS)/xcheck.log 2>&1 \
+	    || { tail -25 $(BUILD_CHECKS)/xcheck.log; exit 1; }
+	@grep "XCHECK PASS" $(BUILD_CHECKS)/xcheck.log
+
+# The kit's models name the RVT cells alone, and the flavours share their
+# function, so the simulated copy takes every cell at RVT.
+sim_netlists = $(foreach netlist,$(call netlist_files,$(1)),sed -E 's/\b(\w+_ASAP7_75t_)(L|SL)\b/\1R/g' $(netlist) > $(netlist:.v=_sim.v);)
+
+xcheck-netlist:
+	@$(call level_netlists,ulc)
+	@$(call sim_netlists,ulc)
+	@$(SIM) $(KIT_MODELS) $(ulc_MODELS) $(patsubst %.v,%_sim.v,$(call netlist_files,ulc)) tb/ulc_xcheck_tb.sv --top ulc_xcheck_tb \
+	    > $(call check_dir,ulc)/xcheck_netlist.log 2>&1 || { tail -25 $(call check_dir,ulc)/xcheck_netlist.log; exit 1; }
+	@grep "XCHECK PASS" $(call check_dir,ulc)/xcheck_netlist.log
+
+# CTRL.ENABLE left out of the reset must show an unknown samp_ready.
+xcheck-bad:
+	@$(call expect_failure,xcheck unreset ENABLE,$(SIM) $(subst rtl/ulc_reg_file.sv,tests/cases/xcheck_bad_reg_file.sv,$(XCHECK_RTL)) \
+	    tb/ulc_xcheck_tb.sv --top ulc_xcheck_tb,samp_ready x)
+
+# ----------------------------------------------------------------------------
+# Manufacturability rule report
+# ----------------------------------------------------------------------------
+RULE_REPORT = $(PYTHON) scripts/rule_report.py $(foreach lef,$(CELL_LEFS) $($(1)_MACRO_LEFS),--lef $(lef)) \
+              $(call CHECK_LIBS,$(1)) $(foreach clock,$($(1)_CLOCKS),--clock $(clock)) \
+              $(foreach box,$($(1)_BOXES),--block $(box)) --level $($(1)_LEVEL)
+
+.PHONY: $(foreach level,$(LEVELS),rule-report-$(level)) rule-report-bad
+$(foreach level,$(LEVELS),rule-report-$(level)): rule-report-%:
+	@mkdir -p $(call check_dir,$*)
+	$(call RULE_REPORT,$*) --def $($*_BUILD)/final.def --report $(call check_dir,$*)/rule_report.rpt
+
+# One miss of each rule, an unreadable DEF and a missing one
+RULE_BAD = $(PYTHON) scripts/rule_report.py $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(call CHECK_LIBS,ulc_row) \
+           --clock clk --level top
+
+rule-report-bad:
+	@$(call expect_failure,rule report faults,$(RULE_BAD) --def tests/cases/rule_bad.def,clock net clock_middle)
+	@grep -qF "listed cell u_wide lacks its padding" $(BUILD_CHECKS)/expect.log
+	@grep -qF "M7 shape of VDD at x 2.560" $(BUILD_CHECKS)/expect.log
+	@$(call expect_failure,rule report unreadable DEF,$(RULE_BAD) --def tests/cases/rule_unparsed.def,unknown statement)
+	@$(call expect_failure,rule report missing DEF,$(RULE_BAD) --def tests/cases/missing.def,no file)
+
+# ----------------------------------------------------------------------------
+# Flat clock tree and timing across the hierarchy
+# ----------------------------------------------------------------------------
+# FLAT_STAGE = final reads the levels' final netlists and extracted SPEF
+# (views/LEVEL.v and .spef, else final.v and .spef); place writes netlists
+# from the placed databases and estimates their parasitics, for a first look.
+FLAT_STAGE   ?= final
+FLAT_CORNERS  = slow fast
+FLAT_MODES    = func shift
+flat_libs     = $(if $(filter fast,$(1)),$(FAST_LIBS),$(SLOW_LIBS)) $(ulc_CHECK_LIBS)
+FLAT_DIR      = $(call check_dir,ulc)/flat_$(FLAT_STAGE)
+
+ifeq ($(FLAT_STAGE),place)
+FLAT_NETLISTS = $(FLAT_DIR)/ulc.v $(FLAT_DIR)/ulc_row.v
+flat_spef     = $(FLAT_DIR)/$(1).spef
+else
+flat_final    = $(firstword $(wildcard $(addprefix $($(1)_BUILD)/,views/$(1).$(2) final.$(2))) $($(1)_BUILD)/views/$(1).$(2))
+FLAT_NETLISTS = $(call flat_final,ulc,v) $(call flat_final,ulc_row,v)
+flat_spef     = $(call flat_final,$(1),spef)
+endif
+
+FLAT_ENV = FLAT_TOP=ulc FLAT_BLOCK=ulc_row FLAT_NETLISTS="$(FLAT_NETLISTS)" \
+           FLAT_TOP_SPEF=$(call flat_spef,ulc) FLAT_BLOCK_SPEF=$(call flat_spef,ulc_row)
+
+# $(call flat_run,script,corner,mode,report)
+flat_run = $(FLAT_ENV) FLAT_LIBS="$(call flat_libs,$(2))" FLAT_CORNER=$(2) FLAT_SDC=constraints/ulc_$(3).sdc \
+           FLAT_CLOCK=clk FLAT_REPORT=$(4) $(call check_pnr,$(4:.rpt=.log),$(1)) > /dev/null
+
+.PHONY: flat-inputs flat-clock flat-timing flat-bad
+flat_estimate = ESTIMATE_DATABASE=$($(1)_BUILD)/place.odb ESTIMATE_SPEF=$(FLAT_DIR)/$(1).spef ESTIMATE_RC=$(WIRE_RC) \
+                ESTIMATE_LIBS="$(SLOW_LIBS) $($(1)_MACRO_LIBS)" ESTIMATE_SDC=$($(1)_SDC) \
+                $(call check_pnr,$(FLAT_DIR)/$(1)_spef.log,scripts/estimate_parasitics.tcl) > /dev/null \
+                || { tail -20 $(FLAT_DIR)/$(1)_spef.log; exit 1; }
+
+flat-inputs:
+	@mkdir -p $(FLAT_DIR)
+ifeq ($(FLAT_STAGE),place)
+	@$(foreach level,ulc ulc_row,$(call write_netlist,$($(level)_BUILD)/place.odb,$(FLAT_DIR)/$(level).v); $(call flat_estimate,$(level));)
+endif
+
+# Each corner and mode in a session of its own; every session runs, and any
+# miss fails.
+flat_clock_run  = $(call flat_run,scripts/flat_clock.tcl,$(1),func,$(FLAT_DIR)/clock_$(1).rpt) || failed=1; \
+                  cat $(FLAT_DIR)/clock_$(1).rpt 2>/dev/null || { tail -5 $(FLAT_DIR)/clock_$(1).log; failed=1; };
+flat_timing_run = echo "== $(2), $(1)"; \
+                  $(call flat_run,scripts/flat_timing.tcl,$(1),$(2),$(FLAT_DIR)/timing_$(2)_$(1).rpt) || failed=1; \
+                  cat $(FLAT_DIR)/timing_$(2)_$(1).rpt 2>/dev/null || { tail -5 $(FLAT_DIR)/timing_$(2)_$(1).log; failed=1; };
+
+flat-clock: flat-inputs
+	@failed=0; $(foreach corner,$(FLAT_CORNERS),$(call flat_clock_run,$(corner))) exit $$failed
+
+flat-timing: flat-inputs
+	@failed=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_timing_run,$(corner),$(mode)))) exit $$failed
+
+# A top flop behind forty buffers must fail both the tree and the timing.
+FLAT_BAD = FLAT_TOP=flat_bad_top FLAT_BLOCK=flat_bad_block \
+           FLAT_NETLISTS="tests/cases/flat_bad_top.v tests/cases/flat_bad_block.v" \
+           FLAT_TOP_SPEF=tests/cases/flat_bad.spef FLAT_BLOCK_SPEF=tests/cases/flat_bad.spef \
+           FLAT_LIBS="$(SLOW_LIBS)" FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_bad.sdc FLAT_CLOCK=clk
+
+flat-bad:
+	@$(call expect_failure,flat clock late top flop,$(FLAT_BAD) FLAT_REPORT=$(BUILD_CHECKS)/flat_bad_clock.rpt \
+	    $(call check_pnr,$(BUILD_CHECKS)/flat_bad_clock.log,scripts/flat_clock.tcl),)
+	@grep -qF "miss: skew" $(BUILD_CHECKS)/flat_bad_clock.rpt && echo "flat clock: skew miss found"
+	@$(call expect_failure,flat timing late top flop,$(FLAT_BAD) FLAT_REPORT=$(BUILD_CHECKS)/flat_bad_timing.rpt \
+	    $(call check_pnr,$(BUILD_CHECKS)/flat_bad_timing.log,scripts/flat_timing.tcl),)
+	@grep -qF "miss: setup slack" $(BUILD_CHECKS)/flat_bad_timing.rpt && echo "flat timing: setup miss found"
+	@$(call expect_failure,flat missing SPEF,$(FLAT_BAD) FLAT_TOP_SPEF=tests/cases/missing.spef FLAT_REPORT=$(BUILD_CHECKS)/flat_bad_missing.rpt \
+	    $(call check_pnr,$(BUILD_CHECKS)/flat_bad_missing.log,scripts/flat_clock.tcl),)
+	@grep -qF "no file tests/cases/missing.spef" $(BUILD_CHECKS)/flat_bad_missing.log && echo "flat: missing SPEF refused"
+
+# ----------------------------------------------------------------------------
+# All own checks
+# ----------------------------------------------------------------------------
+# Every check runs, even after a failure, and the run fails if any failed.
+# Partition utilization and the top's channel widths belong to the floorplan
+# checks, which rebuild the placement when it is out of date, so they are
+# not run from here.
+OWN_CHECKS_BAD = equiv-bad check-slvt-bad scan-shift-bad xcheck-bad rule-report-bad flat-bad
+OWN_CHECKS     = equiv-ulc_row $(foreach level,$(LEVELS),check-slvt-$(level)) \
+                 $(foreach level,$(LEVELS),scan-shift-$(level)) xcheck xcheck-netlist \
+                 $(foreach level,$(LEVELS),rule-report-$(level)) flat-clock flat-timing
+
+.PHONY: own-checks own-checks-bad
+own-checks-bad:
+	@failed=""; for check in $(OWN_CHECKS_BAD); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own-checks-bad: failed:$$failed"; exit 1; fi; \
+	echo "own-checks-bad: every check refused its bad case"
+
+own-checks:
+	@failed=""; for check in own-checks-bad $(OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: all passed"
