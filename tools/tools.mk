@@ -22,3 +22,6 @@ EQUIV          = $(EQUIV_TOOL) --config
 
 # Versions, for the run records
 TOOL_VERSIONS  = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# Hooks of the layout tool's own commands, sourced by the flow's stages
+PNR_HOOKS      = tools/hooks/net_layers.tcl
