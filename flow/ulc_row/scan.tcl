@@ -125,7 +125,10 @@ proc scan_stitch {flops inputs outputs buffer_master {strip_height 2.16}} {
             set driving [lmap t [$driver getITerms] { expr {[$t isOutputSignal] && [$t getNet] ne "NULL"} }]
             if {1 ni $driving} { odb::dbInst_destroy $driver }
         }
-        set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] ${output}_buffer]
+        # A name without brackets: written raw, they read as a bus index in
+        # the parasitics, which then miss the buffer's nets.
+        regsub -all {[^A-Za-z0-9_]} $output _ stem
+        set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] ${stem}_buffer]
         foreach term [$buffer getITerms] {
             if {[$term isOutputSignal]} { $term connect $port_net }
             if {[$term isInputSignal]}  { $term connect $from }

@@ -1,0 +1,47 @@
+# ============================================================================
+# views.tcl : timing view of the routed partition at one corner
+# ============================================================================
+
+set out    $::env(FLOW_OUT)
+set top    $::env(FLOW_TOP)
+set corner $::env(FLOW_CORNER)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+# One corner a session: with both loaded, the fast view takes the slow
+# clock-to-output.
+set libraries [dict get {slow FLOW_LIBS fast FLOW_FAST_LIBS} $corner]
+foreach lib $::env($libraries) { read_liberty $lib }
+read_db $::env(FLOW_INPUT)
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The view is written from the constraints less their set_driving_cell
+# lines, since the model would count the clock port's driver into every arc
+# and the top times its own driver anyway.
+set source [open $::env(FLOW_SDC)]
+set lines  [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell\s}]
+close $source
+set sdc $out/views/${top}_views.sdc
+set sink [open $sdc w]
+puts $sink [join $lines \n]
+close $sink
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_RC)
+
+# ----------------------------------------------------------------------------
+# View
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(FLOW_RCX) -for_timing
+write_timing_model -library_name ${top}_$corner -cell_name $top $out/views/${top}_$corner.lib
+
+set report [open $out/views_$corner.rpt w]
+puts $report [format "%-28s %12.1f ps" "setup wns" [sta::worst_slack -max]]
+puts $report [format "%-28s %12.1f ps" "hold wns" [sta::worst_slack -min]]
+puts $report [format "%-28s %12.1f ps" "clock mean arrival" [mean_clock_arrival clk]]
+close $report
