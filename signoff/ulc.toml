@@ -48,7 +48,7 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 name = "ulc_row"
 lef  = "build/ulc_row/views/ulc_row.lef"
 gds  = "build/ulc_row/final.gds"
-lib  = { slow = "build/ulc_row/views/ulc_row_ss.lib", fast = "build/ulc_row/views/ulc_row_ff.lib" }
+lib  = { slow = "build/ulc_row/views/ulc_row_slow.lib", fast = "build/ulc_row/views/ulc_row_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings

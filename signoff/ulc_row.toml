@@ -58,6 +58,15 @@ output_ns = [0.0, 5.0]
 name  = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
+# The top's factor RAMs, for the bench that tests the partition in place
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
