@@ -12,17 +12,21 @@ The plan of Phlogopite-ULC was reviewed before the design work, by reviewers
 who had no part in it, and the corrected plan was reviewed again. Every
 finding was shown with a concrete failing case, and the plan was fixed where
 the table gives a fix. Findings 1 to 14 come from the first review and 15 to
-17 from the second. Testbench runs are named by their arguments, and a run
-marked planned is still to come.
+17 from the second.
 
-The findings are listed below.
+Each finding is covered by a testbench run, named by its argument (test=),
+by one of the project's own checks, named by its make target, or by a
+sign-off run of the partition (signoff/ulc_row.toml) or the top
+(signoff/ulc.toml). The testbench runs at LANES = 5, and the same bench is
+built at LANES = 4 from the file list tb/lanes4.f. An item marked planned
+does not exist yet. The findings are listed below.
 
-===  ==============================================  ========  ============================================  ==================================
+===  ==============================================  ========  ============================================  ========================================
 No.  Failing case                                    Severity  Fix or reason for none                        Covered by
-===  ==============================================  ========  ============================================  ==================================
-1    A 137-PRB symbol has 35 groups, so its last     serious   A half bit toggles at every group start,      test=workload at 137 PRBs over
-     group (34) and the next symbol's group 0 are              across symbols too, travels on seq_half and   several symbols, test=lanes5
-     both even. With the weight-buffer half taken              selects both reads and writes
+===  ==============================================  ========  ============================================  ========================================
+1    A 137-PRB symbol has 35 groups, so its last     serious   A half bit toggles at every group start,      test=workload at 137 PRBs over several
+     group (34) and the next symbol's group 0 are              across symbols too, travels on seq_half and   symbols, at LANES = 5 and in the bench
+     both even. With the weight-buffer half taken              selects both reads and writes                 built at LANES = 4 (tb/lanes4.f)
      from the group's parity, the prefetch of group            (Specification, section 4.4).
      0 overwrites the half that group 34 is still
      reading, and the last PRBs of every symbol are
@@ -33,9 +37,9 @@ No.  Failing case                                    Severity  Fix or reason for
      dl_in_valid, the ninth word leaves twice and              flip-flops are not gated (Interface, section
      the tenth is lost.                                        6).
 3    rst_n alone falls just after the clk side has   serious   rst_n is synchronized into reg_clk and        test=reset_core, test=reset_reg,
-     raised its acknowledge. The reg_clk side sees             reg_rst_n into clk, both sides of the         test=reset_all, each cutting an
-     a pulse of about 1 ns and either acknowledges             handshake are held cleared while either       access in every phase and then
-     a cleared write or repeats the access, and                reset is asserted, each reset lasts at least  making a new one
+     raised its acknowledge. The reg_clk side sees             reg_rst_n into clk, both sides of the         test=reset_all, each cutting an access
+     a pulse of about 1 ns and either acknowledges             handshake are held cleared while either       in every phase and then making a new one
+     a cleared write or repeats the access, and                reset is asserted, each reset lasts at least
      every later access is then acknowledged by the            40 ns, and the outcome of a cut access is
      one before it.                                            stated (Interface, sections 7 and 8).
 4    The first symbol after rst_n, or a samp_sos at  serious   samp_sos frames the block. The first one      test=framing, test=reset_core,
@@ -45,52 +49,54 @@ No.  Failing case                                    Severity  Fix or reason for
      good, or the new symbol was combined with the             missing markers (Interface, section 2.5).
      old groups.
 5    rst_n falls 0.5 ns before an edge while         moderate  samp_ready, fac_ready, reg_ack and            test=reset_core, test=reset_reg,
-     samp_ready or fac_ready is high. The                      dl_out_valid each pass an AND gate with       test=reset_dl, test=reset_all,
-     registered ready is still 1 at that edge, so              their domain's synchronized reset after the   each asserting the reset in the
-     the host completes a transfer that the reset              flip-flop, so they fall with the reset        cycle before an accepting edge
+     samp_ready or fac_ready is high. The                      dl_out_valid each pass an AND gate with       test=reset_dl, test=reset_all, each
+     registered ready is still 1 at that edge, so              their domain's synchronized reset after the   asserting the reset in the cycle before
+     the host completes a transfer that the reset              flip-flop, so they fall with the reset        an accepting edge
      discards, and a lost factor word leaves a                 (Specification, section 10).
      stale entry for the rest of the slot.
      dl_out_valid and reg_ack behave the same way.
-6    Four weight buffers of 16.8 um in one column    serious   The weight buffers sit in two facing          scripts/check_floorplan.py in CI
-     need 67.2 um plus halos in a 67 um partition,             columns, 33.6 um tall (50.4 um at LANES =     for macros, channels and pin sides
-     and 84 um at LANES = 5. The outline as first              5). The outline is derived as twice the       (planned), the first placement's
-     stated also left a 15 um channel against the              partition height plus a 12 um channel, 292 x  record in runs/ (planned)
-     limit of 12 um.                                           146 um (Specification, section 5).
-7    On synthesized cells LANES = 5 came nearer      moderate  LANES is chosen on placed instances at the    test=lanes5, test=workload,
-     120,000, but synthesized cells are not placed             first placement, with both counts recorded.   test=factor_collide, the first
-     instances, and at LANES = 5 the shortest group            The expansion budget is 128 cycles, so both   placement's record (planned)
-     of 156 cycles left little over an expansion               values work, and the planned expansion takes
-     budget of 150.                                            36 cycles (Specification, section 4.5).
-8    A core sized to 54% from the plain netlist      moderate  Utilization is measured after the scan swap   scripts/check_floorplan.py in CI
-     reads about 58% after the scan swap (+2.7                 and the taps, and the core is sized from the  (planned)
+6    Four weight buffers of 16.8 um in one column    serious   The weight buffers sit in two facing          scripts/check_floorplan.py at both
+     need 67.2 um plus halos in a 67 um partition,             columns, of 3 and 2 buffers and 50.4 um tall  levels (make check-floorplan-ulc_row and
+     and 84 um at LANES = 5. The outline as first              at LANES = 5 (2 and 2, 33.6 um, at LANES =    check-floorplan-ulc), for macros,
+     stated also left a 15 um channel against the              4). The outline is derived from the built     channels and pin sides
+     limit of 12 um.                                           partition as twice its height plus a channel
+                                                               of 11.88 um, 335.88 x 167.94 um
+                                                               (Specification, section 5).
+7    On synthesized cells LANES = 5 came nearer      moderate  LANES is chosen on placed instances at the    the first placement's counts at both
+     120,000, but synthesized cells are not placed             first placement, with both counts recorded,   values (Specification, section 2.1),
+     instances, and at LANES = 5 the shortest group            and is 5 (Specification, section 2.1). The    test=workload and test=factor_collide at
+     of 156 cycles left little over an expansion               expansion budget is 128 cycles, so both       LANES = 5 and in the bench built at
+     budget of 150.                                            values work, and the expansion takes 36       LANES = 4 (tb/lanes4.f), the run record
+                                                               cycles (Specification, section 4.5).          in runs/ (planned)
+8    A core sized to 54% from the plain netlist      moderate  Utilization is measured after the scan swap   scripts/check_floorplan.py (make check-
+     reads about 58% after the scan swap (+2.7                 and the taps, and the core is sized from the  floorplan-ulc_row)
      points), the taps (+0.3) and the hold buffers             scan netlist (Specification, section 5.1).
      on the weight buffers' inputs (+0.9).
-9    The locked register-port budget matched         moderate  The locked entry names the six register-port  the top's sign-off timing run,
-     reg_clk and reg_rst_n by prefix and gave them             signals.                                      port budgets (planned)
+9    The locked register-port budget matched         moderate  The locked entry names the six register-port  the port budget check of the top's sign-
+     reg_clk and reg_rst_n by prefix and gave them             signals.                                      off run (signoff/ulc.toml)
      a 5 ns input delay.
 10   137 PRBs need 137 x 12 x 28,000 = 46.03 M       moderate  The locked goal is 46.1 M/s, and the          test=workload, which prints the
-     subcarriers/s, more than the 45.9 M/s of an               workload runs at 137 PRBs.                    sustained rate
-     even split of the carrier.
-11   A top of 292 x 170 um passed every check,       moderate  A locked goal holds the die's width over      the die_aspect goal of the top's
-     although the outline must be 2:1.                         height between 1.99 and 2.01.                 sign-off run (planned),
-                                                                                                             scripts/check_floorplan.py
-                                                                                                             (planned)
-12   The cell ceilings are twice each level's        moderate  No change. The ceiling only stops a runaway   the first placement's record
-     estimate (54,000 and 24,000), and the size                synthesis. The size is held by the placed-    (planned),
-     check allows 1.5 times that.                              instance count against 120,000, the 54%       scripts/check_floorplan.py
-                                                               utilization and, from RTL freeze, a goal on   (planned)
+     subcarriers/s, more than the 45.9 M/s of an               workload runs at 137 PRBs.                    sustained rate, and the goal of the
+     even split of the carrier.                                                                              top's sign-off run
+11   A top of 292 x 170 um passed every check,       moderate  A locked goal holds the die's width over      the die_aspect goal of the top's sign-
+     although the outline must be 2:1.                         height between 1.99 and 2.01.                 off run, scripts/check_floorplan.py at
+                                                                                                             the top (make check-floorplan-ulc)
+12   The cell ceilings are twice each level's        moderate  No change. The ceiling only stops a runaway   the first placement's counts
+     estimate (54,000 and 24,000), and the size                synthesis. The size is held by the placed-    (Specification, section 2.1), the size
+     check allows 1.5 times that.                              instance count against 120,000, the 54%       check of both levels' sign-off runs,
+                                                               utilization and, from RTL freeze, a goal on   scripts/check_floorplan.py
                                                                die area.
-13   The partition's port budgets and its            moderate  No change. The budgets are the project's own  flat timing across the hierarchy
-     utilization are not among the locked limits.              split of each boundary path (Specification,   (planned),
-                                                               section 6.5), kept in the partition's         scripts/check_floorplan.py
-                                                               configuration and held by flat timing.        (planned)
+13   The partition's port budgets and its            moderate  No change. The budgets are the project's own  the partition's sign-off run
+     utilization are not among the locked limits.              split of each boundary path (Specification,   (signoff/ulc_row.toml), make flat-
+                                                               section 6.5), kept in the partition's         timing, scripts/check_floorplan.py
+                                                               configuration and held by flat timing.
                                                                Utilization is measured by the project's
                                                                script, because the sign-off figure counts
                                                                the bounding box.
-14   psum_* into the four-way adder and the          note      No change to the plan. Both are read from     the first placement's record and
-     partition's 230 ps clock budget close only on             the first placement, and the split of the     flat timing (planned)
-     estimate, with 20 to 40 ps of margin.                     psum_* path is stated (Specification,
-                                                               section 6.5).
+14   psum_* into the four-way adder and the          note      No change to the plan. Both are read from     the routed layouts of 2026-12-25 (psum_*
+     partition's 230 ps clock budget close only on             the layouts, and the split of the psum_*      slack 87 ps and the partition's tree 166
+     estimate, with 20 to 40 ps of margin.                     path is stated (Specification, sections 6.3   to 183 ps at SS), make flat-timing, make
+                                                               and 6.5).                                     flat-clock
 15   CTRL.SLOT is written after the prefetch of      serious   At every expected samp_sos CTRL.SLOT is       test=framing, test=workload
      group 0 has started and before the next                   compared with the prefetched group 0's slot,
      samp_sos. The prefetch keeps the old slot, so             and group 0 is expanded again if they
@@ -101,12 +107,13 @@ No.  Failing case                                    Severity  Fix or reason for
      handshake in the middle of a register write,              synchronizer, which delays its assertion
      which can then be torn.                                   too, so a write that has begun is completed
                                                                (Specification, section 10).
-17   The weight read of entry {half, 0} is clocked   serious   seq_half carries the next subcarrier's half   test=workload, test=gaps,
-     one edge after the start, before seq_start has            at least 2 cycles ahead, and the idle read    test=lanes5
-     reached the lanes, so the first weight read of            address is {seq_half, 0} (Specification,
+17   The weight read of entry {half, 0} is clocked   serious   seq_half carries the next subcarrier's half   test=workload, test=gaps, at LANES = 5
+     one edge after the start, before seq_start has            at least 2 cycles ahead, and the idle read    and in the bench built at LANES = 4
+     reached the lanes, so the first weight read of            address is {seq_half, 0} (Specification,      (tb/lanes4.f)
      every group came from the previous group's                section 3.3).
      half.
-===  ==============================================  ========  ============================================  ==================================
+===  ==============================================  ========  ============================================  ========================================
+
 
 Findings 9 to 11 were fixed in the locked limits rather than in the design.
 Findings 12 to 14 led to no change, for the reasons given, and remain

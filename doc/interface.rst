@@ -15,8 +15,9 @@ stages on dl_clk and shares nothing with the rest of the block.
 This document gives everything that can be seen at the ports and registers.
 The arithmetic behind each layer sample is given in the Phlogopite-ULC
 Specification, section 1, and the internal schedule in its section 3. LANES
-(4 or 5) is read from the ID register, and C = ceil(64 / LANES) is 16 at
-LANES = 4 and 13 at LANES = 5.
+is read from the ID register. The block is built with LANES = 5, and the RTL
+also builds with LANES = 4. C = ceil(64 / LANES) is 13 at LANES = 5 and 16 at
+LANES = 4.
 
 Edges are rising clock edges. A transfer on a valid/ready port takes place at
 an edge where valid and ready are both high. Edge numbers in this document
@@ -70,8 +71,10 @@ Test           scan_out      out  20     chain    south  5.0     scan chain outp
 
 The test ports' budget of 5.0 ns applies in shift mode, in which all three
 clocks run at 10 ns. In functional mode scan_en and scan_mode are held at 0,
-and scan_in and scan_out are given 0.40 ns against the clock of their chain
-so that no port is left unconstrained. The chains are listed in section 9.
+and scan_in and scan_out take the budget of their chain's clock, so that no
+port is left unconstrained: 0.40 ns for chains 0 to 17 (clk), 0.41 ns for
+chain 18 (dl_clk) and 5.0 ns for chain 19 (reg_clk). The chains are listed
+in section 9.
 
 Every input is registered in the block at its first flip-flop, and every
 output comes from a flip-flop. samp_ready, fac_ready, reg_ack and
@@ -120,8 +123,8 @@ expects as beat 7 is accepted under these conditions even if it carries
 samp_sos, and is then handled as an early samp_sos.
 
 With samp_valid held high and the weights ready, starts are exactly C edges
-apart. One subcarrier is combined every C cycles, which is 62.5 M
-subcarriers/s at LANES = 4 and 76.9 M subcarriers/s at LANES = 5.
+apart. One subcarrier is combined every C cycles, which is 76.9 M
+subcarriers/s at LANES = 5 (62.5 M subcarriers/s at LANES = 4).
 
 Symbols and groups
 ------------------
@@ -131,8 +134,9 @@ ceil(NPRB / 4) groups of 48 subcarriers. The last group holds
 12 x (NPRB - 4 x (NG - 1)) subcarriers, which is 12 at the reset value of
 137 PRBs. NPRB is read at every group start (the edge that accepts beat 7
 of the group's first subcarrier), where it fixes that group's size and
-whether the group is the last of its symbol. The host changes NPRB only while
-the block is not framed.
+whether the group is the last of its symbol. A write to NPRB therefore
+takes effect at the next group start (section 8), and a host that changes
+the size of whole symbols writes NPRB while the block is not framed.
 
 Expansions
 ----------
@@ -277,16 +281,16 @@ layer 0 is 12 cycles at both values of LANES, against the specification's
 limit of 13. The edges are listed below.
 
 =====  =================  =================
-Layer  Edge, LANES = 4    Edge, LANES = 5
+Layer  Edge, LANES = 5    Edge, LANES = 4
 =====  =================  =================
 0      12                 12
 1      14                 14
-2      16                 15
-3      18                 17
-4      20                 18
-5      22                 20
-6      24                 22
-7      26                 23
+2      15                 16
+3      17                 18
+4      18                 20
+5      20                 22
+6      22                 24
+7      23                 26
 =====  =================  =================
 
 Subcarriers that start C edges apart give no overlap, since layer 0 of the
@@ -539,4 +543,8 @@ scan_in bits    Clock      Flip-flops
 ==============  =========  =====================================
 
 scan_out has the same assignment. It is tied to 0 in the RTL, and the chains
-are stitched in the layout.
+are stitched in the layout. In the layout each scan_out pin is driven by the
+last flip-flop of its chain, so in functional mode it follows that
+flip-flop's state and carries no meaning. The chain lengths, and which
+chains deliver their data inverted, are given in the Phlogopite-ULC
+Integration Notes.

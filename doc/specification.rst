@@ -13,17 +13,20 @@ block is built on ASAP7 at 1.0 GHz in two levels: the top ``ulc`` and the
 partition ``ulc_row``, hardened once and placed four times (u_row0 to
 u_row3). Partition r owns antenna row r.
 
-LANES, the number of MAC lanes in a partition, sets the size. The RTL supports
-4 and 5, the package ``ulc_pkg`` sets 4, and a LANES = 5 build is made with
-the define ULC_LANES=5. C = ceil(64 / LANES) is the number of cycles per
-subcarrier, 16 at LANES = 4 and 13 at LANES = 5. Figures are for LANES = 4
-unless a table gives both.
+LANES, the number of MAC lanes in a partition, sets the size. The RTL
+supports 4 and 5. The first placement chose 5 (section 2.1), which is the
+default of the package ``ulc_pkg``, and a LANES = 4 build is made with the
+define ULC_LANES=4 (the testbench's file list tb/lanes4.f does so).
+C = ceil(64 / LANES) is the number of cycles per subcarrier, 13 at LANES = 5
+and 16 at LANES = 4. Figures are for LANES = 5 unless a table gives both.
 
 The ports, handshakes, register map, reset behaviour and the outcome of
-requests that meet are given in the Phlogopite-ULC Interface. Figures marked
-(estimate) rest on the SRAM macros' Liberty, which the kit gives for the
-typical corner only, or on planning assumptions that the first synthesis and
-placement replace.
+requests that meet are given in the Phlogopite-ULC Interface, and what a chip
+needs to place the block in the Phlogopite-ULC Integration Notes. Figures
+marked (estimate) rest on the SRAM macros' Liberty, which the kit gives for
+the typical corner only, or on planning figures. Figures taken from the
+layout come from the first placement or from the routed layout, both of
+2026-12-25, and the text names the source with each.
 
 
 Function and number formats
@@ -124,8 +127,8 @@ Units and pipelines
 Units
 -----
 
-The units and their cell estimates are listed below. Macros, clock gates and
-synchronizers sit behind the wrappers ``ulc_factor_ram``,
+The units and their planned cell estimates are listed below. Macros, clock
+gates and synchronizers sit behind the wrappers ``ulc_factor_ram``,
 ``ulc_weight_ram``, ``ulc_clock_gate``, ``ulc_sync`` and ``ulc_reset_sync``.
 
 =========  ====================  ============================================================  =======
@@ -153,8 +156,24 @@ ulc_row    lane collector        per-layer sum of the lane sums, psum_* register
 =========  ====================  ============================================================  =======
 
 The top's units add up to 11,600 cells against the estimate of 12,000. A
-partition's units add up to 24,000 at LANES = 4, and clock gates, buffers and
-hold buffers bring it to the estimate of 27,000 (31,000 at LANES = 5).
+partition's units add up to 28,000 at LANES = 5 (24,000 at LANES = 4), and
+clock gates, buffers and hold buffers bring the estimate to 31,000
+(27,000 at LANES = 4).
+
+LANES is set to the value whose count of placed instances, buffers and clock
+gates included and taps left out, comes nearest the specification's 120,000.
+Synthesis and the first placement of 2026-12-25 gave the counts below at
+both values, so LANES is 5.
+
+================================================  ===========  ===========
+Item                                              LANES = 5    LANES = 4
+================================================  ===========  ===========
+partition, cells after synthesis                  23,732       19,008
+top, cells after synthesis                        10,636       10,364
+block, placed instances without taps              122,558      102,300
+weight buffers                                    20           16
+SRAM macros in all                                28           24
+================================================  ===========  ===========
 
 Memories
 --------
@@ -166,7 +185,7 @@ Macro              Kind         Count  Level     Use
 =================  ===========  =====  ========  =================================================
 fakeram_256x128    1RW          4      ulc       factor bank j, fac_data[127:0], one per layer pair
 fakeram_256x64     1RW          4      ulc       factor bank j, fac_data[191:128], same address
-fakeregfile_32x46  1R1W         16     ulc_row   weight buffer, one per lane (20 at LANES = 5)
+fakeregfile_32x46  1R1W         20     ulc_row   weight buffer, one per lane (16 at LANES = 4)
 =================  ===========  =====  ========  =================================================
 
 A factor bank (``ulc_factor_ram``) drives both macros with one address and
@@ -209,7 +228,9 @@ scan_out        out  4      chain outputs, tied to 0 in the RTL
 ==============  ===  =====  ==================================================================
 
 The top changes seq_half only while no start is pending and at least 2
-cycles before the seq_start that uses it.
+cycles before the seq_start that uses it. row_id is static and not
+registered, but the partition's netlist serves all four rows, so its
+constraints time row_id as an ordinary input (section 6.5).
 
 
 Schedule and latency
@@ -221,18 +242,8 @@ MAC order
 A partition performs 64 complex MACs per subcarrier, 8 antennas by 8 layers,
 in C cycles. MAC i = 8l + h is issued layer by layer. Lane k takes every MAC
 with i mod LANES = k, in cycle c = i div LANES, and reads weight-buffer entry
-{half, c} for it. At LANES = 4 lane k takes antennas k and k+4 of layer l in
-cycles 2l and 2l+1, as listed below.
-
-=========  =====  ======  ======  ======  ======
-Cycle      Layer  Lane 0  Lane 1  Lane 2  Lane 3
-=========  =====  ======  ======  ======  ======
-2l         l      h = 0   h = 1   h = 2   h = 3
-2l + 1     l      h = 4   h = 5   h = 6   h = 7
-=========  =====  ======  ======  ======  ======
-
-At LANES = 5 the layers do not align with the cycles. Each entry below gives
-layer/antenna, and lane 4 is idle in cycle 12.
+{half, c} for it. At LANES = 5 the layers do not align with the cycles. Each
+entry below gives layer/antenna, and lane 4 is idle in cycle 12.
 
 =====  ======  ======  ======  ======  ======
 Cycle  Lane 0  Lane 1  Lane 2  Lane 3  Lane 4
@@ -252,11 +263,21 @@ Cycle  Lane 0  Lane 1  Lane 2  Lane 3  Lane 4
 12     7/4     7/5     7/6     7/7     idle
 =====  ======  ======  ======  ======  ======
 
+At LANES = 4 lane k takes antennas k and k+4 of layer l in cycles 2l and
+2l+1, as listed below.
+
+=========  =====  ======  ======  ======  ======
+Cycle      Layer  Lane 0  Lane 1  Lane 2  Lane 3
+=========  =====  ======  ======  ======  ======
+2l         l      h = 0   h = 1   h = 2   h = 3
+2l + 1     l      h = 4   h = 5   h = 6   h = 7
+=========  =====  ======  ======  ======  ======
+
 The lane's accumulator loop is acc <= first ? p : acc + p, where first marks
 the lane's first MAC of a layer. At the end of a layer the lane hands its sum
 to the collector, which adds the LANES lane sums of that layer and registers
-psum_*. Layer l ends in cycle c_l = floor((8l + 7) / LANES), which is 2l + 1
-at LANES = 4 and 1, 3, 4, 6, 7, 9, 11, 12 for layers 0 to 7 at LANES = 5. At
+psum_*. Layer l ends in cycle c_l = floor((8l + 7) / LANES), which is 1, 3,
+4, 6, 7, 9, 11, 12 for layers 0 to 7 at LANES = 5 and 2l + 1 at LANES = 4. At
 LANES = 5 a lane can finish layer l+1 before the collector has taken layer l
 (lane 4 ends layer 2 in cycle 3, when layer 1 is not yet summed), so the
 collector holds up to two layer sums per lane.
@@ -285,7 +306,8 @@ Edge   Where       Stage
 2      lanes       operands for cycle 0: sample from the read set, weight from the read
                    data register. The read of {half, c} is clocked at edge 1 + c
 3, 4   lanes       16 x 12 complex multiply, two stages
-5, 6   lanes       accumulate antenna k of layer 0 at edge 5, antenna k+4 at edge 6
+5, 6   lanes       accumulate layer 0's MACs of cycles 0 and 1 (at LANES = 4, antenna k
+                   at edge 5 and antenna k+4 at edge 6)
 7      collector   psum_* register for layer 0
 8      top         four-way sum register
 9, 10  top         gain multiply (the constant 2^(S-1) may be added in the product tree)
@@ -293,11 +315,11 @@ Edge   Where       Stage
 12     receiver    samples layer 0
 =====  ==========  =====================================================================
 
-The planned latency is 12 cycles against the specification's limit of 13,
-leaving one cycle. Layer l's psum_* register is loaded at edge 6 + c_l, its
-four-way sum at 7 + c_l and its lay_* register at 10 + c_l. At LANES = 4 the
-layers leave every other cycle. The latency does not depend on LANES, because
-c_0 = 1 at both values.
+The latency is 12 cycles against the specification's limit of 13, leaving
+one cycle, and every testbench run measures 12. Layer l's psum_* register is
+loaded at edge 6 + c_l, its four-way sum at 7 + c_l and its lay_* register
+at 10 + c_l. At LANES = 4 the layers leave every other cycle. The latency
+does not depend on LANES, because c_0 = 1 at both values.
 
 The weight read of entry {half, 0} is clocked at edge 1, before seq_start has
 reached the lanes' control. The read address therefore shows {seq_half_q, 0}
@@ -317,13 +339,14 @@ are thus at least C edges apart and the latency is constant.
 
 At full rate the block combines one subcarrier every C cycles. The table
 below compares this with the rate that 137 PRBs need, 137 x 12 x 28,000 =
-46.03 M subcarriers/s, and with the specification's goal of 46.1 M/s.
+46.03 M subcarriers/s, and with the specification's goal of 46.1 M/s. The
+workload run of the testbench measures 76.92 M subcarriers/s at LANES = 5.
 
 ==========  ===========  =======================  ===================
 LANES       Cycles (C)   Subcarriers per second   Margin over 46.03 M
 ==========  ===========  =======================  ===================
-4           16           62.5 M                   36%
 5           13           76.9 M                   67%
+4           16           62.5 M                   36%
 ==========  ===========  =======================  ===================
 
 
@@ -411,9 +434,10 @@ Expansion timing
 The next group's expansion starts at the edge that accepts beat 7 of the
 first subcarrier of a group. When that group is the last of its symbol, the
 next is group 0 of the next symbol (the prefetch), and the slot is taken
-from CTRL.SLOT at that edge. Every other expansion takes the slot of the group
-that starts, so a whole symbol uses the slot of its group 0. A samp_sos can also start an expansion of group
-0 (the Interface, section 2.4). With bank reads at s + 3 + 2k, word 11 is
+from CTRL.SLOT at that edge. Every other expansion takes the slot of the
+group that starts, so a whole symbol uses the slot of its group 0. A
+samp_sos can also start an expansion of group 0 (the Interface, section
+2.4). With bank reads at s + 3 + 2k, word 11 is
 in the broadcast register from edge s + 26 and the weights are complete at
 edge s + 36, which is the earliest edge that can accept a beat 7 waiting for
 them. The Interface bounds this at 40 cycles.
@@ -425,15 +449,15 @@ The budget for an expansion is 128 cycles in the worst case, factor-write
 collisions included, which holds at both values of LANES as shown below.
 
 ======================================  ===========  ===========
-Item                                    LANES = 4    LANES = 5
+Item                                    LANES = 5    LANES = 4
 ======================================  ===========  ===========
-cycles per subcarrier (C)               16           13
-shortest group, 12 subcarriers          192          156
-full group, 48 subcarriers              768          624
+cycles per subcarrier (C)               13           16
+shortest group, 12 subcarriers          156          192
+full group, 48 subcarriers              624          768
 expansion budget                        128          128
-margin of the budget to the shortest    64           28
-planned expansion (s to s + 36)         36           36
-margin of the plan to the shortest      156          120
+margin of the budget to the shortest    28           64
+expansion (s to s + 36)                 36           36
+margin of the expansion to shortest     120          156
 ======================================  ===========  ===========
 
 Factor-write collisions
@@ -445,8 +469,8 @@ same cycle waits in the write holding register, and fac_ready is low for at
 most 2 cycles in a row. Expansions never wait for writes, so collisions cost
 write bandwidth and never expansion time. In the worst case one write is
 accepted every 3 cycles. A whole slot at 168 PRBs (42 groups of 12 words)
-then takes 1,512 cycles, against 26,304 cycles for one 137-PRB symbol at
-LANES = 4.
+then takes 1,512 cycles, against 21,372 cycles for one 137-PRB symbol at
+LANES = 5 (26,304 at LANES = 4).
 
 Accepted writes are performed exactly once and in order. A write into the
 active slot is seen by a read of its entry more than 3 cycles after the
@@ -472,110 +496,125 @@ Floorplan
 Partition
 ---------
 
-The partition is sized from its cells. Utilization is measured on the
-floorplan after the scan swap and the tap cells, as standard-cell and macro
-area over core area, and the core fills the partition's outline. The scan
-flip-flops, taps and the hold buffers on the weight buffers' inputs add about
-4 points over the plain netlist (estimate), so the core is sized from the
-scan netlist. The derivation is listed below. The mean cell area of 0.0975 um2 (6.7 sites
-of 0.054 x 0.270 um) is an estimate that the first synthesis replaces.
+The partition is sized from its scan netlist. The floorplan step counts
+every flip-flop at the area of its scan twin, adds the weight buffers and an
+estimate of the taps, and makes a core of 54% utilization whose height is
+0.72 times its width, in whole sites and rows. A margin of 1.08 um surrounds
+the core. Utilization is the area of standard cells, taps and macros over
+the core area, and the floorplan check holds it within 54 +- 2%. The
+floorplans of 2026-12-25 give the sizes below.
 
-=========================================  ============  ============
-Item                                       LANES = 4     LANES = 5
-=========================================  ============  ============
-cells after scan swap and taps (estimate)  27,000        31,000
-standard-cell area (estimate)              2,633 um2     3,023 um2
-weight buffers, 6.08 x 16.80 um each       409 um2 (4)   511 um2 (5)
-core area at 54%                           5,632 um2     6,543 um2
-height h (rows of 0.27 um)                 67.0 um       71.1 um
-width w                                    84.0 um       92.1 um
-=========================================  ============  ============
+=========================================  ====================  ====================
+Item                                       LANES = 5             LANES = 4
+=========================================  ====================  ====================
+standard cells and taps after scan swap    3,805.7 um2           3,093.1 um2
+weight buffers, 6.08 x 16.80 um each       510.7 um2 (5)         408.6 um2 (4)
+taps                                       1,327                 1,133
+scan flip-flops                            3,784                 3,088
+core                                       105.516 x 75.870 um   90.180 x 72.090 um
+partition outline                          107.676 x 78.030 um   92.340 x 74.250 um
+utilization                                53.92%                53.86%
+=========================================  ====================  ====================
 
-The height follows from the outline (section 5.2). At LANES = 4 the
-partition is 84.0 x 67.0 um, or 1,556 sites by 248 rows.
+Placement, the clock tree and timing repair add buffers afterwards, and the
+routed partition of 2026-12-25 reads 57.8%. The 54% target applies to the
+floorplan.
+
+The aspect ratio sets the spine's width (section 5.2). The spine must hold
+four banks, their channels and a centre strip no narrower than a bank
+channel, and it widens as the partition grows taller and narrower. At 0.72
+the spine is 120.5 um and the centre strip 19.7 um, which leaves the top's
+logic room between the bank pairs. A flatter partition would narrow the
+strip toward the 10 um minimum.
 
 The weight buffers sit in two facing columns with the lanes between them.
-Each column has its pin edge facing the lanes, so in the partition's own
-frame the west column is placed at MY and the east column at R0. Lanes 0 and
-1 use the west column and lanes 2 and 3 the east column, each column 2 x
-16.8 = 33.6 um tall. At LANES = 5 the columns hold 3 and 2 buffers, and the
-taller is 50.4 um. One column of four (67.2 um plus halos) would not fit the
-partition's height. The expansion unit lies next to the fbc_* pins and the
-collector next to the psum_* pins.
+The macro has its pins on its west edge, so the west column is placed at MY
+and the east column at R0, and each column faces the lanes. The west column
+holds the buffers of lanes 0 to 2 (50.4 um tall) and the east column those
+of lanes 3 and 4 (33.6 um). At LANES = 4 each column holds two. The west
+column stands at the core's west edge, both columns start 12.7 um above the
+core's south edge, which centres the taller one, and the east column stands
+at 80% of the width that the two columns leave (80.78 um from the core's
+west edge). A strip of 18.65 um remains between the east column and the pin
+edge for the logic at the ports. One column of five buffers (84 um) would not
+fit the partition's height.
 
-All signal pins sit on the partition's pin edge, which is its west edge in
-its own frame, on the horizontal layers M4 and M6. Along that edge the
-smp_* pins lie toward the north end, the fbc_* and seq_* pins in the middle
-and the psum_* pins toward the south end, following the top's data flow.
-The clk pin is on M6 at mid-height.
+Every partition pin is on the east edge, on M4. The fbc_* pins lie in the
+northern 45% of the edge, next to the expansion unit, and the psum_* pins in
+the southern 30%, next to the collector. The remaining pins, clk among them,
+are placed by the pin placer along the same edge.
 
 Outline and spine
 -----------------
 
-The outline is a 2:1 rectangle with a partition at each corner. u_row0
-(north-west) and u_row2 (south-west) are placed at MY, and u_row1
-(north-east) and u_row3 (south-east) at R0, so every partition's pin edge
-faces the spine in the middle.
+The outline is a 2:1 rectangle with a partition at each corner and the
+spine between them. u_row1 (north-west) and u_row3 (south-west) are placed
+at R0, and u_row0 (north-east) and u_row2 (south-east) at MY, so every
+partition's pin edge faces the spine.
 
 The spine holds the factor store and the top's logic. Each bank is a
-fakeram_256x128 over a fakeram_256x64, 16.72 um wide and 126 um tall.
-Banks 0 and 1 stand on the west side of the spine, bank 0 outside, and banks
-2 and 3 on the east side, bank 3 outside. Their pin edges face the spine's
-centre, so the west banks are placed at MY and the east banks at R0. Each
-outer bank's pins face a channel of 10 um in front of the inner bank. The
-top's logic occupies the centre strip between the bank pairs, with the read
-mux, the broadcast register and the downlink stages at mid-height, and two
-strips above and below the banks. The sample input and the register port
-lie in the north strip, and the four-way adder and the gain stage in the
-south strip.
+fakeram_256x128 (84 um tall) over a fakeram_256x64 (42 um), 16.72 um wide
+and 126 um tall. Banks 0 and 1 stand on the west side of the spine, bank 0
+outside, and banks 2 and 3 on the east side, bank 3 outside. A bank's pins
+are on its west edge at R0, so the west banks are placed at MY and the east
+banks at R0, and every bank's pins face the centre strip. Each outer bank's
+pins face the channel in front of the inner bank. The top's cells are placed
+in the centre strip and in the strips north and south of the banks. A
+placement region holds the downlink stages and their reset synchronizer in
+the centre strip at the height of the downlink channel.
 
-The main sizes are derived as follows.
+The sizes follow from the partition's, as derived below.
 
-* The outline's height H is the bank stack of 126 um plus a strip of about
-  10 um at each end, 146 um. It also equals twice the partition's height plus
-  the channel between the north and south partitions, and with that channel
-  at its limit of 12 um the partition height is (146 - 12) / 2 = 67 um.
-* The outline's width is W = 2H = 292 um.
-* The partition's width follows from its area, 5,632 / 67 = 84 um.
-* This leaves W - 2w = 124 um between the partitions' pin edges. The spine
-  proper takes 110 um of it (two bank pairs of 2 x 16.72 um with their 10 um
-  channels, and a centre strip of 23 um), and a channel of 7 um remains
-  between each partition and its outer bank.
+* The channel between the north and south partitions carries the downlink
+  bus. It is the largest whole number of rows within the 12 um limit, 44
+  rows or 11.88 um.
+* The outline's height is twice the partition's height plus that channel,
+  H = 2 x 78.030 + 11.88 = 167.94 um.
+* The outline's width is W = 2H = 335.88 um, a whole number of site pairs.
+* The spine between the partitions' pin edges is W - 2 x 107.676 =
+  120.528 um.
+* From west to east the spine holds a channel of 7.02 um, bank 0, a channel
+  of 9.96 um, bank 1, the centre strip, bank 2, a channel of 10.01 um, bank
+  3 and a channel of 6.99 um (the east side differs from the west by the
+  snap of the banks to whole sites). With four banks of 16.72 um this leaves
+  a centre strip of 19.68 um.
+* Each bank stack is centred on the outline's height, on a row, from y =
+  21.06 um to 147.06 um. The strips of the spine are 21.06 um tall below
+  the banks and 20.88 um above them.
 
-At LANES = 5 the same rules, with the spine's 124 um and the 12 um channel
-held, give a partition of 92.1 x 71.1 um and an outline of 308 x 154 um.
-The sizes at LANES = 4 are summarized below.
+The clock-tree step moves each RAM and partition by at most 0.06 um, to put
+its pins on the routing tracks. The sizes of the floorplans of 2026-12-25
+are summarized below.
 
-=======================================  ====================
-Item                                     Size
-=======================================  ====================
-outline                                  292 x 146 um
-partition                                84.0 x 67.0 um
-channel, north to south partitions       12 um
-spine between the pin edges              124 um
-spine proper                             110 um
-channel, partition to outer bank         7 um
-channel, outer bank to inner bank        10 um
-bank stack                               16.72 x 126 um
-centre strip                             23 um
-north and south strips                   10 um
-=======================================  ====================
+=======================================  ====================  ====================
+Item                                     LANES = 5             LANES = 4
+=======================================  ====================  ====================
+outline                                  335.88 x 167.94 um    320.76 x 160.38 um
+partition                                107.676 x 78.030 um   92.340 x 74.250 um
+channel, north to south partitions       11.88 um              11.88 um
+spine between the pin edges              120.528 um            136.080 um
+channel, partition to outer bank         7.02 um               7.02 um
+channel, outer bank to inner bank        9.96 um               9.96 um
+centre strip                             19.68 um              35.23 um
+bank stack, y                            21.06 to 147.06 um    17.28 to 143.28 um
+=======================================  ====================  ====================
 
-No plain channel is wider than 12 um. The downlink bus enters on the west
-edge in the 12 um channel between the north and south partitions, runs
-into the spine to its two stages at mid-height, and leaves on the east edge
-through the other half of that channel. Across the banks it runs on M6,
-above their M1 to M4 obstructions, where it shares tracks with the factor
-and sample broadcasts.
+No plain channel is wider than 12 um. The centre strip is wider, but it
+holds the top's logic. The downlink bus enters on the west edge in the
+11.88 um channel between u_row1 and u_row3, runs into the spine to its two
+stages, and leaves on the east edge through the channel between u_row0 and
+u_row2. Across the banks it routes above their M1 to M4 obstructions, where
+it shares tracks with the factor broadcast and the sample bus.
 
 Pins and layers
 ---------------
 
 The block's pins are placed on the edges named in the Interface, section 1.
-The north and south pins lie within the spine's width on M5. The downlink
-pins lie in the 12 um channel on M4 and M6 (250 and 187 tracks for 131
-pins on the west edge). Partitions route on M1 to M6 and the top on M1 to
-M7. M8 and M9 carry power only.
+The north and south pins lie within the spine's width (x from 107.68 to
+228.20 um) on M5. The downlink pins and dl_clk and dl_rst_n lie within the
+downlink channel (y from 78.03 to 89.91 um) on M4 and M6. Partitions route
+on M1 to M6 and the top on M1 to M7, apart from the reserved M7 tracks
+(section 8). M8 and M9 carry power only.
 
 
 Clocks and timing
@@ -597,7 +636,8 @@ reg_clk   10 ns          10 ns          register port clock, 100 MHz
 ========  =============  =============  ========================================
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps for every clock. Early
-and late derates are 5% on cells and wires.
+and late derates are 5% on cells and wires, and 10% on the SRAM macros
+(section 6.7).
 
 Crossings and exceptions
 ------------------------
@@ -606,99 +646,112 @@ Only two kinds of crossing exist. The register port crosses between reg_clk
 and clk with a 4-phase request and acknowledge, each passed through a
 two-flip-flop synchronizer (``ulc_sync``), while the address, write data and
 read data are held stable under them. The resets cross through reset
-synchronizers. The downlink stages share nothing with the core. The
-constraints hold these exceptions, each for the reason given.
+synchronizers. The downlink stages share nothing with the core.
 
-* The three clocks form asynchronous clock groups, because no path between
-  them is used without a synchronizer.
-* The held buses between the register port's reg_clk registers and the clk
-  register file (reg_wr, reg_addr, reg_wdata and the read data) get a
-  datapath-only maximum delay of 1.0 ns, so that they settle within one clk
-  cycle, before the request or acknowledge that qualifies them has passed
-  its synchronizer.
-* The reset inputs are not timed into the synchronizers that receive them,
-  because each is asynchronous and released through its own synchronizer.
-  The synchronizers' outputs are timed as ordinary paths.
-* row_id is not timed inside the partition, because it is tied at the top
-  and never changes.
+No clock groups are declared, so a path between two clocks that is not one
+of the crossings below is timed, and fails. The constraints hold these
+exceptions, each for the reason given.
+
+* The paths into the first stage of the request and acknowledge
+  synchronizers get a maximum delay of one clk period (1.0 ns), without
+  clock latency and without a hold check, because the receiving edge is
+  unrelated to the launching one.
+* The held buses, from the reg_clk registers of the write flag, address and
+  write data to clk and from the clk read data register to reg_clk, get the
+  same 1.0 ns maximum delay without a hold check. They are stable from the
+  request until the acknowledge, and the other side reads them only after
+  its synchronized request or acknowledge, two cycles later.
+* The paths from the three reset ports get a maximum delay of 1.0 ns,
+  without a hold or removal check, because each reset is asynchronous and
+  enters its domains only at the first stages of synchronizers. The
+  synchronizers' outputs are timed as ordinary paths.
 
 Clock tree
 ----------
 
 The core clock's insertion delay is at most 595 ps and its skew at most
 100 ps, both measured flat across the hierarchy at SS and FF over every clk
-sink (flip-flop and SRAM clock pins). The budget is split between the levels
-as listed below.
+sink (flip-flop and SRAM clock pins). The budget gives 330 ps to the top,
+from the block's clk pin to the partitions' clk pins, and 230 ps to the
+partition, with the top's own sinks balanced to the partitions' registers.
+The routed layouts of 2026-12-25 give the late arrivals below, well inside
+both shares.
 
-===================================================  ==========
-Part                                                 Budget
-===================================================  ==========
-clk pin of the block to the partitions' clk pins     330 ps
-partition's clk pin to its sinks                     230 ps
-total, the top's own sinks balanced to it            560 ps
-margin to the limit of 595 ps                        35 ps
-===================================================  ==========
+=================================================  ==============  ==============
+Part                                               SS              FF
+=================================================  ==============  ==============
+block clk pin to the partitions' clk pins          121 to 124 ps   78 to 81 ps
+partition clk pin to its registers                 166 to 183 ps   100 to 111 ps
+block clk pin to the top's registers               280 to 291 ps   176 to 188 ps
+factor banks' clock pins, from the top's mean      -5 to +9 ps     -3 to +11 ps
+weight buffers' clock pins, from partition mean    +3 to +7 ps     +2 to +5 ps
+flat, sum of the two levels                        280 to 306 ps   176 to 192 ps
+flat skew, sum of the two levels                   27 ps           16 ps
+=================================================  ==============  ==============
 
-The trunk runs from the north clk pin down the spine's centre on M5 to M7
-and reaches each partition's clk pin on M6. Clock nets above the leaf level
-route on M5 and up at both levels (section 8). The dl_clk and reg_clk trees
-lie in the top only.
+The partition's sign-off run measures a mean arrival of 161 ps at SS on its
+extracted parasitics, against the 174 ps of the layout's own report. The
+flat figures are sums of the two levels' reports and stand well inside the
+limits. The project's flat clock check (make flat-clock) has not yet run on
+the final netlists of this layout.
+
+Each partition's clk pin carries the partition's tree, so the top's tree
+reaches the partitions about 165 ps ahead of its own registers. The weight
+buffers' and the banks' clock pins stay on their clock nets while the trees
+are built, so each gets a leaf within its level's register tree and is
+clocked within a few picoseconds of the register mean. The dl_clk and
+reg_clk trees lie in the top only, with late arrivals of 133 to 138 ps and
+69 to 70 ps at SS. Clock nets above the leaf level route on M5 and up at
+both levels (section 8).
 
 Block port budgets
 ------------------
 
 The block's port budgets are the specification's and are given in the
 Interface, section 1. They are counted from the mean clock arrival at the
-port registers. Every input meets its first flip-flop near its pin, and every
-output leaves a flip-flop near its pin.
+port registers. Once the tree is built, the constraints refer each budget to
+the register clock pin whose arrival lies nearest its clock's mean. Every
+input meets its first flip-flop near its pin, and every output leaves a
+flip-flop near its pin.
 
 Partition port budgets
 ----------------------
 
-The partition's own port budgets split each boundary path between the two
-levels. The partition registers every input at its pin and drives psum_*
-from flip-flops, so the top takes the larger share of each path. Delays are
-counted from the clock at the registers, as the block's budgets are. In the
-partition's SDC this is done with a port clock whose latency equals the
-partition's insertion delay (230 ps planned, the measured mean once known).
-Each level applies the 30 ps uncertainty to its own share, which leaves
-30 ps of the period as margin for the boundary in flat timing. The table
-below gives, for each path, the top-side logic and wire, their estimate at
-SS, and the resulting delay for the partition's func SDC. The estimates use
-the kit's SS figures for RVT cells, about 0.10 ns from clock to output and
-0.05 to 0.06 ns per buffer or full-adder stage. Minimum delays are 0.
+The partition's port budgets split each boundary path between the two
+levels. They are the project's own, kept in the partition's constraints and
+sign-off configuration, and flat timing across the hierarchy holds the
+whole path. Delays count from the mean clock arrival at the partition's
+registers, as the block's budgets do, and each level applies the 30 ps
+setup uncertainty to its own share. The estimates below use the kit's SS
+figures for RVT cells, about 0.10 ns from clock to output and 0.05 to
+0.06 ns per buffer or full-adder stage.
 
-================  ====  =============================================  ========  ==============
-Ports             Dir   Top-side path                                  Estimate  Partition SDC
-================  ====  =============================================  ========  ==============
-smp_*             in    sample register and row strobes at the north   0.26 ns   input 0.50 ns
-                        end, clock to output 0.10, up to 150 um of
-                        buffered wire to four rows 0.16
-seq_*             in    sequencer in the centre strip, 0.10 plus up    0.22 ns   input 0.55 ns
-                        to 110 um to four rows 0.12
-fbc_*             in    broadcast register at mid-height, 0.10 plus    0.27 ns   input 0.55 ns
-                        up to 100 um through the shared channels 0.17
-rst_n             in    core reset synchronizer, OR with scan_mode,    0.35 ns   input 0.55 ns
-                        tree to the top's registers and four rows
-scan_in           in    block port (0.40) and feed-through wire 0.12   0.52 ns   input 0.55 ns
-psum_*            out   up to 150 um of wire 0.16, 4:2 compression     0.58 ns   output 0.75 ns
-                        0.12, 40-bit carry-propagate adder 0.28,
-                        setup 0.02
-scan_out          out   feed-through wire 0.12 and block port (0.40)   0.52 ns   output 0.55 ns
-row_id            in    tie cells                                      static    not timed
-================  ====  =============================================  ========  ==============
+The partition registers every input at its pin, so inside the partition an
+input needs only its pin wire and the flip-flop's setup. The top takes the
+larger share, 550 ps, for its launching register's clock to output (0.10 ns)
+and up to 150 um of buffered wire over the spine to four rows (0.16 ns,
+estimate), and 1,000 - 550 - 30 = 420 ps remain for the partition. psum_*
+leave flip-flops, so the partition needs only a clock to output and an
+output buffer, while the top needs the wire to the four-way adder (0.16 ns),
+the 4:2 compression (0.12 ns), the 40-bit carry-propagate adder (0.28 ns)
+and setup (0.02 ns), 0.58 ns in all (estimate). psum_* therefore get an
+output delay of 600 ps, which leaves the partition 370 ps. The budgets are
+listed below, and minimum delays are 0.
 
-The sample inputs get 0.50 ns rather than 0.55 ns because smp_we and smp_hi
-drive the write enables of 512 row-buffer flip-flops inside the partition.
-With an output delay of 0.75 ns, psum_* must leave the partition within
-0.25 ns of the clock, less the partition's own uncertainty. The top's share
-of 0.75 ns, less its 30 ps uncertainty, leaves 0.14 ns over the estimate, and
-flat timing must also absorb up to 100 ps of skew between the partition's
-launching and the top's capturing registers. This path and the partition's
-230 ps clock budget are the two that close on estimate with a few tens of
-picoseconds, and both are read from the first placement. In shift mode
-scan_in, scan_en and scan_mode arrive at 5.5 ns and scan_out leaves by
-4.0 ns (output delay 6.0 ns), and every other port keeps its func delays.
+=====================================  ====  ===============  ===============
+Ports                                  Dir   func             shift
+=====================================  ====  ===============  ===============
+smp_*, seq_*, fbc_*, row_id, rst_n     in    input 0.55 ns    input 0.55 ns
+scan_in                                in    input 0.55 ns    input 5.0 ns
+psum_*                                 out   output 0.60 ns   output 0.60 ns
+scan_out                               out   output 0.60 ns   output 5.0 ns
+scan_en, scan_mode                     in    held at 0        held at 1
+=====================================  ====  ===============  ===============
+
+The routed layouts of 2026-12-25 close these paths. The top's psum_* paths
+into the four-way adder have 87 ps of setup slack at SS, and the
+partition's worst setup slack at SS is 20 ps, on a path inside a lane's
+multiplier.
 
 Modes
 -----
@@ -708,7 +761,8 @@ There are two modes, set as listed below.
 ======  ========  ==========  ==========  ===============================================
 Mode    scan_en   scan_mode   Clocks      Port budgets
 ======  ========  ==========  ==========  ===============================================
-func    0         0           as above    the Interface, section 1, scan ports 0.40 ns
+func    0         0           as above    the Interface, section 1, scan ports at the
+                                          budget of their chain's clock
 shift   1         1           all 10 ns   the same, scan ports 5.0 ns
 ======  ========  ==========  ==========  ===============================================
 
@@ -722,8 +776,9 @@ SRAM paths (estimate)
 
 The SRAM Liberty gives 218 ps from clock to read data and 50 ps of setup and
 of hold at every pin, the same at SS and FF because only the typical corner
-exists. The paths that rest on these figures are listed below, and all of
-their figures are estimates.
+exists. The constraints derate the macros' delays by 10%, twice the cells'
+5%, for that reason. The paths that rest on these figures are listed below,
+and all of their figures are estimates.
 
 =========================================  ================================================
 Path                                       Estimate at SS
@@ -732,9 +787,12 @@ weight buffer to weight read register      0.22 ns access, about 0.30 ns with wi
 factor bank to broadcast register          0.22 ns access, about 0.40 ns with the read mux
                                            and 40 um of wire
 factor write data and address to a bank    held 50 ps after the edge, so hold buffers
-weight write to a weight buffer            held 50 ps after the edge, so hold buffers, +0.9
-                                           points of partition utilization
+weight write to a weight buffer            held 50 ps after the edge, so hold buffers
 =========================================  ================================================
+
+The worst setup paths of the routed layouts of 2026-12-25 do not pass
+through an SRAM. They are the top's gain multiplier (71 ps of slack at SS)
+and a partition lane's multiplier (20 ps).
 
 
 Power grid
@@ -743,18 +801,30 @@ Power grid
 Grid
 ----
 
-A partition has M1 and M2 rails on its rows and M5 and M6 straps at a
-pitch of 5.4 um (M5 0.12 um and M6 0.288 um wide). Its supply pins are the
-M6 straps. The weight buffers' M4 supply pins join the M5 straps over them.
+A partition has M1 and M2 rails on its rows, M5 straps 0.12 um wide at a
+pitch of 4.8 um and M6 straps 0.288 um wide at a pitch of 6.4 um, each pitch
+holding one VDD and one VSS strap. Its supply pins are the M6 straps, 12 of
+each net. The weight buffers' M4 supply pins join the M5 straps over them,
+which cross every buffer (6.08 um wide) with both nets.
 
-The top has M5 and M6 straps over its own rows and over the banks, which
-joins the banks' M4 supply pins. An M8 and M9 mesh covers the whole die, with
-straps at a pitch of 10.8 um in both directions. Every M9 strap is joined to
-each M6 strap that it crosses, in the partitions and in the top, through a
-via stack with landings on M7 and M8. Because the M9 straps cross the M6
-straps at right angles, the partitions need no alignment to the mesh. On M7
-the top has only these short landings, each placed between the reserved
-tracks (section 8).
+The top has the same rails and M5 and M6 straps over its own rows and over
+the banks, whose M4 supply pins join the M5 straps. An M8 and M9 mesh covers
+the whole die, with straps 1.6 um wide at a pitch of 10.8 um for each net,
+VDD and VSS 5.4 um apart. The M9 straps run the full height of the die and
+are the block's supply pins, VSS centred on x = 2.0 + k x 10.8 um and VDD
+on x = 7.4 + k x 10.8 um, 31 of each. The M8 to M9 vias use a cut pitch of
+0.114 um, because the kit's stock via arrays there break the cut spacing
+rule.
+
+Every M9 strap is joined to each M6 strap or partition supply pin of its net
+that it crosses, in the partitions and in the top. The join is a stack of
+single V6, V7 and V8 cuts on the middle M7 track between two reserved tracks
+(x = 0.144 + k x 0.256 um), with M7 and M8 landings just large enough for
+the minimum area, so that no supply shape touches a reserved track
+(section 8). A stack is left out wherever an M8 strap lies within the M8
+wide-wire spacing. The floorplan of 2026-12-25 has 2,847 stacks. Because the
+M9 straps cross the M6 straps at right angles, the partitions need no
+alignment to the mesh. The landings are the top's only M7 supply shapes.
 
 IR budget and macro power
 -------------------------
@@ -777,10 +847,10 @@ place of the Liberty's typical-only power.
 =================  ========  ==========================  ==========================
 Macro              Each      Per level                   Block
 =================  ========  ==========================  ==========================
-fakeregfile_32x46  1.0 mW    4.0 mW per partition        16.0 mW (20.0 at LANES = 5)
+fakeregfile_32x46  1.0 mW    5.0 mW per partition        20.0 mW (16.0 at LANES = 4)
 fakeram_256x64     1.5 mW    6.0 mW in the top           6.0 mW
 fakeram_256x128    2.5 mW    10.0 mW in the top          10.0 mW
-all macros                                               32.0 mW (36.0 at LANES = 5)
+all macros                                               36.0 mW (32.0 at LANES = 4)
 =================  ========  ==========================  ==========================
 
 
@@ -797,18 +867,25 @@ Three rules, built by script from the installed kit, tighten it.
    left and on its right.
 3. Every fourth M7 track stays free for the chip's routing.
 
+The layout keeps to them as follows. Both levels route clock nets on M5 and
+up (M5 and M6 in a partition, M5 to M7 in the top). Before routing, every
+non-leaf clock net also gets that layer range as a rule of its own, through
+the layout tool's hook for net layers, so that the repairs and the router
+keep it there. The placer pads every listed master. In the top, every
+reserved track carries a full-height obstruction as wide as a minimum wire.
+
 A report from the routed top and partitions gives one count per rule, and
 each count must be zero. The counts are defined below.
 
 Clock trunk wire below M5
 -------------------------
 
-A clock net is a net on the path of clk, dl_clk or reg_clk from its port to
-the clock pins of registers and macros, through buffers, inverters and clock
-gates, as the timing tool traces it in func. A leaf net is a clock net that
-drives at least one flip-flop, latch or SRAM clock pin. A partition's clk pin
-is not a leaf, so the top's net to it is a trunk. Every other clock net is a
-non-leaf net.
+A clock net is a net reached from a clock port (clk in a partition, clk,
+dl_clk and reg_clk in the top) through the inputs of combinational cells and
+the clock pins of clock gates. A leaf net is a clock net that reaches at
+least one clock pin of a flip-flop, latch or SRAM. A partition's clk pin is
+not a leaf, so a top net that reaches only partitions is a trunk. Every
+other clock net is a non-leaf net.
 
 The count is the number of wire and via shapes of non-leaf nets on M1 to M4
 and on the cut layers V1 to V4. Pin access is excepted: a shape that lies
@@ -823,31 +900,49 @@ Unpadded listed cells
 A listed cell is a combinational cell of the kit's Liberty with five or more
 signal pins, where signal pins are the input, output and inout pins that are
 not supply pins, and combinational means a cell without a flip-flop, latch,
-state table or clock-gating function. The list covers every threshold
-flavour in use and includes the full adder (A, B, CI, CON, SN) as well as
-cells such as AOI22, AO222, AND5 and OR4.
+state table, memory or clock-gating function. The list covers every
+threshold flavour in use, 246 masters, and includes the full adder (A, B,
+CI, CON, SN) as well as cells such as AOI22, AO222, AND5 and OR4.
 
 A listed cell is unpadded when the site next to its left edge or next to its
 right edge, in the same row, is covered by any cell other than a filler or a
 decap cell. Fillers and decaps count as empty, because the fill step places
-them into the padding after routing. Tap and end-cap cells and every other
-cell count as occupied. A side that meets the end of a row counts as padded.
-The count is the number of listed cells with at least one unpadded side.
+them into the padding after routing. Tap and end-cap cells, macros and every
+other cell count as occupied. A side that meets the end of a row counts as
+padded. The count is the number of listed cells with at least one unpadded
+side.
 
 Wire in the reserved tracks
 ---------------------------
 
 M7 is vertical with a pitch of 0.064 um. The reserved tracks are the lines
 x = x0 + 4k x 0.064 um for every integer k >= 0, where x0 is the first M7
-track of the top's track grid, 0.016 um from the die's lower-left corner. The
-abstract states x0 and the pitch.
+track of the top's track grid, 0.016 um from the die's lower-left corner,
+so x = 0.016 + k x 0.256 um. The top of 2026-12-25 has 1,312 of them. The
+abstract states the layer, x0 and the step of 0.256 um as properties of the
+macro, and the report checks that the routed top's M7 grid starts at x0
+with a pitch of 0.064 um.
 
 The count is the number of shapes on M7 of any net, power and ground
 included, whose x extent contains the centre line of a reserved track. This
-covers routed wires, the M7 parts of V6 and V7 vias, pins and via landings.
-A partition has no M7, so for a partition the count is the number of M7
-shapes of any kind. The report also gives the total length of the counted
-wire.
+covers routed wires, the M7 parts of V6 and V7 vias, pins, fill and via
+landings. A partition has no M7, so for a partition the count is the number
+of M7 shapes of any kind. The report also gives the total length of the
+counted wire.
+
+Results
+-------
+
+The rule report (scripts/rule_report.py) of the routed layouts of
+2026-12-25 gives the counts below.
+
+=========  ===========  ========  ========  =================  ==================
+Level      Trunk wire   Unpadded  Reserved  Non-leaf clock     Listed instances
+           below M5     cells     M7 wire   nets
+=========  ===========  ========  ========  =================  ==================
+ulc_row    0            0         0         50 of 230          9,119
+ulc        0            0         0         26 of 124          3,952
+=========  ===========  ========  ========  =================  ==================
 
 
 Test
@@ -867,40 +962,63 @@ Chains         Clock     Flip-flops
 19             reg_clk   top, register port
 =============  ========  ===================================
 
-The flip-flops of the four reset synchronizers (``ulc_reset_sync``) are left
+A partition has 3,784 scan flip-flops and the top 1,918 of its own. Each
+chain shifts through the inverting output of every scan flip-flop, so a
+chain of odd length delivers its data inverted. The lengths are given in the
+Phlogopite-ULC Integration Notes. The last flip-flop of each chain drives
+its scan_out pin through a buffer of its own. The buffer is named after the
+port without brackets (scan_out_0__buffer), because a bracket in an instance
+name reads as a bus index in the parasitics, which then miss the buffer's
+nets. In func, scan_out therefore shows the state of a datapath flip-flop.
+
+The flip-flops of the five reset synchronizers (``ulc_reset_sync``) are left
 out, because they hold asynchronous clears that the kit's scan flip-flops do
-not have. These are the two stages each of rst_n in clk, rst_n in reg_clk,
-reg_rst_n in reg_clk and dl_rst_n in dl_clk, eight flip-flops in all, all in
-the top, and the scan report lists them. Every other flip-flop is scanned,
-including the ordinary synchronizers (``ulc_sync``) and the clk copy of
-reg_rst_n. No chain ends on the first stage of a synchronizer. A shift
-simulation flushes every chain.
+not have. These are two stages each of u_core_reset and u_core_port_reset
+(rst_n in clk), u_core_reset_register (rst_n in reg_clk), u_register_reset
+(reg_rst_n in reg_clk) and u_downlink_reset (dl_rst_n in dl_clk), ten
+flip-flops in all, all in the top, which stay plain flip-flops with an
+asynchronous clear (DFFASRHQNx1). Every
+other flip-flop is scanned, including the ordinary synchronizers
+(``ulc_sync``) and the clk copy of reg_rst_n. No chain ends on the first
+stage of a synchronizer. A shift simulation flushes every chain.
 
 Every clock gate is the kit's ICG behind ``ulc_clock_gate``. Its test
 enable is scan_en and its functional enable is ORed with scan_mode. Each
 reset synchronizer's output is ORed with scan_mode, so the resets are
 released while scan_mode is 1.
 
+A four-state simulation from power-up through the resets checks that no
+control output is unknown after reset. The control outputs are samp_ready,
+fac_ready, lay_valid, lay_sos, lay_layer, reg_ack and dl_out_valid. scan_out
+is not one, because in func it shows the last flip-flop of a chain, which no
+reset clears.
+
 
 Resets
 ======
 
-Each reset is active low, asserted asynchronously and released through its
-own two-stage synchronizer. All other registers reset synchronously or not
-at all. The synchronizers are listed below.
+Each reset is active low, asserted asynchronously and released through
+two-stage synchronizers. All other registers reset synchronously or not at
+all. The synchronizers are listed below.
 
-==========================  ==============  =========  ==================================================
-Synchronizer                Input           Clock      Drives
-==========================  ==============  =========  ==================================================
-``ulc_reset_sync``          rst_n           clk        the top's clk logic, the partitions' rst_n,
-                                                       the gates on samp_ready and fac_ready
-``ulc_reset_sync``          rst_n           reg_clk    holds the reg_clk side of the handshake cleared,
-                                                       the gate on reg_ack
-``ulc_reset_sync``          reg_rst_n       reg_clk    reg_clk port registers, synchronizers,
-                                                       reg_rdata, the gate on reg_ack
-``ulc_sync``                reg_rst_n       clk        clears the clk side of the handshake
-``ulc_reset_sync``          dl_rst_n        dl_clk     both valid flip-flops, the gate on dl_out_valid
-==========================  ==============  =========  ==================================================
+=========================  ==================  ==========  =========  ==============================================
+Instance                   Kind                Input       Clock      Drives
+=========================  ==================  ==========  =========  ==============================================
+u_core_reset               ``ulc_reset_sync``  rst_n       clk        the top's clk logic and the partitions' rst_n
+u_core_port_reset          ``ulc_reset_sync``  rst_n       clk        the gates on samp_ready and fac_ready
+u_core_reset_register      ``ulc_reset_sync``  rst_n       reg_clk    holds the reg_clk side of the handshake
+                                                                      cleared, the gate on reg_ack
+u_register_reset           ``ulc_reset_sync``  reg_rst_n   reg_clk    reg_clk port registers, synchronizers,
+                                                                      reg_rdata, the gate on reg_ack
+u_register_reset_core      ``ulc_sync``        reg_rst_n   clk        clears the clk side of the handshake
+u_downlink_reset           ``ulc_reset_sync``  dl_rst_n    dl_clk     both valid flip-flops, the gate on
+                                                                      dl_out_valid
+=========================  ==================  ==========  =========  ==============================================
+
+u_core_port_reset is a second copy of the core reset synchronizer. It drives
+only the two gates, so that the samp_ready and fac_ready
+paths, with their 0.40 and 0.50 ns budgets, do not pass through the buffer
+tree of the core reset.
 
 The clk copy of reg_rst_n passes an ordinary two-flip-flop synchronizer
 rather than a reset synchronizer, so that its assertion is delayed as well.
@@ -920,28 +1038,25 @@ Interface, section 7.
 Sizes and margins
 =================
 
-The main sizes and margins at LANES = 4 are collected below, each with the
-section that derives it.
+The main sizes and margins at LANES = 5 are collected below, each with the
+section that derives it. Layout figures are from the floorplan and the
+routed layout of 2026-12-25.
 
-=====================================  ====================  ====================  =======
-Item                                   Value                 Limit or target       Section
-=====================================  ====================  ====================  =======
-latency                                12 cycles             13 cycles             3.3
-throughput                             62.5 M/s              46.1 M/s              3.4
-expansion                              36 cycles             128 cycles budget,    4.5
-                                                             192 cycles group
-partition                              84.0 x 67.0 um        54% utilization       5.1
-outline                                292 x 146 um          2:1                   5.2
-widest plain channel                   12 um                 12 um                 5.2
-clk insertion delay                    560 ps                595 ps                6.3
-psum_* path, top share (estimate)      0.58 ns               0.72 ns               6.5
-IR drop                                0.5% + 1.5%           2%                    7.2
-cells (estimate)                       4 x 27,000 + 12,000   about 120,000         2.1
-                                       = 120,000
-memories                               24                    24                    2.2
-=====================================  ====================  ====================  =======
-
-LANES is set at the first placement to the value whose placed-instance
-count, buffers and clock gates included, comes nearest 120,000. At
-LANES = 5 the estimate is 4 x 31,000 + 12,000 = 136,000 cells and 28
-memories, and the partition and outline grow as given in section 5.
+=====================================  ======================  ====================  =======
+Item                                   Value                   Limit or target       Section
+=====================================  ======================  ====================  =======
+latency                                12 cycles               13 cycles             3.3
+throughput                             76.9 M/s                46.1 M/s              3.4
+expansion                              36 cycles               128 cycles budget,    4.5
+                                                               156 cycles group
+placed instances without taps          122,558                 about 120,000         2.1
+memories                               28                                            2.2
+partition                              107.676 x 78.030 um     54 +- 2% utilization  5.1
+                                       at 53.92%
+outline                                335.88 x 167.94 um      2:1 (1.99 to 2.01)    5.2
+widest plain channel                   11.88 um                12 um                 5.2
+clk insertion delay, flat, SS          306 ps (sum of levels)  595 ps                6.3
+clk skew, flat, SS                     27 ps (sum of levels)   100 ps                6.3
+psum_* setup slack at the top, SS      87 ps                   0 ps                  6.5
+IR drop shares                         0.5% + 1.5%             2%                    7.2
+=====================================  ======================  ====================  =======
