@@ -91,16 +91,16 @@ module ulc_reg_file
   // Value of ENABLE after this edge, for the one-cycle-ahead sample ready
   assign enable_next = (write && access_addr == ADDR_CTRL) ? access_wdata[0] : enable;
 
-  // Gain and shift per layer
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int layer = 0; layer < 8; layer++) begin
+  // Gain and shift per layer, one register each with a decoded write
+  for (genvar layer = 0; layer < 8; layer++) begin : g_gain
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
         gain[GAIN_BITS*layer +: GAIN_BITS] <= GAIN_RESET;
         shift[SHIFT_BITS*layer +: SHIFT_BITS] <= SHIFT_RESET;
+      end else if (write && gain_access && gain_layer == 3'(layer)) begin
+        gain[GAIN_BITS*layer +: GAIN_BITS] <= access_wdata[GAIN_BITS-1:0];
+        shift[SHIFT_BITS*layer +: SHIFT_BITS] <= access_wdata[16 +: SHIFT_BITS];
       end
-    end else if (write && gain_access) begin
-      gain[GAIN_BITS*gain_layer +: GAIN_BITS] <= access_wdata[GAIN_BITS-1:0];
-      shift[SHIFT_BITS*gain_layer +: SHIFT_BITS] <= access_wdata[16 +: SHIFT_BITS];
     end
   end
 
