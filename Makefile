@@ -28,6 +28,7 @@ SLOW_LIBS     = $(foreach flavour,$(FLAVOURS),$(sort $(wildcard $(LIB_DIR)/asap7
 # The fast corner takes the releases of the slow one, not the later SIMPLE RVT
 # file, whose arcs differ.
 FAST_LIBS     = $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS  = $(subst _SS_,_TT_,$(SLOW_LIBS))
 RCX_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_LEFS     = $(LEF_DIR)/asap7_tech_1x_201209.lef \
                 $(foreach flavour,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -112,7 +113,8 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # router's .odb and as DEF, with a report and a log.
 FLOW_ENV = FLOW_TOP=$(1) FLOW_OUT=$($(1)_BUILD) FLOW_SDC=$($(1)_SDC) \
            FLOW_LEFS="$(CELL_LEFS) $($(1)_MACRO_LEFS)" FLOW_LIBS="$(SLOW_LIBS) $($(1)_MACRO_LIBS)" \
-           FLOW_FAST_LIBS="$(FAST_LIBS) $(subst _slow.lib,_fast.lib,$($(1)_MACRO_LIBS))" FLOW_RCX=$(RCX_RULES) \
+           FLOW_FAST_LIBS="$(FAST_LIBS) $(subst _slow.lib,_fast.lib,$($(1)_MACRO_LIBS))" \
+           FLOW_TYPICAL_LIBS="$(TYPICAL_LIBS) $(subst _slow.lib,_typical.lib,$($(1)_MACRO_LIBS))" FLOW_RCX=$(RCX_RULES) \
            FLOW_TRACKS=$(TRACKS) FLOW_RC=$(WIRE_RC) FLOW_DONT_USE="$(DONT_USE)" \
            $(if $(PNR_HOOKS),FLOW_HOOKS="$(PNR_HOOKS)")
 
@@ -170,9 +172,9 @@ $($(1)_BUILD)/final.odb: $($(1)_BUILD)/finish.stamp
 	    || { tail -20 $($(1)_BUILD)/finish.log; exit 1; }
 	@cat $($(1)_BUILD)/finish.rpt
 
-$($(1)_BUILD)/views/$(1)_slow.lib $($(1)_BUILD)/views/$(1)_fast.lib &: $($(1)_BUILD)/final.odb flow/$(1)/views.tcl
+$($(1)_BUILD)/views/$(1)_slow.lib $($(1)_BUILD)/views/$(1)_typical.lib $($(1)_BUILD)/views/$(1)_fast.lib &: $($(1)_BUILD)/final.odb flow/$(1)/views.tcl
 	@echo "timing views: $(1), logs $($(1)_BUILD)/views_*.log"
-	@for corner in slow fast; do \
+	@for corner in slow typical fast; do \
 	    $(FLOW_ENV) FLOW_INPUT=$($(1)_BUILD)/final.odb FLOW_CORNER=$$$$corner \
 	    $(call PNR_RUN,$($(1)_BUILD)/views_$$$$corner.log,flow/$(1)/views.tcl) > /dev/null \
 	        || { tail -20 $($(1)_BUILD)/views_$$$$corner.log; exit 1; }; \
@@ -249,7 +251,7 @@ clean-ulc_row clean-ulc: clean-%:
 # ----------------------------------------------------------------------------
 # The top is built on the routed partition's hand-off views: its abstract,
 # written with the final database, and one timing view a corner.
-ulc_PARTITION_VIEWS = $(ulc_PARTITION).lef $(ulc_PARTITION)_slow.lib $(ulc_PARTITION)_fast.lib
+ulc_PARTITION_VIEWS = $(ulc_PARTITION).lef $(ulc_PARTITION)_slow.lib $(ulc_PARTITION)_typical.lib $(ulc_PARTITION)_fast.lib
 
 $(ulc_PARTITION).lef: $(ulc_row_BUILD)/final.odb
 

@@ -48,7 +48,7 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 name = "ulc_row"
 lef  = "build/ulc_row/views/ulc_row.lef"
 gds  = "build/ulc_row/final.gds"
-lib  = { slow = "build/ulc_row/views/ulc_row_slow.lib", fast = "build/ulc_row/views/ulc_row_fast.lib" }
+lib  = { slow = "build/ulc_row/views/ulc_row_slow.lib", typical = "build/ulc_row/views/ulc_row_typical.lib", fast = "build/ulc_row/views/ulc_row_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -77,3 +77,12 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+# The partition's modules are mutated in the partition's own configuration,
+# where it is tested in place; here it stays as written.
+[[mutants.keep]]
+module = "ulc_row"
+reason = "mutated by signoff/ulc_row.toml, which tests the partition where it stands"

@@ -36,13 +36,21 @@ load_ff = 5.0
 # the spine take the first 550 ps.
 [[timing.port]]
 name     = ["smp_*", "seq_*", "fbc_*", "row_id*", "rst_n"]
-modes    = ["func"]
+modes    = ["func", "shift"]
 input_ns = [0.0, 0.550]
 
 # The four-way adder in the top needs 600 ps of the cycle after psum_ leaves.
 [[timing.port]]
 name      = ["psum_*"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.600]
+
+# Scan ports take the functional budgets in func, and the shift budget of
+# the top's scan ports in shift
+[[timing.port]]
+name      = ["scan_*"]
 modes     = ["func"]
+input_ns  = [0.0, 0.550]
 output_ns = [0.0, 0.600]
 
 [[timing.port]]

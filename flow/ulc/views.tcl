@@ -1,41 +1,48 @@
 # ============================================================================
-# views.tcl : abstract and timing view of the placed partition
+# views.tcl : timing view of the routed top level at one corner
 # ============================================================================
 
 set out    $::env(FLOW_OUT)
+set top    $::env(FLOW_TOP)
 set corner $::env(FLOW_CORNER)
-file mkdir $out
 
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-set libraries [dict get [dict create slow FLOW_LIBS fast FLOW_FAST_LIBS] $corner]
+# One corner a session: with both loaded, the fast view takes the slow
+# clock-to-output.  The partitions come in by their own view of the corner.
+set libraries [dict get {slow FLOW_LIBS typical FLOW_TYPICAL_LIBS fast FLOW_FAST_LIBS} $corner]
 foreach lib $::env($libraries) { read_liberty $lib }
 read_db $::env(FLOW_INPUT)
 
-# write_timing_model folds the clock port's driving cell into every arc, so
-# the view is written from a copy of the partition's constraints without it.
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The view is written from the constraints less their set_driving_cell
+# lines, since the model would count the clock ports' driver into every arc.
 set source [open $::env(FLOW_SDC)]
-set constraints [split [read $source] "\n"]
+set lines  [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell\s}]
 close $source
-set sdc $out/ulc_row_views.sdc
-set copy [open $sdc w]
-foreach line $constraints {
-    if {[regexp {^\s*set_driving_cell\M} $line]} continue
-    puts $copy $line
-}
-close $copy
+set sdc $out/views/${top}_views.sdc
+set sink [open $sdc w]
+puts $sink [join $lines \n]
+close $sink
+
+set ::clock_tree_built 1
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 source $::env(FLOW_RC)
 
 # ----------------------------------------------------------------------------
-# Views
+# View
 # ----------------------------------------------------------------------------
-estimate_parasitics -placement
-write_timing_model -library_name ulc_row_$corner -cell_name ulc_row $out/ulc_row_$corner.lib
+extract_parasitics -ext_model_file $::env(FLOW_RCX) -for_timing
+write_timing_model -library_name ${top}_$corner -cell_name $top $out/views/${top}_$corner.lib
 
-# The abstract blocks every layer that the partition uses, so the top routes
-# over it on M7 only and reaches it at its pins.
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/ulc_row.lef
+set report [open $out/views_$corner.rpt w]
+puts $report [format "%-28s %12.1f ps" "setup wns" [sta::worst_slack -max]]
+puts $report [format "%-28s %12.1f ps" "hold wns" [sta::worst_slack -min]]
+foreach clock {clk dl_clk reg_clk} {
+    puts $report [format "%-28s %12.1f ps" "$clock mean arrival" [mean_clock_arrival $clock]]
 }
+close $report

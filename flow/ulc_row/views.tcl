@@ -11,7 +11,7 @@ set corner $::env(FLOW_CORNER)
 # ----------------------------------------------------------------------------
 # One corner a session: with both loaded, the fast view takes the slow
 # clock-to-output.
-set libraries [dict get {slow FLOW_LIBS fast FLOW_FAST_LIBS} $corner]
+set libraries [dict get {slow FLOW_LIBS typical FLOW_TYPICAL_LIBS fast FLOW_FAST_LIBS} $corner]
 foreach lib $::env($libraries) { read_liberty $lib }
 read_db $::env(FLOW_INPUT)
 

@@ -1,0 +1,44 @@
+# ============================================================================
+# config_route.tcl : top-level clock tree, routing and finish settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Clock wires are estimated on M5, where the trunks run.
+set clock_estimate_layer     M5
+set clock_buffers            {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_root_buffer        BUFx12f_ASAP7_75t_SL
+set clock_cluster_size       24
+set clock_max_skew           30
+set clock_ports              {clk dl_clk reg_clk}
+set bank_clock_pin           clk
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Hold keeps a margin at both corners, since the factor banks' typical-only
+# views and timing across the hierarchy both read a few ps worse.
+set setup_margin             10
+set hold_margin              15
+set eco_hold_margin          10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment         0.25
+set route_bottom_layer       M2
+set route_top_layer          M7
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Each threshold flavour takes fill of its own implant, decaps first.
+set fill_masters             {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                              DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+                              FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+set physical_masters         {TAPCELL_ASAP7_75t_* DECAP* FILLER*}

@@ -1,0 +1,87 @@
+# ============================================================================
+# cts.tcl : top-level clock trees and timing repair
+# ============================================================================
+
+set here [file dirname [info script]]
+source $here/config.tcl
+source $here/config_route.tcl
+source $here/clock.tcl
+source $here/pin_tracks.tcl
+source $here/../ulc_row/padding.tcl
+source $here/../ulc_row/session.tcl
+set out $::env(FLOW_OUT)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+open_stage $::env(FLOW_INPUT) 0
+set_wire_rc -clock -layer $clock_estimate_layer
+
+# ----------------------------------------------------------------------------
+# Pins on free tracks
+# ----------------------------------------------------------------------------
+# The placed macros and ports are moved by a few tracks at most, where the
+# router could not reach their pins.
+set moves [align_macro_pins]
+set freed [free_port_pins]
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# The partitions' clk pins are sinks whose views carry the partition's own
+# clock tree delay, so the tree reaches them that much ahead of the top's
+# registers.  The factor banks stay on their net: the tree builder gives each
+# bank clock pin a leaf within the register tree, within 13 ps of the
+# register mean once routed.  Taken off the net and hung on the nearest
+# register leaf afterwards, they were clocked 33 to 63 ps after the mean and
+# spread the registers' own latency by 30 ps.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+pad_cells
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose -report_file_name $out/cts_violations.rpt
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_cts -out_file $out/cts_tree.rpt
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 20 -fields {slew cap fanout} \
+        -format full_clock_expanded > $out/cts_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 20 \
+        -format full_clock_expanded > $out/cts_hold_$corner.rpt
+}
+report_psum $out cts
+
+set report [open $out/cts.rpt w]
+report_slack $report
+report_psum_slack $report
+report_top_tree $report
+foreach move $moves {
+    lassign $move inst dx dy
+    puts $report [format "%-28s %12s um, %s" "macro moved" [format "%+.3f %+.3f" $dx $dy] [string map {\\ ""} $inst]]
+}
+report_line $report "port pins moved off the straps" [llength $freed]
+report_area $report
+close $report
+
+write_db  $out/cts.odb
+write_def $out/cts.def
