@@ -242,6 +242,17 @@ place:     place-ulc_row
 versions:
 	@$(TOOL_VERSIONS)
 
+# Layout pictures of the run records, drawn from each level's GDS
+PICTURE_LAYERS_ulc_row = 30,40,50,60
+PICTURE_LAYERS_ulc     = 30,40,70
+
+.PHONY: pictures
+pictures: runs/ulc_row.png runs/ulc.png
+
+runs/%.png: build/%/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    --show $(PICTURE_LAYERS_$*) --width $(if $(filter ulc,$*),900,700) --out $@
+
 .PHONY: clean-ulc_row clean-ulc
 clean-ulc_row clean-ulc: clean-%:
 	rm -rf $($*_BUILD)

@@ -1,0 +1,20 @@
+==========
+Run table
+==========
+
+Every layout and sign-off run that decided something is listed below, with
+its record. Slack is in ps at SS unless a corner is named, hold is the worst
+of SS and FF, overflow is global routing's, DRC is the router's count, and
+area is standard-cell area in um2 (macros apart).
+
+=====  ========  =======  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
+Run    Commit    Level    LANES  Stage reached   WNS       TNS    Hold      Overflow  DRC    Area     Record
+=====  ========  =======  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
+R01    84ab6c3   ulc_row  4      placement       +34.2     0      +29.6     n/a       n/a    3,213    01-first-placement.rst
+R02    84ab6c3   ulc_row  5      placement       +36.7     0      +27.6     n/a       n/a    3,954    01-first-placement.rst
+R03    a75d59b   ulc      5      placement       +22.0     0      +35.9     0         n/a    2,592    01-first-placement.rst
+R04    c2259a1   ulc_row  5      GDS             +20.0     0      +15.1 FF  0         0      4,117    02-partition-route.rst
+S01    c2259a1   ulc_row  5      sign-off        +26.1     0      +14.3 FF  0         0      4,078    03-partition-signoff.rst
+R05    daf5ff7   ulc      5      GDS             +70.6     0      +14.6 FF  0         0      2,366    04-top-route-and-mutants.rst
+M01    ff82f9c   ulc      5      mutants         n/a       n/a    n/a       n/a       n/a    n/a      04-top-route-and-mutants.rst
+=====  ========  =======  =====  ==============  ========  =====  ========  ========  =====  =======  ============================

@@ -1,0 +1,71 @@
+# Phlogopite-ULC
+
+Phlogopite-ULC is the uplink MU-MIMO combiner of a 32T32R radio unit. It
+combines the 32 antenna streams of half a 100 MHz carrier into 8 uplink
+layers, with weights expanded on the fly from horizontal, vertical and
+polarization factors. It is built on ASAP7 at 1.0 GHz as a top `ulc` with one
+partition `ulc_row` placed four times, 5 MAC lanes per partition and 28 SRAMs.
+
+![Routed top: four partitions at the corners, the factor banks and top logic in the spine, the downlink channel across the middle](runs/ulc.png)
+
+The picture is the routed top of run R05 (M3, M4 and M7 drawn), made by
+`make pictures`.
+
+## Status
+
+Not signed off. Both levels are routed to GDS with positive slack at SS and
+FF and clean routing. The partition's whole sign-off run (S01) passed 25
+checks and failed static IR drop (2.9% against its 0.5% share), its SDC port
+entries (fixed since) and the run record. The top has passed lock, design,
+bench and mutants, and its layout checks run with --only; its whole sign-off
+run has not been made yet. Open items are in signoff/pending and below.
+
+## Targets and measured results
+
+Figures name the run of the run table (runs/runs.rst) and the commit it was
+made from. Figures that rest on the SRAMs' typical-only timing models are
+estimates.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | ulc_row +26.1 ps (sign-off); ulc +70.6 ps (layout report) | S01 c2259a1; R05 daf5ff7 |
+| Hold at FF | >= 0 | ulc_row +14.3 ps (sign-off); ulc +14.6 ps (layout report) | S01; R05 |
+| Latency, last sample in to layer 0 out | <= 13 cycles | 12 cycles | bench, ff82f9c |
+| Throughput at 137 PRBs | >= 46.1 M subcarriers/s | 76.92 M/s | bench workload, ff82f9c |
+| Placed instances | about 120,000 | 122,558 at first placement (taps apart) | R02, R03 |
+| SRAMs | 24 planned, 28 at LANES = 5 | 28 | R05 |
+| Outline | 2:1 (1.99 to 2.01) | 335.88 x 167.94 um, 2.000 | R05 |
+| Partition utilization | 54% | 53.9% at the floorplan, 57.8% routed | R04 |
+| Plain channels | <= 12 um | 11.88 um widest | R05 |
+| Routing layers | partition M1-M6, top M1-M7 | as required | R04, R05 |
+| SLVT share | <= 28% of cells | ulc_row 11.8%, ulc 4.5% | R04, R03 |
+| Clock insertion, flat | <= 595 ps | 296 ps at SS (estimate) | R05 |
+| Clock skew, flat | <= 100 ps | 38 ps at SS (estimate) | R05 |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | ulc_row 2.88% VDD, 3.02% VSS: miss | S01 |
+| Rule report: trunk below M5, unpadded cells, reserved M7 wire | 0, 0, 0 | 0, 0, 0 on both levels | R04, R05 |
+| Sign-off | SIGNOFF PASS at both levels | ulc_row FAIL (ir, sdc, record); ulc not run whole | S01 |
+
+## Building
+
+The tools that the project needs are the sign-off command `signoff`, which
+is the project's sign-off, and the synthesis, place-and-route, simulation
+and equivalence tools named in tools/README.rst, which also says which tool
+runs each step. ASAP7 is read from the installed flow's platform folder.
+
+| Command | What it does |
+|---|---|
+| `scripts/ci.sh` | the test command: model tests, sign-off of lock, design, bench and mutants at both levels, the partition flow to placement with its floorplan check and equivalence, early sign-off of both levels |
+| `make finish-ulc_row`, `make finish-ulc` | one level from synthesis to GDS and hand-off views (stages redo only on changed content) |
+| `make own-checks` | the project's own checks beside the sign-off command (signoff/own_checks.mk) |
+| `signoff run signoff/ulc_row.toml`, then `signoff/ulc.toml` | sign-off of each level |
+| `make pictures` | the layout pictures in runs/ |
+
+build/ holds every built file and is never committed.
+
+## Documents
+
+- doc/specification.rst: function, schedule, floorplan, clocking, power and the derived sizes
+- doc/interface.rst: everything seen at the ports and registers
+- doc/design_review.rst: the review table and the test or run that covers each finding
+- doc/integration.rst: hand-off views and what a chip integrator needs
+- runs/: the run table and a record of each run that decided something
