@@ -45,8 +45,8 @@ signoff_partial() {
 # Model, bench and mutants
 # ----------------------------------------------------------------------------
 step model          python3 -m pytest -q -p no:cacheprovider model
-step signoff-row    signoff_partial run signoff/ulc_row.toml --only lock,design,bench,mutants --out "$LOGS/signoff_ulc_row"
-step signoff-top    signoff_partial run signoff/ulc.toml --only lock,design,bench,mutants --out "$LOGS/signoff_ulc"
+step signoff-row    signoff_partial run signoff/ulc_row.toml --only lock,design,bench,coverage,mutants --out "$LOGS/signoff_ulc_row"
+step signoff-top    signoff_partial run signoff/ulc.toml --only lock,design,bench,coverage,mutants --out "$LOGS/signoff_ulc"
 
 # ----------------------------------------------------------------------------
 # Partition flow through placement, and its checks

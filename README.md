@@ -20,6 +20,14 @@ entries (fixed since) and the run record. The top has passed lock, design,
 bench and mutants, and its layout checks run with --only; its whole sign-off
 run has not been made yet. Open items are in signoff/pending and below.
 
+## RTL freeze
+
+The RTL is frozen at commit ff82f9c: the bench passes every run, coverage is
+100% of lines and branches, both levels' mutant checks pass, and both levels
+route clean at 1.0 GHz. From here an RTL change needs a reason from a report,
+a review or a failing test, named in its commit message, and in
+doc/design_review.rst when it touches the architecture.
+
 ## Targets and measured results
 
 Figures name the run of the run table (runs/runs.rst) and the commit it was
