@@ -35,5 +35,33 @@ workload, 23,727 synthesized cells, die 8,402 um2.
 * ir: the average drop is 0.45 mV, but the weight buffers drop 20 mV. Their
   supply is M4 bars joined only where a core M5 strap happens to cross them,
   and the specification leaves the partition 0.5% of the rail (3.5 mV at the
-  typical corner). The grid over the weight buffers is being redesigned.
+  typical corner).
 * record: a clean run is recorded once the other items pass.
+
+4. Grid redesign (R06)
+======================
+
+The check draws each weight buffer's current at the centres of its 11 M4
+bars per net, 6.5 mW a buffer (its own Liberty power plus the 1.0 mW of the
+specification). The east-column buffers met the grid through one 0.12 um M5
+strap, 1.4 um from the bar centres, joined by two-cut vias. The grid now has
+M5 strap pairs every 1.2 um over each buffer at 0.216 um, the one width that
+takes the kit's wide V4 via, with no halo so that abutting buffers keep every
+bar joined; M6 straps at 3.2 um instead of 6.4 um, which doubles the
+supply pins to 24 a net; and an extra M5 pair at each keep-out edge, where
+the buffers' leaf clock buffers sat at the end of 3 um of M1 rail.
+
+=================================  ===================  ===================
+Figure                             S01 (c2259a1)        R06
+=================================  ===================  ===================
+IR drop VDD                        2.877%, 20.1 mV      0.227%, 1.59 mV
+IR drop VSS                        3.019%, 21.1 mV      0.211%, 1.48 mV
+Average drop                       0.45 mV              0.22 mV
+Setup slack SS                     +26.1 ps             +27.2 ps
+Hold slack FF                      +14.3 ps             +13.5 ps
+Router and sign-off routing        0 violations         0 violations
+=================================  ===================  ===================
+
+Routing, drc, lvs, grid and slack pass again with --only on R06. The sampled
+DRC windows did not fall on the west buffer column in two draws; the deck was
+run separately on clipped windows around both columns with no judged rule.
