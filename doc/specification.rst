@@ -802,10 +802,15 @@ Grid
 ----
 
 A partition has M1 and M2 rails on its rows, M5 straps 0.12 um wide at a
-pitch of 4.8 um and M6 straps 0.288 um wide at a pitch of 6.4 um, each pitch
-holding one VDD and one VSS strap. Its supply pins are the M6 straps, 12 of
-each net. The weight buffers' M4 supply pins join the M5 straps over them,
-which cross every buffer (6.08 um wide) with both nets.
+pitch of 4.8 um and M6 straps 0.288 um wide at a pitch of 3.2 um, each pitch
+holding one VDD and one VSS strap. Its supply pins are the M6 straps, 24 of
+each net. Each weight buffer has its own M5 straps, 0.216 um wide in VSS and
+VDD pairs every 1.2 um, which join every one of its M4 supply bars and every
+M6 strap that crosses it. That width is the one that takes the kit's wide V4
+via. An extra M5 pair stands at each keep-out edge, where the buffers' leaf
+clock buffers would otherwise draw through a long stretch of M1 rail. With
+the core straps alone a buffer met the grid through a single strap and the
+partition dropped 2.9% (run record of the first sign-off of ulc_row).
 
 The top has the same rails and M5 and M6 straps over its own rows and over
 the banks, whose M4 supply pins join the M5 straps. An M8 and M9 mesh covers
