@@ -65,3 +65,27 @@ Router and sign-off routing        0 violations         0 violations
 Routing, drc, lvs, grid and slack pass again with --only on R06. The sampled
 DRC windows did not fall on the west buffer column in two draws; the deck was
 run separately on clipped windows around both columns with no judged rule.
+
+5. Sign-off pass (S02)
+======================
+
+On the layout of R06 the whole run passes: 28 checks passed and 6 had nothing
+to judge (frozen, antenna, rebuilt, levels, goals, faults). The figures were
+recorded in runs/signoff.csv by `signoff run signoff/ulc_row.toml --record`,
+and the pending list is empty. Its verdict lines are in
+runs/S02-ulc_row-signoff.txt.
+
+.. code-block:: text
+
+   PASS  ir           (VDD 0.227 %, VSS 0.211 %, at most 0.5)
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS ulc_row: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The rtl check proves 10,728 of 11,966 compare points and rests the other
+1,238 (partial products of the lane multipliers) on 20,000 random cycles.
+Four mutants survive, all in logic whose change no output shows from a legal
+start: a weight write repeated with the same address and data, a lane that
+keeps issuing while idle (its accumulator is reloaded by the first MAC of the
+next layer), and two reset branches whose registers are rewritten before
+they are read.

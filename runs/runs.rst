@@ -3,7 +3,8 @@ Run table
 ==========
 
 Every layout and sign-off run that decided something is listed below, with
-its record. Slack is in ps at SS unless a corner is named, hold is the worst
+its record. runs/signoff.csv is written by the sign-off command's --record
+option from the run that passed. Slack is in ps at SS unless a corner is named, hold is the worst
 of SS and FF, overflow is global routing's, DRC is the router's count, and
 area is standard-cell area in um2 (macros apart).
 
@@ -17,4 +18,6 @@ R04    c2259a1   ulc_row  5      GDS             +20.0     0      +15.1 FF  0   
 S01    c2259a1   ulc_row  5      sign-off        +26.1     0      +14.3 FF  0         0      4,078    03-partition-signoff.rst
 R05    daf5ff7   ulc      5      GDS             +70.6     0      +14.6 FF  0         0      2,366    04-top-route-and-mutants.rst
 M01    ff82f9c   ulc      5      mutants         n/a       n/a    n/a       n/a       n/a    n/a      04-top-route-and-mutants.rst
+R06    e858846   ulc_row  5      GDS             +27.2     0      +13.5 FF  0         0      4,079    03-partition-signoff.rst
+S02    e858846   ulc_row  5      SIGNOFF PASS    +27.2     0      +13.5 FF  0         0      4,079    03-partition-signoff.rst
 =====  ========  =======  =====  ==============  ========  =====  ========  ========  =====  =======  ============================

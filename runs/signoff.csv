@@ -1,0 +1,15 @@
+name,figure,value
+ulc_row,bench_latency_cycles,12
+ulc_row,bench_msubcarriers_per_s,76.92
+ulc_row,cell_area_um2,4078.59
+ulc_row,core_area_um2,8005.5
+ulc_row,die_area_um2,8401.96
+ulc_row,excepted_endpoints,0
+ulc_row,exceptions,4
+ulc_row,hold_slack_ns,0.013483
+ulc_row,period_ns,1
+ulc_row,power_mw,45.9429
+ulc_row,setup_slack_ns,0.027185
+ulc_row,synth_cells,23727
+ulc_row,timed_endpoints,15678
+ulc_row,wire_length_um,153500
