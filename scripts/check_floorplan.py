@@ -26,6 +26,9 @@ TOP_TARGETS = {
     "supply_layer": "M9",
     "reserved_layer": "M7",
     "reserved_every": 4,
+    # The floorplan moves a partition by less than an M4 track (0.048 um) to
+    # put its pins on the tracks, so it may stand that far from its corner.
+    "corner_tolerance": 0.048,
 }
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -610,8 +613,9 @@ def check_top_macros(design, lef, settings, misses, notes):
             continue
         box = boxes[name]
         vertical, horizontal = corner.split("-")
-        at_x = abs(box[0] - x0) < 1e-3 if horizontal == "west" else abs(box[2] - x1) < 1e-3
-        at_y = abs(box[1] - y0) < 1e-3 if vertical == "south" else abs(box[3] - y1) < 1e-3
+        tolerance = TOP_TARGETS["corner_tolerance"]
+        at_x = -1e-6 <= (box[0] - x0 if horizontal == "west" else x1 - box[2]) < tolerance
+        at_y = -1e-6 <= (box[1] - y0 if vertical == "south" else y1 - box[3]) < tolerance
         if not (at_x and at_y):
             misses.append(f"partition {name} is not in the {corner} corner")
         wanted = "right" if horizontal == "west" else "left"

@@ -48,6 +48,12 @@ set banks {
 }
 set bank_instance      {u_factor_store.g_bank[%d].u_ram}
 
+# Gap between a bank's narrow RAM and the wide RAM above it, two M4 tracks.
+# Abutted, the wide RAM's lowest pins lie 0.048 um from the narrow RAM's M4
+# obstruction, which the router treats as wide metal and keeps 0.072 um from
+# any wire, so those pins had no access.
+set bank_gap           0.096
+
 # Keep-out around the banks and partitions, in microns (x y)
 set macro_halo         {1.08 0.54}
 
@@ -64,6 +70,23 @@ set pin_groups {
 }
 set pin_layers_vertical   M5
 set pin_layers_horizontal {M4 M6}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# The M9 straps are the top's supply pins, in VDD and VSS pairs.  Each
+# partition draws about 46 mW through its M6 rows, and most of the top's drop
+# lies along a row to the nearest stack of its net, so the straps stand at
+# the least pitch that their width allows: 1.1 um apart, over the 1.0 um
+# that M9 wider than 1 um must keep.
+set core_m6_pitch      6.400
+set mesh_width         1.600
+set mesh_spacing       1.100
+set mesh_pitch         5.400
+set mesh_offset        2.000
+
+# Cut pitches of the M6 to M9 stacks, in microns
+set stack_cut_pitches  {V6 0.078 V7 0.078 V8 0.114}
 
 # ----------------------------------------------------------------------------
 # Taps

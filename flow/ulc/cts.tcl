@@ -6,7 +6,6 @@ set here [file dirname [info script]]
 source $here/config.tcl
 source $here/config_route.tcl
 source $here/clock.tcl
-source $here/pin_tracks.tcl
 source $here/../ulc_row/padding.tcl
 source $here/../ulc_row/session.tcl
 set out $::env(FLOW_OUT)
@@ -16,14 +15,6 @@ set out $::env(FLOW_OUT)
 # ----------------------------------------------------------------------------
 open_stage $::env(FLOW_INPUT) 0
 set_wire_rc -clock -layer $clock_estimate_layer
-
-# ----------------------------------------------------------------------------
-# Pins on free tracks
-# ----------------------------------------------------------------------------
-# The placed macros and ports are moved by a few tracks at most, where the
-# router could not reach their pins.
-set moves [align_macro_pins]
-set freed [free_port_pins]
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -75,11 +66,6 @@ set report [open $out/cts.rpt w]
 report_slack $report
 report_psum_slack $report
 report_top_tree $report
-foreach move $moves {
-    lassign $move inst dx dy
-    puts $report [format "%-28s %12s um, %s" "macro moved" [format "%+.3f %+.3f" $dx $dy] [string map {\\ ""} $inst]]
-}
-report_line $report "port pins moved off the straps" [llength $freed]
 report_area $report
 close $report
 

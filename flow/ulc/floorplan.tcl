@@ -37,7 +37,7 @@ set row_height [microns [$site_object getHeight]]
 # Outline
 # ----------------------------------------------------------------------------
 # The partition's size comes from its abstract, and the channel is a whole
-# number of rows so that the north partitions start on a row.
+# number of rows.
 set partition_master [$db findMaster $partition]
 if {$partition_master eq "NULL"} { error "floorplan: no abstract of $partition" }
 set partition_width  [microns [$partition_master getWidth]]
@@ -56,23 +56,30 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
+# Macros are placed without -exact, which moves each by less than a track so
+# that its pins lie on the tracks of their layer.  The router reaches a block
+# pin only on a track: placed exactly on the row grid (0.270 um, against the
+# M4 pitch of 0.048 um), the banks and north partitions had 2,476 pins
+# without access.  The north partitions end 6 nm below the die's top edge.
 foreach {name corner orientation} $partitions {
     if {[$block findInst $name] eq "NULL"} { error "floorplan: no partition $name" }
     lassign [split $corner -] vertical horizontal
     set x [expr {$horizontal eq "west" ? 0.0 : $die_width - $partition_width}]
     set y [expr {$vertical eq "south" ? 0.0 : $die_height - $partition_height}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
 # ----------------------------------------------------------------------------
 # Banks
 # ----------------------------------------------------------------------------
 # Each bank is its wide RAM over its narrow RAM, centred on the die's height.
+# The wide RAM stands bank_gap, a whole number of M4 pitches, above the narrow
+# RAM's placed top edge, so its pins stay on the tracks too.
 set wide_master   [$db findMaster $bank_wide]
 set narrow_master [$db findMaster $bank_narrow]
 set bank_width    [microns [$wide_master getWidth]]
 set narrow_height [microns [$narrow_master getHeight]]
-set bank_height   [expr {$narrow_height + [microns [$wide_master getHeight]]}]
+set bank_height   [expr {$narrow_height + $bank_gap + [microns [$wide_master getHeight]]}]
 set bank_bottom   [snap [expr {($die_height - $bank_height) / 2}] $row_height]
 
 set spine_west [expr {$partition_width}]
@@ -84,10 +91,12 @@ foreach {bank side position orientation} $banks {
     set x [snap $x $site_width]
     dict set bank_x $bank $x
     set prefix [format $bank_instance $bank]
-    foreach {part y} [list u_narrow $bank_bottom u_wide [expr {$bank_bottom + $narrow_height}]] {
-        set name $prefix.$part
-        if {[$block findInst $name] eq "NULL"} { error "floorplan: no bank RAM $name" }
-        place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    set y $bank_bottom
+    foreach part {u_narrow u_wide} {
+        set inst [$block findInst $prefix.$part]
+        if {$inst eq "NULL"} { error "floorplan: no bank RAM $prefix.$part" }
+        place_macro -macro_name $prefix.$part -location [list $x $y] -orientation $orientation
+        set y [expr {[microns [[$inst getBBox] yMax]] + $bank_gap}]
     }
 }
 set centre_strip [expr {[dict get $bank_x 2] - [dict get $bank_x 1] - $bank_width}]
@@ -96,35 +105,45 @@ if {$centre_strip < $bank_channel} {
 }
 
 # ----------------------------------------------------------------------------
+# Macro pins on tracks
+# ----------------------------------------------------------------------------
+# Signal pins of the macros whose centre lies off every track of their layer
+proc off_track_pins {block} {
+    set grids [dict create]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+            foreach pin [[$term getMTerm] getMPins] {
+                foreach shape [$pin getGeometry] {
+                    set layer [$shape getTechLayer]
+                    if {[$layer getType] ne "ROUTING"} continue
+                    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+                    if {![dict exists $grids [$layer getName]]} {
+                        set grid  [$block findTrackGrid $layer]
+                        set lines [lsort -integer [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]]
+                        dict set grids [$layer getName] [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+                    }
+                    lassign [dict get $grids [$layer getName]] origin pitch
+                    set box [$shape getBox]
+                    [$inst getTransform] apply $box
+                    set centre [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+                    if {($centre - $origin) % $pitch} { incr count }
+                }
+            }
+        }
+    }
+    return $count
+}
+set off_track [off_track_pins $block]
+if {$off_track} { error "floorplan: $off_track macro pins lie off their layer's tracks" }
+
+# ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
-
-# ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-# North and south pins within the spine, west and east pins within the
-# downlink channel
-set spans [dict create \
-    top    [list $spine_west $spine_east] \
-    bottom [list $spine_west $spine_east] \
-    left   [list $partition_height [expr {$die_height - $partition_height}]] \
-    right  [list $partition_height [expr {$die_height - $partition_height}]]]
-set placed {}
-foreach {edge patterns} $pin_groups {
-    set names [lsort -unique [lmap port [get_ports $patterns] { get_full_name $port }]]
-    lassign [dict get $spans $edge] low high
-    set_io_pin_constraint -pin_names $names -region $edge:[format %.3f $low]-[format %.3f $high]
-    lappend placed {*}$names
-}
-set loose [lmap port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name in $placed} continue
-    set name
-}]
-if {[llength $loose]} { error "floorplan: ports on no edge: $loose" }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 # ----------------------------------------------------------------------------
 # Reserved tracks
@@ -167,6 +186,85 @@ foreach {name corner orientation} $partitions {
 source $here/pdn.tcl
 
 # ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# North and south pins within the spine, west and east pins within the
+# downlink channel.  The pins are placed after the grid, so that the pin
+# placer keeps them off the supply straps: the router finds no way into a
+# pin under a strap, and placed ahead of the grid, 43 pins lay under or
+# beside one.
+set channel_low  [microns [[[$block findInst [lindex $partitions 6]] getBBox] yMax]]
+set channel_high [microns [[[$block findInst [lindex $partitions 0]] getBBox] yMin]]
+set spans [dict create \
+    top    [list $spine_west $spine_east] \
+    bottom [list $spine_west $spine_east] \
+    left   [list $channel_low $channel_high] \
+    right  [list $channel_low $channel_high]]
+set placed {}
+foreach {edge patterns} $pin_groups {
+    set names [lsort -unique [lmap port [get_ports $patterns] { get_full_name $port }]]
+    lassign [dict get $spans $edge] low high
+    set_io_pin_constraint -pin_names $names -region $edge:[format %.3f $low]-[format %.3f $high]
+    lappend placed {*}$names
+}
+set loose [lmap bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in $placed || [$bterm getSigType] in {POWER GROUND}} continue
+    set name
+}]
+if {[llength $loose]} { error "floorplan: ports on no edge: $loose" }
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# Signal pins that lie closer to a supply wire or via of their layer than the
+# layer's spacing to a wide wire.  Only supply shapes near the die's edge can
+# reach a pin.
+proc pins_by_straps {block reach} {
+    set die [$block getDieArea]
+    set shapes [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box xMin] > [$die xMin] + $reach && [$box xMax] < [$die xMax] - $reach
+                    && [$box yMin] > [$die yMin] + $reach && [$box yMax] < [$die yMax] - $reach} continue
+                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL"} { set via [$box getTechVia] }
+                    dict lappend shapes [[$via getBottomLayer] getName] $rect
+                    dict lappend shapes [[$via getTopLayer] getName] $rect
+                } else {
+                    dict lappend shapes [[$box getTechLayer] getName] $rect
+                }
+            }
+        }
+    }
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                if {![dict exists $shapes [$layer getName]]} continue
+                foreach shape [dict get $shapes [$layer getName]] {
+                    lassign $shape x0 y0 x1 y1
+                    set width [expr {min($x1 - $x0, $y1 - $y0)}]
+                    set gap [$layer getSpacing $width [expr {max($x1 - $x0, $y1 - $y0)}]]
+                    if {[$box xMin] < $x1 + $gap && $x0 < [$box xMax] + $gap
+                        && [$box yMin] < $y1 + $gap && $y0 < [$box yMax] + $gap} {
+                        lappend found [$bterm getName]
+                        break
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+set crowded [pins_by_straps $block [expr {round(1.0 * $dbu)}]]
+if {[llength $crowded]} { error "floorplan: pins by the supply straps: [lrange $crowded 0 9]" }
+
+# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 set std_area 0.0
@@ -190,11 +288,18 @@ puts $report [format "%-28s %10.3f um" "spine" [expr {$spine_east - $spine_west}
 puts $report [format "%-28s %10.3f um" "partition to outer bank" [expr {[dict get $bank_x 0] - $spine_west}]]
 puts $report [format "%-28s %10.3f um" "outer to inner bank" [expr {[dict get $bank_x 1] - [dict get $bank_x 0] - $bank_width}]]
 puts $report [format "%-28s %10.3f um" "centre strip" $centre_strip]
-puts $report [format "%-28s %10.3f to %.3f um" "bank stack" $bank_bottom [expr {$bank_bottom + $bank_height}]]
+set stack_low  [microns [[[$block findInst [format $bank_instance 0].u_narrow] getBBox] yMin]]
+set stack_high [microns [[[$block findInst [format $bank_instance 0].u_wide] getBBox] yMax]]
+puts $report [format "%-28s %10.3f to %.3f um" "bank stack" $stack_low $stack_high]
+puts $report [format "%-28s %10.3f um" "narrow to wide RAM" $bank_gap]
+puts $report [format "%-28s %10.3f to %.3f um" "downlink channel, placed" $channel_low $channel_high]
+puts $report [format "%-28s %10d" "macro pins off track" $off_track]
+puts $report [format "%-28s %10d" "pins by supply straps" [llength $crowded]]
 puts $report [format "%-28s %10.1f um2" "standard cells and taps" $std_area]
 puts $report [format "%-28s %10.1f um2" "macros and partitions" $macro_area]
 puts $report [format "%-28s %10d" taps $tap_count]
 puts $report [format "%-28s %10d" "scan flip-flops" $swapped]
+puts $report [format "%-28s %10s" "M9 straps, VDD and VSS" [join $mesh_strap_counts " and "]]
 puts $report [format "%-28s %10d" "M6 to M9 supply stacks" $supply_stack_count]
 puts $report [format "%-28s %10.3f um, pitch %.3f um, every %d, %d tracks" "reserved $reserved_layer origin" \
     $reserved_origin $reserved_pitch $reserved_every $reserved_count]

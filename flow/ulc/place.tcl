@@ -83,7 +83,9 @@ if {$assigned != [llength $scan_flops]} {
 # would then be the scan output.  Such a last flip-flop swaps places with the
 # one before it.
 proc chain_end {block port} {
-    set buffer [$block findInst ${port}_buffer]
+    regsub -all {[^A-Za-z0-9_]} $port _ stem
+    set buffer [$block findInst ${stem}_buffer]
+    if {$buffer eq "NULL"} { error "place: no scan output buffer ${stem}_buffer" }
     set input  [lindex [lmap term [$buffer getITerms] { if {![$term isInputSignal]} continue; set term }] 0]
     set net    [$input getNet]
     foreach term [$net getITerms] {

@@ -30,23 +30,28 @@ proc reserve_tracks {layer_name every} {
     return [list [expr {($origin - [$die xMin]) / double($dbu)}] [expr {$pitch / double($dbu)}] $count]
 }
 
-# Centre lines of the tracks that stay free between two reserved ones, where
-# the top's own supply stacks may land: the middle track of each gap.
-proc landing_tracks {layer_name every x_low x_high} {
-    set block [ord::get_db_block]
+# Origin and pitch of a vertical layer's tracks, in dbu
+proc track_grid {layer_name} {
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
-    set lines [lsort -integer [[$block findTrackGrid $layer] getGridX]]
-    set origin [lindex $lines 0]
-    set pitch  [expr {[lindex $lines 1] - $origin}]
-    set step   [expr {$every * $pitch}]
-    set offset [expr {($every / 2) * $pitch}]
+    set lines [lsort -integer [[[ord::get_db_block] findTrackGrid $layer] getGridX]]
+    list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]
+}
 
-    set first [expr {int(ceil(double($x_low - $origin - $offset) / $step))}]
+# Centre lines of the free tracks between two reserved ones where supply
+# stacks may land, within a span: the middle track of each gap, or the outer
+# two, next to the reserved tracks.
+proc landing_tracks {grid every kind x_low x_high} {
+    lassign $grid origin pitch
+    set step [expr {$every * $pitch}]
+    set offsets [dict get [dict create middle [list [expr {($every / 2) * $pitch}]] \
+                                       outer  [list $pitch [expr {($every - 1) * $pitch}]]] $kind]
+
     set found {}
-    for {set k [expr {max(0, $first)}]} {1} {incr k} {
-        set x [expr {$origin + $k * $step + $offset}]
-        if {$x > $x_high} break
-        lappend found $x
+    for {set k [expr {max(0, ($x_low - $origin) / $step)}]} {$origin + $k * $step <= $x_high} {incr k} {
+        foreach offset $offsets {
+            set x [expr {$origin + $k * $step + $offset}]
+            if {$x >= $x_low && $x <= $x_high} { lappend found $x }
+        }
     }
     return $found
 }
