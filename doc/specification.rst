@@ -578,12 +578,13 @@ The sizes follow from the partition's, as derived below.
   3 and a channel of 6.99 um (the east side differs from the west by the
   snap of the banks to whole sites). With four banks of 16.72 um this leaves
   a centre strip of 19.68 um.
-* Each bank stack is centred on the outline's height, on a row, from y =
-  21.06 um to 147.06 um. The strips of the spine are 21.06 um tall below
-  the banks and 20.88 um above them.
+* Each bank stack is centred on the outline's height, from y = 20.832 um to
+  146.928 um, with 0.096 um between its narrow and its wide RAM, since the
+  two abutted break the M4 wide-metal spacing.
 
-The clock-tree step moves each RAM and partition by at most 0.06 um, to put
-its pins on the routing tracks. The sizes of the floorplans of 2026-12-25
+The floorplan snaps each RAM and partition onto the M4 track grid (off it,
+the router reaches none of their pins) and places the pins after the power
+grid, so that none lies under a strap; it stops if either is broken. The sizes of the floorplans of 2026-12-25
 are summarized below.
 
 =======================================  ====================  ====================
@@ -596,7 +597,7 @@ spine between the pin edges              120.528 um            136.080 um
 channel, partition to outer bank         7.02 um               7.02 um
 channel, outer bank to inner bank        9.96 um               9.96 um
 centre strip                             19.68 um              35.23 um
-bank stack, y                            21.06 to 147.06 um    17.28 to 143.28 um
+bank stack, y                            20.83 to 146.93 um    17.28 to 143.28 um
 =======================================  ====================  ====================
 
 No plain channel is wider than 12 um. The centre strip is wider, but it
@@ -813,37 +814,37 @@ the core straps alone a buffer met the grid through a single strap and the
 partition dropped 2.9% (run record of the first sign-off of ulc_row).
 
 The top has the same rails and M5 and M6 straps over its own rows and over
-the banks, whose M4 supply pins join the M5 straps. An M8 and M9 mesh covers
-the whole die, with straps 1.6 um wide at a pitch of 10.8 um for each net,
-VDD and VSS 5.4 um apart. The M9 straps run the full height of the die and
-are the block's supply pins, VSS centred on x = 2.0 + k x 10.8 um and VDD
-on x = 7.4 + k x 10.8 um, 31 of each. The M8 to M9 vias use a cut pitch of
-0.114 um, because the kit's stock via arrays there break the cut spacing
-rule.
+the banks, whose M4 supply pins join the M5 straps. M9 straps 1.6 um wide,
+in VDD and VSS pairs 1.1 um apart at a pitch of 5.4 um for each net (62 of
+each), run the full height of the die and are the block's supply pins. Each
+partition draws about 46 mW through its M6 rows, and most of the top's drop
+lies along a row to the nearest stack of its net, so the straps stand at the
+least pitch that their width allows. M8 carries only the stacks' pads.
 
 Every M9 strap is joined to each M6 strap or partition supply pin of its net
-that it crosses, in the partitions and in the top. The join is a stack of
-single V6, V7 and V8 cuts on the middle M7 track between two reserved tracks
-(x = 0.144 + k x 0.256 um), with M7 and M8 landings just large enough for
-the minimum area, so that no supply shape touches a reserved track
-(section 8). A stack is left out wherever an M8 strap lies within the M8
-wide-wire spacing. The floorplan of 2026-12-25 has 2,847 stacks. Because the
-M9 straps cross the M6 straps at right angles, the partitions need no
-alignment to the mesh. The landings are the top's only M7 supply shapes.
+that it crosses, by a stack of multi-cut V6, V7 and V8 arrays (cut pitches
+0.078, 0.078 and 0.114 um, since the kit's stock arrays break the cut spacing
+rules). The stacks stand on the M7 tracks between the reserved ones, two a
+gap over the partitions and the middle one elsewhere, so that no supply shape
+touches a reserved track (section 8). The floorplan of 2026-12-25 has 5,060
+stacks. With single-cut stacks and an M8 mesh whose clearance blocked two
+thirds of the partitions' M6 rows, the drop had been 12.0%. Because the M9
+straps cross the M6 straps at right angles, the partitions need no alignment
+to the mesh. The stack pads are the top's only M7 supply shapes.
 
 IR budget and macro power
 -------------------------
 
 The static IR-drop limit of 2% per rail is shared between the levels,
-because their drops add. The split is listed below, in millivolts at the SS
-supply of 0.63 V.
+because their drops add. The split is listed below, in millivolts at the
+typical supply of 0.7 V at which the sign-off command judges it.
 
 =========  =====  ===========
-Level      Share  At 0.63 V
+Level      Share  At 0.7 V
 =========  =====  ===========
-ulc_row    0.5%   3.15 mV
-ulc        1.5%   9.45 mV
-total      2.0%   12.6 mV
+ulc_row    0.5%   3.5 mV
+ulc        1.5%   10.5 mV
+total      2.0%   14.0 mV
 =========  =====  ===========
 
 The IR analysis counts each macro at the specification's figure below, in
