@@ -20,4 +20,6 @@ R05    daf5ff7   ulc      5      GDS             +70.6     0      +14.6 FF  0   
 M01    ff82f9c   ulc      5      mutants         n/a       n/a    n/a       n/a       n/a    n/a      04-top-route-and-mutants.rst
 R06    e858846   ulc_row  5      GDS             +27.2     0      +13.5 FF  0         0      4,079    03-partition-signoff.rst
 S02    e858846   ulc_row  5      SIGNOFF PASS    +27.2     0      +13.5 FF  0         0      4,079    03-partition-signoff.rst
+R07    91e6df9   ulc      5      GDS             +75.0     0      +11.7 FF  0         0      2,192    05-top-floorplan-and-grid.rst
+S03    91e6df9   ulc      5      sign-off        +83.1     0      +9.0 FF   0         n/a    2,192    06-top-signoff.rst
 =====  ========  =======  =====  ==============  ========  =====  ========  ========  =====  =======  ============================

@@ -1,4 +1,20 @@
 name,figure,value
+ulc,bench_latency_cycles,12
+ulc,bench_msubcarriers_per_s,76.92
+ulc,cell_area_um2,2192.38
+ulc,core_area_um2,56407.7
+ulc,die_area_um2,56407.7
+ulc,die_aspect,2
+ulc,excepted_endpoints,1164
+ulc,exceptions,24
+ulc,hold_slack_ns,0.009033
+ulc,max_delays_ns,1
+ulc,period_ns,1
+ulc,power_mw,209.815
+ulc,setup_slack_ns,0.083138
+ulc,synth_cells,10345
+ulc,timed_endpoints,12454
+ulc,wire_length_um,323787
 ulc_row,bench_latency_cycles,12
 ulc_row,bench_msubcarriers_per_s,76.92
 ulc_row,cell_area_um2,4078.59
