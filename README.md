@@ -8,17 +8,19 @@ partition `ulc_row` placed four times, 5 MAC lanes per partition and 28 SRAMs.
 
 ![Routed top: four partitions at the corners, the factor banks and top logic in the spine, the downlink channel across the middle](runs/ulc.png)
 
-The picture is the routed top of run R05 (M3, M4 and M7 drawn), made by
+The picture is the routed top of run R07 (M3, M4 and M7 drawn), made by
 `make pictures`.
 
 ## Status
 
-Not signed off. Both levels are routed to GDS with positive slack at SS and
-FF and clean routing. The partition's whole sign-off run (S01) passed 25
-checks and failed static IR drop (2.9% against its 0.5% share), its SDC port
-entries (fixed since) and the run record. The top has passed lock, design,
-bench and mutants, and its layout checks run with --only; its whole sign-off
-run has not been made yet. Open items are in signoff/pending and below.
+Not signed off yet. The partition passed a whole sign-off run (S02,
+SIGNOFF PASS). The top's first whole run (S03) passed 27 checks and failed
+two: structure, for ten write-data bits that no register reads (listed since,
+with their reason), and DRC rule M4.W.3 at 660 places over the partitions'
+weight-buffer columns, from the partition grid's wide V4 vias. The
+partition's own run passed DRC only because its sampled windows missed those
+columns. That grid is being changed; until both levels pass again the items
+stand in signoff/pending.
 
 ## RTL freeze
 
@@ -36,22 +38,25 @@ estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | ulc_row +26.1 ps (sign-off); ulc +70.6 ps (layout report) | S01 c2259a1; R05 daf5ff7 |
-| Hold at FF | >= 0 | ulc_row +14.3 ps (sign-off); ulc +14.6 ps (layout report) | S01; R05 |
-| Latency, last sample in to layer 0 out | <= 13 cycles | 12 cycles | bench, ff82f9c |
-| Throughput at 137 PRBs | >= 46.1 M subcarriers/s | 76.92 M/s | bench workload, ff82f9c |
+| Core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | ulc_row +27.2 ps, ulc +83.1 ps | S02 e858846, S03 91e6df9 |
+| Hold at FF | >= 0 | ulc_row +13.5 ps, ulc +9.0 ps | S02, S03 |
+| Latency, last sample in to layer 0 out | <= 13 cycles | 12 cycles | S03 bench |
+| Throughput at 137 PRBs | >= 46.1 M subcarriers/s | 76.92 M/s | S03 bench |
 | Placed instances | about 120,000 | 122,558 at first placement (taps apart) | R02, R03 |
-| SRAMs | 24 planned, 28 at LANES = 5 | 28 | R05 |
-| Outline | 2:1 (1.99 to 2.01) | 335.88 x 167.94 um, 2.000 | R05 |
+| SRAMs | 24 planned, 28 at LANES = 5 | 28 | R07 |
+| Outline | 2:1 (1.99 to 2.01) | 335.88 x 167.94 um, 2.000 | S03 goals |
 | Partition utilization | 54% | 53.9% at the floorplan, 57.8% routed | R04 |
-| Plain channels | <= 12 um | 11.88 um widest | R05 |
-| Routing layers | partition M1-M6, top M1-M7 | as required | R04, R05 |
+| Plain channels | <= 12 um | 11.88 um widest | R07 |
+| Routing layers | partition M1-M6, top M1-M7 | as required | S02, S03 routing |
 | SLVT share | <= 28% of cells | ulc_row 11.8%, ulc 4.5% | R04, R03 |
-| Clock insertion, flat | <= 595 ps | 296 ps at SS (estimate) | R05 |
-| Clock skew, flat | <= 100 ps | 38 ps at SS (estimate) | R05 |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | ulc_row 2.88% VDD, 3.02% VSS: miss | S01 |
-| Rule report: trunk below M5, unpadded cells, reserved M7 wire | 0, 0, 0 | 0, 0, 0 on both levels | R04, R05 |
-| Sign-off | SIGNOFF PASS at both levels | ulc_row FAIL (ir, sdc, record); ulc not run whole | S01 |
+| Clock insertion, flat | <= 595 ps | 284 ps at SS | R07, make flat-clock |
+| Clock skew, flat | <= 100 ps | 45.8 ps at SS | R07, make flat-clock |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | ulc_row 0.23% / 0.21%, ulc 0.71% / 0.62% | S02, S03 |
+| Rule report: trunk below M5, unpadded cells, reserved M7 wire | 0, 0, 0 | 0, 0, 0 on both levels | R06, R07 |
+| Sign-off | SIGNOFF PASS at both levels | ulc_row PASS; ulc FAIL (structure, drc) | S02, S03 |
+
+The timing of paths through the SRAMs rests on their typical-only Liberty
+(derated 10%) and is an estimate.
 
 ## Building
 
