@@ -83,9 +83,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # Their supply pins are eleven M4 bars a net across the whole macro, 96 nm
 # tall.  Each buffer gets its own M5 straps, 0.216 um wide because only that
-# width takes the kit's bar via (one 216 x 24 nm V4 cut, rated as eight), in
+# width takes the kit's bar via (a 216 x 24 nm V4 cut, rated as eight), in
 # VSS and VDD pairs at 1.2 um, with the middle pair astride the macro's
 # centre.  They join every bar and every M6 strap that crosses the buffer.
+# Each bar via holds one cut, so that its pad can be trimmed below.
 # The grid has no halo: the buffers stand in abutting columns, and a halo let
 # each buffer's grid cut the straps of the one below short of its top bar.
 set buffer_strap_width   0.216
@@ -99,7 +100,52 @@ set buffer_offset [expr {fmod($buffer_width / 2 - ($buffer_strap_width + $buffer
 define_pdn_grid -name weight_buffers -voltage_domains CORE -macro -cells $weight_buffer -halo {0 0}
 add_pdn_stripe -grid weight_buffers -layer M5 -width $buffer_strap_width \
     -spacing $buffer_strap_spacing -pitch $buffer_strap_pitch -offset $buffer_offset -snap_to_grid
-add_pdn_connect -grid weight_buffers -layers {M4 M5}
+add_pdn_connect -grid weight_buffers -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid weight_buffers -layers {M5 M6}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Bar via pads
+# ----------------------------------------------------------------------------
+# The grid's vias fill the 96 nm bar, and an M4 shape whose height is an even
+# multiple of the 24 nm minimum width is illegal (M4.W.3).  Every such M4 pad
+# loses one minimum width (96 to 72 nm), so it stays inside the bar, and the
+# straps' via shapes are laid again from the trimmed vias.
+set m4_minimum [expr {round(0.024 * $dbu)}]
+set via_boxes  [dict create]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] && [$box getBlockVia] ne "NULL"} {
+                dict lappend via_boxes [$box getBlockVia] [list $swire $box]
+            }
+        }
+    }
+}
+
+set trimmed 0
+dict for {via boxes} $via_boxes {
+    if {![$via hasParams]} continue
+    set params [$via getViaParams]
+    if {[[$params getBottomLayer] getName] ne "M4"} continue
+    set rows   [$params getNumCutRows]
+    set height [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing]
+                      + 2 * [$params getYBottomEnclosure]}]
+    if {$height % $m4_minimum != 0 || ($height / $m4_minimum) % 2 != 0} continue
+    set enclosure [expr {[$params getYBottomEnclosure] - $m4_minimum / 2}]
+    if {$enclosure < 0} {
+        error "bar via [$via getName]: no room to trim its $height nm M4 pad"
+    }
+    $params setYBottomEnclosure $enclosure
+    $via setViaParams $params
+
+    foreach pair $boxes {
+        lassign $pair swire box
+        lassign [$box getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr trimmed
+    }
+}
+puts "bar via pads trimmed: $trimmed"
