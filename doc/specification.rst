@@ -808,7 +808,9 @@ holding one VDD and one VSS strap. Its supply pins are the M6 straps, 24 of
 each net. Each weight buffer has its own M5 straps, 0.216 um wide in VSS and
 VDD pairs every 1.2 um, which join every one of its M4 supply bars and every
 M6 strap that crosses it. That width is the one that takes the kit's wide V4
-via. An extra M5 pair stands at each keep-out edge, where the buffers' leaf
+via, placed with one cut a bar. Its M4 pad is trimmed from 96 nm to 72 nm
+inside the bar, because a pad 4 minimum widths tall breaks rule M4.W.3 (the
+buffer is an empty cell in the GDS, so the pad stands alone). An extra M5 pair stands at each keep-out edge, where the buffers' leaf
 clock buffers would otherwise draw through a long stretch of M1 rail. With
 the core straps alone a buffer met the grid through a single strap and the
 partition dropped 2.9% (run record of the first sign-off of ulc_row).
