@@ -4,7 +4,7 @@
 
 include tools/tools.mk
 
-THREADS ?= 8
+THREADS ?= 6
 LANES   ?= 5
 
 SHELL       := /bin/bash

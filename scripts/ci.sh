@@ -5,7 +5,7 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
+THREADS=${THREADS:-6}
 LOGS=build/ci
 mkdir -p "$LOGS"
 passed=0
