@@ -22,4 +22,8 @@ R06    e858846   ulc_row  5      GDS             +27.2     0      +13.5 FF  0   
 S02    e858846   ulc_row  5      SIGNOFF PASS    +27.2     0      +13.5 FF  0         0      4,079    03-partition-signoff.rst
 R07    91e6df9   ulc      5      GDS             +75.0     0      +11.7 FF  0         0      2,192    05-top-floorplan-and-grid.rst
 S03    91e6df9   ulc      5      sign-off        +83.1     0      +9.0 FF   0         n/a    2,192    06-top-signoff.rst
+S04    0c5b5db   ulc_row  5      SIGNOFF PASS    +27.9     0      +13.3 FF  0         0      4,081    07-make-signoff.rst
+S05    0c5b5db   ulc      5      SIGNOFF PASS    +70.9     0      +10.7 FF  0         0      2,203    07-make-signoff.rst
+S06    1f7c6d2   ulc_row  5      SIGNOFF PASS    +27.9     0      +13.3 FF  0         0      4,081    07-make-signoff.rst
+S07    1f7c6d2   ulc      5      SIGNOFF PASS    +70.9     0      +10.7 FF  0         0      2,203    07-make-signoff.rst
 =====  ========  =======  =====  ==============  ========  =====  ========  ========  =====  =======  ============================

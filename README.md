@@ -8,19 +8,24 @@ partition `ulc_row` placed four times, 5 MAC lanes per partition and 28 SRAMs.
 
 ![Routed top: four partitions at the corners, the factor banks and top logic in the spine, the downlink channel across the middle](runs/ulc.png)
 
-The picture is the routed top of run R07 (M3, M4 and M7 drawn), made by
-`make pictures`.
+The picture is the routed top of `make signoff` run S07 (M3, M4 and M7
+drawn), made by `make pictures`.
 
 ## Status
 
-Not signed off yet. The partition passed a whole sign-off run (S02,
-SIGNOFF PASS). The top's first whole run (S03) passed 27 checks and failed
-two: structure, for ten write-data bits that no register reads (listed since,
-with their reason), and DRC rule M4.W.3 at 660 places over the partitions'
-weight-buffer columns, from the partition grid's wide V4 vias. The
-partition's own run passed DRC only because its sampled windows missed those
-columns. That grid is being changed; until both levels pass again the items
-stand in signoff/pending.
+Both levels give SIGNOFF PASS from a clean checkout: `make signoff` on
+commit 1f7c6d2 rebuilt both to GDS and the sign-off command passed ulc_row
+(S06, 28 checks) and ulc (S07, 30 checks). The design is not signed off as a
+whole, because two of the project's own checks in the same run miss (both
+stand in signoff/pending):
+
+- Flat timing across the hierarchy: hold -1.7 ps at FF on the samp_data port
+  registers. The top's own registers are clocked after the partitions' since
+  the partition grid was last changed, and the port budgets count from the
+  flat mean arrival; the top's own sign-off reads +10.7 ps.
+- Rule report: 0.63 um of one dl_clk trunk net of the top runs below M5.
+
+Both wait on a rebalanced top clock tree (runs/07-make-signoff.rst).
 
 ## RTL freeze
 
@@ -38,22 +43,22 @@ estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | ulc_row +27.2 ps, ulc +83.1 ps | S02 e858846, S03 91e6df9 |
-| Hold at FF | >= 0 | ulc_row +13.5 ps, ulc +9.0 ps | S02, S03 |
-| Latency, last sample in to layer 0 out | <= 13 cycles | 12 cycles | S03 bench |
-| Throughput at 137 PRBs | >= 46.1 M subcarriers/s | 76.92 M/s | S03 bench |
-| Placed instances | about 120,000 | 122,558 at first placement (taps apart) | R02, R03 |
-| SRAMs | 24 planned, 28 at LANES = 5 | 28 | R07 |
-| Outline | 2:1 (1.99 to 2.01) | 335.88 x 167.94 um, 2.000 | S03 goals |
-| Partition utilization | 54% | 53.9% at the floorplan, 57.8% routed | R04 |
+| Core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | ulc_row +27.9 ps, ulc +70.9 ps, flat +19.9 ps | S06, S07, make signoff at 1f7c6d2 |
+| Hold at FF | >= 0 | ulc_row +13.3 ps, ulc +10.7 ps, flat -1.7 ps (miss) | S06, S07 |
+| Latency, last sample in to layer 0 out | <= 13 cycles | 12 cycles | S07 bench |
+| Throughput at 137 PRBs | >= 46.1 M subcarriers/s | 76.92 M/s | S07 bench |
+| Placed instances | about 120,000 | 122,558 at first placement; 126,929 routed (taps and fill apart) | R02 and R03; S06 and S07 |
+| SRAMs | 24 planned, 28 at LANES = 5 | 28 | S07 |
+| Outline | 2:1 (1.99 to 2.01) | 335.88 x 167.94 um, 2.000 | S07 goals |
+| Partition utilization | 54% | 53.9% at the floorplan, 57.9% routed | S06 |
 | Plain channels | <= 12 um | 11.88 um widest | R07 |
-| Routing layers | partition M1-M6, top M1-M7 | as required | S02, S03 routing |
-| SLVT share | <= 28% of cells | ulc_row 11.8%, ulc 4.5% | R04, R03 |
-| Clock insertion, flat | <= 595 ps | 284 ps at SS | R07, make flat-clock |
-| Clock skew, flat | <= 100 ps | 45.8 ps at SS | R07, make flat-clock |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | ulc_row 0.23% / 0.21%, ulc 0.71% / 0.62% | S02, S03 |
-| Rule report: trunk below M5, unpadded cells, reserved M7 wire | 0, 0, 0 | 0, 0, 0 on both levels | R06, R07 |
-| Sign-off | SIGNOFF PASS at both levels | ulc_row PASS; ulc FAIL (structure, drc) | S02, S03 |
+| Routing layers | partition M1-M6, top M1-M7 | as required | S06, S07 routing |
+| SLVT share | <= 28% of cells | ulc_row 11.4%, ulc 4.2% | make signoff at 1f7c6d2 |
+| Clock insertion, flat | <= 595 ps | 329 ps at SS, 214 ps at FF | make signoff at 1f7c6d2 |
+| Clock skew, flat | <= 100 ps | 48.9 ps at SS, 29.5 ps at FF | make signoff at 1f7c6d2 |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | ulc_row 0.26% / 0.25%, ulc 0.71% / 0.66% (VDD / VSS) | S06, S07 |
+| Rule report: trunk below M5, unpadded cells, reserved M7 wire | 0, 0, 0 | ulc_row 0, 0, 0; ulc 0.63 um (miss), 0, 0 | make signoff at 1f7c6d2 |
+| Sign-off command | SIGNOFF PASS at both levels | ulc_row PASS, ulc PASS | S06, S07 |
 
 The timing of paths through the SRAMs rests on their typical-only Liberty
 (derated 10%) and is an estimate.
