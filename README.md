@@ -27,6 +27,12 @@ stand in signoff/pending):
 
 Both wait on a rebalanced top clock tree (runs/07-make-signoff.rst).
 
+Also open, outside any check's verdict: two mutant survivors of the top and
+four of the partition have no test that reaches them (runs/04 and runs/03
+give each and why), the partition's DRC runs on sampled windows (the buffer
+columns were checked on clips as well), and timing and power through the
+SRAMs rest on their typical-only models.
+
 ## RTL freeze
 
 The RTL is frozen at commit ff82f9c: the bench passes every run, coverage is
