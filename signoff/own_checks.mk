@@ -142,9 +142,17 @@ xcheck-netlist:
 	    > $(call check_dir,ulc)/xcheck_netlist.log 2>&1 || { tail -25 $(call check_dir,ulc)/xcheck_netlist.log; exit 1; }
 	@grep "XCHECK PASS" $(call check_dir,ulc)/xcheck_netlist.log
 
-# CTRL.ENABLE left out of the reset must show an unknown samp_ready.
+# CTRL.ENABLE left out of the reset must show an unknown samp_ready.  The bad
+# register file is the current one less that reset line, made afresh, and
+# the case fails if the line is no longer there to take out.
+XCHECK_BAD_FILE = $(BUILD_CHECKS)/xcheck_bad_reg_file.sv
+
 xcheck-bad:
-	@$(call expect_failure,xcheck unreset ENABLE,$(SIM) $(subst rtl/ulc_reg_file.sv,tests/cases/xcheck_bad_reg_file.sv,$(XCHECK_RTL)) \
+	@mkdir -p $(BUILD_CHECKS)
+	@sed '/^ *enable *<= *1.b0;$$/d' rtl/ulc_reg_file.sv > $(XCHECK_BAD_FILE)
+	@if cmp -s rtl/ulc_reg_file.sv $(XCHECK_BAD_FILE); then \
+	    echo "xcheck-bad: no ENABLE reset line to take out"; exit 1; fi
+	@$(call expect_failure,xcheck unreset ENABLE,$(SIM) $(subst rtl/ulc_reg_file.sv,$(XCHECK_BAD_FILE),$(XCHECK_RTL)) \
 	    tb/ulc_xcheck_tb.sv --top ulc_xcheck_tb,samp_ready x)
 
 # ----------------------------------------------------------------------------
