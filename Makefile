@@ -149,6 +149,34 @@ $(foreach level,$(ROUTED_LEVELS),$(eval $(call layout_rules,$(level),route,$($(l
 $(foreach level,$(ROUTED_LEVELS),$(eval $(call layout_rules,$(level),eco,$($(level)_BUILD)/route.odb)))
 
 # ----------------------------------------------------------------------------
+# Timing across the hierarchy inside the top's flow
+# ----------------------------------------------------------------------------
+# After the tree and after the ECO round, the top's netlist with the stage's
+# parasitics (estimated, then extracted) and the partition's final views are
+# timed flat in func, and the clock tree's sinks are listed by block, each
+# corner in a session of its own (estimated parasitics come one file a
+# corner).  A miss stops the flow ahead of routing, or of the finish.
+FLOW_FLAT_THREADS = 3
+flow_flat = FLAT_TOP=ulc FLAT_BLOCK=ulc_row FLAT_NETLISTS="$(ulc_BUILD)/$(1)_flat/ulc.v $(ulc_PARTITION).v" \
+            FLAT_TOP_SPEF=$(firstword $(wildcard $(ulc_BUILD)/$(1)_flat/ulc_$(2).spef) $(ulc_BUILD)/$(1)_flat/ulc.spef) FLAT_BLOCK_SPEF=$(ulc_PARTITION).spef \
+            FLAT_LIBS="$(call flat_libs,$(2))" FLAT_CORNER=$(2) FLAT_SDC=constraints/ulc_func.sdc FLAT_CLOCK=clk \
+            FLAT_REPORT=$(ulc_BUILD)/$(1)_flat/$(3)_$(2).rpt \
+            $(let THREADS,$(FLOW_FLAT_THREADS),$(call PNR_RUN,$(ulc_BUILD)/$(1)_flat/$(3)_$(2).log,scripts/flat_$(3).tcl)) > /dev/null
+
+$(ulc_BUILD)/%_flat.rpt: $(ulc_BUILD)/%.odb $(ulc_PARTITION_VIEWS) scripts/flat_session.tcl scripts/flat_timing.tcl scripts/flat_clock.tcl
+	@echo "flat timing: ulc after $*, reports $(ulc_BUILD)/$*_flat/"
+	@rm -f $@; pids=""; \
+	$(foreach script,timing clock,$(foreach corner,slow fast,( $(call flow_flat,$*,$(corner),$(script)) ) & pids="$$pids $$!";)) \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for part in timing_slow timing_fast clock_slow clock_fast; do \
+	    cat $(ulc_BUILD)/$*_flat/$$part.rpt 2>/dev/null || { tail -5 $(ulc_BUILD)/$*_flat/$$part.log; failed=1; }; \
+	done > $@.new; cat $@.new; \
+	if [ $$failed -ne 0 ]; then echo "flat timing after $*: missed"; exit 1; fi; mv $@.new $@
+
+$(ulc_BUILD)/route.stamp:  $(ulc_BUILD)/cts_flat.rpt
+$(ulc_BUILD)/finish.stamp: $(ulc_BUILD)/eco_flat.rpt
+
+# ----------------------------------------------------------------------------
 # Finish and hand-off views
 # ----------------------------------------------------------------------------
 # The finish stage writes the final database and DEF, and the netlist, SPEF,

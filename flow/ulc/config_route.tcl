@@ -14,6 +14,14 @@ set clock_max_skew           30
 set clock_ports              {clk dl_clk reg_clk}
 set bank_clock_pin           clk
 
+# Delay cells in front of the partitions' clk pins, tried in turn, up to the
+# stage count, until the partitions' register mean is within the tolerance
+# (ps, at the fast corner) of the top's
+set balance_cells            {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                              BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
+set balance_tolerance        2.0
+set balance_stages           4
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -29,6 +37,9 @@ set eco_hold_margin          10
 set route_adjustment         0.25
 set route_bottom_layer       M2
 set route_top_layer          M7
+
+# Sites kept free beside each clock buffer on a trunk
+set trunk_padding_sites      8
 
 # ----------------------------------------------------------------------------
 # Fill

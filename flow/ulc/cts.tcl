@@ -37,6 +37,18 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Partition balance
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean register arrival, which across the
+# hierarchy is mostly the partitions'.  Where the partitions' registers still
+# lead the top's, the top's own hold repair keeps that much more margin.
+set report [open $out/cts.rpt w]
+balance_partitions $report
+set lead [partition_lead $report "after balance"]
+set flat_hold_margin [expr {$hold_margin + max(0.0, $lead)}]
+report_line $report "hold margin" [format %.1f $flat_hold_margin] ps
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 pad_cells
@@ -44,7 +56,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $flat_hold_margin
 detailed_placement
 global_connect
 check_placement -verbose -report_file_name $out/cts_violations.rpt
@@ -62,12 +74,17 @@ foreach corner {slow fast} {
 }
 report_psum $out cts
 
-set report [open $out/cts.rpt w]
 report_slack $report
 report_psum_slack $report
+partition_lead $report repaired
 report_top_tree $report
 report_area $report
 close $report
 
 write_db  $out/cts.odb
 write_def $out/cts.def
+
+# Netlist and estimated parasitics for timing across the hierarchy
+file mkdir $out/cts_flat
+write_verilog -remove_cells $physical_masters $out/cts_flat/$::env(FLOW_TOP).v
+estimate_parasitics -placement -spef_file $out/cts_flat/$::env(FLOW_TOP).spef

@@ -22,6 +22,11 @@ set report [open $out/eco.rpt w]
 hold_top_trunks $report
 report_slack $report "routed"
 
+# Hold across the hierarchy needs the margin and the partitions' lead
+set lead [partition_lead $report routed]
+set flat_hold_margin [expr {$eco_hold_margin + max(0.0, $lead)}]
+report_line $report "hold margin" [format %.1f $flat_hold_margin] ps
+
 # ----------------------------------------------------------------------------
 # Misses
 # ----------------------------------------------------------------------------
@@ -30,7 +35,7 @@ report_slack $report "routed"
 set misses 0
 foreach corner {slow fast} {
     if {[sta::worst_slack -max -scene $corner] < 0} { incr misses }
-    if {[sta::worst_slack -min -scene $corner] < $eco_hold_margin} { incr misses }
+    if {[sta::worst_slack -min -scene $corner] < $flat_hold_margin} { incr misses }
 }
 
 # Pins and places of every signal net, to find the nets that the round touches
@@ -58,7 +63,7 @@ if {$misses} {
     global_route -start_incremental
 
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $flat_hold_margin
     pad_cells
     detailed_placement
     check_placement -verbose -report_file_name $out/eco_violations.rpt
@@ -101,9 +106,16 @@ report_psum $out eco
 report_line       $report "corners that missed" $misses
 report_line       $report "nets routed anew" [llength $touched]
 report_slack      $report
+partition_lead    $report "after the round"
 report_psum_slack $report
 report_top_tree   $report
 report_area       $report
 report_line       $report "router violations" [router_violations $out/eco_drc.rpt]
 report_line       $report "antenna violations" $antenna_violations
 close $report
+
+# Netlist and extracted parasitics for timing across the hierarchy
+file mkdir $out/eco_flat
+write_verilog -remove_cells $physical_masters $out/eco_flat/$::env(FLOW_TOP).v
+extract_parasitics -ext_model_file $::env(FLOW_RCX)
+write_spef $out/eco_flat/$::env(FLOW_TOP).spef

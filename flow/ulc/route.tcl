@@ -37,6 +37,7 @@ with_output_to_variable limits { report_check_types -max_slew -max_capacitance -
 if {[string trim $limits] ne ""} { repair_design }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+pad_trunk_buffers $report $trunk_padding_sites
 detailed_placement
 check_placement -verbose -report_file_name $out/route_violations.rpt
 
