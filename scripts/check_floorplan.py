@@ -154,7 +154,7 @@ def read_def(path):
         raise CheckError(f"def: {path} has no DESIGN statement")
     parts = sections(tokens)
     design = {"units": None, "die": None, "rows": [], "components": {}, "pins": {},
-              "nets": {}, "layers": set()}
+              "nets": {}, "layers": set(), "wire": {}, "unrouted": 0}
     for statement in parts["statements"]:
         if statement[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
             design["units"] = float(statement[3])
@@ -214,7 +214,48 @@ def read_def(path):
                         design["layers"].add(layer)
             if section == "NETS":
                 design["nets"][name] = connections
+                lengths = wire_lengths(item, scale)
+                for layer, length in lengths.items():
+                    design["wire"][layer] = design["wire"].get(layer, 0.0) + length
+                if not lengths and len(connections) > 1:
+                    design["unrouted"] += 1
     return design
+
+
+def wire_lengths(item, scale):
+    """Routed wire of one DEF net by layer, in microns, from its path points."""
+    lengths = {}
+    layer, last = None, None
+    at = 0
+    while at < len(item):
+        word = item[at]
+        if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD") and at + 1 < len(item):
+            layer, last = item[at + 1], None
+            if layer not in LAYER_ORDER:
+                raise CheckError(f"def: routed wire on unknown layer {layer}")
+            at += 2
+            continue
+        if word == "RECT":
+            at += 7
+            continue
+        if word == "VIRTUAL":
+            last = None
+            at += 5
+            continue
+        if word == "(" and layer is not None:
+            x, y = item[at + 1], item[at + 2]
+            if last is None and "*" in (x, y):
+                raise CheckError("def: a path's first point repeats a coordinate")
+            point = (last[0] if x == "*" else float(x), last[1] if y == "*" else float(y))
+            if last is not None:
+                lengths[layer] = lengths.get(layer, 0.0) + (abs(point[0] - last[0]) + abs(point[1] - last[1])) / scale
+            last = point
+            at = item.index(")", at) + 1
+            continue
+        if word == "+" and at + 1 < len(item) and item[at + 1] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            layer, last = None, None
+        at += 1
+    return lengths
 
 
 # ----------------------------------------------------------------------------
@@ -244,7 +285,8 @@ def core_box(design, settings):
     return (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
 
 
-def check_utilization(design, lef, settings, misses, notes):
+def utilization(design, lef, settings):
+    """Cells, taps and macros over the core, in percent; fillers and decaps left out."""
     core = core_box(design, settings)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
@@ -255,14 +297,30 @@ def check_utilization(design, lef, settings, misses, notes):
         if master["class"].startswith("CORE SPACER") or master["class"].startswith("CORE ANTENNA"):
             continue
         used += master["width"] * master["height"]
-    utilization = 100.0 * used / core_area
+    if used <= 0.0:
+        raise CheckError("def: no cells to measure utilization on")
+    return 100.0 * used / core_area
+
+
+def check_utilization(design, lef, settings, misses, notes):
+    value = utilization(design, lef, settings)
     target = TARGETS["utilization"]
     margin = TARGETS["utilization_margin"]
-    notes.append(f"utilization {utilization:.2f} % (target {target:.0f} +- {margin:.0f})")
-    if abs(utilization - target) > margin:
-        misses.append(f"utilization {utilization:.2f} % is outside {target:.0f} +- {margin:.0f} %")
+    notes.append(f"utilization at the floorplan {value:.2f} % (target {target:.0f} +- {margin:.0f})")
+    if abs(value - target) > margin:
+        misses.append(f"utilization {value:.2f} % is outside {target:.0f} +- {margin:.0f} %")
     if abs(float(settings["utilization"]) - target) > 1e-9:
         misses.append(f"the flow sizes the core for {settings['utilization']} %, not {target:.0f} %")
+
+
+# The target holds at the floorplan.  The routed figure is given beside it,
+# since placement, the clock tree and repair add cells afterwards.
+def check_routed_utilization(floorplan, routed, lef, settings, misses, notes):
+    if routed["die"] != floorplan["die"]:
+        misses.append(f"the routed die {routed['die']} differs from the floorplan's {floorplan['die']}")
+        return
+    value = utilization(routed, lef, settings)
+    notes.append(f"utilization after routing {value:.2f} % (fillers and decaps left out, no target)")
 
 
 def check_macros(design, lef, settings, misses, notes):
@@ -449,6 +507,22 @@ def check_chains(design, settings, misses, notes):
     if len(missing) > 5:
         misses.append(f"{len(missing)} scan flip-flops in all are on no chain")
     notes.append(f"{len(scan)} scan flip-flops, chains of {', '.join(str(n) for n in lengths) or 'none'}")
+
+
+def check_routing(design, top, misses, notes):
+    """Routed signal and clock wire of a final layout, by layer."""
+    wire = design["wire"]
+    if not wire:
+        misses.append("the layout holds no routed signal wire")
+        return
+    limit = layer_index(top)
+    for layer in sorted(wire, key=layer_index):
+        if layer_index(layer) > limit:
+            misses.append(f"routed signal wire on {layer} ({wire[layer]:.1f} um), above {top}")
+    lengths = ", ".join(f"{layer} {wire[layer]:.1f}" for layer in sorted(wire, key=layer_index))
+    notes.append(f"routed signal wire (um): {lengths}")
+    if design["unrouted"]:
+        misses.append(f"{design['unrouted']} nets of two or more pins carry no routed wire")
 
 
 def check_layers(design, settings, misses, notes):
@@ -853,19 +927,22 @@ def check_top(args, misses, notes):
     check_top_pins(placed, settings, misses, notes)
     check_top_layers(placed, wiring, tech_vias, settings, misses, notes)
     check_top_chains(placed, settings, misses, notes)
+    if args.routed:
+        check_routing(placed, TOP_TARGETS["top_layer"], misses, notes)
 
 
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Check a placed partition or top against its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Check a placed or routed partition or top against its floorplan and scan targets.")
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap and taps")
     parser.add_argument("--placed", required=True, help="DEF after placement and stitching")
     parser.add_argument("--config", required=True, help="the partition's layout settings (Tcl)")
     parser.add_argument("--lef", action="append", required=True, help="LEF files, technology first")
     parser.add_argument("--report", help="file for the figures")
     parser.add_argument("--level", choices=("partition", "top"), default="partition")
+    parser.add_argument("--routed", action="store_true", help="the placed DEF is the routed final layout")
     args = parser.parse_args()
 
     misses, notes = [], []
@@ -882,6 +959,9 @@ def main():
         check_pins(placed, settings, misses, notes)
         check_chains(placed, settings, misses, notes)
         check_layers(placed, settings, misses, notes)
+        if args.routed:
+            check_routed_utilization(floorplan, placed, lef, settings, misses, notes)
+            check_routing(placed, TARGETS["top_layer"], misses, notes)
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"check_floorplan: cannot check: {error}")
         return 1

@@ -30,8 +30,10 @@ if {[regexp {(\d+) unconstrained endpoints} $unconstrained -> count] && $count >
 puts $flat_report "flat_timing: [expr {$flat_misses ? "FAIL" : "PASS"}]"
 close $flat_report
 
-# worst paths beside the figures
+# Worst paths beside the figures, ten a group.  The time unit is set, since
+# the path excerpt reads these reports in ps.
 set paths [file rootname [flat_setting FLAT_REPORT]]_paths.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $paths
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $paths
+set_cmd_units -time ps
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $paths
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $paths
 if {$flat_misses} { exit 1 }

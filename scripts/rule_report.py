@@ -139,14 +139,21 @@ def count_trunk(design, lef, cells, clocks, blocks, units):
     count = 0
     length = 0.0
     offenders = {}
+    by_layer = {}
+    counted = {}
+    unrouted = []
     for net_name, leaf in nets.items():
         if leaf:
             continue
         net = design.nets[net_name]
         widths = layer_widths(design, lef, units, net["rule"])
         boxes = None
+        if not net["routes"]:
+            unrouted.append(net_name)
         for path in net["routes"]:
             for shape in layout.route_shapes(path, vias, widths, special=False):
+                if shape[0] == "wire":
+                    by_layer[shape[1]] = by_layer.get(shape[1], 0.0) + shape[3] / units
                 if shape[0] == "via":
                     low = shape[2] in TRUNK_CUTS
                     rect = shape[4]
@@ -163,8 +170,10 @@ def count_trunk(design, lef, cells, clocks, blocks, units):
                 offenders[net_name] = offenders.get(net_name, 0) + 1
                 if shape[0] == "wire":
                     length += shape[3] / units
+                    counted[shape[1]] = counted.get(shape[1], 0.0) + shape[3] / units
     leaves = sum(1 for leaf in nets.values() if leaf)
-    return count, length, len(nets), leaves, offenders
+    return {"count": count, "length": length, "nets": len(nets), "leaves": leaves,
+            "offenders": offenders, "by_layer": by_layer, "counted": counted, "unrouted": unrouted}
 
 
 # ----------------------------------------------------------------------------
@@ -217,6 +226,7 @@ def count_unpadded(design, lef, cells, units):
 
     unpadded = []
     instances = 0
+    sites = 0
     for name, component in design.components.items():
         if component["master"] not in listed or component["location"] is None:
             continue
@@ -229,14 +239,17 @@ def count_unpadded(design, lef, cells, units):
         intervals, first = occupied[y], starts[y]
         left = right = True
         if x - site >= span[0]:
+            sites += 1
             at = bisect.bisect_left(first, x) - 1
             left = not (at >= 0 and intervals[at][1] > x - site)
         if x + width + site <= span[1]:
+            sites += 1
             at = bisect.bisect_left(first, x + width)
             right = not (at < len(intervals) and intervals[at][0] < x + width + site)
         if not (left and right):
             unpadded.append(name)
-    return len(unpadded), instances, len(listed), unpadded
+    return {"count": len(unpadded), "instances": instances, "masters": len(listed),
+            "sites": sites, "row_ends": 2 * instances - sites, "names": unpadded}
 
 
 # ----------------------------------------------------------------------------
@@ -272,33 +285,48 @@ def m7_shapes(design, lef, units):
     return shapes
 
 
+def reserved_lines(design, units):
+    """x of every reserved M7 track across the die."""
+    origin = design.die[0] + round(M7_ORIGIN_UM * units)
+    step = round(RESERVED_EVERY * M7_PITCH_UM * units)
+    return list(range(origin, design.die[2] + 1, step))
+
+
 def count_reserved(design, lef, units, partition):
     shapes = m7_shapes(design, lef, units)
+    lines = [] if partition else reserved_lines(design, units)
     if partition:
         counted = shapes
     else:
-        origin = design.die[0] + round(M7_ORIGIN_UM * units)
-        step = round(RESERVED_EVERY * M7_PITCH_UM * units)
+        origin, step = lines[0], round(RESERVED_EVERY * M7_PITCH_UM * units)
         counted = []
         for rect, length, what in shapes:
             k = -(-(rect[0] - origin) // step)
             if origin + k * step <= rect[2]:
                 counted.append((rect, length, what))
-    return len(counted), sum(length for _, length, _ in counted), counted
+    height = (design.die[3] - design.die[1]) / units
+    return {"count": len(counted), "length": sum(length for _, length, _ in counted), "shapes": counted,
+            "m7_shapes": len(shapes), "tracks": len(lines), "track_length": len(lines) * height}
 
 
-def check_tracks(design, units, notes, misses):
+def check_tracks(design, units, reserved_count, notes, misses):
+    """The routed top's M7 grid against the reserved tracks; gives the grid's reserved count."""
     origin = design.die[0] + round(M7_ORIGIN_UM * units)
     pitch = round(M7_PITCH_UM * units)
     tracks = [track for track in design.tracks if track[0] == "X" and RESERVED_LAYER in track[4]]
     if not tracks:
         misses.append("the DEF has no M7 tracks in x")
-        return
-    start, step = tracks[0][1], tracks[0][3]
-    notes.append(f"M7 tracks from x = {start / units:.3f} um, pitch {step / units:.3f} um")
+        return 0
+    start, count, step = tracks[0][1], tracks[0][2], tracks[0][3]
+    on_grid = -(-count // RESERVED_EVERY)
+    notes.append(f"M7 tracks from x = {start / units:.3f} um, pitch {step / units:.3f} um, "
+                 f"{count} tracks, {on_grid} of them reserved")
     if start != origin or step != pitch:
         misses.append(f"M7 tracks start at {start / units:.3f} um with pitch {step / units:.3f} um, "
                       f"not at {origin / units:.3f} um with {pitch / units:.3f} um")
+    elif on_grid != reserved_count:
+        misses.append(f"the M7 grid holds {on_grid} reserved tracks, the die {reserved_count}")
+    return on_grid
 
 
 # ----------------------------------------------------------------------------
@@ -328,35 +356,75 @@ def main():
         routed = any(net["routes"] for net in design.nets.values())
         if not routed and not args.placed:
             raise RuleError(f"{args.def_path} holds no routing")
-        unpadded, listed_instances, listed, unpadded_names = count_unpadded(design, lef, cells, units)
+        padding = count_unpadded(design, lef, cells, units)
         if routed:
-            trunk, trunk_length, clock_count, leaves, offenders = count_trunk(
-                design, lef, cells, args.clock, set(args.block), units)
-            reserved, reserved_length, reserved_shapes = count_reserved(design, lef, units, args.level == "partition")
+            trunk = count_trunk(design, lef, cells, args.clock, set(args.block), units)
+            reserved = count_reserved(design, lef, units, args.level == "partition")
+            grid_tracks = None
             if args.level == "top":
-                check_tracks(design, units, notes, misses)
+                grid_tracks = check_tracks(design, units, reserved["tracks"], notes, misses)
     except (RuleError, layout.LayoutError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"rule_report: cannot report: {error}")
         return 1
 
+    # counts
     lines = [f"input {args.def_path} ({'routed' if routed else 'placed, padding alone'}), {args.level}",
-             "", f"{'Rule':<34} {'Count':>7} {'Wire (um)':>11}"]
+             "", f"{'Rule':<34} {'Count':>7} {'Wire (um)':>11}   Examined"]
     if routed:
-        lines.append(f"{'clock trunk wire below M5':<34} {trunk:>7} {trunk_length:>11.3f}")
-    lines.append(f"{'unpadded listed cells':<34} {unpadded:>7} {'':>11}")
+        trunk_nets = trunk["nets"] - trunk["leaves"]
+        trunk_wire = sum(trunk["by_layer"].values())
+        lines.append(f"{'clock trunk wire below M5':<34} {trunk['count']:>7} {trunk['length']:>11.3f}   "
+                     f"{trunk_nets} non-leaf clock nets of {trunk['nets']}, {trunk_wire:.3f} um of wire")
+    lines.append(f"{'unpadded listed cells':<34} {padding['count']:>7} {'':>11}   "
+                 f"{padding['instances']} listed cells, {padding['sites']} padding sites "
+                 f"({padding['row_ends']} sides at a row end)")
     if routed:
-        lines.append(f"{'wire in the reserved M7 tracks':<34} {reserved:>7} {reserved_length:>11.3f}")
+        if args.level == "top":
+            examined = f"{reserved['tracks']} tracks, {reserved['track_length']:.3f} um"
+        else:
+            examined = f"no reserved tracks, {reserved['m7_shapes']} M7 shapes"
+        lines.append(f"{'wire in the reserved M7 tracks':<34} {reserved['count']:>7} {reserved['length']:>11.3f}   {examined}")
+
+    # non-leaf clock wire by layer
+    if routed:
+        order = {name: layer["order"] for name, layer in lef.layers.items()}
+        lines += ["", "Non-leaf clock wire by layer (wire within pin access is not counted)",
+                  f"{'Layer':<8} {'Wire (um)':>11} {'Counted (um)':>13}"]
+        for layer_name in sorted(trunk["by_layer"], key=lambda name: order.get(name, len(order))):
+            counted = f"{trunk['counted'].get(layer_name, 0.0):.3f}" if layer_name in TRUNK_LAYERS else ""
+            lines.append(f"{layer_name:<8} {trunk['by_layer'][layer_name]:>11.3f} {counted:>13}".rstrip())
+        lines.append(f"{'total':<8} {trunk_wire:>11.3f} {trunk['length']:>13.3f}")
+
     lines.append("")
-    if routed:
-        lines.append(f"note: {clock_count} clock nets, {clock_count - leaves} of them above the leaf level")
-    lines.append(f"note: {listed} listed masters, {listed_instances} listed instances")
+    lines.append(f"note: {padding['masters']} listed masters in the Liberty")
+    if routed and args.level == "partition":
+        lines.append("note: a partition has no reserved tracks, so every M7 shape is counted")
     lines += [f"note: {note}" for note in notes]
+
+    # Both levels' clock ports drive buffered trees and both levels place
+    # adders and wide AND-OR cells, so each must show non-leaf clock nets and
+    # listed cells.  Only the top has reserved tracks.
+    if padding["instances"] == 0:
+        misses.append("no listed cell is placed, so the padding count proves nothing")
+    elif padding["sites"] == 0:
+        misses.append("no padding site was checked, so the padding count proves nothing")
     if routed:
-        for net_name, count in sorted(offenders.items(), key=lambda item: -item[1])[:10]:
+        if trunk_nets == 0:
+            misses.append("no clock net above the leaf level, so the trunk count proves nothing")
+        elif trunk_wire == 0.0:
+            misses.append("the non-leaf clock nets carry no routed wire, so the trunk count proves nothing")
+        for net_name in trunk["unrouted"][:5]:
+            misses.append(f"non-leaf clock net {net_name} carries no routed wire")
+        if args.level == "top" and (reserved["tracks"] == 0 or not grid_tracks):
+            misses.append("no reserved M7 track was examined, so the track count proves nothing")
+
+    # rule misses
+    if routed:
+        for net_name, count in sorted(trunk["offenders"].items(), key=lambda item: -item[1])[:10]:
             misses.append(f"clock net {net_name}: {count} shapes below M5")
-        for rect, _, what in reserved_shapes[:10]:
+        for rect, _, what in reserved["shapes"][:10]:
             misses.append(f"M7 shape of {what} at x {rect[0] / units:.3f} to {rect[2] / units:.3f} um")
-    for name in unpadded_names[:10]:
+    for name in padding["names"][:10]:
         misses.append(f"listed cell {name} lacks its padding")
     lines += [f"miss: {miss}" for miss in misses]
     failed = bool(misses) or not routed

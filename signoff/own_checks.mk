@@ -28,6 +28,9 @@ expect_failure = mkdir -p $(BUILD_CHECKS); \
                      || { tail -20 $(BUILD_CHECKS)/expect.log; echo "$(1): failed without '$(3)'"; exit 1; }; \
                  echo "$(1): refused as expected"
 
+# A further miss of the bad case last run: $(call expect_miss,label,message)
+expect_miss   = grep -qF -- "$(2)" $(BUILD_CHECKS)/expect.log || { echo "$(1): no miss for '$(2)'"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
@@ -156,6 +159,36 @@ xcheck-bad:
 	    tb/ulc_xcheck_tb.sv --top ulc_xcheck_tb,samp_ready x)
 
 # ----------------------------------------------------------------------------
+# Floorplan targets on the final layouts
+# ----------------------------------------------------------------------------
+# The placed layouts' checks, on each level's final DEF, with the routed
+# utilization and the routed wire's layers besides.
+floorplan_check_ulc_row = $(CHECK_FLOORPLAN)
+floorplan_check_ulc     = $(CHECK_TOP_FLOORPLAN)
+
+.PHONY: $(foreach level,$(LEVELS),check-floorplan-final-$(level)) check-floorplan-final-bad
+$(foreach level,$(LEVELS),check-floorplan-final-$(level)): check-floorplan-final-%:
+	@mkdir -p $(call check_dir,$*)
+	$(floorplan_check_$*) --routed --floorplan $($*_BUILD)/floorplan.def --placed $($*_BUILD)/final.def \
+	    --report $(call check_dir,$*)/floorplan_final.rpt
+
+# Routing faults and an unrouted layout at each level, and a missing DEF
+check-floorplan-final-bad:
+	@$(call expect_failure,floorplan final partition routing,$(CHECK_FLOORPLAN) --routed \
+	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_final_bad.def,routed signal wire on M7)
+	@$(call expect_miss,floorplan final partition routing,carry no routed wire)
+	@$(call expect_miss,floorplan final partition routing,differs from the floorplan's)
+	@$(call expect_failure,floorplan final partition unrouted,$(CHECK_FLOORPLAN) --routed \
+	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def,holds no routed signal wire)
+	@$(call expect_failure,floorplan final top routing,$(CHECK_TOP_FLOORPLAN) --routed \
+	    --floorplan tests/cases/floorplan_top_final_bad.def --placed tests/cases/floorplan_top_final_bad.def,routed signal wire on M8)
+	@$(call expect_miss,floorplan final top routing,carry no routed wire)
+	@$(call expect_failure,floorplan final top unrouted,$(CHECK_TOP_FLOORPLAN) --routed \
+	    --floorplan tests/cases/floorplan_top_bad.def --placed tests/cases/floorplan_top_bad.def,holds no routed signal wire)
+	@$(call expect_failure,floorplan final missing DEF,$(CHECK_FLOORPLAN) --routed \
+	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/missing.def,cannot check)
+
+# ----------------------------------------------------------------------------
 # Manufacturability rule report
 # ----------------------------------------------------------------------------
 RULE_REPORT = $(PYTHON) scripts/rule_report.py $(foreach lef,$(CELL_LEFS) $($(1)_MACRO_LEFS),--lef $(lef)) \
@@ -167,7 +200,8 @@ $(foreach level,$(LEVELS),rule-report-$(level)): rule-report-%:
 	@mkdir -p $(call check_dir,$*)
 	$(call RULE_REPORT,$*) --def $($*_BUILD)/final.def --report $(call check_dir,$*)/rule_report.rpt
 
-# One miss of each rule, an unreadable DEF and a missing one
+# One miss of each rule, counts with nothing to count, an unreadable DEF and
+# a missing one
 RULE_BAD = $(PYTHON) scripts/rule_report.py $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(call CHECK_LIBS,ulc_row) \
            --clock clk --level top
 
@@ -175,6 +209,9 @@ rule-report-bad:
 	@$(call expect_failure,rule report faults,$(RULE_BAD) --def tests/cases/rule_bad.def,clock net clock_middle)
 	@grep -qF "listed cell u_wide lacks its padding" $(BUILD_CHECKS)/expect.log
 	@grep -qF "M7 shape of VDD at x 2.560" $(BUILD_CHECKS)/expect.log
+	@$(call expect_failure,rule report vacuous counts,$(RULE_BAD) --def tests/cases/rule_vacuous.def,no clock net above the leaf level)
+	@$(call expect_miss,rule report vacuous counts,no listed cell is placed)
+	@$(call expect_miss,rule report vacuous counts,no reserved M7 track was examined)
 	@$(call expect_failure,rule report unreadable DEF,$(RULE_BAD) --def tests/cases/rule_unparsed.def,unknown statement)
 	@$(call expect_failure,rule report missing DEF,$(RULE_BAD) --def tests/cases/missing.def,no file)
 
@@ -250,16 +287,38 @@ flat-bad:
 	@grep -qF "no file tests/cases/missing.spef" $(BUILD_CHECKS)/flat_bad_missing.log && echo "flat: missing SPEF refused"
 
 # ----------------------------------------------------------------------------
+# Worst paths on record
+# ----------------------------------------------------------------------------
+# Read from the sign-off command's last run of each level and from the flat
+# timing of the final netlists.
+.PHONY: worst-paths worst-paths-bad
+worst-paths:
+	@mkdir -p $(BUILD_CHECKS)
+	$(PYTHON) scripts/worst_paths.py $(foreach level,$(LEVELS),--signoff $(level)=build/signoff/$(level)/timing) \
+	    --flat $(call check_dir,ulc)/flat_final --report $(BUILD_CHECKS)/worst_paths.rpt
+
+# An unreadable slack, a report without hold paths and a missing report
+worst-paths-bad:
+	@$(call expect_failure,worst paths unreadable slack,$(PYTHON) scripts/worst_paths.py \
+	    --flat tests/cases/worst_paths_unparsed,cannot read the slack line)
+	@$(call expect_failure,worst paths without hold,$(PYTHON) scripts/worst_paths.py \
+	    --flat tests/cases/worst_paths_no_hold,no min paths)
+	@$(call expect_failure,worst paths missing report,$(PYTHON) scripts/worst_paths.py \
+	    --signoff ulc_row=tests/cases/missing,no file)
+
+# ----------------------------------------------------------------------------
 # All own checks
 # ----------------------------------------------------------------------------
 # Every check runs, even after a failure, and the run fails if any failed.
-# Partition utilization and the top's channel widths belong to the floorplan
-# checks, which rebuild the placement when it is out of date, so they are
-# not run from here.
-OWN_CHECKS_BAD = equiv-bad check-slvt-bad scan-shift-bad xcheck-bad rule-report-bad flat-bad
+# The floorplan checks of the placed layouts rebuild the placement when it is
+# out of date, so they are not run from here; those of the final layouts
+# read what is built.
+OWN_CHECKS_BAD = equiv-bad check-slvt-bad scan-shift-bad xcheck-bad check-floorplan-final-bad \
+                 rule-report-bad flat-bad worst-paths-bad
 OWN_CHECKS     = equiv-ulc_row $(foreach level,$(LEVELS),check-slvt-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) xcheck xcheck-netlist \
-                 $(foreach level,$(LEVELS),rule-report-$(level)) flat-clock flat-timing
+                 $(foreach level,$(LEVELS),check-floorplan-final-$(level)) \
+                 $(foreach level,$(LEVELS),rule-report-$(level)) flat-clock flat-timing worst-paths
 
 .PHONY: own-checks own-checks-bad
 own-checks-bad:
