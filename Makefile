@@ -270,16 +270,25 @@ place:     place-ulc_row
 versions:
 	@$(TOOL_VERSIONS)
 
-# Layout pictures of the run records, drawn from each level's GDS
-PICTURE_LAYERS_ulc_row = 30,40,50,60
-PICTURE_LAYERS_ulc     = 30,40,70
+# Layout pictures of the run records, drawn from each level's GDS: M1 to M4
+# faint, the level's registers coloured by unit from its DEF, every macro
+# outlined and the signal pins marked at the edge
+PICTURE_DIR            = runs
+PICTURE_FAINT          = 19,20,30,40
+PICTURE_SHOW_ulc_row   =
+PICTURE_SHOW_ulc       = 70
+PICTURE_WIDTH_ulc_row  = 700
+PICTURE_WIDTH_ulc      = 900
+PICTURE_LEFS_ulc_row   = $(ulc_row_MACRO_LEFS)
+PICTURE_LEFS_ulc       = $(ulc_MACRO_LEFS) $(ulc_row_MACRO_LEFS)
 
 .PHONY: pictures
-pictures: runs/ulc_row.png runs/ulc.png
+pictures: $(PICTURE_DIR)/ulc_row.png $(PICTURE_DIR)/ulc.png
 
-runs/%.png: build/%/final.gds scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
-	    --show $(PICTURE_LAYERS_$*) --width $(if $(filter ulc,$*),900,700) --out $@
+$(PICTURE_DIR)/%.png: build/%/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --def build/$*/final.def \
+	    --layers $(PLATFORM_DIR)/KLayout/asap7.lyp $(foreach lef,$(PICTURE_LEFS_$*),--lef $(lef)) \
+	    --show "$(PICTURE_SHOW_$*)" --faint $(PICTURE_FAINT) --width $(PICTURE_WIDTH_$*) --out $@
 
 .PHONY: clean-ulc_row clean-ulc
 clean-ulc_row clean-ulc: clean-%:
@@ -326,6 +335,9 @@ check-floorplan-ulc-bad: $(ulc_PARTITION).lef
 # The project's own checks
 # ----------------------------------------------------------------------------
 include signoff/own_checks.mk
+
+# Hand-off views of both levels
+include scripts/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level

@@ -7,56 +7,109 @@ Phlogopite-ULC Integration Notes
 
 Phlogopite-ULC is delivered as one hardened block, ``ulc``, of 335.88 x
 167.94 um on ASAP7. It contains four copies of the row partition
-``ulc_row``, the eight factor-bank SRAMs and the top's logic, and it
-combines the 32 antenna streams of half a 100 MHz carrier into 8 uplink
-layers at 1.0 GHz. The block is built with LANES = 5. The ports and their
+``ulc_row`` (107.676 x 78.030 um), the eight factor-bank SRAMs and the top's
+logic, and it combines the 32 antenna streams of half a 100 MHz carrier into
+8 uplink layers at 1.0 GHz. The block is built with LANES = 5, so each
+partition holds 5 MAC lanes and 5 weight buffers. The ports and their
 behaviour are given in the Phlogopite-ULC Interface and the design in the
-Phlogopite-ULC Specification. Figures from the layout are from the routed
-layout of 2026-12-25.
+Phlogopite-ULC Specification. Every figure below names the run that
+produced it. Runs S06 and S07 are the make signoff runs of the partition and
+the top recorded in the run table, and RUN-RELEASE is the run from which the
+hand-off views were built.
 
 
 Hand-off views
 ==============
 
-``make finish-ulc`` builds the block and its views. The partition is built
-first and enters the top through its own views. The finish stage writes the
-final database and the views, and each corner's Liberty is written in a
-session of its own. The views are listed below, with their paths in the
-checkout.
+Building the views
+------------------
 
-=================  ==================================  ============================================
-View               Path                                Content
-=================  ==================================  ============================================
-GDS                build/ulc/views/ulc.gds             the block with the partitions' layout merged
-                                                       in (a link to build/ulc/final.gds)
-LEF abstract       build/ulc/views/ulc.lef             outline, pins, obstructions, reserved M7
-                                                       tracks (section 4)
-Liberty, SS        build/ulc/views/ulc_slow.lib        timing view at 0.63 V, 100 C
-Liberty, FF        build/ulc/views/ulc_fast.lib        timing view at 0.77 V, 0 C
-netlist            build/ulc/views/ulc.v               the top, with u_row0 to u_row3 as ulc_row
-                                                       instances. Fill, decaps and taps left out
-SPEF               build/ulc/views/ulc.spef            the top's extracted parasitics
-SDC                build/ulc/views/ulc.sdc             the func constraints as applied to the
-                                                       routed database
-SDC of the views   build/ulc/views/ulc_views.sdc       the func constraints without port drivers,
-                                                       from which the Liberty is written
-=================  ==================================  ============================================
+``make handoff`` builds both levels to GDS where needed and collects their
+views under build/handoff/, one folder a level (build/handoff/ulc_row/ and
+build/handoff/ulc/). Each step redoes only when the content of its inputs
+changes. The views of this release come from RUN-RELEASE, and
+build/handoff/manifest.txt gives the commit they were made from, with the
+size and SHA-256 of every file.
 
-The partition's netlist, SPEF, abstract and Liberty lie under
-build/ulc_row/views/ (ulc_row.v, ulc_row.spef, ulc_row.lef,
-ulc_row_slow.lib and ulc_row_fast.lib), and are needed for a flat
-simulation or flat timing of the block. The source constraints are
-constraints/ulc_func.sdc and constraints/ulc_shift.sdc. The SRAM macros
-have no layout in the kit, so they remain empty cells in the GDS.
+The views of each level are listed below, with the script or stage that
+makes each. LEVEL stands for ulc or ulc_row.
+
+========================  ===========================  ======================================================
+View                      File                         Made by
+========================  ===========================  ======================================================
+GDS                       LEVEL.gds                    scripts/merge_gds.py, from the final DEF and the kit's
+                                                       cell layouts; the top takes the partitions' GDS
+LEF abstract              LEVEL.lef                    the finish stage (flow/LEVEL/finish.tcl), the top's
+                                                       through write_top_abstract of flow/ulc/abstract.tcl
+Reserved tracks           ulc_reserved_tracks.txt      scripts/handoff.tcl, from the database's M7 grid
+Liberty, SS               LEVEL_slow.lib               the views stage (flow/LEVEL/views.tcl), one session a
+                                                       corner
+Liberty, TT               LEVEL_typical.lib            the same
+Liberty, FF               LEVEL_fast.lib               the same
+Netlist                   LEVEL.v                      scripts/handoff.tcl
+SPEF                      LEVEL.spef                   the finish stage's extraction
+SDC, functional mode      LEVEL_func.sdc               scripts/handoff.tcl, from constraints/LEVEL_func.sdc
+SDC, scan shift mode      LEVEL_shift.sdc              scripts/handoff.tcl, from constraints/LEVEL_shift.sdc
+Scan chains               LEVEL_scan_chains.txt        scripts/scan_shift.py, traced through the netlists
+Manifest                  manifest.txt (both levels)   scripts/handoff_manifest.py
+========================  ===========================  ======================================================
+
+The Liberty corners are those of the kit's cell libraries, as listed below.
+
+======  =================  =======  ===========
+Corner  File               Supply   Temperature
+======  =================  =======  ===========
+SS      LEVEL_slow.lib     0.63 V   100 C
+TT      LEVEL_typical.lib  0.70 V   25 C
+FF      LEVEL_fast.lib     0.77 V   0 C
+======  =================  =======  ===========
+
+The top's netlist holds u_row0 to u_row3 as instances of ulc_row, so a flat
+simulation or flat timing of the block needs the partition's netlist and
+SPEF as well. The top's SPEF covers the top's own nets only.
+
+How the views are made
+----------------------
+
+The GDS is the level's final GDS. The partitions are merged into the top's
+GDS from their own, and the SRAM macros, which have no layout in the kit,
+stay empty cells at their placements.
+
+The netlist is written from the final database after every tap, decap and
+fill cell has been removed from the tool session's copy of the design. The
+database on disk is never changed. The script stops if a removed cell is
+connected to any net other than a supply.
+
+The project's constraints source a helper that refers each port budget to
+the mean clock arrival at the registers, so they do not stand alone. For
+each mode, scripts/handoff.tcl reads the final database with the level's
+SPEF, reads the mode's constraints behind the clock tree and writes them
+out resolved. The budgets then refer to the register clock pin whose
+arrival lies nearest its clock's mean. Each written file is checked by
+scripts/check_handoff_sdc.py, which fails on a line that sources or
+includes another file, on a variable, on a command or query it does not
+know, on a missing clock and on the wrong value of scan_en or scan_mode. It
+refuses the bad case tests/cases/handoff_sdc_bad.sdc on every run of
+``make handoff`` (target check-handoff-sdc-bad). The written file is then
+read alone in a second session, and the worst slack of every endpoint at
+both corners must equal that of the first session, or the step fails.
+
+Partition views
+---------------
+
+The partition's views under build/handoff/ulc_row/ are the ones from which
+the top was built. They are needed only for flat work on the block, since
+the chip places the block whole.
 
 
-Outline and pins
-================
+Outline, pins and layers
+========================
 
 The outline is a rectangle of 335.88 x 167.94 um (aspect 2.000) with its
 origin at the lower-left corner. The four partitions fill the corners, and
-the spine between them holds the factor store and the top's logic. Every
-signal pin is a minimum-width pin at the edge, placed as listed below.
+the spine between them holds the factor banks and the top's logic. Every
+signal pin is a minimum-width pin at the edge, on the edges listed below.
+The exact position of each pin is given by the abstract.
 
 =====  ==================================  ==========  =====================================
 Edge   Ports                               Layers      Span
@@ -67,83 +120,144 @@ west   dl_in_*, dl_clk, dl_rst_n           M4, M6      y from 78.03 to 89.91 um
 east   dl_out_*                            M4, M6      y from 78.03 to 89.91 um
 =====  ==================================  ==========  =====================================
 
-The clock and reset pins are at the positions below (pin centres).
-
-==========  =====  =====  ==================
-Pin         Edge   Layer  Position
-==========  =====  =====  ==================
-clk         north  M5     x = 139.98 um
-rst_n       north  M5     x = 157.84 um
-reg_rst_n   north  M5     x = 158.22 um
-reg_clk     north  M5     x = 167.15 um
-dl_clk      west   M4     y = 84.97 um
-dl_rst_n    west   M6     y = 85.26 um
-==========  =====  =====  ==================
-
 The block routes signals on M1 to M7 and uses M8 and M9 for power only. The
 abstract obstructs every layer in use over the whole outline, except the
-reserved M7 tracks.
+reserved M7 tracks (section 4), and carries no antenna data, because the kit
+has no antenna rules.
+
+The partition's pins are all on its east edge on M4, with the fbc_* pins in
+the northern 45% of the edge and the psum_* pins in the southern 30%. Its
+abstract obstructs M1 to M6 over its outline, and it has no shape on M7 or
+above.
 
 
 Power
 =====
 
-The supply pins are the M9 straps of the block's M8 and M9 mesh. They run
-the full height of the block, 1.6 um wide at a pitch of 10.8 um for each
-net, 31 of each, with VSS centred on x = 2.0 + k x 10.8 um and VDD on
-x = 7.4 + k x 10.8 um. The M8 straps run the full width at the same pitch
-and offsets in y. The abstract also shows the ends of the rails and straps at the edges on
-M1, M2, M6 and M8.
+Supply pins
+-----------
 
-The mesh is joined inside the block to the M6 straps of the top and of each
-partition. The static IR-drop limit of 2% per rail (12.6 mV at 0.63 V)
-counts from the M9 pins, with 1.5% in the top and 0.5% inside a partition.
-The IR analysis takes the macros at 1.0 mW for each of the 20 weight
-buffers, 1.5 mW for each fakeram_256x64 and 2.5 mW for each
-fakeram_256x128, 36 mW in all.
+The block's supply pins are the M9 straps of its own mesh. They run the full
+height of the block, 1.6 um wide, in VDD and VSS pairs 1.1 um apart, at a
+pitch of 5.4 um for each net. Their positions are listed below, measured from
+the block's lower-left corner.
+
+======  ====================================  =====
+Net     Strap, x extent                       Count
+======  ====================================  =====
+VDD     2.0 + k x 5.4 to 3.6 + k x 5.4 um     62
+VSS     4.7 + k x 5.4 to 6.3 + k x 5.4 um     62
+======  ====================================  =====
+
+Inside the block, each strap is joined by V6 to V8 stacks to every M6 strap
+and partition supply pin of its net that it crosses. M8 holds only the pads
+of those stacks. The abstract also shows the ends of the rails and straps at
+the edges on M1, M2 and M6.
+
+The chip's grid
+---------------
+
+The abstract obstructs M8 and M9 over the whole outline, so the chip's grid
+joins the block only at its M9 pins. The chip supplies them with M9 straps of
+the same net, width and x positions that continue each pin across the north
+or south edge, or that lie exactly on it, and keeps its own M8 off the
+outline. At R0 these positions are the chip's x origin of the block plus the
+offsets in the table above.
+
+IR budget
+---------
+
+The specification's static IR-drop limit of 2% per rail covers the block
+from its M9 pins, judged at the typical supply of 0.7 V (14.0 mV). It is
+shared as 0.5% inside a partition and 1.5% in the top, and the analysis
+counts each macro at the specification's power (1.0 mW for each
+fakeregfile_32x46, 1.5 mW for each fakeram_256x64 and 2.5 mW for each
+fakeram_256x128, 36 mW in all). The drops measured by sign-off are listed
+below.
+
+=========  ======  =====  ========  ========
+Level      Share   Run    VDD       VSS
+=========  ======  =====  ========  ========
+ulc_row    0.5%    S06    0.26%     0.25%
+ulc        1.5%    S07    0.71%     0.66%
+sum        2.0%           0.97%     0.91%
+=========  ======  =====  ========  ========
+
+The drop in the chip's grid up to the M9 pins is outside the block's budget.
+A chip that holds the whole path from its bumps to the block's cells to 2%
+per rail has 1.03% (VDD) and 1.09% (VSS) left for its own grid, on the
+figures of S06 and S07. The sign-off power of the block was 209.8 mW in S07,
+the partitions included. It rests on the SRAMs' typical-only models and is
+an estimate.
 
 
 Reserved M7 tracks
 ==================
 
-Every fourth M7 track is left free for the chip's routing. The reserved
-tracks are the vertical lines x = 0.016 + k x 0.256 um from the block's
-lower-left corner, k = 0 to 1311, over the full height. Their origin is the
-first track of the block's M7 grid, which has a pitch of 0.064 um. The
-abstract states them as macro properties: reservedTrackLayer "M7",
-reservedTrackOrigin 0.016 and reservedTrackPitch 0.256. Its M7 obstruction
-is cut into strips that leave each reserved track and its spacing open.
+Every fourth M7 track is left free for the chip's routing. M7 is vertical
+with a track pitch of 0.064 um, and the first track of the block's M7 grid
+lies 0.016 um from its lower-left corner. The reserved tracks are the
+vertical lines x = 0.016 + k x 0.256 um, k = 0 to 1311, over the full
+height. The abstract states them as macro properties (reservedTrackLayer
+"M7", reservedTrackOrigin 0.016, reservedTrackPitch 0.256), and
+ulc_reserved_tracks.txt gives them again from the database, which must agree
+with the abstract for the step to pass. The abstract's M7 obstruction is cut
+into strips that leave each reserved track and its spacing open.
 
-The block has no shape on these tracks, neither wire, via, pin nor supply
-landing, and its rule report counts zero. All other M7 tracks over the block
-are obstructed. The chip's M7 grid must meet the reserved tracks: at R0 this
-holds when the block's x origin plus 0.016 um falls on a chip M7 track.
+The block has no shape of any net on these tracks, neither wire, via, pin nor
+supply landing, and the rule report counted zero in S07. The other M7 tracks
+over the block are obstructed. The chip's M7 grid must meet the reserved
+tracks. At R0 this holds when the block's x origin plus 0.016 um falls on a
+chip M7 track. Mirrored about the vertical axis (MY), the reserved lines lie
+at x = 335.864 - k x 0.256 um from the placed block's left edge.
 
 
 Clocks
 ======
 
-The three clocks are asynchronous to each other and enter on the pins
-listed below. The insertion delays are the late arrivals at the registers,
-with the port driver of the constraints (BUFx4_ASAP7_75t_R) and 5 fF loads.
+Clocks and relations
+--------------------
 
-========  ===========  ==============  ==============  ===========================================
-Clock     Period       Insertion, SS   Insertion, FF   Sinks
-========  ===========  ==============  ==============  ===========================================
-clk       1.0 ns       280 to 306 ps   176 to 192 ps   top registers, factor banks, and the
-                                                       partitions' registers and weight buffers
-dl_clk    1.01725 ns   133 to 138 ps   84 to 89 ps     the downlink stages and their reset
-                                                       synchronizer
-reg_clk   10 ns        69 to 70 ps     40 to 41 ps     the register port's reg_clk side
-========  ===========  ==============  ==============  ===========================================
+The block has three clocks, each asynchronous to the others, on the pins
+listed below. In scan shift every clock runs at 10 ns.
 
-The clk figures join the top's report (its registers at 280 to 291 ps, the
-partition pins at 121 to 124 ps at SS) with the partition's (166 to 183 ps
-from its pin to its registers). The specification's limits across the
-hierarchy are 595 ps of insertion delay and 100 ps of skew, and the sum
-gives a skew of 27 ps at SS. The Liberty views carry each clock's insertion
-as clock-tree-path arcs, which depend on the slew at the pin (clk 208 to
-310 ps at SS over the table's slews). In shift every clock runs at 10 ns.
+========  ============  ===========  ====  ==========================================
+Clock     Period, func  Frequency    Edge  Sinks
+========  ============  ===========  ====  ==========================================
+clk       1.0 ns        1.0 GHz      N     the top's registers, the factor banks, the
+                                           partitions' registers and weight buffers
+dl_clk    1.01725 ns    983.04 MHz   W     the downlink stages and their reset
+                                           synchronizer
+reg_clk   10 ns         100 MHz      N     the reg_clk side of the register port
+========  ============  ===========  ====  ==========================================
+
+No clock groups are declared, so every path between clocks is timed except
+the crossings of the register port and of the resets. Their exceptions are
+a maximum delay of 1.0 ns without clock latency and no hold check, on the
+paths into the first stage of each handshake synchronizer, on the held
+address, write data and read data, and from the three reset pins. The chip
+must treat the three clocks as unrelated and add no path between them at
+the block's ports.
+
+Insertion delay
+---------------
+
+The clk tree of the block is measured flat, from the clk pin to every
+register and SRAM clock pin across the hierarchy. The figures below are the
+project's flat clock check in the make signoff run at commit 1f7c6d2 (S06,
+S07), against the specification's limits of 595 ps and 100 ps.
+
+==========================  ========  ========
+Figure                      SS        FF
+==========================  ========  ========
+flat insertion, clk         329 ps    214 ps
+flat skew, clk              48.9 ps   29.5 ps
+==========================  ========  ========
+
+In S07 the top's own registers were clocked at 312 to 329 ps at SS, after the
+partitions' registers at 280 to 308 ps. The Liberty views carry each clock's
+insertion as clock-tree arcs that depend on the slew at the clock pin, so the
+chip balances its tree against the view of the corner it times.
 
 
 Port budgets
@@ -155,28 +269,36 @@ for inputs and outputs alike. An input may arrive at its pin up to the
 budget after that edge, and an output leaves its pin in time to leave the
 budget to the chip's path. Every input meets its first flip-flop near its
 pin and every output leaves a flip-flop near its pin. Minimum delays are 0.
-The budgets are listed below by interface, and per port in the Interface,
+The budgets of both modes are listed below, and per port in the Interface,
 section 1.
 
-=============  ============================  =========  ==============================
-Interface      Ports                         Clock      Budget
-=============  ============================  =========  ==============================
-samples        samp_*                        clk        0.40 ns
-factor write   fac_*                         clk        0.50 ns
-layer output   lay_*                         clk        0.45 ns
-register port  reg_req, reg_wr, reg_addr,    reg_clk    5.0 ns
+=============  ============================  =========  =============  =============
+Interface      Ports                         Clock      func           shift
+=============  ============================  =========  =============  =============
+samples        samp_*                        clk        0.40 ns        0.40 ns
+factor write   fac_*                         clk        0.50 ns        0.50 ns
+layer output   lay_*                         clk        0.45 ns        0.45 ns
+register port  reg_req, reg_wr, reg_addr,    reg_clk    5.0 ns         5.0 ns
                reg_wdata, reg_ack,
                reg_rdata
-downlink       dl_in_*, dl_out_*             dl_clk     0.41 ns
-test, shift    scan_in, scan_out, scan_en,   chain      5.0 ns
-               scan_mode
-test, func     scan_in, scan_out             chain      0.40 ns (clk), 0.41 ns
-                                                        (dl_clk), 5.0 ns (reg_clk)
-=============  ============================  =========  ==============================
+downlink       dl_in_*, dl_out_*             dl_clk     0.41 ns        0.41 ns
+scan chains    scan_in, scan_out             chain's    0.40 ns (clk)  5.0 ns
+                                                        0.41 ns
+                                                        (dl_clk)
+                                                        5.0 ns
+                                                        (reg_clk)
+test control   scan_en, scan_mode            clk        held at 0      5.0 ns
+=============  ============================  =========  =============  =============
 
-The constraints take a BUFx4_ASAP7_75t_R driving every input and a load of
-5 fF on every port. Setup uncertainty is 30 ps, hold uncertainty 8 ps, and
-the derates are 5% early and late.
+Chains 0 to 17 are on clk, chain 18 on dl_clk and chain 19 on reg_clk. The
+constraints take a BUFx4_ASAP7_75t_R driving every input and a load of 5 fF
+on every port. Setup uncertainty is 30 ps and hold uncertainty 8 ps for
+every clock, the derates are 5% early and late on cells and wires, and 10%
+on the SRAMs.
+
+In the hand-off SDC each budget refers to one register clock pin by name
+(-reference_pin), chosen at the run's mean arrival. The file therefore
+matches the hand-off netlist only.
 
 
 Resets
@@ -197,8 +319,23 @@ dl_rst_n   6 ns     dl_clk   the downlink stages' valid flip-flops
 samp_ready, fac_ready, reg_ack and dl_out_valid fall as soon as their
 domain's reset is asserted. The block times each reset pin into its
 synchronizers within 1.0 ns, with no removal check, so the chip may release
-a reset at any time. The Interface, section 7, gives what each reset clears
-and when each port accepts a transfer again.
+a reset at any time. The logic behind a port leaves reset at the third edge
+of the port's clock after the release. The Interface, section 7, gives what
+each reset clears and when each port accepts a transfer again.
+
+
+Downlink bus
+============
+
+The downlink precoder's bus enters on the west edge, passes through exactly
+two register stages on dl_clk in the spine and leaves on the east edge. It
+runs in the 11.88 um channel between the north and south partitions. Stage 1
+loads its valid flip-flop from dl_in_valid at every edge and its data when
+dl_in_valid is 1. Stage 2 does the same from stage 1. A word presented with
+dl_in_valid at edge e is sampled by the receiver at edge e + 2, and every
+word leaves once and in order, whatever the gaps. The bus shares no logic
+with the rest of the block, and dl_rst_n clears only the two valid
+flip-flops. The budget at each end is 0.41 ns of the 1.01725 ns cycle.
 
 
 Scan
@@ -209,9 +346,9 @@ scan_in[19:0] and scan_out[19:0] at the south edge. In shift, scan_en and
 scan_mode are 1 and clk, dl_clk and reg_clk each run at 10 ns, and each
 chain shifts on its own clock. scan_mode releases every synchronized reset
 and opens every clock gate. In functional mode scan_en and scan_mode must be
-held at 0, and scan_out then shows the last flip-flop of each chain. The
-chains of the routed layout are listed below. A chain of odd length
-delivers its data inverted.
+held at 0, and scan_out then shows the last flip-flop of each chain. A
+chain of odd length delivers its data inverted. The chains traced through
+the hand-off netlists of RUN-RELEASE (ulc_scan_chains.txt) are listed below.
 
 =============  ========  ==================================  ======  ========
 Chains         Clock     Flip-flops                          Length  Inverted
@@ -231,15 +368,26 @@ Known limits
 ============
 
 * The kit's SRAM models (fakeram_256x128, fakeram_256x64 and
-  fakeregfile_32x46) have typical-corner Liberty only. Every timing figure
-  of a path through an SRAM, in the layout reports and in the Liberty views
-  at SS and FF, is an estimate. The constraints derate the SRAMs' delays by
-  10% for this reason. The worst setup paths of the routed layout do not
-  pass through an SRAM.
-* The SRAMs have no layout, so the GDS holds them as empty cells and the
-  chip must supply them.
-* The flat clock and flat timing checks across the hierarchy have not yet
-  run on the final netlists of this layout. The clk figures of section 5
-  are sums of the two levels' reports.
+  fakeregfile_32x46) have typical-corner Liberty only. Every timing arc of
+  the Liberty views that passes through an SRAM, at SS and FF alike, rests
+  on those typical models and is an estimate, and so is every SRAM path in
+  the layout reports. The constraints derate the SRAMs' delays by 10% for
+  this reason.
+* The SRAM macros have no layout in the kit. The GDS holds them as empty
+  cells, so a chip-level DRC or LVS does not see their contents, and the
+  chip must supply their layout.
+* The top's Liberty views are written with the partitions as their own
+  timing views, so the top's arcs through a partition rest on an abstract
+  and are estimates.
+* The block is not signed off as a whole. In S07 flat timing across the
+  hierarchy missed hold by 1.7 ps at FF on the samp_data port registers,
+  and 0.63 um of one dl_clk trunk net of the top ran below M5, while both
+  levels gave SIGNOFF PASS. Both misses stand in signoff/pending.
+  The state of RUN-RELEASE is given by its run record.
+* The partition's DRC in sign-off runs on sampled windows, and the weight
+  buffer columns were checked on clips as well.
 * scan_out carries no meaning in functional mode, and the RTL ties it to 0,
   so a simulation of the RTL and one of the netlist differ there.
+* The hand-off SDC names the kit's cells (the port driver) and the SRAM
+  library cells (their derates), so a tool that reads it must load the
+  libraries that the views were made with.

@@ -1,0 +1,141 @@
+# ============================================================================
+# handoff.mk : hand-off views of both levels, with a manifest
+# ============================================================================
+
+HANDOFF_DIR        = build/handoff$(VARIANT)
+HANDOFF_MODES      = func shift
+HANDOFF_LEVELS     = ulc_row ulc
+CHECK_HANDOFF_SDC  = python3 scripts/check_handoff_sdc.py
+
+# Clocks that every mode's constraints create, and the test ports' values
+ulc_row_HANDOFF_CLOCKS = clk
+ulc_HANDOFF_CLOCKS     = clk dl_clk reg_clk
+HANDOFF_CASE_func      = 0
+HANDOFF_CASE_shift     = 1
+
+# Only the top reserves M7 tracks
+ulc_HANDOFF_TRACKS     = ulc_reserved_tracks.txt
+
+# Scan chains, traced through the hand-off netlists of the level and below
+ulc_row_HANDOFF_CHAINS   = 4
+ulc_HANDOFF_CHAINS       = 20
+ulc_row_HANDOFF_NETLISTS = ulc_row
+ulc_HANDOFF_NETLISTS     = ulc ulc_row
+
+# ----------------------------------------------------------------------------
+# Files of a level
+# ----------------------------------------------------------------------------
+# Copied from the finish stage and its views
+handoff_copies   = $(1).gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).spef
+handoff_sources  = $($(1)_BUILD)/final.gds $($(1)_BUILD)/views/$(1).lef \
+                   $(foreach corner,slow typical fast,$($(1)_BUILD)/views/$(1)_$(corner).lib) \
+                   $($(1)_BUILD)/views/$(1).spef
+
+# Written by the layout tool from the final database
+handoff_written  = $(1).v $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $($(1)_HANDOFF_TRACKS)
+
+handoff_files    = $(addprefix $(1)/,$(call handoff_copies,$(1)) $(call handoff_written,$(1)) $(1)_scan_chains.txt)
+
+# The partition's timing views feed the top's session at both corners
+handoff_libs     = $($(1)_MACRO_LIBS) $(subst _slow.lib,_fast.lib,$(filter %_slow.lib,$($(1)_MACRO_LIBS)))
+
+# The chain tracer reads the partition as a netlist, not as a timing view
+handoff_netlists  = $(foreach level,$($(1)_HANDOFF_NETLISTS),$(HANDOFF_DIR)/$(level)/$(level).v)
+handoff_scan_libs = $(SLOW_LIBS) $(filter-out %_slow.lib,$($(1)_MACRO_LIBS)) \
+                    $(if $(filter ulc_row,$($(1)_HANDOFF_NETLISTS)),$(ulc_row_MACRO_LIBS))
+
+# ----------------------------------------------------------------------------
+# Rules of a level
+# ----------------------------------------------------------------------------
+# Each mode's constraints are written from the final database with the clock
+# tree built, checked to stand alone, and read back alone in a second
+# session, whose slacks must equal those of the first.
+# $(call handoff_rules,level)
+define handoff_rules
+$(HANDOFF_DIR)/$(1)/logs/copies.stamp: $(call handoff_sources,$(1)) FORCE
+	$$(call stamp,$(call handoff_sources,$(1)),$(1) copies)
+
+$(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_copies,$(1))) &: $(HANDOFF_DIR)/$(1)/logs/copies.stamp
+	@echo "hand-off views: $(1), copied into $(HANDOFF_DIR)/$(1)"
+	@$(foreach pair,$(join $(addsuffix :,$(call handoff_sources,$(1))),$(call handoff_copies,$(1))), \
+	    cp -f $(firstword $(subst :, ,$(pair))) $(HANDOFF_DIR)/$(1)/$(lastword $(subst :, ,$(pair))) &&) true
+
+$(HANDOFF_DIR)/$(1)/logs/session.stamp: $($(1)_BUILD)/final.odb $($(1)_BUILD)/views/$(1).spef \
+        $($(1)_BUILD)/views/$(1).lef $(call handoff_libs,$(1)) FORCE
+	$$(call stamp,$($(1)_BUILD)/final.odb $($(1)_BUILD)/views/$(1).spef $($(1)_BUILD)/views/$(1).lef \
+	    $(call handoff_libs,$(1)) $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) \
+	    $(SIGNOFF_SDC_DIR)/sdc.tcl scripts/handoff.tcl scripts/check_handoff_sdc.py \
+	    $(wildcard flow/$(1)/config.tcl flow/$(1)/config_route.tcl flow/$(1)/abstract.tcl), \
+	    $(1) $(HANDOFF_MODES) $($(1)_HANDOFF_CLOCKS) $(PNR))
+
+$(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_written,$(1))) &: $(HANDOFF_DIR)/$(1)/logs/session.stamp
+	@echo "hand-off constraints and netlist: $(1), logs $(HANDOFF_DIR)/$(1)/logs"
+	@for setting in $(foreach mode,$(HANDOFF_MODES),$(mode):$(HANDOFF_CASE_$(mode))); do \
+	    mode=$$$${setting%:*}; value=$$$${setting#*:}; \
+	    for step in write verify; do \
+	        $(FLOW_ENV) FLOW_INPUT=$($(1)_BUILD)/final.odb HANDOFF_SPEF=$($(1)_BUILD)/views/$(1).spef \
+	        HANDOFF_LEF=$($(1)_BUILD)/views/$(1).lef HANDOFF_SDC=constraints/$(1)_$$$$mode.sdc \
+	        HANDOFF_MODE=$$$$mode HANDOFF_STEP=$$$$step HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
+	        HANDOFF_REPORT=$(HANDOFF_DIR)/$(1)/logs/$$$${mode}_$$$$step.rpt \
+	        $(call PNR_RUN,$(HANDOFF_DIR)/$(1)/logs/$$$${mode}_$$$$step.log,scripts/handoff.tcl) > /dev/null \
+	            || { tail -20 $(HANDOFF_DIR)/$(1)/logs/$$$${mode}_$$$$step.log; exit 1; }; \
+	        if [ $$$$step = write ]; then \
+	            $(CHECK_HANDOFF_SDC) $(foreach clock,$($(1)_HANDOFF_CLOCKS),--clock $(clock)) \
+	                --case scan_en=$$$$value --case scan_mode=$$$$value \
+	                $(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc || exit 1; fi; \
+	    done; \
+	    for kind in "" _endpoints; do \
+	        cmp -s $(HANDOFF_DIR)/$(1)/logs/$$$${mode}_write$$$$kind.rpt $(HANDOFF_DIR)/$(1)/logs/$$$${mode}_verify$$$$kind.rpt \
+	            || { echo "handoff: $(1) $$$$mode, the written constraints time differently ($$$${mode}_verify$$$$kind.rpt)"; \
+	                 exit 1; }; done; \
+	    cat $(HANDOFF_DIR)/$(1)/logs/$$$${mode}_verify.rpt; \
+	done
+	@cat $(HANDOFF_DIR)/$(1)/logs/netlist.rpt
+
+$(HANDOFF_DIR)/$(1)/$(1)_scan_chains.txt: $(call handoff_netlists,$(1)) scripts/scan_shift.py
+	@echo "hand-off scan chains: $(1), log $(HANDOFF_DIR)/$(1)/logs/scan_chains.log"
+	@python3 scripts/scan_shift.py --top $(1) --chains $($(1)_HANDOFF_CHAINS) \
+	    $(foreach clock,$($(1)_HANDOFF_CLOCKS),--clock $(clock)) $(foreach lib,$(call handoff_scan_libs,$(1)),--lib $(lib)) \
+	    $(foreach netlist,$(call handoff_netlists,$(1)),--netlist $(netlist)) --out $(HANDOFF_DIR)/$(1)/logs/scan \
+	    > $(HANDOFF_DIR)/$(1)/logs/scan_chains.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1)/logs/scan_chains.log; exit 1; }
+	@{ echo "$(1): scan chains traced through the hand-off netlists"; echo; \
+	   grep "^chain " $(HANDOFF_DIR)/$(1)/logs/scan_chains.log | sort -V; } > $$@
+	@tail -1 $(HANDOFF_DIR)/$(1)/logs/scan_chains.log
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(addprefix $(HANDOFF_DIR)/,$(call handoff_files,$(1)))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+# Rewritten when a view or the commit changes
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+
+$(HANDOFF_DIR)/logs/manifest.stamp: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) FORCE
+	$(call stamp,$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)),$(shell git rev-parse HEAD) \
+	    $(shell git status --porcelain --untracked-files=no | sha256sum))
+
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_DIR)/logs/manifest.stamp scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --root $(HANDOFF_DIR) --out $@ $(HANDOFF_FILES)
+
+.PHONY: handoff
+handoff: check-handoff-sdc-bad $(HANDOFF_DIR)/manifest.txt
+
+# ----------------------------------------------------------------------------
+# Bad case of the constraint check
+# ----------------------------------------------------------------------------
+HANDOFF_BAD_MISSES = "source reads another file" "include reads another file" "inside brackets" \
+                     "variable substitution" "case analysis of scan_en"
+
+.PHONY: check-handoff-sdc-bad
+check-handoff-sdc-bad:
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@if $(CHECK_HANDOFF_SDC) --clock clk --case scan_en=0 tests/cases/handoff_sdc_bad.sdc \
+	    > $(HANDOFF_DIR)/logs/check_sdc_bad.log 2>&1; then \
+	    echo "check-handoff-sdc-bad: the bad case passed"; exit 1; fi
+	@for miss in $(HANDOFF_BAD_MISSES); do \
+	    grep -qF -- "$$miss" $(HANDOFF_DIR)/logs/check_sdc_bad.log || \
+	    { echo "check-handoff-sdc-bad: no miss for '$$miss'"; exit 1; }; done
+	@echo "check-handoff-sdc-bad: refused, with every expected miss"
