@@ -12,14 +12,15 @@ The plan of Phlogopite-ULC was reviewed before the design work, by reviewers
 who had no part in it, and the corrected plan was reviewed again. Every
 finding was shown with a concrete failing case, and the plan was fixed where
 the table gives a fix. Findings 1 to 14 come from the first review and 15 to
-17 from the second.
+17 from the second. Finding 18 was found in closure, by the flat timing check
+of the make signoff run S07.
 
 Each finding is covered by a testbench run, named by its argument (test=),
 by one of the project's own checks, named by its make target, or by a
 sign-off run of the partition (signoff/ulc_row.toml) or the top
 (signoff/ulc.toml). The testbench runs at LANES = 5, and the same bench is
-built at LANES = 4 from the file list tb/lanes4.f. An item marked planned
-does not exist yet. The findings are listed below.
+built at LANES = 4 from the file list tb/lanes4.f. Runs are named as in the
+run table. The findings are listed below.
 
 ===  ==============================================  ========  ============================================  ========================================
 No.  Failing case                                    Severity  Fix or reason for none                        Covered by
@@ -67,7 +68,7 @@ No.  Failing case                                    Severity  Fix or reason for
      instances, and at LANES = 5 the shortest group            and is 5 (Specification, section 2.1). The    test=workload and test=factor_collide at
      of 156 cycles left little over an expansion               expansion budget is 128 cycles, so both       LANES = 5 and in the bench built at
      budget of 150.                                            values work, and the expansion takes 36       LANES = 4 (tb/lanes4.f), the run record
-                                                               cycles (Specification, section 4.5).          in runs/ (planned)
+                                                               cycles (Specification, section 4.5).          of the first placement (R01 to R03)
 8    A core sized to 54% from the plain netlist      moderate  Utilization is measured after the scan swap   scripts/check_floorplan.py (make check-
      reads about 58% after the scan swap (+2.7                 and the taps, and the core is sized from the  floorplan-ulc_row)
      points), the taps (+0.3) and the hold buffers             scan netlist (Specification, section 5.1).
@@ -93,9 +94,9 @@ No.  Failing case                                    Severity  Fix or reason for
                                                                Utilization is measured by the project's
                                                                script, because the sign-off figure counts
                                                                the bounding box.
-14   psum_* into the four-way adder and the          note      No change to the plan. Both are read from     the routed layouts of 2026-12-25 (psum_*
-     partition's 230 ps clock budget close only on             the layouts, and the split of the psum_*      slack 87 ps and the partition's tree 166
-     estimate, with 20 to 40 ps of margin.                     path is stated (Specification, sections 6.3   to 183 ps at SS), make flat-timing, make
+14   psum_* into the four-way adder and the          note      No change to the plan. Both are read from     S09 (psum_* slack 66.9 ps at SS) and S08
+     partition's 230 ps clock budget close only on             the layouts, and the split of the psum_*      (the partition's tree 168.6 to 186.6 ps
+     estimate, with 20 to 40 ps of margin.                     path is stated (Specification, sections 6.3   at SS), make flat-timing, make
                                                                and 6.5).                                     flat-clock
 15   CTRL.SLOT is written after the prefetch of      serious   At every expected samp_sos CTRL.SLOT is       test=framing, test=workload
      group 0 has started and before the next                   compared with the prefetched group 0's slot,
@@ -112,9 +113,21 @@ No.  Failing case                                    Severity  Fix or reason for
      reached the lanes, so the first weight read of            address is {seq_half, 0} (Specification,      (tb/lanes4.f)
      every group came from the previous group's                section 3.3).
      half.
+18   The top's tree balanced each partition's clk    serious   A balance cell in front of each partition's   the partition offsets in the top's clock
+     pin by the latest register behind it, not by              clk pin, picked by trial in the top's clock   tree and ECO stage reports, flat timing
+     the partition's register mean. After a                    tree stage from the partition's views at      and flat clock inside the top's flow
+     partition rebuild the top's registers moved               build time, brings the partition's register   (build/ulc/cts_flat.rpt, eco_flat.rpt),
+     from before to after the partitions' registers            mean to the top's. The remaining lead is      make flat-timing, make flat-clock, run
+     (312 to 329 ps against 280 to 308 ps at SS),              added to the top's hold margin, and flat      S09
+     and flat hold missed by 1.7 ps at FF on                   timing and the flat clock run inside the
+     samp_data into u_sample_input, while the top's            top's flow after the tree and after the ECO
+     own sign-off read +10.7 ps.                               round and stop it on a miss (Specification,
+                                                               section 6.3).
 ===  ==============================================  ========  ============================================  ========================================
 
 
 Findings 9 to 11 were fixed in the locked limits rather than in the design.
 Findings 12 to 14 led to no change, for the reasons given, and remain
-covered by the runs named.
+covered by the runs named. The figures of finding 14 are those of S08 and
+S09, since no run record holds the figures first given there (87 ps and
+166 to 183 ps). Finding 18 changed the top's flow and not the RTL.

@@ -24,9 +24,10 @@ The ports, handshakes, register map, reset behaviour and the outcome of
 requests that meet are given in the Phlogopite-ULC Interface, and what a chip
 needs to place the block in the Phlogopite-ULC Integration Notes. Figures
 marked (estimate) rest on the SRAM macros' Liberty, which the kit gives for
-the typical corner only, or on planning figures. Figures taken from the
-layout come from the first placement or from the routed layout, both of
-2026-12-25, and the text names the source with each.
+the typical corner only, or on planning figures. Every figure taken from the
+layout names the run of the run table that made it. Most come from the first
+placement (R01 to R03) and from the closing make signoff run, which is S08
+for the partition and S09 for the top.
 
 
 Function and number formats
@@ -162,14 +163,14 @@ clock gates, buffers and hold buffers bring the estimate to 31,000
 
 LANES is set to the value whose count of placed instances, buffers and clock
 gates included and taps left out, comes nearest the specification's 120,000.
-Synthesis and the first placement of 2026-12-25 gave the counts below at
-both values, so LANES is 5.
+The first placement of both levels at both values (R01 to R03) gave the
+counts below, so LANES is 5.
 
 ================================================  ===========  ===========
 Item                                              LANES = 5    LANES = 4
 ================================================  ===========  ===========
-partition, cells after synthesis                  23,732       19,008
-top, cells after synthesis                        10,636       10,364
+partition, placed instances without taps          25,806       20,576
+top, placed instances without taps                19,334       19,996
 block, placed instances without taps              122,558      102,300
 weight buffers                                    20           16
 SRAM macros in all                                28           24
@@ -502,7 +503,9 @@ estimate of the taps, and makes a core of 54% utilization whose height is
 0.72 times its width, in whole sites and rows. A margin of 1.08 um surrounds
 the core. Utilization is the area of standard cells, taps and macros over
 the core area, and the floorplan check holds it within 54 +- 2%. The
-floorplans of 2026-12-25 give the sizes below.
+floorplan stage (make floorplan-ulc_row) gave the sizes below, at LANES = 5
+in S08 and at LANES = 4 in the build of R01 (commit 84ab6c3, LANES=4 on the
+make line).
 
 =========================================  ====================  ====================
 Item                                       LANES = 5             LANES = 4
@@ -517,7 +520,7 @@ utilization                                53.92%                53.86%
 =========================================  ====================  ====================
 
 Placement, the clock tree and timing repair add buffers afterwards, and the
-routed partition of 2026-12-25 reads 57.8%. The 54% target applies to the
+routed partition of S08 reads 57.85%. The 54% target applies to the
 floorplan.
 
 The aspect ratio sets the spine's width (section 5.2). The spine must hold
@@ -584,21 +587,25 @@ The sizes follow from the partition's, as derived below.
 
 The floorplan snaps each RAM and partition onto the M4 track grid (off it,
 the router reaches none of their pins) and places the pins after the power
-grid, so that none lies under a strap; it stops if either is broken. The sizes of the floorplans of 2026-12-25
-are summarized below.
+grid, so that none lies under a strap, and it stops if either is broken.
+The top's floorplan in S09 has the sizes below.
 
-=======================================  ====================  ====================
-Item                                     LANES = 5             LANES = 4
-=======================================  ====================  ====================
-outline                                  335.88 x 167.94 um    320.76 x 160.38 um
-partition                                107.676 x 78.030 um   92.340 x 74.250 um
-channel, north to south partitions       11.88 um              11.88 um
-spine between the pin edges              120.528 um            136.080 um
-channel, partition to outer bank         7.02 um               7.02 um
-channel, outer bank to inner bank        9.96 um               9.96 um
-centre strip                             19.68 um              35.23 um
-bank stack, y                            20.83 to 146.93 um    17.28 to 143.28 um
-=======================================  ====================  ====================
+=======================================  ====================
+Item                                     Size
+=======================================  ====================
+outline                                  335.88 x 167.94 um
+partition                                107.676 x 78.030 um
+channel, north to south partitions       11.88 um
+spine between the pin edges              120.528 um
+channel, partition to outer bank         7.02 um
+channel, outer bank to inner bank        9.96 um
+centre strip                             19.68 um
+bank stack, y                            20.83 to 146.93 um
+=======================================  ====================
+
+At LANES = 4 the same derivation from the partition of R01 (92.340 x
+74.250 um) gives an outline of 320.76 x 160.38 um and a spine of 136.080 um.
+The other sizes of a top at LANES = 4 are not on record.
 
 No plain channel is wider than 12 um. The centre strip is wider, but it
 holds the top's logic. The downlink bus enters on the west edge in the
@@ -675,35 +682,88 @@ The core clock's insertion delay is at most 595 ps and its skew at most
 sink (flip-flop and SRAM clock pins). The budget gives 330 ps to the top,
 from the block's clk pin to the partitions' clk pins, and 230 ps to the
 partition, with the top's own sinks balanced to the partitions' registers.
-The routed layouts of 2026-12-25 give the late arrivals below, well inside
-both shares.
+
+Each partition is a sink of the top's tree. Its view carries the partition's
+own tree as clock tree paths from the clk pin, the minimum to its earliest
+register and the maximum to its latest. The tree builder balances each
+partition's clk pin by the latest register behind it, so a tree built that
+way clocks the partitions' registers ahead of the top's by half their own
+spread and more.
+
+The top's clock tree stage therefore places a balance cell in front of each
+partition's clk pin once the tree is built. The cell is picked by trial from
+seven buffers of the R, L and SL flavours, and further cells are added while
+each improves the balance, up to four a partition, until the partition's
+register mean lies within 2 ps of the top's. The partition's register mean is
+taken midway between its view's minimum and maximum clock tree paths at the
+slew on its clk pin. The error weighs the offset at FF equally with the
+offset at SS scaled to FF by the ratio of the top's register means at the two
+corners. The latencies are read from the partition's views at build time, so
+a rebuilt partition is rebalanced by the next build of the top. A delay
+cell cannot move a partition's registers earlier, so a partition that trails
+the top's registers gets no cell. Up to 10 ps at FF that costs only input
+port setup, which has margin, and beyond it the flow stops.
+
+The offsets of the partitions' register means from the top's in S09 are
+listed below, positive where the partition's registers come first. Each
+partition received one balance cell.
+
+==========  ============  ============  ============  ============
+Instance    Tree, SS      Tree, FF      Balanced, SS  Balanced, FF
+==========  ============  ============  ============  ============
+u_row0      +20.2 ps      +7.3 ps       -2.9 ps       -3.0 ps
+u_row1      +29.2 ps      +11.0 ps      +4.3 ps       -2.9 ps
+u_row2      +20.2 ps      +7.4 ps       -2.8 ps       -2.9 ps
+u_row3      +30.0 ps      +11.8 ps      +5.1 ps       -2.2 ps
+==========  ============  ============  ============  ============
+
+The port budgets count from the mean arrival at the port registers, which
+across the hierarchy is mostly the partitions'. The lead that the partitions
+keep after the balance, taken as their mean offset at FF where it is
+positive, is therefore added to the hold margin of the top's own repair,
+15 ps in the clock tree stage and 10 ps in the ECO round. In S09 the
+partitions trail the top by 2.7 ps at FF after the balance and by 2.3 ps
+after routing, so nothing is added.
+
+Flat timing and the flat clock check run inside the top's flow, after the
+clock tree stage on estimated parasitics and after the ECO round on
+extracted ones. Both read the top's netlist with the partition's final
+views, in func at SS and FF, and a miss stops the flow ahead of routing or
+of the finish. make flat-timing, in func and shift, and make flat-clock
+repeat them on the final layouts.
+
+The late clock arrivals of S09 are listed below, measured flat from the
+block's clk pin. The factor banks and the weight buffers are given against
+their own level's register mean, the weight buffers from the partition's own
+layout in S08.
 
 =================================================  ==============  ==============
-Part                                               SS              FF
+Part                                               SS (ps)         FF (ps)
 =================================================  ==============  ==============
-block clk pin to the partitions' clk pins          121 to 124 ps   78 to 81 ps
-partition clk pin to its registers                 166 to 183 ps   100 to 111 ps
-block clk pin to the top's registers               280 to 291 ps   176 to 188 ps
-factor banks' clock pins, from the top's mean      -5 to +9 ps     -3 to +11 ps
-weight buffers' clock pins, from partition mean    +3 to +7 ps     +2 to +5 ps
-flat, sum of the two levels                        280 to 306 ps   176 to 192 ps
-flat skew, sum of the two levels                   27 ps           16 ps
+partitions' clk pins, balance cells included       167.5 to 173.7  108.2 to 111.3
+top's registers                                    306.8 to 323.6  196.3 to 210.1
+partitions' registers                              306.2 to 329.7  195.3 to 212.0
+insertion delay, latest clk sink                   329.7           212.0
+skew over all clk sinks                            23.5            16.7
+factor banks' clock pins, from the top's mean      -4.1 to +2.9    -2.5 to +3.6
+weight buffers' clock pins, from partition mean    +4.0 to +7.7    +3.0 to +5.6
 =================================================  ==============  ==============
 
-The partition's sign-off run measures a mean arrival of 161 ps at SS on its
-extracted parasitics, against the 174 ps of the layout's own report. The
-flat figures are sums of the two levels' reports and stand well inside the
-limits. The project's flat clock check (make flat-clock) has not yet run on
-the final netlists of this layout.
+In its own layout (S08) the partition clocks its registers 168.6 to
+186.6 ps at SS after its clk port, inside its share of 230 ps. In S09 flat
+timing has 19.9 ps of setup slack at SS, inside the partitions, and 7.8 ps
+of hold slack at FF, in func and shift. Before the balance (S07) the top's
+registers were clocked at 312 to 329 ps at SS, after the partitions'
+registers at 280 to 308 ps, the flat skew was 48.9 ps and flat hold missed
+by 1.7 ps at FF (Phlogopite-ULC Design Review, finding 18).
 
-Each partition's clk pin carries the partition's tree, so the top's tree
-reaches the partitions about 165 ps ahead of its own registers. The weight
-buffers' and the banks' clock pins stay on their clock nets while the trees
-are built, so each gets a leaf within its level's register tree and is
-clocked within a few picoseconds of the register mean. The dl_clk and
-reg_clk trees lie in the top only, with late arrivals of 133 to 138 ps and
-69 to 70 ps at SS. Clock nets above the leaf level route on M5 and up at
-both levels (section 8).
+The weight buffers' and the banks' clock pins stay on their clock nets while
+the trees are built, so each gets a leaf within its level's register tree
+and is clocked within a few picoseconds of the register mean. The dl_clk and
+reg_clk trees lie in the top only, with late arrivals of 129.3 to 132.2 ps
+and 69.9 to 71.3 ps at SS in S09. Clock nets above the leaf level route on
+M5 and up at both levels, and the top's route stage pads the clock buffers
+on its trunks (section 8).
 
 Block port budgets
 ------------------
@@ -749,10 +809,10 @@ scan_out                               out   output 0.60 ns   output 5.0 ns
 scan_en, scan_mode                     in    held at 0        held at 1
 =====================================  ====  ===============  ===============
 
-The routed layouts of 2026-12-25 close these paths. The top's psum_* paths
-into the four-way adder have 87 ps of setup slack at SS, and the
-partition's worst setup slack at SS is 20 ps, on a path inside a lane's
-multiplier.
+The layouts close these paths. In S09 the top's psum_* paths into the
+four-way adder have 66.9 ps of setup slack at SS. Flat timing, which times
+each boundary path whole, lists its ten worst clk setup paths at SS, and
+all of them lie inside the partitions (section 6.3).
 
 Modes
 -----
@@ -791,9 +851,10 @@ factor write data and address to a bank    held 50 ps after the edge, so hold bu
 weight write to a weight buffer            held 50 ps after the edge, so hold buffers
 =========================================  ================================================
 
-The worst setup paths of the routed layouts of 2026-12-25 do not pass
-through an SRAM. They are the top's gain multiplier (71 ps of slack at SS)
-and a partition lane's multiplier (20 ps).
+The worst setup paths at SS do not pass through an SRAM. In the top's own
+sign-off of S09 the worst runs from samp_sos into u_sequencer.prefetch_slot
+(42.0 ps of slack), and in the partition's own layout of S08 it lies in the
+expansion unit's multiplier (19.9 ps).
 
 
 Power grid
@@ -813,7 +874,7 @@ inside the bar, because a pad 4 minimum widths tall breaks rule M4.W.3 (the
 buffer is an empty cell in the GDS, so the pad stands alone). An extra M5 pair stands at each keep-out edge, where the buffers' leaf
 clock buffers would otherwise draw through a long stretch of M1 rail. With
 the core straps alone a buffer met the grid through a single strap and the
-partition dropped 2.9% (run record of the first sign-off of ulc_row).
+partition dropped 2.9% (S01).
 
 The top has the same rails and M5 and M6 straps over its own rows and over
 the banks, whose M4 supply pins join the M5 straps. M9 straps 1.6 um wide,
@@ -828,11 +889,12 @@ that it crosses, by a stack of multi-cut V6, V7 and V8 arrays (cut pitches
 0.078, 0.078 and 0.114 um, since the kit's stock arrays break the cut spacing
 rules). The stacks stand on the M7 tracks between the reserved ones, two a
 gap over the partitions and the middle one elsewhere, so that no supply shape
-touches a reserved track (section 8). The floorplan of 2026-12-25 has 5,060
+touches a reserved track (section 8). The top's floorplan in S09 has 5,060
 stacks. With single-cut stacks and an M8 mesh whose clearance blocked two
-thirds of the partitions' M6 rows, the drop had been 12.0%. Because the M9
-straps cross the M6 straps at right angles, the partitions need no alignment
-to the mesh. The stack pads are the top's only M7 supply shapes.
+thirds of the partitions' M6 rows, the drop had been 12.0% before R07.
+Because the M9 straps cross the M6 straps at right angles, the partitions
+need no alignment to the mesh. The stack pads are the top's only M7 supply
+shapes.
 
 IR budget and macro power
 -------------------------
@@ -879,8 +941,12 @@ The layout keeps to them as follows. Both levels route clock nets on M5 and
 up (M5 and M6 in a partition, M5 to M7 in the top). Before routing, every
 non-leaf clock net also gets that layer range as a rule of its own, through
 the layout tool's hook for net layers, so that the repairs and the router
-keep it there. The placer pads every listed master. In the top, every
-reserved track carries a full-height obstruction as wide as a minimum wire.
+keep it there. The placer pads every listed master. In the top, the route
+stage also pads every clock buffer fed by a trunk by 8 sites on each side,
+because the router had joined the inputs of two abutting buffers under one
+drop from M5 and run M4 between them (0.63 um on a dl_clk trunk in S07).
+Every reserved track of the top carries a full-height obstruction as wide as
+a minimum wire.
 
 A report from the routed top and partitions gives one count per rule, and
 each count must be zero. The counts are defined below.
@@ -926,10 +992,10 @@ Wire in the reserved tracks
 M7 is vertical with a pitch of 0.064 um. The reserved tracks are the lines
 x = x0 + 4k x 0.064 um for every integer k >= 0, where x0 is the first M7
 track of the top's track grid, 0.016 um from the die's lower-left corner,
-so x = 0.016 + k x 0.256 um. The top of 2026-12-25 has 1,312 of them. The
-abstract states the layer, x0 and the step of 0.256 um as properties of the
-macro, and the report checks that the routed top's M7 grid starts at x0
-with a pitch of 0.064 um.
+so x = 0.016 + k x 0.256 um. The top has 1,312 of them. The abstract states
+the layer, x0 and the step of 0.256 um as properties of the macro, and the
+report checks that the routed top's M7 grid starts at x0 with a pitch of
+0.064 um.
 
 The count is the number of shapes on M7 of any net, power and ground
 included, whose x extent contains the centre line of a reserved track. This
@@ -941,16 +1007,19 @@ counted wire.
 Results
 -------
 
-The rule report (scripts/rule_report.py) of the routed layouts of
-2026-12-25 gives the counts below.
+The rule report (scripts/rule_report.py, make rule-report-ulc_row and
+rule-report-ulc) of the final layouts of S08 and S09 gives the counts below,
+with what each rule examined.
 
-=========  ===========  ========  ========  =================  ==================
-Level      Trunk wire   Unpadded  Reserved  Non-leaf clock     Listed instances
-           below M5     cells     M7 wire   nets
-=========  ===========  ========  ========  =================  ==================
-ulc_row    0            0         0         50 of 230          9,119
-ulc        0            0         0         26 of 124          3,952
-=========  ===========  ========  ========  =================  ==================
+=========  ==========  ========  ========  ==================  ========  ==================
+Level      Trunk wire  Unpadded  Reserved  Non-leaf clock      Listed    Reserved M7
+           below M5    cells     M7 wire   nets and wire       cells     tracks
+=========  ==========  ========  ========  ==================  ========  ==================
+ulc_row    0           0         0         50, 2,153.8 um      9,119     none
+ulc        0           0         0         38, 2,016.7 um      3,953     1,312, 220,337 um
+=========  ==========  ========  ========  ==================  ========  ==================
+
+In the top the report examined 7,906 padding sites, two for each listed cell.
 
 
 Test
@@ -1047,24 +1116,23 @@ Sizes and margins
 =================
 
 The main sizes and margins at LANES = 5 are collected below, each with the
-section that derives it. Layout figures are from the floorplan and the
-routed layout of 2026-12-25.
+section that derives it and, for a layout figure, the run that measured it.
 
-=====================================  ======================  ====================  =======
-Item                                   Value                   Limit or target       Section
-=====================================  ======================  ====================  =======
-latency                                12 cycles               13 cycles             3.3
-throughput                             76.9 M/s                46.1 M/s              3.4
-expansion                              36 cycles               128 cycles budget,    4.5
-                                                               156 cycles group
-placed instances without taps          122,558                 about 120,000         2.1
-memories                               28                                            2.2
-partition                              107.676 x 78.030 um     54 +- 2% utilization  5.1
+=====================================  ===================  ====================  =======  ========
+Item                                   Value                Limit or target       Section  Run
+=====================================  ===================  ====================  =======  ========
+latency                                12 cycles            13 cycles             3.3
+throughput                             76.9 M/s             46.1 M/s              3.4
+expansion                              36 cycles            128 cycles budget,    4.5
+                                                            156 cycles group
+placed instances without taps          122,558              about 120,000         2.1      R02, R03
+memories                               28                                         2.2
+partition                              107.676 x 78.030 um  54 +- 2% utilization  5.1      S08
                                        at 53.92%
-outline                                335.88 x 167.94 um      2:1 (1.99 to 2.01)    5.2
-widest plain channel                   11.88 um                12 um                 5.2
-clk insertion delay, flat, SS          306 ps (sum of levels)  595 ps                6.3
-clk skew, flat, SS                     27 ps (sum of levels)   100 ps                6.3
-psum_* setup slack at the top, SS      87 ps                   0 ps                  6.5
-IR drop shares                         0.5% + 1.5%             2%                    7.2
-=====================================  ======================  ====================  =======
+outline                                335.88 x 167.94 um   2:1 (1.99 to 2.01)    5.2      S09
+widest plain channel                   11.88 um             12 um                 5.2
+clk insertion delay, flat, SS          329.7 ps             595 ps                6.3      S09
+clk skew, flat, SS                     23.5 ps              100 ps                6.3      S09
+psum_* setup slack at the top, SS      66.9 ps              0 ps                  6.5      S09
+IR drop shares                         0.5% + 1.5%          2%                    7.2
+=====================================  ===================  ====================  =======  ========
