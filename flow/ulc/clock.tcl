@@ -271,7 +271,7 @@ proc take_out_buffer {cell} {
 # latencies come from the partition's views, so a new partition rebalances
 # the tree by itself.
 proc balance_partitions {channel} {
-    global partition balance_cells balance_tolerance balance_stages
+    global partition balance_cells balance_tolerance balance_stages balance_trail_limit
     set block [ord::get_db_block]
     estimate_parasitics -placement
     set means {}
@@ -285,7 +285,7 @@ proc balance_partitions {channel} {
         set error   [balance_error $offsets $means]
         report_line $channel "$instance offset, tree" \
             [format "%+.1f/%+.1f" [dict get $offsets slow] [dict get $offsets fast]] "ps slow/fast"
-        if {$error < -$balance_tolerance} {
+        if {$error < -$balance_trail_limit} {
             error "balance: the registers of $instance come [format %.1f [expr {-$error}]] ps after the top's at the fast corner"
         }
 

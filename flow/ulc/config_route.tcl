@@ -22,6 +22,11 @@ set balance_cells            {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75
 set balance_tolerance        2.0
 set balance_stages           4
 
+# A partition that trails the top's registers gets no cell.  Up to this
+# many ps at the fast corner it costs only input port setup, which has
+# margin; beyond it the tree must be built again.
+set balance_trail_limit      10.0
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
