@@ -59,6 +59,12 @@ step equiv-row      make equiv-ulc_row
 step early-row      signoff_partial run signoff/ulc_row.toml --early build/ulc_row/place.def
 
 # ----------------------------------------------------------------------------
+# The project's own checks on their bad cases
+# ----------------------------------------------------------------------------
+step own-checks-bad make own-checks-bad
+step handoff-bad    make check-handoff-sdc-bad
+
+# ----------------------------------------------------------------------------
 # Top: synthesis and its early sign-off
 # ----------------------------------------------------------------------------
 step synth-top      make synth-ulc THREADS="$THREADS"
