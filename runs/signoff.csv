@@ -1,31 +1,31 @@
 name,figure,value
 ulc,bench_latency_cycles,12
 ulc,bench_msubcarriers_per_s,76.92
-ulc,cell_area_um2,2192.38
+ulc,cell_area_um2,2212.91
 ulc,core_area_um2,56407.7
 ulc,die_area_um2,56407.7
 ulc,die_aspect,2
 ulc,excepted_endpoints,1164
 ulc,exceptions,24
-ulc,hold_slack_ns,0.009033
+ulc,hold_slack_ns,0.008308
 ulc,max_delays_ns,1
 ulc,period_ns,1
-ulc,power_mw,209.815
-ulc,setup_slack_ns,0.083138
-ulc,synth_cells,10345
+ulc,power_mw,209.851
+ulc,setup_slack_ns,0.04203
+ulc,synth_cells,10384
 ulc,timed_endpoints,12454
-ulc,wire_length_um,323787
+ulc,wire_length_um,323311
 ulc_row,bench_latency_cycles,12
 ulc_row,bench_msubcarriers_per_s,76.92
-ulc_row,cell_area_um2,4078.59
+ulc_row,cell_area_um2,4081.38
 ulc_row,core_area_um2,8005.5
 ulc_row,die_area_um2,8401.96
 ulc_row,excepted_endpoints,0
 ulc_row,exceptions,4
-ulc_row,hold_slack_ns,0.013483
+ulc_row,hold_slack_ns,0.013317
 ulc_row,period_ns,1
-ulc_row,power_mw,45.9429
-ulc_row,setup_slack_ns,0.027185
+ulc_row,power_mw,45.9468
+ulc_row,setup_slack_ns,0.027871
 ulc_row,synth_cells,23727
 ulc_row,timed_endpoints,15678
-ulc_row,wire_length_um,153500
+ulc_row,wire_length_um,153696
