@@ -344,12 +344,14 @@ include scripts/handoff.mk
 # ----------------------------------------------------------------------------
 # Both levels from synthesis to GDS, the sign-off command on each, then the
 # project's own checks; every part runs, and any failure fails the target.
+# SIGNOFF_FLAGS passes options to the sign-off command, such as --record.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory finish-ulc_row finish-ulc THREADS=$(THREADS) || failed="$$failed layout"; \
 	for level in ulc_row ulc; do \
-	    signoff run signoff/$$level.toml | tee build/signoff_$$level.log; \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) | tee build/signoff_$$level.log; \
 	    tail -n 1 build/signoff_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
