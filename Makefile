@@ -339,6 +339,9 @@ include signoff/own_checks.mk
 # Hand-off views of both levels
 include scripts/handoff.mk
 
+# Proofs that mutant survivors change no output, run by make formal
+include formal/formal.mk
+
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
