@@ -94,7 +94,7 @@ No.  Failing case                                    Severity  Fix or reason for
                                                                Utilization is measured by the project's
                                                                script, because the sign-off figure counts
                                                                the bounding box.
-14   psum_* into the four-way adder and the          note      No change to the plan. Both are read from     S09 (psum_* slack 66.9 ps at SS) and S08
+14   psum_* into the four-way adder and the          note      No change to the plan. Both are read from     S09 (psum_* slack 71.4 ps at SS) and S08
      partition's 230 ps clock budget close only on             the layouts, and the split of the psum_*      (the partition's tree 168.6 to 186.6 ps
      estimate, with 20 to 40 ps of margin.                     path is stated (Specification, sections 6.3   at SS), make flat-timing, make
                                                                and 6.5).                                     flat-clock

@@ -13,9 +13,10 @@ logic, and it combines the 32 antenna streams of half a 100 MHz carrier into
 partition holds 5 MAC lanes and 5 weight buffers. The ports and their
 behaviour are given in the Phlogopite-ULC Interface and the design in the
 Phlogopite-ULC Specification. Every figure below names the run that
-produced it. Runs S06 and S07 are the make signoff runs of the partition and
-the top recorded in the run table, and RUN-RELEASE is the run from which the
-hand-off views were built.
+produced it. Runs S08 and S09 are the make signoff runs of the partition and
+the top at the release commit d731e9d, and S10 and S11 their release runs,
+all recorded in the run table. The hand-off views were built with make
+handoff in the same checkout, after S11.
 
 
 Hand-off views
@@ -27,7 +28,7 @@ Building the views
 ``make handoff`` builds both levels to GDS where needed and collects their
 views under build/handoff/, one folder a level (build/handoff/ulc_row/ and
 build/handoff/ulc/). Each step redoes only when the content of its inputs
-changes. The views of this release come from RUN-RELEASE, and
+changes. The views of this release come from the checkout of S08 to S11, and
 build/handoff/manifest.txt gives the commit they were made from, with the
 size and SHA-256 of every file.
 
@@ -178,15 +179,15 @@ below.
 =========  ======  =====  ========  ========
 Level      Share   Run    VDD       VSS
 =========  ======  =====  ========  ========
-ulc_row    0.5%    S06    0.26%     0.25%
-ulc        1.5%    S07    0.71%     0.66%
-sum        2.0%           0.97%     0.91%
+ulc_row    0.5%    S08    0.26%     0.25%
+ulc        1.5%    S09    0.71%     0.52%
+sum        2.0%           0.97%     0.77%
 =========  ======  =====  ========  ========
 
 The drop in the chip's grid up to the M9 pins is outside the block's budget.
 A chip that holds the whole path from its bumps to the block's cells to 2%
-per rail has 1.03% (VDD) and 1.09% (VSS) left for its own grid, on the
-figures of S06 and S07. The sign-off power of the block was 209.8 mW in S07,
+per rail has 1.03% (VDD) and 1.23% (VSS) left for its own grid, on the
+figures of S08 and S09. The sign-off power of the block was 209.9 mW in S09,
 the partitions included. It rests on the SRAMs' typical-only models and is
 an estimate.
 
@@ -205,7 +206,8 @@ with the abstract for the step to pass. The abstract's M7 obstruction is cut
 into strips that leave each reserved track and its spacing open.
 
 The block has no shape of any net on these tracks, neither wire, via, pin nor
-supply landing, and the rule report counted zero in S07. The other M7 tracks
+supply landing, and the rule report of S09 counted zero wire on the 1,312
+tracks it examined. The other M7 tracks
 over the block are obstructed. The chip's M7 grid must meet the reserved
 tracks. At R0 this holds when the block's x origin plus 0.016 um falls on a
 chip M7 track. Mirrored about the vertical axis (MY), the reserved lines lie
@@ -244,18 +246,20 @@ Insertion delay
 
 The clk tree of the block is measured flat, from the clk pin to every
 register and SRAM clock pin across the hierarchy. The figures below are the
-project's flat clock check in the make signoff run at commit 1f7c6d2 (S06,
-S07), against the specification's limits of 595 ps and 100 ps.
+project's flat clock check (make flat-clock) in the make signoff run of S08
+and S09, against the specification's limits of 595 ps and 100 ps.
 
 ==========================  ========  ========
 Figure                      SS        FF
 ==========================  ========  ========
-flat insertion, clk         329 ps    214 ps
-flat skew, clk              48.9 ps   29.5 ps
+flat insertion, clk         329.7 ps  212.0 ps
+flat skew, clk              23.5 ps   16.7 ps
 ==========================  ========  ========
 
-In S07 the top's own registers were clocked at 312 to 329 ps at SS, after the
-partitions' registers at 280 to 308 ps. The Liberty views carry each clock's
+In S09 the top's own registers are clocked at 306.8 to 323.6 ps at SS and the
+partitions' at 306.2 to 329.7 ps, since the top's tree places a balance cell
+in front of each partition's clk pin (Specification, section 6.3). The
+Liberty views carry each clock's
 insertion as clock-tree arcs that depend on the slew at the clock pin, so the
 chip balances its tree against the view of the corner it times.
 
@@ -348,7 +352,8 @@ chain shifts on its own clock. scan_mode releases every synchronized reset
 and opens every clock gate. In functional mode scan_en and scan_mode must be
 held at 0, and scan_out then shows the last flip-flop of each chain. A
 chain of odd length delivers its data inverted. The chains traced through
-the hand-off netlists of RUN-RELEASE (ulc_scan_chains.txt) are listed below.
+the hand-off netlists of the release checkout (ulc_scan_chains.txt) are
+listed below.
 
 =============  ========  ==================================  ======  ========
 Chains         Clock     Flip-flops                          Length  Inverted
@@ -379,11 +384,11 @@ Known limits
 * The top's Liberty views are written with the partitions as their own
   timing views, so the top's arcs through a partition rest on an abstract
   and are estimates.
-* The block is not signed off as a whole. In S07 flat timing across the
-  hierarchy missed hold by 1.7 ps at FF on the samp_data port registers,
-  and 0.63 um of one dl_clk trunk net of the top ran below M5, while both
-  levels gave SIGNOFF PASS. Both misses stand in signoff/pending.
-  The state of RUN-RELEASE is given by its run record.
+* Hold is thin at the samp_data port registers: +8.3 ps at FF in the top's
+  own sign-off (S09) and +7.8 ps in flat timing across the hierarchy. Both
+  count from the port budgets' minimum delay of 0, so a chip path that
+  delivers samp_data sooner than the mean clock arrival at the block's
+  port registers eats into it.
 * The partition's DRC in sign-off runs on sampled windows, and the weight
   buffer columns were checked on clips as well.
 * scan_out carries no meaning in functional mode, and the RTL ties it to 0,

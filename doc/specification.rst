@@ -810,7 +810,8 @@ scan_en, scan_mode                     in    held at 0        held at 1
 =====================================  ====  ===============  ===============
 
 The layouts close these paths. In S09 the top's psum_* paths into the
-four-way adder have 66.9 ps of setup slack at SS. Flat timing, which times
+four-way adder have 71.4 ps of setup slack at SS in sign-off (66.9 ps in the
+top's own finish report). Flat timing, which times
 each boundary path whole, lists its ten worst clk setup paths at SS, and
 all of them lie inside the partitions (section 6.3).
 
@@ -1133,6 +1134,6 @@ outline                                335.88 x 167.94 um   2:1 (1.99 to 2.01)  
 widest plain channel                   11.88 um             12 um                 5.2
 clk insertion delay, flat, SS          329.7 ps             595 ps                6.3      S09
 clk skew, flat, SS                     23.5 ps              100 ps                6.3      S09
-psum_* setup slack at the top, SS      66.9 ps              0 ps                  6.5      S09
+psum_* setup slack at the top, SS      71.4 ps              0 ps                  6.5      S09
 IR drop shares                         0.5% + 1.5%          2%                    7.2
 =====================================  ===================  ====================  =======  ========

@@ -4,7 +4,7 @@ Run table
 
 Every layout and sign-off run that decided something is listed below, with
 its record. runs/signoff.csv is written by the sign-off command's --record
-option from the run that passed. Slack is in ps at SS unless a corner is named, hold is the worst
+option, last in S08 and S09. Slack is in ps at SS unless a corner is named, hold is the worst
 of SS and FF, overflow is global routing's, DRC is the router's count, and
 area is standard-cell area in um2 (macros apart).
 
@@ -26,4 +26,8 @@ S04    0c5b5db   ulc_row  5      SIGNOFF PASS    +27.9     0      +13.3 FF  0   
 S05    0c5b5db   ulc      5      SIGNOFF PASS    +70.9     0      +10.7 FF  0         0      2,203    07-make-signoff.rst
 S06    1f7c6d2   ulc_row  5      SIGNOFF PASS    +27.9     0      +13.3 FF  0         0      4,081    07-make-signoff.rst
 S07    1f7c6d2   ulc      5      SIGNOFF PASS    +70.9     0      +10.7 FF  0         0      2,203    07-make-signoff.rst
+S08    d731e9d   ulc_row  5      SIGNOFF PASS    +27.9     0      +13.3 FF  0         0      4,081    09-release-1.0.rst
+S09    d731e9d   ulc      5      SIGNOFF PASS    +42.0     0      +8.3 FF   0         0      2,213    09-release-1.0.rst
+S10    d731e9d   ulc_row  5      release PASS    +27.9     0      +13.3 FF  0         0      4,081    09-release-1.0.rst
+S11    d731e9d   ulc      5      release PASS    +42.0     0      +8.3 FF   0         0      2,213    09-release-1.0.rst
 =====  ========  =======  =====  ==============  ========  =====  ========  ========  =====  =======  ============================

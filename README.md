@@ -6,32 +6,45 @@ layers, with weights expanded on the fly from horizontal, vertical and
 polarization factors. It is built on ASAP7 at 1.0 GHz as a top `ulc` with one
 partition `ulc_row` placed four times, 5 MAC lanes per partition and 28 SRAMs.
 
-![Routed top: four partitions at the corners, the factor banks and top logic in the spine, the downlink channel across the middle](runs/ulc.png)
+<img src="runs/ulc.png" width="450" alt="Routed top: four partitions at the corners, the factor banks and the top's logic in the spine, the downlink channel across the middle">
 
-The picture is the routed top of `make signoff` run S07 (M3, M4 and M7
-drawn), made by `make pictures`.
+The picture is the routed top of release 1.0 (run S09), made by `make
+pictures`: partitions and SRAMs outlined, the top's registers coloured by
+unit, M7 drawn. runs/ulc_row.png shows the partition.
 
 ## Status
 
-Both levels give SIGNOFF PASS from a clean checkout: `make signoff` on
-commit 1f7c6d2 rebuilt both to GDS and the sign-off command passed ulc_row
-(S06, 28 checks) and ulc (S07, 30 checks). The design is not signed off as a
-whole, because two of the project's own checks in the same run miss (both
-stand in signoff/pending):
+Release 1.0 is commit d731e9d. `make signoff` on a clean clone of it rebuilt
+both levels from RTL to GDS, and the sign-off command gave SIGNOFF PASS for
+ulc_row (S08, 28 checks) and ulc (S09, 29 checks). Every one of the
+project's own checks passed in the same run, and
+`signoff run signoff/NAME.toml --release` passed at both levels (S10, 29
+checks; S11, 30 checks).
+Nothing stands in signoff/pending or tb/pending. The design is signed off
+at its targets, on the estimates that the SRAM models allow (below). The
+run record "closure and release 1.0" in runs/ gives the runs and their
+excerpts.
 
-- Flat timing across the hierarchy: hold -1.7 ps at FF on the samp_data port
-  registers. The top's own registers are clocked after the partitions' since
-  the partition grid was last changed, and the port budgets count from the
-  flat mean arrival; the top's own sign-off reads +10.7 ps.
-- Rule report: 0.63 um of one dl_clk trunk net of the top runs below M5.
+Closed for this release: the top's clock tree is balanced to the
+partitions' register latency, which the partitions' views give at build
+time, and flat timing runs inside the top's flow (flat hold -1.7 ps before,
++7.8 ps now); the clock trunks keep off M1 to M4; the floorplan targets are
+checked on the final layouts; the rule report states what it counted;
+`make handoff` builds the hand-off views (doc/integration.rst).
 
-Both wait on a rebalanced top clock tree (runs/07-make-signoff.rst).
+Open, outside any check's verdict:
 
-Also open, outside any check's verdict: two mutant survivors of the top and
-four of the partition have no test that reaches them (runs/04 and runs/03
-give each and why), the partition's DRC runs on sampled windows (the buffer
-columns were checked on clips as well), and timing and power through the
-SRAMs rest on their typical-only models.
+- Mutant survivors without a test: top 96 and partition 19, 99 and 108.
+  Partition 105 is proved equivalent from a legal start (`make formal`), the
+  proof of 99 did not finish, and 96, 19 and 108 are argued equivalent in
+  the run record of the mutant survivors but not proved. The top's 103 is killed by
+  the slow-host case of test=registers.
+- Timing and power through the SRAMs rest on their typical-only models and
+  are estimates.
+- The partition's DRC runs on the sign-off command's sampled windows; the
+  weight-buffer columns were checked on clips as well.
+- Hold at the samp_data port registers is thin: +8.3 ps in the top's
+  sign-off and +7.8 ps flat, at FF.
 
 ## RTL freeze
 
@@ -43,31 +56,34 @@ doc/design_review.rst when it touches the architecture.
 
 ## Targets and measured results
 
-Figures name the run of the run table (runs/runs.rst) and the commit it was
-made from. Figures that rest on the SRAMs' typical-only timing models are
-estimates.
+Figures name their run in the run table (runs/runs.rst). S08 to S11 were
+made from commit d731e9d in one clean checkout. Figures that rest on the
+SRAMs' typical-only timing models are estimates.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | ulc_row +27.9 ps, ulc +70.9 ps, flat +19.9 ps | S06, S07, make signoff at 1f7c6d2 |
-| Hold at FF | >= 0 | ulc_row +13.3 ps, ulc +10.7 ps, flat -1.7 ps (miss) | S06, S07 |
-| Latency, last sample in to layer 0 out | <= 13 cycles | 12 cycles | S07 bench |
-| Throughput at 137 PRBs | >= 46.1 M subcarriers/s | 76.92 M/s | S07 bench |
-| Placed instances | about 120,000 | 122,558 at first placement; 126,929 routed (taps and fill apart) | R02 and R03; S06 and S07 |
-| SRAMs | 24 planned, 28 at LANES = 5 | 28 | S07 |
-| Outline | 2:1 (1.99 to 2.01) | 335.88 x 167.94 um, 2.000 | S07 goals |
-| Partition utilization | 54% | 53.9% at the floorplan, 57.9% routed | S06 |
-| Plain channels | <= 12 um | 11.88 um widest | R07 |
-| Routing layers | partition M1-M6, top M1-M7 | as required | S06, S07 routing |
-| SLVT share | <= 28% of cells | ulc_row 11.4%, ulc 4.2% | make signoff at 1f7c6d2 |
-| Clock insertion, flat | <= 595 ps | 329 ps at SS, 214 ps at FF | make signoff at 1f7c6d2 |
-| Clock skew, flat | <= 100 ps | 48.9 ps at SS, 29.5 ps at FF | make signoff at 1f7c6d2 |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | ulc_row 0.26% / 0.25%, ulc 0.71% / 0.66% (VDD / VSS) | S06, S07 |
-| Rule report: trunk below M5, unpadded cells, reserved M7 wire | 0, 0, 0 | ulc_row 0, 0, 0; ulc 0.63 um (miss), 0, 0 | make signoff at 1f7c6d2 |
-| Sign-off command | SIGNOFF PASS at both levels | ulc_row PASS, ulc PASS | S06, S07 |
+| Core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | ulc_row +27.9 ps, ulc +42.0 ps, flat +19.9 ps | S08, S09, make signoff |
+| Hold at FF | >= 0 | ulc_row +13.3 ps, ulc +8.3 ps, flat +7.8 ps | S08, S09, make signoff |
+| Latency, last sample in to layer 0 out | <= 13 cycles | 12 cycles | S09 bench |
+| Throughput at 137 PRBs | >= 46.1 M subcarriers/s | 76.92 M/s | S09 bench |
+| Placed instances | about 120,000 | 122,558 at first placement; 127,016 routed (taps, fill and decaps apart) | R02, R03; S08, S09 |
+| SRAMs | 24 planned, 28 at LANES = 5 | 28 | S09 |
+| Outline | 2:1 (1.99 to 2.01), at most 56,800 um2 | 335.88 x 167.94 um, 2.000, 56,408 um2 | S09 goals |
+| Partition outline | at most 8,450 um2 | 8,402 um2 | S08 goals |
+| Partition utilization | 54% | 53.92% at the floorplan, 57.85% routed | make signoff (check-floorplan-final-ulc_row) |
+| Plain channels | <= 12 um | 11.874 um widest | make signoff (check-floorplan-final-ulc) |
+| Routing layers | partition M1-M6, top M1-M7 | as required | S08, S09 routing; check-floorplan-final |
+| SLVT share | <= 28% of cells | ulc_row 11.4%, ulc 4.3% | make signoff (check-slvt) |
+| Clock insertion, flat | <= 595 ps | 329.7 ps at SS, 212.0 ps at FF | make signoff (flat-clock) |
+| Clock skew, flat | <= 100 ps | 23.5 ps at SS, 16.7 ps at FF | make signoff (flat-clock) |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | ulc_row 0.26% / 0.25%, ulc 0.71% / 0.52% (VDD / VSS) | S08, S09 |
+| Power, test=workload at TT | none | 209.9 mW (estimate) | S09 |
+| Rule report: trunk below M5, unpadded cells, reserved M7 wire | 0, 0, 0 | ulc_row 0, 0, 0; ulc 0, 0, 0 | make signoff (rule-report) |
+| Sign-off command | SIGNOFF PASS at both levels, --release passing | ulc_row PASS, ulc PASS; both pass --release | S08 to S11 |
 
-The timing of paths through the SRAMs rests on their typical-only Liberty
-(derated 10%) and is an estimate.
+The "make signoff" rows are the project's own checks in the run of S08 and
+S09. The timing of paths through the SRAMs rests on their typical-only
+Liberty (derated 10%) and is an estimate.
 
 ## Building
 
@@ -78,11 +94,17 @@ runs each step. ASAP7 is read from the installed flow's platform folder.
 
 | Command | What it does |
 |---|---|
-| `scripts/ci.sh` | the test command: model tests, sign-off of lock, design, bench and mutants at both levels, the partition flow to placement with its floorplan check and equivalence, early sign-off of both levels |
-| `make finish-ulc_row`, `make finish-ulc` | one level from synthesis to GDS and hand-off views (stages redo only on changed content) |
-| `make own-checks` | the project's own checks beside the sign-off command (signoff/own_checks.mk) |
-| `signoff run signoff/ulc_row.toml`, then `signoff/ulc.toml` | sign-off of each level |
+| `scripts/ci.sh` | the test command (run by .ci/run): model tests, sign-off of lock, design, bench and mutants at both levels, the partition flow to placement with its floorplan check and equivalence, the bad cases of the own checks and of the hand-off SDC check, synthesis of the top, early sign-off of both levels |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then every own check; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv from the same run |
+| `signoff run signoff/ulc_row.toml --release`, then `signoff/ulc.toml` | the release bars of each level, after make signoff |
+| `make finish-ulc_row`, `make finish-ulc` | one level from synthesis to GDS and its views (stages redo only on changed content); the top's flow runs flat timing after CTS and after the ECO round |
+| `make own-checks` | the project's own checks beside the sign-off command (signoff/own_checks.mk), each with a bad case |
+| `make handoff` | the hand-off views of both levels in build/handoff/, with a manifest (doc/integration.rst) |
+| `make formal` | proofs that mutant survivors change no output (formal/, not in CI) |
 | `make pictures` | the layout pictures in runs/ |
+
+A full `make signoff` from a clean checkout takes about 30 minutes on 15
+cores at the pinned 6 threads, and each release run about 11 minutes.
 
 build/ holds every built file and is never committed.
 
