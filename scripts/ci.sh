@@ -59,16 +59,18 @@ step equiv-row      make equiv-ulc_row
 step early-row      signoff_partial run signoff/ulc_row.toml --early build/ulc_row/place.def
 
 # ----------------------------------------------------------------------------
-# The project's own checks on their bad cases
-# ----------------------------------------------------------------------------
-step own-checks-bad make own-checks-bad
-step handoff-bad    make check-handoff-sdc-bad
-
-# ----------------------------------------------------------------------------
 # Top: synthesis and its early sign-off
 # ----------------------------------------------------------------------------
 step synth-top      make synth-ulc THREADS="$THREADS"
 step early-top      signoff_partial run signoff/ulc.toml --early build/ulc/synth.v
+
+# ----------------------------------------------------------------------------
+# The project's own checks on their bad cases
+# ----------------------------------------------------------------------------
+# After the top's synthesis, which builds the partition's views that the
+# top's cases read
+step own-checks-bad make own-checks-bad
+step handoff-bad    make check-handoff-sdc-bad
 
 echo "ci: ${missed[*]:-nothing} missed"
 echo "$passed passed, $failed failed"

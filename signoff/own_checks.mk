@@ -172,8 +172,9 @@ $(foreach level,$(LEVELS),check-floorplan-final-$(level)): check-floorplan-final
 	$(floorplan_check_$*) --routed --floorplan $($*_BUILD)/floorplan.def --placed $($*_BUILD)/final.def \
 	    --report $(call check_dir,$*)/floorplan_final.rpt
 
-# Routing faults and an unrouted layout at each level, and a missing DEF
-check-floorplan-final-bad:
+# Routing faults and an unrouted layout at each level, and a missing DEF.
+# The top's case reads the partition's abstract.
+check-floorplan-final-bad: $(ulc_PARTITION).lef
 	@$(call expect_failure,floorplan final partition routing,$(CHECK_FLOORPLAN) --routed \
 	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_final_bad.def,routed signal wire on M7)
 	@$(call expect_miss,floorplan final partition routing,carry no routed wire)
