@@ -132,6 +132,106 @@ module lane_issue
   end
 
   // ==========================================================================
+  // Shared arithmetic
+  // ==========================================================================
+
+  // Wherever both copies clock a register of products or sums from equal
+  // inputs, the script (abstract -state) lets the mutant's register load a
+  // free value, which is then assumed to be the design's. Both copies compute
+  // it with the same logic, so in every real run that free value is what the
+  // mutant would have loaded, and the model keeps all real runs. It spares the
+  // solver from proving two multipliers or adder trees equal, on which the
+  // induction did not finish in 30 minutes.
+  logic enable_design;
+  logic enable_mutant;
+
+  assign enable_design = u_lane_design.issue_valid | u_lane_design.operand_valid |
+                         u_lane_design.part_valid | u_lane_design.product_valid;
+  assign enable_mutant = u_lane_mutant.issue_valid | u_lane_mutant.operand_valid |
+                         u_lane_mutant.part_valid | u_lane_mutant.product_valid;
+
+  // Partial products
+  (* keep *) logic share_parts;
+  logic            parts_shared = 1'b0;
+
+  assign share_parts = enable_design &&
+                       u_lane_design.operand_sample == u_lane_mutant.operand_sample &&
+                       u_lane_design.operand_weight == u_lane_mutant.operand_weight;
+
+  always_ff @(posedge clk) begin
+    if (enable_mutant)
+      parts_shared <= share_parts;
+    else if (enable_design)
+      parts_shared <= 1'b0;
+  end
+
+  always_comb begin
+    if (parts_shared) begin
+      assume (u_lane_mutant.part_ii_high == u_lane_design.part_ii_high);
+      assume (u_lane_mutant.part_ii_low == u_lane_design.part_ii_low);
+      assume (u_lane_mutant.part_qq_high == u_lane_design.part_qq_high);
+      assume (u_lane_mutant.part_qq_low == u_lane_design.part_qq_low);
+      assume (u_lane_mutant.part_iq_high == u_lane_design.part_iq_high);
+      assume (u_lane_mutant.part_iq_low == u_lane_design.part_iq_low);
+      assume (u_lane_mutant.part_qi_high == u_lane_design.part_qi_high);
+      assume (u_lane_mutant.part_qi_low == u_lane_design.part_qi_low);
+    end
+  end
+
+  // Complex products
+  (* keep *) logic share_products;
+  logic            products_shared = 1'b0;
+
+  assign share_products = enable_design &&
+                          u_lane_design.part_ii_high == u_lane_mutant.part_ii_high &&
+                          u_lane_design.part_ii_low == u_lane_mutant.part_ii_low &&
+                          u_lane_design.part_qq_high == u_lane_mutant.part_qq_high &&
+                          u_lane_design.part_qq_low == u_lane_mutant.part_qq_low &&
+                          u_lane_design.part_iq_high == u_lane_mutant.part_iq_high &&
+                          u_lane_design.part_iq_low == u_lane_mutant.part_iq_low &&
+                          u_lane_design.part_qi_high == u_lane_mutant.part_qi_high &&
+                          u_lane_design.part_qi_low == u_lane_mutant.part_qi_low;
+
+  always_ff @(posedge clk) begin
+    if (enable_mutant)
+      products_shared <= share_products;
+    else if (enable_design)
+      products_shared <= 1'b0;
+  end
+
+  always_comb begin
+    if (products_shared) begin
+      assume (u_lane_mutant.product_i == u_lane_design.product_i);
+      assume (u_lane_mutant.product_q == u_lane_design.product_q);
+    end
+  end
+
+  // Accumulators
+  (* keep *) logic share_sums;
+  logic            sums_shared = 1'b0;
+
+  assign share_sums = enable_design &&
+                      u_lane_design.product_first == u_lane_mutant.product_first &&
+                      u_lane_design.product_i == u_lane_mutant.product_i &&
+                      u_lane_design.product_q == u_lane_mutant.product_q &&
+                      u_lane_design.acc_i == u_lane_mutant.acc_i &&
+                      u_lane_design.acc_q == u_lane_mutant.acc_q;
+
+  always_ff @(posedge clk) begin
+    if (enable_mutant)
+      sums_shared <= share_sums;
+    else if (enable_design)
+      sums_shared <= 1'b0;
+  end
+
+  always_comb begin
+    if (sums_shared) begin
+      assume (u_lane_mutant.acc_i == u_lane_design.acc_i);
+      assume (u_lane_mutant.acc_q == u_lane_design.acc_q);
+    end
+  end
+
+  // ==========================================================================
   // Collectors
   // ==========================================================================
 
@@ -167,6 +267,35 @@ module lane_issue
     .psum_layer (layer_mutant),
     .psum_data  (data_mutant)
   );
+
+  // Layer sums, shared as above
+  logic take_design;
+  logic take_mutant;
+
+  assign take_design = u_collector_design.take;
+  assign take_mutant = u_collector_mutant.take;
+
+  (* keep *) logic share_psum;
+  logic            psum_shared = 1'b0;
+
+  always_comb begin
+    share_psum = take_design;
+    for (int lane = 0; lane < LANES; lane++)
+      if (u_collector_design.terms[lane] != u_collector_mutant.terms[lane])
+        share_psum = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_mutant)
+      psum_shared <= share_psum;
+    else if (take_design)
+      psum_shared <= 1'b0;
+  end
+
+  always_comb begin
+    if (psum_shared)
+      assume (u_collector_mutant.psum_data == u_collector_design.psum_data);
+  end
 
   // ==========================================================================
   // Outputs
@@ -243,19 +372,35 @@ module lane_issue
   // The mutant's accumulator drifts whenever its lane clock runs without the
   // design's, until the design's next first MAC reloads both.
   logic drift = 1'b0;
-  logic enable_design;
-  logic enable_mutant;
-
-  assign enable_design = u_lane_design.issue_valid | u_lane_design.operand_valid |
-                         u_lane_design.part_valid | u_lane_design.product_valid;
-  assign enable_mutant = u_lane_mutant.issue_valid | u_lane_mutant.operand_valid |
-                         u_lane_mutant.part_valid | u_lane_mutant.product_valid;
 
   always_ff @(posedge clk) begin
     if (enable_mutant && !enable_design)
       drift <= 1'b1;
     else if (u_lane_design.product_valid && u_lane_design.product_first)
       drift <= 1'b0;
+  end
+
+  // Layers taken and layers in the take pipeline add up to the layers that
+  // the running subcarrier has closed, and to a whole number of subcarriers
+  // while the sequencer is idle.
+  function automatic logic [2:0] closed_layers(input logic [CYCLE_BITS-1:0] count);
+    logic [2:0] total;
+    total = '0;
+    for (int cycle = 0; cycle < CYCLES; cycle++)
+      if (CYCLE_BITS'(cycle) < count && (cycle * LANES) % 8 + LANES >= 8)
+        total = total + 3'd1;
+    return total;
+  endfunction
+
+  logic [2:0] layers_pending;
+
+  assign layers_pending = 3'(u_collector_design.close_stage[0]) + 3'(u_collector_design.close_stage[1]) +
+                          3'(u_collector_design.close_stage[2]) + 3'(u_collector_design.close_stage[3]);
+
+  always_comb begin
+    if (armed)
+      assert (u_collector_design.layer + layers_pending ==
+              (u_sequencer.running ? closed_layers(u_sequencer.count) : 3'd0));
   end
 
   // Stepping stones for the induction, proved with the outputs. Both

@@ -17,9 +17,9 @@ Level  Number   Change                                                          
 ulc    103      u_reg_port.idle stuck at 1 in 'idle && request_q'                      caught, test=registers
 ulc    96       u_factor_store.data_valid_q inverted in the logic of fbc_valid         open, no test or proof
 row    105      collector done stages of lane 3 without their reset                    proved, see 4
-row    99       lane 2 issues whenever its MAC index is valid, idle or not             proof not finished
-row    19       u_expansion.weight_valid stuck at 1                                    open, no test or proof
-row    108      u_expansion.operand_valid reset value stuck at 1                       open, no test or proof
+row    99       lane 2 issues whenever its MAC index is valid, idle or not             proved, see 4
+row    19       u_expansion.weight_valid stuck at 1                                    proof not finished
+row    108      u_expansion.operand_valid reset value stuck at 1                       proof not finished
 =====  =======  =====================================================================  =====================
 
 2. Register port and a slow host (ulc 103)
@@ -79,6 +79,9 @@ the top's schedule of halves. It stays a survivor of the top's check.
 4. Proofs of the partition survivors
 ====================================
 
+4.1 Collector and lane (105, 99)
+--------------------------------
+
 The folder formal/ holds one proof for each of 105 and 99, run by
 formal/formal.mk (`make -f formal/formal.mk formal`). Each compares the RTL
 module with a copy that formal/mutate.py makes from the current RTL at run
@@ -94,42 +97,115 @@ psum_valid, the only cycles in which the four-way adder uses it.
 Both are k-inductions of 12 steps (6 clk cycles) in smtbmc with z3, with a
 time-out of 30 minutes. The induction needs the inner state to be tied
 down, so equalities of the two copies and a few facts of the schedule are
-asserted beside the outputs and proved with them. The schedule facts hold for LANES = 5 only. The stale
-state of each mutant is tracked by a flag in the harness, which is set
-where the mutant loads what the design does not (lane 3's hold in reset,
-lane 2's accumulator while idle) and cleared by the design's next load.
+asserted beside the outputs and proved with them. The stale state of each
+mutant is tracked by a flag in the harness, which is set where the mutant
+loads what the design does not (lane 3's hold in reset, lane 2's
+accumulator while idle) and cleared by the design's next load.
 
-The table below gives the results. The lane's proof passed its base case
-but its induction was still at step 3 of 12 when the time-out ended it, so
-99 is not proved. The two copies of the lane's multipliers are the likely
-cost, and the proof was not tried with abc pdr.
+The first run of the lane's proof passed its base case, but its induction
+was still at step 3 of 12 when the time-out ended it. Two changes closed
+it. First, the mutant's partial products, complex products, accumulators
+and psum_data load a free value wherever both copies clock them from equal
+inputs, and that value is assumed to be the design's (Yosys's
+abstract -state with a harness condition). Both copies compute these
+registers with the same logic, so every real run stays in the model, and
+the solver no longer has to prove two multipliers or adder trees equal.
+With that change alone the induction ran 16 minutes and then failed at
+step 0 on the drift assertion, from an unreachable start with the collector
+at layer 0 in cycle 11. Second, the layer count is now tied to the
+sequencer: the layers taken and the layers in the take pipeline add up to
+the layers that the running subcarrier has closed, and to a whole number of
+subcarriers while the sequencer is idle. This invariant is written for any
+LANES, while the other schedule facts still hold for LANES = 5 only. An
+earlier try with abc pdr on the unchanged lane harness was stopped after
+16 minutes without a result.
+
+4.2 Expansion unit (19, 108)
+----------------------------
+
+The proofs of 19 and 108 share the harness formal/expansion_weights.sv,
+which compares ulc_expansion with its mutant at the contents of the weight
+buffers. The harness follows one buffer word in each copy from the write
+port. The lane, the address and row_id are free but constant through the
+run, so the word stands for every word of the five buffers. The output is
+the equality of the two copies of that word while its half is ready. A half
+becomes ready 10 cycles after word 11 of an expansion into it, when the top
+counts the weights as complete (EXPAND_TAIL), and stays ready until the
+next word into that half. No half is ready after a reset, because the
+contents of the lane buffers are not specified after rst_n (Interface,
+section Resets, rst_n alone). The lanes read only ready halves
+(Specification, sections Half bit and Expansion timing), so the claim "every
+extra write lands in a half that is rewritten before it is read" becomes
+this equality.
+
+The factor broadcast is free within the rules below, each of which the
+specification guarantees for the top's broadcast register. Resets follow
+the same rule as in 4.1 with 3 or more edges.
+
+====================================================================  ==================================================
+Rule on fbc_valid, fbc_index and fbc_half                             Source
+====================================================================  ==================================================
+no word in reset and in the first 3 edges after the partition's       Specification, Broadcast order (word k at s + 4 + 2k)
+release, because the partition's reset trails the top's by one edge   and Resets
+words are 2 cycles apart or more                                      Specification, Broadcast order
+an expansion is words 0 to 11 in order, exactly 2 cycles apart and    Specification, Broadcast order, and Factor-write
+into one half                                                         collisions (expansions never wait)
+a word 0 can come at any time and abandons the expansion in flight    Interface, Expansions
+a word 0 into the other half comes 14 or more cycles after a word 11  Specification, Half bit and Expansion timing
+                                                                      (weights complete at s + 36, next word 0 at s' + 4)
+====================================================================  ==================================================
+
+The product registers are cut as in the lane's proof. In addition, the
+design's own product registers load a free value when they are loaded again
+from the operands of their last load of the same pass, as the frozen
+pipeline does with the first pass of an H word, and that value is assumed
+to be the earlier product. The proofs run abc pdr on the AIGER model, which
+needs the factor selects' undefined bits beyond the word made free
+(setundef -anyseq after mapping the shifts). Both cuts only add behaviour,
+so a pass would stand for the RTL.
+
+4.3 Results
+-----------
+
+The table below gives the proofs, each run once with
+`make -f formal/formal.mk FORMAL_BUILD=build/h5/formal TARGET`.
 
 ========================  =========================================================  ==============  ==========
 Target                    Mutant copy                                                Result          Time
 ========================  =========================================================  ==============  ==========
-formal-collector_reset    lane 3's done stages keep shifting in reset                PASS            7.9 min
-formal-lane_issue         lane 2's issue_valid is mac_valid alone                    time-out        30 min
+formal-collector_reset    lane 3's done stages keep shifting in reset                PASS            6.9 min
+formal-lane_issue         lane 2's issue_valid is mac_valid alone                    PASS            26 s
+formal-weight_valid       write_enable is hit alone (weight_valid stuck at 1)        time-out        30 min
+formal-operand_reset      operand_valid is set in reset                              time-out        30 min
 ========================  =========================================================  ==============  ==========
 
-Each proof was run once on a bad case, a change in the same logic that does
-show at the outputs, judged on the outputs alone and searched for by bounded
-model checking to 60 steps (`make -f formal/formal.mk formal-bad`, 6 s and
-64 s).
+The first two come from one run of `make -f formal/formal.mk formal -j 2`
+(415 s), made before the expansion targets were added.
 
-========================  =========================================================  ===========================
+Both expansion proofs ran abc pdr for the whole 30 minutes and ended
+without a result, still at frame 22, so 19 and 108 are not proved. A
+bounded search of the two mutants with abc bmc3 and the same cuts was
+stopped after about 4 minutes at step 79, the first step at which a half
+can be ready, so it decided nothing either. The likely cost is the depth
+of the claim: a half is ready only after a whole expansion and its tail,
+39 clk cycles from reset, and an induction has to relate the frozen
+pipeline to buffer words written that long before.
+
+Each proof was run on a bad case, a change in the same logic that does
+show at the outputs, judged on the outputs alone and searched for by
+bounded model checking (`make -f formal/formal.mk formal-bad`). The lane's
+bad case keeps the cuts of 4.1, so they were seen not to hide a
+difference. The expansion's bad cases keep the multipliers and run abc bmc3
+to 110 steps.
+
+========================  =========================================================  ===============================
 Target                    Bad change                                                 Result
-========================  =========================================================  ===========================
-formal-collector_reset    lane 3's hold is loaded on every issue but its last MAC    FAIL at step 31, psum_data
-formal-lane_issue         lane 2 never starts a layer afresh (mac_first 0)           FAIL at step 31, psum_data
-========================  =========================================================  ===========================
-
-Survivors 19 and 108 are argued equivalent in the same way as 96. With
-weight_valid stuck at 1 the expansion unit writes its last weights again in
-every cycle, and writes V/P products into the entries of layer 2j on the
-V/P passes. With operand_valid set in reset one weight write of the held
-pipeline follows the reset. Every such write goes to the half that is being
-expanded or to a half that the next expansion into it overwrites before it
-is read. No proof was written for either.
+========================  =========================================================  ===============================
+formal-collector_reset    lane 3's hold is loaded on every issue but its last MAC    FAIL at step 31, psum_data, 6 s
+formal-lane_issue         lane 2 never starts a layer afresh (mac_first 0)           FAIL at step 31, psum_data, 114 s
+formal-weight_valid       no write on the second pass of an H word                   FAIL at step 79, buffer word, 96 s
+formal-operand_reset      operand_valid not set by the second pass                   FAIL at step 79, buffer word, 97 s
+========================  =========================================================  ===============================
 
 5. Bench and mutant runs
 ========================
@@ -161,11 +237,19 @@ The whole runs took 7.1 and 8.2 minutes. test=registers now simulates
 6. Open
 =======
 
-* ulc 96, row 19 and row 108 have neither a test nor a proof, and row 99
-  has a proof that did not finish, so `make -f formal/formal.mk formal`
-  fails. The sign-off command still lists all five, and 105, whose proof
-  stands outside it.
-* The proofs cover the collector with the sequencer, and for 99 one lane,
-  and take the other lanes' sums as free inputs. Their schedule facts hold
-  for LANES = 5 only, and they were not run on LANES = 4.
-* The whole sign-off of either level was not run with the new bench.
+* ulc 96 has neither a test nor a proof. Rows 19 and 108 have proofs that
+  did not finish (4.3), so `make -f formal/formal.mk formal` fails on
+  formal-weight_valid and formal-operand_reset. The sign-off command still
+  lists all five survivors, because the proofs of 105 and 99 stand outside
+  it.
+* The lane's proofs cover the collector with the sequencer, and for 99 one
+  lane, and take the other lanes' sums as free inputs. Their schedule facts
+  other than the layer count hold for LANES = 5 only, and they were not run
+  on LANES = 4.
+* The expansion's proofs rest on the broadcast rules of 4.2, which were
+  taken from the specification and the factor store's RTL and are not
+  proved on the top. They cover the write ports of one partition's
+  expansion unit and not the buffers' read timing.
+* The new bench ran in the full sign-off of both levels in the release runs
+  S08 to S11 (run record "closure and release 1.0"), with the same
+  survivors.
