@@ -341,7 +341,9 @@ own checks                             2 misses                    all passed
 8. Not done or not checked
 ==========================
 
-* Mutant survivors without a test: top 96 and partition 19, 99 and 108
-  (run record "the mutant survivors"). 105 is proved; 99's proof timed out.
+* Mutant survivors: top 96 and partition 19, 99, 105 and 108 (run record
+  "the mutant survivors"). After the release, 99 and 105 were proved
+  equivalent from a legal start; the proofs of 19 and 108 time out, and 96
+  has neither a test nor a proof.
 * The sign-off command's reports carry five paths a group, not ten.
 * Timing and power through the SRAMs rest on their typical-only models.

@@ -34,11 +34,13 @@ checked on the final layouts; the rule report states what it counted;
 
 Open, outside any check's verdict:
 
-- Mutant survivors without a test: top 96 and partition 19, 99 and 108.
-  Partition 105 is proved equivalent from a legal start (`make formal`), the
-  proof of 99 did not finish, and 96, 19 and 108 are argued equivalent in
-  the run record of the mutant survivors but not proved. The top's 103 is killed by
-  the slow-host case of test=registers.
+- Mutant survivors of the sign-off command's check (which passes at both
+  levels): top 96 and partition 19, 99, 105 and 108. 99 and 105 are proved
+  equivalent from a legal start (`make formal`, formal/). The proofs of 19
+  and 108 did not finish within their time limit, so `make formal` fails on
+  them, and 96 has neither a test nor a proof; all three are argued
+  equivalent in the run record of the mutant survivors. The top's 103 is
+  killed by the slow-host case of test=registers.
 - Timing and power through the SRAMs rest on their typical-only models and
   are estimates.
 - The partition's DRC runs on the sign-off command's sampled windows; the
