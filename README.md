@@ -14,7 +14,7 @@ unit, M7 drawn. runs/ulc_row.png shows the partition.
 
 ## Status
 
-Release 1.0 is commit d731e9d. `make signoff` on a clean clone of it rebuilt
+Release 1.0 is commit d731e9d (tag v1.0). `make signoff` on a clean clone of it rebuilt
 both levels from RTL to GDS, and the sign-off command gave SIGNOFF PASS for
 ulc_row (S08, 28 checks) and ulc (S09, 29 checks). Every one of the
 project's own checks passed in the same run, and
@@ -78,14 +78,16 @@ SRAMs' typical-only timing models are estimates.
 | SLVT share | <= 28% of cells | ulc_row 11.4%, ulc 4.3% | make signoff (check-slvt) |
 | Clock insertion, flat | <= 595 ps | 329.7 ps at SS, 212.0 ps at FF | make signoff (flat-clock) |
 | Clock skew, flat | <= 100 ps | 23.5 ps at SS, 16.7 ps at FF | make signoff (flat-clock) |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | ulc_row 0.26% / 0.25%, ulc 0.71% / 0.52% (VDD / VSS) | S08, S09 |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | ulc_row 0.26% / 0.25%, ulc 0.71% / 0.52% (VDD / VSS), estimates | S08, S09 |
 | Power, test=workload at TT | none | 209.9 mW (estimate) | S09 |
 | Rule report: trunk below M5, unpadded cells, reserved M7 wire | 0, 0, 0 | ulc_row 0, 0, 0; ulc 0, 0, 0 | make signoff (rule-report) |
 | Sign-off command | SIGNOFF PASS at both levels, --release passing | ulc_row PASS, ulc PASS; both pass --release | S08 to S11 |
 
 The "make signoff" rows are the project's own checks in the run of S08 and
 S09. The timing of paths through the SRAMs rests on their typical-only
-Liberty (derated 10%) and is an estimate.
+Liberty (derated 10%), and power and IR drop on the SRAMs' stated power, so
+those figures are estimates. The top's sign-off times each partition by its
+Liberty view, an abstract; flat timing times the partitions whole.
 
 ## Building
 
