@@ -314,10 +314,41 @@ multiplier (+27.9 ps, +19.9 ps flat, where the partition's clock arrives
 with the rest of the flat tree). The top's worst is the samp_sos input:
 its 400 ps port budget and about 455 ps through the sequencer's start
 decode leave 42.0 ps. In S07 the top read +70.9 ps; which path was worst
-there is not on record, so why it moved is not established. Hold is
+there is not on record, and the variants of section 6a put the change in
+the placement and repair of that path, not in the clock. Hold is
 thinnest at the samp_data port registers (+8.3 ps in the top's run,
 +7.8 ps flat), whose data comes straight from the pin with the minimum
 input delay of 0.
+
+6a. Two variants tried after the release
+========================================
+
+To find why the top's setup fell from +70.9 ps (S07) to +42.0 ps, the top
+was rebuilt twice from the release's partition, each with one setting
+changed in flow/ulc/config_route.tcl and not committed, and timed with
+`signoff run signoff/ulc.toml --only slack`:
+
+=====  ===================================  ============  ==========  ==========  ==========  =========
+Run    Change from commit 355593d           Setup, SS     Hold, FF    Flat hold   Flat skew   Instances
+=====  ===================================  ============  ==========  ==========  ==========  =========
+S09    none (release)                       +42.0 ps      +8.3 ps     +7.8 ps     23.5 ps     22,364
+E01    trunk buffers not padded             +41.8 ps      +10.7 ps    not run     not run     not noted
+E02    no balance cells, lead in the hold   +70.2 ps      +22.8 ps    +11.7 ps    49.8 ps     23,809
+       margin (24.4 ps at CTS)
+=====  ===================================  ============  ==========  ==========  ==========  =========
+
+The padding is not the cause (E01). Without the balance cells (E02) the
+flow's own rule adds the partitions' lead of 9.4 ps to the hold margin, and
+hold repair then closes flat hold with 1,445 more cells (112 um2) and the
+partitions' registers 20 to 30 ps ahead of the top's (skew 49.8 ps at SS).
+E02's worst setup path is a gain multiplier (+70.2 ps); its samp_sos path
+into u_sequencer.prefetch_slot reads +77.7 ps, with 409 ps of logic against
+443 ps in S09, where the clock arrivals at both ends differ by under 6 ps from
+S09's. The 35 ps lie in the placement and repair of the sequencer's start
+decode, which differ from build to build, and not in the clock. The release
+keeps the balanced tree, which the specification asks for, with the
+smaller skew and fewer cells. Flat hold and skew of E02 are from the flat
+check inside its flow after the ECO round.
 
 7. Before and after
 ===================
