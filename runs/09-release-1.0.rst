@@ -346,7 +346,7 @@ into u_sequencer.prefetch_slot reads +77.7 ps, with 409 ps of logic against
 443 ps in S09, where the clock arrivals at both ends differ by under 6 ps from
 S09's. The 35 ps lie in the placement and repair of the sequencer's start
 decode, which differ from build to build, and not in the clock. The release
-keeps the balanced tree, which the specification asks for, with the
+keeps the balanced tree of the specification (section 6.3), with the
 smaller skew and fewer cells. Flat hold and skew of E02 are from the flat
 check inside its flow after the ECO round.
 
