@@ -203,14 +203,13 @@ module expansion_weights
   // Shared products
   // ==========================================================================
 
-  // The script (abstract -state) lets a product register load a free value
-  // wherever the harness knows what it loads: the mutant's when both copies
-  // load from equal operands, and the design's when it loads from the
-  // operands of its last load of the same pass again (the frozen pipeline
-  // reloads the first pass of an H word). That value is then assumed. A
-  // multiplier gives equal products for equal operands, so the model keeps
-  // every real run, and the solver never has to prove two multipliers equal.
-  // The bad case keeps the multipliers.
+  // The script (abstract -state) lets every product register load a free
+  // value, and the harness assumes only what equal operands give: the
+  // mutant's products are the design's when both copies load from equal
+  // operands, and the design's are those of its last load of the same pass
+  // when it loads those operands again (the frozen pipeline reloads the
+  // first pass of an H word). The model keeps every real run, and the solver
+  // never reasons about a multiplier. The bad case keeps the multipliers.
   localparam int OPERANDS = 6 * FACTOR;
   localparam int PRODUCTS = 16 * 2 * FACTOR_BITS;
 
@@ -261,6 +260,7 @@ module expansion_weights
       assume (products_mutant == products_design);
   end
 
+`ifndef MUTANT_OPERAND_RESET
   // Design from its last load of the same pass
   logic [OPERANDS-1:0] memo_operands [2];
   logic [PRODUCTS-1:0] memo_products [2];
@@ -292,6 +292,7 @@ module expansion_weights
     if (products_repeated)
       assume (products_design == repeated_products);
   end
+`endif
 `endif
 
   // ==========================================================================
@@ -355,5 +356,183 @@ module expansion_weights
         assume (u_design.row_factor[layer] == u_mutant.row_factor[layer]);
     end
   end
+
+`ifndef OUTPUTS_ONLY
+  // ==========================================================================
+  // Invariants for the induction
+  // ==========================================================================
+
+  // Every entry of the watched half is written by the H words of an
+  // expansion into it. The word for layer l is word 4 + l, and its two writes
+  // show in the buffer 6 cycles after it. From then on the watched entry is
+  // covered, and the harness follows which factor pairs and pipeline stages
+  // hold what the buffer holds.
+  localparam int ENTRY_BITS = WBUF_ADDR - 1;
+
+  logic [6:0] watch_mac;
+  logic [2:0] watch_layer;
+  logic       watch_half;
+  logic       watch_unused;
+  logic [6:0] layer_age;
+  logic       covered;
+  logic       settled;
+
+  assign watch_mac    = 7'(watch_address[ENTRY_BITS-1:0]) * 7'(LANES) + 7'(watch_lane);
+  assign watch_layer  = watch_mac[5:3];
+  assign watch_half   = watch_address[WBUF_ADDR-1];
+  assign watch_unused = watch_mac >= 7'd64;
+  assign layer_age    = 7'(word_age) + 7'd2 * (7'(last_index) - 7'd4 - 7'(watch_layer));
+  assign covered      = streamed && last_half == watch_half && !watch_unused &&
+                        7'(last_index) >= 7'd4 + 7'(watch_layer) && layer_age >= 7'd6;
+  assign settled      = ready[watch_half] || covered;
+
+  function automatic logic targets(input logic half, input logic [2:0] layer,
+                                   input logic phase, input int slot);
+    logic [5:0] mac_index;
+    mac_index = {layer, phase, 2'(slot)};
+    return 3'(mac_index % 6'(LANES)) == watch_lane &&
+           {half, ENTRY_BITS'(mac_index / 6'(LANES))} == watch_address;
+  endfunction
+
+  // Entries that no weight maps to are never written.
+  always_comb begin
+    if (watch_unused || settled)
+      assert (word_design == word_mutant);
+  end
+
+`ifdef MUTANT_WEIGHT_VALID
+  // Both copies hold the same state, because the mutant differs only at the
+  // write enable.
+  always_comb begin
+    assert (u_design.fbc_valid_reg == u_mutant.fbc_valid_reg);
+    assert (u_design.fbc_index_reg == u_mutant.fbc_index_reg);
+    assert (u_design.fbc_half_reg == u_mutant.fbc_half_reg);
+    assert (u_design.fbc_data_reg == u_mutant.fbc_data_reg);
+    assert (u_design.second_pass == u_mutant.second_pass);
+    assert (u_design.operand_valid == u_mutant.operand_valid);
+    assert (u_design.product_valid == u_mutant.product_valid);
+    assert (u_design.weight_valid == u_mutant.weight_valid);
+    assert (u_design.u_port_gate.u_icg.enable_latched == u_mutant.u_port_gate.u_icg.enable_latched);
+    assert (u_design.u_pipe_gate.u_icg.enable_latched == u_mutant.u_pipe_gate.u_icg.enable_latched);
+    assert (u_design.operand_vp == u_mutant.operand_vp);
+    assert (u_design.operand_phase == u_mutant.operand_phase);
+    assert (u_design.operand_half == u_mutant.operand_half);
+    assert (u_design.operand_layer == u_mutant.operand_layer);
+    assert (operands_design == operands_mutant);
+    assert (products_design == products_mutant);
+    assert (u_design.product_vp == u_mutant.product_vp);
+    assert (u_design.product_phase == u_mutant.product_phase);
+    assert (u_design.product_half == u_mutant.product_half);
+    assert (u_design.product_layer == u_mutant.product_layer);
+    assert (u_design.weight_half == u_mutant.weight_half);
+    assert (u_design.weight_phase == u_mutant.weight_phase);
+    assert (u_design.weight_layer == u_mutant.weight_layer);
+    for (int slot = 0; slot < 4; slot++)
+      assert (u_design.weight[slot] == u_mutant.weight[slot]);
+    for (int layer = 0; layer < 8; layer++)
+      assert (u_design.row_factor[layer] == u_mutant.row_factor[layer]);
+  end
+
+  // The mutant writes the weight stage in every cycle. Where the design
+  // does not and the target is settled, that stage and the two before it
+  // hold the word already in the buffer: the last pass of an H word, and
+  // the first pass that the frozen pipeline loads again.
+  logic product_target;
+
+  always_comb begin
+    product_target = 1'b0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (settled && !u_design.weight_valid &&
+          targets(u_design.weight_half, u_design.weight_layer, u_design.weight_phase, slot))
+        assert (u_design.weight[slot] == word_design);
+      if (settled && !u_design.product_valid &&
+          targets(u_design.product_half, u_design.product_layer, u_design.product_phase, slot))
+        assert ({u_design.rounded_q[slot], u_design.rounded_i[slot]} == word_design);
+      if (targets(u_design.product_half, u_design.product_layer, u_design.product_phase, slot))
+        product_target = 1'b1;
+    end
+    if (settled && product_target && !fires_design) begin
+      assert (u_design.operand_half == u_design.product_half);
+      assert (u_design.operand_layer == u_design.product_layer);
+      assert (u_design.operand_phase == u_design.product_phase);
+      assert (u_design.operand_vp == u_design.product_vp);
+      assert (memo_valid[u_design.operand_phase]);
+      assert (memo_operands[u_design.operand_phase] == operands_design);
+      assert (memo_products[u_design.operand_phase] == products_design);
+    end
+  end
+`endif
+
+`ifdef MUTANT_OPERAND_RESET
+  // The mutant's pipeline runs on through reset and for two cycles after it.
+  // The first word after the release reloads every stage 4 cycles later,
+  // and the V/P word of each factor pair reloads that pair.
+  logic [2:0] converge_age = '0;
+  logic [3:0] factor_equal = '0;
+  logic       converged;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      converge_age <= '0;
+      factor_equal <= '0;
+    end
+    else begin
+      if (converge_age == '0 ? fbc_valid : converge_age != '1)
+        converge_age <= converge_age + 3'd1;
+      if (u_design.product_valid && u_design.product_vp)
+        factor_equal[u_design.product_layer[2:1]] <= 1'b1;
+    end
+  end
+
+  assign converged = converge_age >= 3'd4;
+
+  always_comb begin
+    if (ready != '0 || (streamed && last_index >= 4'd4))
+      assert (converged);
+    if (streamed)
+      assert (converge_age != '0);
+    for (int pair = 0; pair < 4; pair++) begin
+      if (streamed && 7'(last_index) >= 7'(pair) &&
+          7'(word_age) + 7'd2 * (7'(last_index) - 7'(pair)) >= 7'd4)
+        assert (factor_equal[pair]);
+      if (factor_equal[pair]) begin
+        assert (u_design.row_factor[2*pair] == u_mutant.row_factor[2*pair]);
+        assert (u_design.row_factor[2*pair+1] == u_mutant.row_factor[2*pair+1]);
+      end
+    end
+    if (converged) begin
+      assert (u_design.operand_valid == u_mutant.operand_valid);
+      assert (u_design.product_valid == u_mutant.product_valid);
+      assert (u_design.weight_valid == u_mutant.weight_valid);
+      assert (u_design.u_pipe_gate.u_icg.enable_latched == u_mutant.u_pipe_gate.u_icg.enable_latched);
+      assert (u_design.operand_vp == u_mutant.operand_vp);
+      assert (u_design.operand_phase == u_mutant.operand_phase);
+      assert (u_design.operand_half == u_mutant.operand_half);
+      assert (u_design.operand_layer == u_mutant.operand_layer);
+      assert (operands_design == operands_mutant);
+      assert (products_design == products_mutant);
+      assert (u_design.product_vp == u_mutant.product_vp);
+      assert (u_design.product_phase == u_mutant.product_phase);
+      assert (u_design.product_half == u_mutant.product_half);
+      assert (u_design.product_layer == u_mutant.product_layer);
+      assert (u_design.weight_half == u_mutant.weight_half);
+      assert (u_design.weight_phase == u_mutant.weight_phase);
+      assert (u_design.weight_layer == u_mutant.weight_layer);
+      for (int slot = 0; slot < 4; slot++)
+        assert (u_design.weight[slot] == u_mutant.weight[slot]);
+    end
+  end
+
+  // The port and the pass flag have their reset in both copies.
+  always_comb begin
+    assert (u_design.fbc_valid_reg == u_mutant.fbc_valid_reg);
+    assert (u_design.fbc_index_reg == u_mutant.fbc_index_reg);
+    assert (u_design.fbc_half_reg == u_mutant.fbc_half_reg);
+    assert (u_design.fbc_data_reg == u_mutant.fbc_data_reg);
+    assert (u_design.second_pass == u_mutant.second_pass);
+    assert (u_design.u_port_gate.u_icg.enable_latched == u_mutant.u_port_gate.u_icg.enable_latched);
+  end
+`endif
+`endif
 
 endmodule

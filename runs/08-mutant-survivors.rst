@@ -155,20 +155,22 @@ a word 0 into the other half comes 14 or more cycles after a word 11  Specificat
                                                                       (weights complete at s + 36, next word 0 at s' + 4)
 ====================================================================  ==================================================
 
-The product registers are cut as in the lane's proof. In addition, the
-design's own product registers load a free value when they are loaded again
-from the operands of their last load of the same pass, as the frozen
-pipeline does with the first pass of an H word, and that value is assumed
-to be the earlier product. The proofs run abc pdr on the AIGER model, which
-needs the factor selects' undefined bits beyond the word made free
-(setundef -anyseq after mapping the shifts). Both cuts only add behaviour,
-so a pass would stand for the RTL.
+The product registers of both copies load a free value at every load. The
+harness assumes only what equal operands give: the mutant's products are
+the design's when both copies load from equal operands, and the design's
+are those of its last load of the same pass when it loads those operands
+again, as the frozen pipeline does with the first pass of an H word. The
+factor selects' undefined bits beyond the word are made free as well
+(setundef -anyseq after mapping the shifts), which the AIGER model of the
+bad cases needs. These cuts only add behaviour, so a pass would stand for
+the RTL. The first two attempts kept the design's multipliers wherever an
+operand was new, and cut the mutant's products only where they were shared.
 
 4.3 Results
 -----------
 
 The table below gives the proofs, each run once with
-`make -f formal/formal.mk FORMAL_BUILD=build/h5/formal TARGET`.
+`make TARGET` (FORMAL_BUILD=build/formal).
 
 ========================  =========================================================  ==============  ==========
 Target                    Mutant copy                                                Result          Time
@@ -190,6 +192,71 @@ can be ready, so it decided nothing either. The likely cost is the depth
 of the claim: a half is ready only after a whole expansion and its tail,
 39 clk cycles from reset, and an induction has to relate the frozen
 pipeline to buffer words written that long before.
+
+The third attempt replaced pdr with a k-induction of 16 steps (8 clk
+cycles) in smtbmc with yices, on invariants that the harness now asserts
+beside the output. The claim was widened to a covered entry: the watched
+entry counts as settled from 6 cycles after the H word of its layer in an
+expansion into its half, and while its half is ready. Entries that no
+weight maps to (lane 4 of entry 12, entries 13 to 15) must stay equal in
+every cycle. For 19, every register of the two copies is asserted equal,
+because the mutant differs only at the write enable. Where the design does
+not write and the target is settled, the weight stage must hold the word in
+the buffer, the product stage must round to it, and a frozen pipeline must
+hold the operands and products of its last load of the same pass. For 108,
+a harness counter marks the copies as converged 4 cycles after the first
+word since reset, from which all pipeline registers are asserted equal, and
+a flag for each factor pair marks the row factors equal once that pair's
+V/P word has reached the product stage. The cuts of 4.2 replaced the
+earlier ones in this attempt. The harness for 108 leaves out the design's
+repeated products, which its invariants do not need.
+
+No induction ended within the hour given to this attempt, so 19 and 108
+are still not proved. The table below gives each run and where it was when
+it was stopped. The induction of smtbmc starts at the last step and adds
+one step at a time towards step 0, and it ends with a pass at the first
+step whose window has no counterexample to induction. "Induction at step
+10" of a 12-step run therefore means that the windows that start at steps
+12 and 11 had such counterexamples.
+
+===========================================  =====================  =======================================  ========
+Run                                          Engine                 Where it was stopped                     Time
+===========================================  =====================  =======================================  ========
+19, products cut as in the second attempt    smtbmc yices, 16       base case at step 2, induction at        7 min
+                                                                    step 13
+108, products cut as in the second attempt   smtbmc yices, 16       base case passed (2.4 min), induction    9 min
+                                                                    at step 10
+19, free products                            smtbmc yices, 16       base case at step 13, induction at       11 min
+                                                                    step 14
+108, free products                           smtbmc yices, 16       base case passed (2.1 min), induction    27 min
+                                                                    at step 7
+19, free products                            smtbmc yices, 12       base case passed (9.8 min), induction    31 min
+                                                                    at step 10
+19, free products, induction only            smtbmc z3, 12          induction at step 10                     15 min
+108, free products, no repeated products,    smtbmc yices, 16       induction at step 2, reached at 18 min   27 min
+induction only
+108, the same harness, base case only        smtbmc yices, 16       passed, 16 steps                         51 s
+19, free products, no mutant invariants      abc pdr                frame 22, time-outs from frame 22 on     2 min
+108, free products, no mutant invariants     abc pdr                frame 23, time-outs from frame 22 on     5 min
+===========================================  =====================  =======================================  ========
+
+The free products removed the multipliers from the model, and with them
+pdr reached frame 22 within a minute instead of 30, but it stalled there as
+in the second attempt. The induction of 19 did not get past step 10 of 12
+with either solver, which suggests that the queries on the watched
+word, the rounding and the stored products are the hard part and not the
+depth. The induction of 108 was at step 2 of 16 when it was stopped, and
+a longer run may still end in a pass or in a counterexample to induction. At most four solver processes
+ran at once, so the runs overlapped and their times are not those of a run
+alone. Both bad cases were run again on the changed harness and still fail
+at step 79 (84 s and 91 s).
+
+No stimulus that the interface allows was found to show either mutant
+at the block's ports. Both write only into a half that is not ready, or
+write again what the buffer already holds, and the interface lets a group
+start only when its weights are complete (Interface, sections Handshake
+and pacing, and Expansions). In the RTL scan_out is tied to 0, so a scan test
+cannot show 108's register state either.
 
 Each proof was run on a bad case, a change in the same logic that does
 show at the outputs, judged on the outputs alone and searched for by
@@ -238,10 +305,12 @@ The whole runs took 7.1 and 8.2 minutes. test=registers now simulates
 =======
 
 * ulc 96 has neither a test nor a proof. Rows 19 and 108 have proofs that
-  did not finish (4.3), so `make -f formal/formal.mk formal` fails on
-  formal-weight_valid and formal-operand_reset. The sign-off command still
-  lists all five survivors, because the proofs of 105 and 99 stand outside
-  it.
+  did not finish in three attempts (4.3), so `make formal` fails on formal-weight_valid and formal-operand_reset. The
+  targets now run the third attempt's k-induction, which no run has
+  finished, and the invariants of 4.3 have not been seen to hold or fail.
+  Both stand in signoff/pending as the project's own rows. The sign-off
+  command still lists all five survivors, because the proofs of 105 and 99
+  stand outside it.
 * The lane's proofs cover the collector with the sequencer, and for 99 one
   lane, and take the other lanes' sums as free inputs. Their schedule facts
   other than the layer count hold for LANES = 5 only, and they were not run

@@ -20,7 +20,10 @@ ulc_row (S08, 28 checks) and ulc (S09, 29 checks). Every one of the
 project's own checks passed in the same run, and
 `signoff run signoff/NAME.toml --release` passed at both levels (S10, 29
 checks; S11, 30 checks).
-Nothing stands in signoff/pending or tb/pending. The design is signed off
+At the release commit nothing stood in signoff/pending or tb/pending. Since
+then signoff/pending holds two rows of the project's own, not of the
+sign-off command: the proofs of partition mutants 19 and 108, which three
+attempts have not closed (below). The design is signed off
 at its targets, on the estimates that the SRAM models allow (below). The
 run record "closure and release 1.0" in runs/ gives the runs and their
 excerpts.
@@ -37,9 +40,11 @@ Open, outside any check's verdict:
 - Mutant survivors of the sign-off command's check (which passes at both
   levels): top 96 and partition 19, 99, 105 and 108. 99 and 105 are proved
   equivalent from a legal start (`make formal`, formal/). The proofs of 19
-  and 108 did not finish within their time limit, so `make formal` fails on
-  them, and 96 has neither a test nor a proof; all three are argued
-  equivalent in the run record of the mutant survivors. The top's 103 is
+  and 108 did not finish in three attempts (pdr, then k-induction with
+  invariants in two solvers), so `make formal` fails on them and they stand
+  in signoff/pending; no legal stimulus was found that kills either. 96 has
+  neither a test nor a proof. All three are argued equivalent in the run
+  record of the mutant survivors. The top's 103 is
   killed by the slow-host case of test=registers.
 - Timing and power through the SRAMs rest on their typical-only models and
   are estimates.
