@@ -79,11 +79,36 @@ proc pad_trunk_buffers {channel sites} {
 # ----------------------------------------------------------------------------
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
-# Late clock arrival at a pin in a corner, in ps
-proc late_arrival {pin corner} {
+# Early and late clock arrival of a rising edge at a pin in a corner, in ps,
+# or nothing where no clock arrives
+proc clock_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
-    if {[regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { return $late }
-    return ""
+    if {[regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { return [list $early $late] }
+    return {}
+}
+
+proc late_arrival {pin corner} { lindex [clock_arrival $pin $corner] 1 }
+
+# Midway between early and late, as the port budgets take it
+proc mid_arrival {pin corner} {
+    set arrival [clock_arrival $pin $corner]
+    if {![llength $arrival]} { return "" }
+    expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}
+}
+
+# Clock pins of the top's own registers of a clock: flip-flops, with the
+# clock gates, factor banks and partitions left out
+proc top_register_pins {clock} {
+    global partition bank_wide bank_narrow
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+        set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
+        if {$master in [list $partition $bank_wide $bank_narrow]} continue
+        lappend pins $pin
+    }
+    return $pins
 }
 
 # Register latency and spread of each clock, the banks and the partitions'
@@ -95,11 +120,7 @@ proc report_top_tree {channel} {
     foreach corner {slow fast} {
         foreach clock {clk dl_clk reg_clk} {
             set registers {}
-            foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
-                set cell [get_cells -of_objects $pin]
-                if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
-                set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
-                if {$master in [list $partition $bank_wide $bank_narrow]} continue
+            foreach pin [top_register_pins $clock] {
                 set late [late_arrival $pin $corner]
                 if {$late ne ""} { lappend registers $late }
             }
@@ -157,14 +178,6 @@ proc report_psum_slack {channel} {
 # ----------------------------------------------------------------------------
 # Partition latency
 # ----------------------------------------------------------------------------
-# Clock arrival at a pin midway between early and late, in ps, as the port
-# budgets take it
-proc mid_arrival {pin corner} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
-    if {[regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { return [expr {($early + $late) / 2.0}] }
-    return ""
-}
-
 # Linear interpolation in a Liberty table row, held at its ends
 proc table_value {index values at} {
     if {$at <= [lindex $index 0]} { return [lindex $values 0] }
@@ -213,18 +226,20 @@ proc partition_view {corner} {
 
 # Arrivals at the top's own clk registers, banks and partitions apart
 proc top_register_arrivals {corner} {
-    global partition bank_wide bank_narrow
     set arrivals {}
-    foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
-        set cell [get_cells -of_objects $pin]
-        if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
-        set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
-        if {$master in [list $partition $bank_wide $bank_narrow]} continue
+    foreach pin [top_register_pins clk] {
         set arrival [mid_arrival $pin $corner]
         if {$arrival ne ""} { lappend arrivals $arrival }
     }
     if {![llength $arrivals]} { error "balance: no clk register arrival at $corner" }
     return $arrivals
+}
+
+# Mean of those arrivals at each corner
+proc top_register_means {} {
+    set means {}
+    foreach corner {slow fast} { dict set means $corner [mean [top_register_arrivals $corner]] }
+    return $means
 }
 
 # Offset of one partition's registers from the top's register mean, in ps at
@@ -274,8 +289,7 @@ proc balance_partitions {channel} {
     global partition balance_cells balance_tolerance balance_stages balance_trail_limit
     set block [ord::get_db_block]
     estimate_parasitics -placement
-    set means {}
-    foreach corner {slow fast} { dict set means $corner [mean [top_register_arrivals $corner]] }
+    set means [top_register_means]
 
     foreach instance [lsort [lmap inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $partition} continue
@@ -318,8 +332,7 @@ proc balance_partitions {channel} {
 # fast corner, which is the lead that hold across the hierarchy must cover
 proc partition_lead {channel step} {
     global partition
-    set means {}
-    foreach corner {slow fast} { dict set means $corner [mean [top_register_arrivals $corner]] }
+    set means [top_register_means]
     set leads {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $partition} continue
