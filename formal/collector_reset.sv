@@ -44,21 +44,19 @@ module collector_reset
   // Legal start
   // ==========================================================================
 
-  // Every reset, the first included, lasts RESET_CYCLES edges or more, and
-  // the outputs are compared from the first reset edge on.
-  logic [3:0] low_count = '0;
-  logic       armed = 1'b0;
+  // The outputs are compared from the first reset edge on.
+  logic       armed;
+  logic [3:0] low_count;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      armed <= 1'b1;
-    low_count <= reset_n ? '0 : (low_count == 4'hF ? low_count : low_count + 4'd1);
-  end
-
-  always_comb begin
-    if (!armed || (!reset_n && low_count < 4'(RESET_CYCLES)))
-      assume (!reset_in_n);
-  end
+  legal_start #(
+    .RESET_CYCLES (RESET_CYCLES)
+  ) u_legal_start (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .reset_in_n (reset_in_n),
+    .armed      (armed),
+    .low_count  (low_count)
+  );
 
   // ==========================================================================
   // Shared sequencer and the two collectors

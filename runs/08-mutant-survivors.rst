@@ -274,6 +274,13 @@ formal-weight_valid       no write on the second pass of an H word              
 formal-operand_reset      operand_valid not set by the second pass                   FAIL at step 79, buffer word, 97 s
 ========================  =========================================================  ===============================
 
+The reset assumption, first written out in each harness, was then moved
+into one module (formal/legal_start.sv) that all four instantiate. With it,
+formal-collector_reset and formal-lane_issue were proved again and the four
+bad cases again ended in counterexamples (`make -j4`, 9.2 minutes for the
+two proofs and two bad cases, 2.9 minutes for the other two). The two
+expansion proofs were only elaborated in their proof form, not run again.
+
 5. Bench and mutant runs
 ========================
 
