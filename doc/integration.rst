@@ -47,7 +47,7 @@ Liberty, SS               LEVEL_slow.lib               the views stage (flow/LEV
                                                        corner
 Liberty, TT               LEVEL_typical.lib            the same
 Liberty, FF               LEVEL_fast.lib               the same
-Netlist                   LEVEL.v                      scripts/handoff.tcl
+Netlist                   LEVEL.v                      the finish stage; scripts/handoff.tcl checks it
 SPEF                      LEVEL.spef                   the finish stage's extraction
 SDC, functional mode      LEVEL_func.sdc               scripts/handoff.tcl, from constraints/LEVEL_func.sdc
 SDC, scan shift mode      LEVEL_shift.sdc              scripts/handoff.tcl, from constraints/LEVEL_shift.sdc
@@ -76,10 +76,10 @@ The GDS is the level's final GDS. The partitions are merged into the top's
 GDS from their own, and the SRAM macros, which have no layout in the kit,
 stay empty cells at their placements.
 
-The netlist is written from the final database after every tap, decap and
-fill cell has been removed from the tool session's copy of the design. The
-database on disk is never changed. The script stops if a removed cell is
-connected to any net other than a supply.
+The netlist is the finish stage's, written from the final database without
+its tap, decap and fill cells. scripts/handoff.tcl stops if any cell of
+those masters is connected to a net other than a supply, since the netlist
+would then lack a logic cell.
 
 The project's constraints source a helper that refers each port budget to
 the mean clock arrival at the registers, so they do not stand alone. For

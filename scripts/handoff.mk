@@ -26,13 +26,13 @@ ulc_HANDOFF_NETLISTS     = ulc ulc_row
 # Files of a level
 # ----------------------------------------------------------------------------
 # Copied from the finish stage and its views
-handoff_copies   = $(1).gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).spef
+handoff_copies   = $(1).gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).spef $(1).v
 handoff_sources  = $($(1)_BUILD)/final.gds $($(1)_BUILD)/views/$(1).lef \
                    $(foreach corner,slow typical fast,$($(1)_BUILD)/views/$(1)_$(corner).lib) \
-                   $($(1)_BUILD)/views/$(1).spef
+                   $($(1)_BUILD)/views/$(1).spef $($(1)_BUILD)/views/$(1).v
 
 # Written by the layout tool from the final database
-handoff_written  = $(1).v $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $($(1)_HANDOFF_TRACKS)
+handoff_written  = $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $($(1)_HANDOFF_TRACKS)
 
 handoff_files    = $(addprefix $(1)/,$(call handoff_copies,$(1)) $(call handoff_written,$(1)) $(1)_scan_chains.txt)
 
@@ -69,7 +69,7 @@ $(HANDOFF_DIR)/$(1)/logs/session.stamp: $($(1)_BUILD)/final.odb $($(1)_BUILD)/vi
 	    $(1) $(HANDOFF_MODES) $($(1)_HANDOFF_CLOCKS) $(PNR))
 
 $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_written,$(1))) &: $(HANDOFF_DIR)/$(1)/logs/session.stamp
-	@echo "hand-off constraints and netlist: $(1), logs $(HANDOFF_DIR)/$(1)/logs"
+	@echo "hand-off constraints: $(1), logs $(HANDOFF_DIR)/$(1)/logs"
 	@for setting in $(foreach mode,$(HANDOFF_MODES),$(mode):$(HANDOFF_CASE_$(mode))); do \
 	    mode=$$$${setting%:*}; value=$$$${setting#*:}; \
 	    for step in write verify; do \

@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.tcl : hand-off constraints and netlist of one level
+# handoff.tcl : hand-off constraints and netlist check of one level
 # ============================================================================
 
 set top    $::env(FLOW_TOP)
@@ -94,14 +94,13 @@ if {[info exists reserved_layer]} {
 }
 
 # ----------------------------------------------------------------------------
-# Netlist
+# Netlist check
 # ----------------------------------------------------------------------------
-# Taps, decaps and fill are taken out of this session's copy of the design,
-# never out of the database on disk.  A removed cell must have no signal
-# connection, or the list of physical masters has caught a logic cell.
-set block   [ord::get_db_block]
-set removed 0
-foreach inst [$block getInsts] {
+# The hand-off netlist is the finish stage's, written without the physical
+# masters.  None of their cells may touch a signal net, or the list has
+# caught a logic cell that the netlist then lacks.
+set physical_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     set physical 0
     foreach pattern $physical_masters {
@@ -113,12 +112,9 @@ foreach inst [$block getInsts] {
             error "handoff: [$inst getName] ($master) drives or reads net [[$term getNet] getName]"
         }
     }
-    odb::dbInst_destroy $inst
-    incr removed
+    incr physical_cells
 }
-write_verilog $out/$top.v
 
 set report [open [file dirname $::env(HANDOFF_REPORT)]/netlist.rpt w]
-puts $report [format "%-24s %d" "physical cells removed" $removed]
-puts $report [format "%-24s %d" "instances written" [llength [$block getInsts]]]
+puts $report [format "%-24s %d" "physical cells, no signal" $physical_cells]
 close $report
