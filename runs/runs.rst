@@ -27,6 +27,7 @@ S04    0c5b5db   ulc_row  5      SIGNOFF PASS    +27.9     0      +13.3 FF  0   
 S05    0c5b5db   ulc      5      SIGNOFF PASS    +70.9     0      +10.7 FF  0         0      2,203    07-make-signoff.rst
 S06    1f7c6d2   ulc_row  5      SIGNOFF PASS    +27.9     0      +13.3 FF  0         0      4,081    07-make-signoff.rst
 S07    1f7c6d2   ulc      5      SIGNOFF PASS    +70.9     0      +10.7 FF  0         0      2,203    07-make-signoff.rst
+M02    180ba34   both     5      mutants         n/a       n/a    n/a       n/a       n/a    n/a      08-mutant-survivors.rst
 S08    d731e9d   ulc_row  5      SIGNOFF PASS    +27.9     0      +13.3 FF  0         0      4,081    09-release-1.0.rst
 S09    d731e9d   ulc      5      SIGNOFF PASS    +42.0     0      +8.3 FF   0         0      2,213    09-release-1.0.rst
 S10    d731e9d   ulc_row  5      release PASS    +27.9     0      +13.3 FF  0         0      4,081    09-release-1.0.rst

@@ -26,7 +26,9 @@ sign-off command: the proofs of partition mutants 19 and 108, which three
 attempts have not closed (below). The design is signed off
 at its targets, on the estimates that the SRAM models allow (below). The
 run record "closure and release 1.0" in runs/ gives the runs and their
-excerpts.
+excerpts. The commits after the release tidy scripts and proofs and
+add records; the top's final DEF and the hand-off netlists rebuilt from
+them are unchanged.
 
 Closed for this release: the top's clock tree is balanced to the
 partitions' register latency, which the partitions' views give at build
