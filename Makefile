@@ -336,6 +336,9 @@ check-floorplan-ulc-bad: $(ulc_PARTITION).lef
 # ----------------------------------------------------------------------------
 include signoff/own_checks.mk
 
+# Release 1.1 ECO of the top
+include eco/eco.mk
+
 # Hand-off views of both levels
 include scripts/handoff.mk
 
@@ -345,17 +348,21 @@ include formal/formal.mk
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Both levels from synthesis to GDS, the sign-off command on each, then the
-# project's own checks; every part runs, and any failure fails the target.
-# SIGNOFF_FLAGS passes options to the sign-off command, such as --record.
-SIGNOFF_FLAGS ?=
+# Both 1.0 levels from synthesis to GDS and the top's ECO, the sign-off
+# command on the partition, the 1.0 top and the ECO, then the project's own
+# checks on the 1.0 layouts and on the ECO's; every part runs, and any
+# failure fails the target.  SIGNOFF_FLAGS passes options to the sign-off
+# command, such as --record.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_CONFIGS  = ulc_row ulc ulc_symsat
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory finish-ulc_row finish-ulc THREADS=$(THREADS) || failed="$$failed layout"; \
-	for level in ulc_row ulc; do \
-	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) | tee build/signoff_$$level.log; \
-	    tail -n 1 build/signoff_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; done; \
+	$(MAKE) --no-print-directory finish-ulc_row finish-ulc finish-ulc_symsat THREADS=$(THREADS) || failed="$$failed layout"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) | tee build/signoff_$$config.log; \
+	    tail -n 1 build/signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-checks-symsat || failed="$$failed own-checks-symsat"; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
 	echo "signoff: every level passed"

@@ -49,6 +49,13 @@ step signoff-row    signoff_partial run signoff/ulc_row.toml --only lock,design,
 step signoff-top    signoff_partial run signoff/ulc.toml --only lock,design,bench,coverage,mutants --out "$LOGS/signoff_ulc"
 
 # ----------------------------------------------------------------------------
+# Release 1.1 ECO: patched copy, its model and its bench
+# ----------------------------------------------------------------------------
+step eco-source     make symsat-source
+step eco-model      python3 -m pytest -q -p no:cacheprovider build/ulc_symsat/src/model
+step signoff-eco    signoff_partial run signoff/ulc_symsat.toml --only lock,design,bench --out "$LOGS/signoff_ulc_symsat"
+
+# ----------------------------------------------------------------------------
 # Partition flow through placement, and its checks
 # ----------------------------------------------------------------------------
 step place-row      make place-ulc_row THREADS="$THREADS"

@@ -5,6 +5,13 @@
 HANDOFF_DIR        = build/handoff$(VARIANT)
 HANDOFF_MODES      = func shift
 HANDOFF_LEVELS     = ulc_row ulc
+
+# Release 1.1: the partition's 1.0 layout and the top with its ECO
+HANDOFF_RELEASE        = 1.1
+HANDOFF_BUILD_ulc_row  = $(ulc_row_BUILD)
+HANDOFF_BUILD_ulc      = $(ulc_symsat_BUILD)
+HANDOFF_SOURCE_ulc_row = release 1.0 layout, unchanged
+HANDOFF_SOURCE_ulc     = release 1.0 layout with the symmetric saturation ECO
 CHECK_HANDOFF_SDC  = python3 scripts/check_handoff_sdc.py
 
 # Clocks that every mode's constraints create, and the test ports' values
@@ -27,9 +34,9 @@ ulc_HANDOFF_NETLISTS     = ulc ulc_row
 # ----------------------------------------------------------------------------
 # Copied from the finish stage and its views
 handoff_copies   = $(1).gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).spef $(1).v
-handoff_sources  = $($(1)_BUILD)/final.gds $($(1)_BUILD)/views/$(1).lef \
-                   $(foreach corner,slow typical fast,$($(1)_BUILD)/views/$(1)_$(corner).lib) \
-                   $($(1)_BUILD)/views/$(1).spef $($(1)_BUILD)/views/$(1).v
+handoff_sources  = $(HANDOFF_BUILD_$(1))/final.gds $(HANDOFF_BUILD_$(1))/views/$(1).lef \
+                   $(foreach corner,slow typical fast,$(HANDOFF_BUILD_$(1))/views/$(1)_$(corner).lib) \
+                   $(HANDOFF_BUILD_$(1))/views/$(1).spef $(HANDOFF_BUILD_$(1))/views/$(1).v
 
 # Written by the layout tool from the final database
 handoff_written  = $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $($(1)_HANDOFF_TRACKS)
@@ -60,9 +67,9 @@ $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_copies,$(1))) &: $(HANDOFF_DIR)/
 	@$(foreach pair,$(join $(addsuffix :,$(call handoff_sources,$(1))),$(call handoff_copies,$(1))), \
 	    cp -f $(firstword $(subst :, ,$(pair))) $(HANDOFF_DIR)/$(1)/$(lastword $(subst :, ,$(pair))) &&) true
 
-$(HANDOFF_DIR)/$(1)/logs/session.stamp: $($(1)_BUILD)/final.odb $($(1)_BUILD)/views/$(1).spef \
-        $($(1)_BUILD)/views/$(1).lef $(call handoff_libs,$(1)) FORCE
-	$$(call stamp,$($(1)_BUILD)/final.odb $($(1)_BUILD)/views/$(1).spef $($(1)_BUILD)/views/$(1).lef \
+$(HANDOFF_DIR)/$(1)/logs/session.stamp: $(HANDOFF_BUILD_$(1))/final.odb $(HANDOFF_BUILD_$(1))/views/$(1).spef \
+        $(HANDOFF_BUILD_$(1))/views/$(1).lef $(call handoff_libs,$(1)) FORCE
+	$$(call stamp,$(HANDOFF_BUILD_$(1))/final.odb $(HANDOFF_BUILD_$(1))/views/$(1).spef $(HANDOFF_BUILD_$(1))/views/$(1).lef \
 	    $(call handoff_libs,$(1)) $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) \
 	    $(SIGNOFF_SDC_DIR)/sdc.tcl scripts/handoff.tcl scripts/check_handoff_sdc.py \
 	    $(wildcard flow/$(1)/config.tcl flow/$(1)/config_route.tcl flow/$(1)/abstract.tcl), \
@@ -73,8 +80,8 @@ $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_written,$(1))) &: $(HANDOFF_DIR)
 	@for setting in $(foreach mode,$(HANDOFF_MODES),$(mode):$(HANDOFF_CASE_$(mode))); do \
 	    mode=$$$${setting%:*}; value=$$$${setting#*:}; \
 	    for step in write verify; do \
-	        $(FLOW_ENV) FLOW_INPUT=$($(1)_BUILD)/final.odb HANDOFF_SPEF=$($(1)_BUILD)/views/$(1).spef \
-	        HANDOFF_LEF=$($(1)_BUILD)/views/$(1).lef HANDOFF_SDC=constraints/$(1)_$$$$mode.sdc \
+	        $(FLOW_ENV) FLOW_INPUT=$(HANDOFF_BUILD_$(1))/final.odb HANDOFF_SPEF=$(HANDOFF_BUILD_$(1))/views/$(1).spef \
+	        HANDOFF_LEF=$(HANDOFF_BUILD_$(1))/views/$(1).lef HANDOFF_SDC=constraints/$(1)_$$$$mode.sdc \
 	        HANDOFF_MODE=$$$$mode HANDOFF_STEP=$$$$step HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
 	        HANDOFF_REPORT=$(HANDOFF_DIR)/$(1)/logs/$$$${mode}_$$$$step.rpt \
 	        $(call PNR_RUN,$(HANDOFF_DIR)/$(1)/logs/$$$${mode}_$$$$step.log,scripts/handoff.tcl) > /dev/null \
@@ -118,7 +125,9 @@ $(HANDOFF_DIR)/logs/manifest.stamp: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)
 	    $(shell git status --porcelain --untracked-files=no | sha256sum))
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_DIR)/logs/manifest.stamp scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py --root $(HANDOFF_DIR) --out $@ $(HANDOFF_FILES)
+	python3 scripts/handoff_manifest.py --root $(HANDOFF_DIR) --out $@ --release $(HANDOFF_RELEASE) \
+	    $(foreach level,$(HANDOFF_LEVELS),--source "$(level): $(HANDOFF_SOURCE_$(level)) ($(HANDOFF_BUILD_$(level)))") \
+	    $(HANDOFF_FILES)
 
 .PHONY: handoff
 handoff: check-handoff-sdc-bad $(HANDOFF_DIR)/manifest.txt

@@ -29,6 +29,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", required=True, help="folder that the listed paths are relative to")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--source", action="append", default=[], help="LEVEL: where its views come from")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
@@ -47,8 +49,10 @@ def main():
         rows.append((name, size, sha256(path)))
 
     with open(args.out + ".new", "w") as sink:
-        sink.write("Phlogopite-ULC hand-off views\n\n")
+        sink.write(f"Phlogopite-ULC hand-off views, release {args.release}\n\n")
         sink.write(f"{'commit':<12}{commit}\n")
+        for source in args.source:
+            sink.write(f"{'level':<12}{source}\n")
         state = "clean" if not changed else f"{len(changed)} tracked files differ from the commit"
         sink.write(f"{'work tree':<12}{state}\n")
         sink.write(f"{'files':<12}{len(rows)}\n\n")

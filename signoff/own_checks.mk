@@ -293,9 +293,12 @@ flat-bad:
 # Read from the sign-off command's last run of each level and from the flat
 # timing of the final netlists.
 .PHONY: worst-paths worst-paths-bad
+SIGNOFF_RUN_ulc_row ?= build/signoff/ulc_row
+SIGNOFF_RUN_ulc     ?= build/signoff/ulc
+
 worst-paths:
 	@mkdir -p $(BUILD_CHECKS)
-	$(PYTHON) scripts/worst_paths.py $(foreach level,$(LEVELS),--signoff $(level)=build/signoff/$(level)/timing) \
+	$(PYTHON) scripts/worst_paths.py $(foreach level,$(LEVELS),--signoff $(level)=$(SIGNOFF_RUN_$(level))/timing) \
 	    --flat $(call check_dir,ulc)/flat_final --report $(BUILD_CHECKS)/worst_paths.rpt
 
 # An unreadable slack, a report without hold paths and a missing report
