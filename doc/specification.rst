@@ -490,6 +490,75 @@ made between symbols is never missed. STATUS.ACTIVE_SLOT shows the slot in
 use. The Interface, section 2.5, gives every case. NPRB is read at every
 group start.
 
+Broadcast and weight-write rules
+--------------------------------
+
+The factor broadcast into each partition and the write port of each lane
+buffer follow exact rules, so that each can be verified on its own. Edges
+are clk edges at the partition's pins, and s is the start edge of an
+expansion (section 4.5). Word k of an expansion is due at edge s + 5 + 2k,
+the edge after the broadcast register loads it (section 4.2). After
+power-on the broadcast is specified from the second edge at which rst_n is
+low, and the write port from the third. The rules of the broadcast are
+listed below.
+
+=======  ===========================================================================
+Rule     Requirement
+=======  ===========================================================================
+Word     At each due edge fbc_valid is 1, fbc_index is k and fbc_data is word k of
+         section 4.2, as the factor store holds it at the read (section 4.6). An
+         expansion thus sends its 12 words in that order, 2 cycles apart, and each
+         of them once.
+Half     fbc_half is the same for all words of an expansion. It is the inverse of
+         seq_half at the latest edge before word 0 at which seq_start was 1, or 1
+         if no seq_start has come since rst_n.
+Abandon  A new expansion with start edge s' ends the one in flight. Words of the
+         old expansion that are due up to edge s' + 3 are still sent, because
+         their bank reads were made by edge s', and no later ones.
+Reset    At the first edge at which rst_n is low, a word that is due is still
+         sent. No word of an earlier expansion follows that edge.
+Idle     fbc_valid is 0 at every edge at which no word is due.
+Hold     After a word, fbc_index, fbc_half and fbc_data keep that word at every
+         edge at which fbc_valid is 0, until the next word or rst_n.
+=======  ===========================================================================
+
+The lane buffer's write port is the write side of its fakeregfile_32x46
+behind ulc_weight_ram (wen_in, waddr_in, wdata_in and wmask_in, written at
+the clk edge). A partition takes a word at edge e when fbc_valid is 1 at e
+and rst_n is 1 at e and at e - 1. The rules of the write port, for
+partition r, are listed below.
+
+========  ==========================================================================
+Rule      Requirement
+========  ==========================================================================
+V/P word  V/P word j taken at edge e writes nothing. It sets c[2j][r] and
+          c[2j+1][r] for every H word taken at edge e + 3 or later.
+H word    The H word of layer l taken at edge e writes w(l, h) at edge e + 4 for
+          h = 0 to 3 and at edge e + 5 for h = 4 to 7. Weight (l, h) goes to lane
+          (8l + h) mod LANES at address {fbc_half, (8l + h) div LANES}, with
+          wdata_in[23:0] = w(l, h) from the latest c[l][r], wdata_in[45:24] = 0
+          and wmask_in all ones.
+Reset     At the first edge e at which rst_n is low, the writes and settings of c
+          that are due at e and e + 1 are still made, and none due later.
+Idle      wen_in is 0 at every edge at which no write is due, so also from the third
+          edge of a reset on and while no expansion runs.
+========  ==========================================================================
+
+Four consecutive MAC indices fall into four different lanes, so a lane gets
+at most one write per edge. An expansion that runs to its end writes each
+weight of its group once, into the half given by fbc_half. At LANES = 5
+lanes 0 to 3 get 13 writes (entries 0 to 12) and lane 4 gets 12 (entries 0
+to 11), and entries 13 to 15 are never written. At LANES = 4 every lane gets
+16. The first write falls at edge s + 17 and the last at s + 32, inside the
+tail of section 4.3. A group is written again only by a new expansion of it,
+such as the one that a slot change at samp_sos starts (section 4.7).
+
+Monitors bound to the four partitions and to every lane buffer check both
+sets of rules in every testbench run of ``make bench-monitors``, which runs
+the bench with the monitors at both levels. The sign-off command's own
+bench runs leave them out, since its rules do not let a testbench bind to
+the design's modules.
+
 
 Floorplan
 =========

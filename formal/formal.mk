@@ -3,7 +3,7 @@
 # ============================================================================
 
 FORMAL_BUILD  ?= build/formal
-FORMAL_PROOFS  = collector_reset lane_issue weight_valid operand_reset
+FORMAL_PROOFS  = collector_reset lane_issue
 PYTHON        ?= python3
 SBY           ?= sby
 

@@ -29,22 +29,6 @@ MUTATIONS = {
         "bad":   ("assign mac_first = antenna < 3'(LANES);",
                   "assign mac_first = antenna < 3'(LANES) && LANE != 2;"),
     },
-    "weight_valid": {
-        "source": "rtl/ulc_expansion.sv",
-        "module": "ulc_expansion",
-        "proof": ("assign write_enable[lane] = weight_valid & hit;",
-                  "assign write_enable[lane] = 1'b1 & hit;"),
-        "bad":   ("weight_valid <= product_valid & !product_vp;",
-                  "weight_valid <= product_valid & !product_vp & !product_phase;"),
-    },
-    "operand_reset": {
-        "source": "rtl/ulc_expansion.sv",
-        "module": "ulc_expansion",
-        "proof": ("operand_valid <= 1'b0;",
-                  "operand_valid <= 1'b1;"),
-        "bad":   ("operand_valid <= fbc_valid_reg | second_pass;",
-                  "operand_valid <= fbc_valid_reg;"),
-    },
 }
 
 

@@ -47,6 +47,7 @@ signoff_partial() {
 step model          python3 -m pytest -q -p no:cacheprovider model
 step signoff-row    signoff_partial run signoff/ulc_row.toml --only lock,design,bench,coverage,mutants --out "$LOGS/signoff_ulc_row"
 step signoff-top    signoff_partial run signoff/ulc.toml --only lock,design,bench,coverage,mutants --out "$LOGS/signoff_ulc"
+step monitors       make bench-monitors
 
 # ----------------------------------------------------------------------------
 # Release 1.1 ECO: patched copy, its model and its bench

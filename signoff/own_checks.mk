@@ -159,6 +159,59 @@ xcheck-bad:
 	    tb/ulc_xcheck_tb.sv --top ulc_xcheck_tb,samp_ready x)
 
 # ----------------------------------------------------------------------------
+# Interface monitors of the testbench
+# ----------------------------------------------------------------------------
+# The broadcast and weight-write monitors around the expansion unit's RTL.
+# Traffic without a fault must pass, and each injected fault must fail with
+# its own message.
+MONITORS_SIM = $(SIM) +define+ULC_LANES=$(LANES) rtl/ulc_pkg.sv rtl/ulc_clock_gate.sv rtl/ulc_expansion.sv \
+               tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_32x46.sv tb/ulc_tb_pkg.sv \
+               tb/ulc_fbc_monitor.sv tb/ulc_weight_write_monitor.sv tests/monitors_bad_tb.sv --top monitors_bad_tb
+
+.PHONY: monitors-bad
+monitors-bad:
+	@mkdir -p $(BUILD_CHECKS)
+	@$(MONITORS_SIM) +case=good > $(BUILD_CHECKS)/monitors_good.log 2>&1 \
+	    || { tail -20 $(BUILD_CHECKS)/monitors_good.log; echo "monitors: traffic without a fault failed"; exit 1; }
+	@grep -q "BENCH PASS" $(BUILD_CHECKS)/monitors_good.log && echo "monitors: traffic without a fault passed"
+	@$(call expect_failure,monitors fbc_valid between expansions,$(MONITORS_SIM) +case=fbc_idle,FBC_VALID)
+	@$(call expect_failure,monitors last word repeated,$(MONITORS_SIM) +case=fbc_repeat,FBC_VALID)
+	@$(call expect_failure,monitors words a cycle late,$(MONITORS_SIM) +case=fbc_late,FBC_MISSING)
+	@$(call expect_miss,monitors words a cycle late,FBC_VALID)
+	@$(call expect_failure,monitors words out of order,$(MONITORS_SIM) +case=fbc_order,FBC_ORDER)
+	@$(call expect_failure,monitors eleven words,$(MONITORS_SIM) +case=fbc_count,FBC_MISSING)
+	@$(call expect_miss,monitors eleven words,where word 11 of the expansion)
+	@$(call expect_failure,monitors wrong half,$(MONITORS_SIM) +case=fbc_half,FBC_HALF)
+	@$(call expect_failure,monitors wrong factor word,$(MONITORS_SIM) +case=fbc_data,FBC_DATA)
+	@$(call expect_failure,monitors word changed while idle,$(MONITORS_SIM) +case=fbc_hold,FBC_HOLD)
+	@$(call expect_failure,monitors write to a wrong address,$(MONITORS_SIM) +case=write_address,WRITE_ADDRESS)
+	@$(call expect_failure,monitors wrong weight,$(MONITORS_SIM) +case=write_data,WRITE_DATA)
+	@$(call expect_failure,monitors write left out,$(MONITORS_SIM) +case=write_missing,WRITE_MISSING)
+	@$(call expect_failure,monitors write doubled,$(MONITORS_SIM) +case=write_double,WRITE_UNEXPECTED)
+	@$(call expect_failure,monitors write after reset,$(MONITORS_SIM) +case=write_reset,WRITE_UNEXPECTED)
+
+# Every bench run with the monitors bound, at both levels, by the sign-off
+# command's own bench and mutant runs on a copy of the design description.
+# The sign-off runs themselves keep the monitors out, since its bench may
+# not bind to the design's modules.
+MONITOR_DIR      = build/monitors$(VARIANT)
+ulc_DESIGN       = design.json
+ulc_row_DESIGN   = designs/ulc_row.json
+monitored_run    = python3 scripts/monitored_design.py $($(1)_DESIGN) $(MONITOR_DIR)/$(1).json > /dev/null && \
+                   signoff run signoff/$(1).toml -D design_file=$(MONITOR_DIR)/$(1).json --only $(2) \
+                       --out $(MONITOR_DIR)/$(2)_$(1) > $(MONITOR_DIR)/$(2)_$(1).log 2>&1; \
+                   grep -E "^(PASS|FAIL|ERROR) " $(MONITOR_DIR)/$(2)_$(1).log; \
+                   grep -q "^PASS  $(2) " $(MONITOR_DIR)/$(2)_$(1).log || { echo "$(2) with monitors: $(1) failed"; failed=1; };
+
+.PHONY: bench-monitors monitor-mutants
+bench-monitors:
+	@mkdir -p $(MONITOR_DIR); failed=0; $(foreach level,$(LEVELS),$(call monitored_run,$(level),bench)) exit $$failed
+
+monitor-mutants:
+	@mkdir -p $(MONITOR_DIR); failed=0; $(foreach level,$(LEVELS),$(call monitored_run,$(level),mutants) \
+	    grep "survivor" $(MONITOR_DIR)/mutants_$(level).log;) exit $$failed
+
+# ----------------------------------------------------------------------------
 # Floorplan targets on the final layouts
 # ----------------------------------------------------------------------------
 # The placed layouts' checks, on each level's final DEF, with the routed
@@ -317,9 +370,9 @@ worst-paths-bad:
 # The floorplan checks of the placed layouts rebuild the placement when it is
 # out of date, so they are not run from here; those of the final layouts
 # read what is built.
-OWN_CHECKS_BAD = equiv-bad check-slvt-bad scan-shift-bad xcheck-bad check-floorplan-final-bad \
+OWN_CHECKS_BAD = equiv-bad check-slvt-bad scan-shift-bad xcheck-bad monitors-bad check-floorplan-final-bad \
                  rule-report-bad flat-bad worst-paths-bad
-OWN_CHECKS     = equiv-ulc_row $(foreach level,$(LEVELS),check-slvt-$(level)) \
+OWN_CHECKS     = bench-monitors equiv-ulc_row $(foreach level,$(LEVELS),check-slvt-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) xcheck xcheck-netlist \
                  $(foreach level,$(LEVELS),check-floorplan-final-$(level)) \
                  $(foreach level,$(LEVELS),rule-report-$(level)) flat-clock flat-timing worst-paths

@@ -2,8 +2,12 @@
 # ulc.toml : sign-off configuration of the top
 # ============================================================================
 include  = "signoff/ulc.limits.toml"
-design   = "design.json"
+design   = "$design_file"
 patience = 4
+
+# The interface monitors' runs give a copy of the description with them bound
+[vars]
+design_file = "design.json"
 
 [files]
 synth = "build/ulc/synth.v"

@@ -2,8 +2,12 @@
 # ulc_row.toml : sign-off configuration of the row partition
 # ============================================================================
 include = "signoff/ulc_row.limits.toml"
-design  = "designs/ulc_row.json"
+design   = "$design_file"
 patience = 3
+
+# The interface monitors' runs give a copy of the description with them bound
+[vars]
+design_file = "designs/ulc_row.json"
 
 [files]
 synth = "build/ulc_row/synth.v"

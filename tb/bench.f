@@ -29,4 +29,7 @@ tb/models/fakeram_256x128.sv
 tb/models/fakeram_256x64.sv
 tb/models/fakeregfile_32x46.sv
 tb/ulc_tb_pkg.sv
+tb/ulc_fbc_monitor.sv
+tb/ulc_weight_write_monitor.sv
 tb/ulc_tb.sv
+tb/ulc_monitor_bind.sv

@@ -1,0 +1,25 @@
+// ============================================================================
+// ulc_monitor_bind.sv : interface monitors on every partition and buffer
+// ============================================================================
+
+// Factor broadcast at the pins of each partition
+bind ulc_row ulc_fbc_monitor u_fbc_monitor (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .row_id    (row_id),
+  .seq_start (seq_start),
+  .seq_half  (seq_half),
+  .fbc_valid (fbc_valid),
+  .fbc_index (fbc_index),
+  .fbc_half  (fbc_half),
+  .fbc_data  (fbc_data)
+);
+
+// Write port of each lane's weight buffer
+bind fakeregfile_32x46 ulc_weight_write_monitor u_write_monitor (
+  .wclk     (wclk),
+  .wen_in   (wen_in),
+  .waddr_in (waddr_in),
+  .wdata_in (wdata_in),
+  .wmask_in (wmask_in)
+);
