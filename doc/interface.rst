@@ -274,6 +274,9 @@ they started, each as 8 samples in layer order 0 to 7. lay_sos is 1 only
 with layer 0 of a subcarrier whose beat 0 carried a samp_sos that the block
 took (framing, expected or early).
 
+Each half of lay_data is saturated to the symmetric range [-32767, 32767]
+(Phlogopite-ULC Specification, section 1.3), so neither half is ever 0x8000.
+
 The receiver samples layer l of a subcarrier at edge 11 + c_l, where
 c_l = floor((8l + 7) / LANES). The lay_* register is loaded one edge earlier.
 The latency from the edge that accepts beat 7 to the edge that samples

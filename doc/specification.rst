@@ -97,10 +97,11 @@ This rounds half up. The gain stage computes v = G * s and rounds by S:
 
    r = v                            if S = 0
    r = (v + 2^(S-1)) >>> S          if S > 0
-   y = sat16(r)                     sat16 clamps to [-32768, 32767]
+   y = sat16(r)                     sat16 clamps to [-32767, 32767]
 
-The reset value G = 16384, S = 14 gives unity gain. The examples below fix
-the rounding direction and the saturation.
+The range of sat16 is symmetric, so a rounded result of -32768 or less
+leaves as -32767. The reset value G = 16384, S = 14 gives unity gain. The
+examples below fix the rounding direction and the saturation.
 
 ===================  ================================  ==========
 Operation            Input                             Result
@@ -114,12 +115,27 @@ round12              z = -4,194,304                    -2048
 gain, G = 8192       s = 5, S = 14                     3
 gain, G = 8192       s = -5, S = 14                    -2
 gain, G = 16384      s = 40,000, S = 14                32767
-gain, G = 16384      s = -40,000, S = 14               -32768
+gain, G = 16384      s = -32,767, S = 14               -32767
+gain, G = 16384      s = -32,768, S = 14               -32767
+gain, G = 8192       s = -65,535, S = 14               -32767
+gain, G = 16384      s = -40,000, S = 14               -32767
 gain, G = 3          s = 100, S = 0                    300
 ===================  ================================  ==========
 
 The Python model implements these rules bit for bit and is the reference for
 every layer sample.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes one function. In release 1.0 sat16 clamped to
+[-32768, 32767], and a rounded result of -32768 or less left as -32768
+(0x8000). From release 1.1 it clamps to [-32767, 32767] for I and Q of every
+layer, so such a result leaves as -32767 (0x8001) and 0x8000 never appears
+in lay_data. Positive saturation and every other result are unchanged. The
+equalizer that takes the layer samples conjugates and negates them, and the
+negation of -32768 does not fit 16 bits. Ports, registers, latency,
+throughput and timing targets are those of release 1.0.
 
 
 Units and pipelines
