@@ -29,3 +29,19 @@ ulc_row,setup_slack_ns,0.027871
 ulc_row,synth_cells,23727
 ulc_row,timed_endpoints,15678
 ulc_row,wire_length_um,153696
+ulc_symsat,bench_latency_cycles,12
+ulc_symsat,bench_msubcarriers_per_s,76.92
+ulc_symsat,cell_area_um2,2215.33
+ulc_symsat,core_area_um2,56407.7
+ulc_symsat,die_area_um2,56407.7
+ulc_symsat,die_aspect,2
+ulc_symsat,excepted_endpoints,1164
+ulc_symsat,exceptions,24
+ulc_symsat,hold_slack_ns,0.008308
+ulc_symsat,max_delays_ns,1
+ulc_symsat,period_ns,1
+ulc_symsat,power_mw,209.866
+ulc_symsat,setup_slack_ns,0.023533
+ulc_symsat,synth_cells,10369
+ulc_symsat,timed_endpoints,12454
+ulc_symsat,wire_length_um,323466
