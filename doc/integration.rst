@@ -14,9 +14,11 @@ partition holds 5 MAC lanes and 5 weight buffers. The ports and their
 behaviour are given in the Phlogopite-ULC Interface and the design in the
 Phlogopite-ULC Specification. Every figure below names the run that
 produced it. Runs S08 and S09 are the make signoff runs of the partition and
-the top at the release commit d731e9d, and S10 and S11 their release runs,
-all recorded in the run table. The hand-off views were built with make
-handoff in the same checkout, after S11.
+the top at the release 1.0 commit d731e9d, and S10 and S11 their release
+runs, all recorded in the run table. Release 1.1 changes the layer samples'
+saturation by an ECO on the routed 1.0 top (section 1.4); its runs are S12
+to S16. Figures of the top's timing given for release 1.0 below hold for
+1.1 except where section 1.4 says otherwise.
 
 
 Hand-off views
@@ -28,9 +30,9 @@ Building the views
 ``make handoff`` builds both levels to GDS where needed and collects their
 views under build/handoff/, one folder a level (build/handoff/ulc_row/ and
 build/handoff/ulc/). Each step redoes only when the content of its inputs
-changes. The views of this release come from the checkout of S08 to S11, and
-build/handoff/manifest.txt gives the commit they were made from, with the
-size and SHA-256 of every file.
+changes. The views of release 1.1 come from the checkout of S12 to S16, and
+build/handoff/manifest.txt gives the commit they were made from and the
+layout of each level, with the size and SHA-256 of every file.
 
 The views of each level are listed below, with the script or stage that
 makes each. LEVEL stands for ulc or ulc_row.
@@ -101,6 +103,39 @@ Partition views
 The partition's views under build/handoff/ulc_row/ are the ones from which
 the top was built. They are needed only for flat work on the block, since
 the chip places the block whole.
+
+Release 1.1
+-----------
+
+Release 1.1 makes both halves of lay_data saturate to [-32767, 32767]
+(Specification, section 1.4). ``make handoff`` takes the partition's views
+from its 1.0 layout, which is unchanged, and the top's from the ECO's
+database in build/ulc_symsat/, and the manifest names the source of each
+level. The table below lists how each view of the top compares with
+release 1.0.
+
+====================  ====================================================
+View                  Release 1.1 against 1.0
+====================  ====================================================
+GDS                   18 gates added beside the layer registers, their
+                      wires and the fill around them; all else as in 1.0
+LEF abstract          equal, byte for byte
+Liberty, SS/TT/FF     new arcs into and out of the block's timing model,
+                      area 28,444.771 um2 (28,442.350 in 1.0)
+Netlist               18 gates added, bit 0 and bit 16 of lay_data fed by
+                      them
+SPEF                  the 50 rerouted nets changed
+SDC, both modes       equal, byte for byte
+Reserved tracks       equal, byte for byte
+Scan chains           equal, byte for byte; no register was added
+====================  ====================================================
+
+The ECO moved no cell and no pin, so the outline, pins, power grid, clock
+tree and reserved tracks of sections 2 to 5 are those of release 1.0. Its
+18 gates are placed between x = 158.9 and 163.5 um and y = 0.8 and 3.8 um,
+next to the south edge. The top's worst setup slack at SS is on the new
+path into lay_data bit 0 (S14, +23.5 ps in the top's sign-off, +7.9 ps in
+flat timing), against +42.0 ps at samp_sos in release 1.0 (S09).
 
 
 Outline, pins and layers

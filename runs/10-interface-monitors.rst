@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Run record: broadcast and weight-write monitors
-==============================================
+===============================================
 
 1. Cause
 ========
@@ -10,7 +10,7 @@ in any bench run: the top's 96 (u_factor_store.data_valid_q inverted) and
 the partition's 19 (u_expansion.weight_valid stuck at 1) and 108
 (operand_valid reset value stuck at 1). Their proofs of equivalence at the
 outputs did not finish (19, 108) or were never written (96). Both the factor
-broadcast into each partition (fbc_) and each lane's weight-buffer write
+broadcast into each partition (``fbc_*``) and each lane's weight-buffer write
 port are interfaces of the design with rules of their own, and the bench
 checked neither.
 
@@ -94,7 +94,7 @@ run again.
   still reports 96 at the top and 19, 99, 105 and 108 in the partition as
   survivors, since its bench runs without the monitors. Its bars pass with
   them.
-- The half rule is checked against the seq_ pins, not against a model of
+- The half rule is checked against the ``seq_*`` pins, not against a model of
   the half bit of its own.
 - No bad case aims at the s' + 3 edge of the abandon rule or the e + 3
   edge of a V/P word.

@@ -4,7 +4,8 @@ Run table
 
 Every layout and sign-off run that decided something is listed below, with
 its record. runs/signoff.csv is written by the sign-off command's --record
-option, last in S08 and S09. Slack is in ps at SS unless a corner is named, hold is the worst
+option, last in S12 to S14. symsat is the top with the release 1.1 ECO
+(signoff/ulc_symsat.toml). Slack is in ps at SS unless a corner is named, hold is the worst
 of SS and FF, overflow is global routing's, DRC is the router's count, and
 area is standard-cell area in um2 (macros apart). A commit marked * was run
 with one setting changed and not committed, as its record says.
@@ -34,4 +35,10 @@ S10    d731e9d   ulc_row  5      release PASS    +27.9     0      +13.3 FF  0   
 S11    d731e9d   ulc      5      release PASS    +42.0     0      +8.3 FF   0         0      2,213    09-release-1.0.rst
 E01    355593d*  ulc      5      slack only      +41.8     0      +10.7 FF  0         n/a    n/a      09-release-1.0.rst
 E02    355593d*  ulc      5      slack only      +70.2     0      +22.8 FF  0         n/a    2,485    09-release-1.0.rst
+M03    8aba333   both     5      mutants         n/a       n/a    n/a       n/a       n/a    n/a      10-interface-monitors.rst
+S12    e623de9   ulc_row  5      SIGNOFF PASS    +27.9     0      +13.3 FF  0         0      4,081    11-release-1.1-eco.rst
+S13    e623de9   ulc      5      SIGNOFF PASS    +42.0     0      +8.3 FF   0         0      2,213    11-release-1.1-eco.rst
+S14    e623de9   symsat   5      SIGNOFF PASS    +23.5     0      +8.3 FF   0         0      2,215    11-release-1.1-eco.rst
+S15    e623de9   ulc_row  5      release PASS    +27.9     0      +13.3 FF  0         0      4,081    11-release-1.1-eco.rst
+S16    e623de9   symsat   5      release PASS    +23.5     0      +8.3 FF   0         0      2,215    11-release-1.1-eco.rst
 =====  ========  =======  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
