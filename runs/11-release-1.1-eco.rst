@@ -241,3 +241,8 @@ release run) passed its 17 steps in 18 minutes.
   of the broadcast and weight-write monitors; the ECO changes neither
   interface.
 - Timing through the SRAMs rests on their typical-only models, as in 1.0.
+- After the release, the settings that signoff/ulc.toml and
+  signoff/ulc_symsat.toml share were moved into signoff/ulc_top.toml. Lock,
+  design, structure, crossings, macros, slack, constrained and exceptions
+  were run again on both configurations and passed with the same item
+  counts; the other checks were not run again.

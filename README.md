@@ -26,7 +26,11 @@ passed in the same run, on the 1.0 layouts and on the ECO's. `signoff run
 --release` passed for ulc_row (S15) and ulc_symsat (S16). signoff/pending
 and tb/pending are empty. The run record "release 1.1, symmetric
 saturation" gives the patch, its goals, the runs and what failed on the
-way.
+way. The commits after the release add its records and move the top's
+sign-off settings that both configurations share into
+signoff/ulc_top.toml; the checks that read those settings were run again on
+both configurations and passed with the release's item counts, and the full
+sign-off was not repeated.
 
 Release 1.0 is commit d731e9d, signed off in S08 to S11 (run record
 "closure and release 1.0"). make still rebuilds its databases exactly: the
