@@ -19,13 +19,53 @@ foreach {side name} {max setup min hold} {
     }
 }
 
-# Unconstrained endpoints are listed for a look; each level's own checks
-# judge them.
-with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
-if {[regexp {(\d+) unconstrained endpoints} $unconstrained -> count] && $count > 0} {
-    set names [lmap line [lrange [split [string trim $unconstrained] "\n"] 1 end] { string trim $line }]
-    flat_line "unconstrained endpoints" $count "([join [lrange $names 0 5] {, }][expr {$count > 6 ? ", ..." : ""}])"
+# ----------------------------------------------------------------------------
+# Unconstrained endpoints
+# ----------------------------------------------------------------------------
+# Each top lists the endpoints it leaves unconstrained, with the reason, in
+# TOP_unconstrained.tcl beside its constraints.  Any other unconstrained
+# endpoint is a miss.
+set expected_unconstrained [dict create]
+set expected_notes {}
+proc expect_unconstrained {objects reason} {
+    if {![llength $objects]} {
+        lappend ::expected_notes "nothing matches the entry \"$reason\""
+    }
+    foreach object $objects {
+        dict set ::expected_unconstrained [get_full_name $object] $reason
+    }
 }
+set expected_list [file join [file dirname [flat_setting FLAT_SDC]] "[flat_setting FLAT_TOP]_unconstrained.tcl"]
+source [flat_file $expected_list]
+
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+set lines [split [string trim $unconstrained] "\n"]
+set names {}
+if {[llength $lines]} {
+    if {![regexp {There (?:is|are) (\d+) unconstrained endpoints?\.} [lindex $lines 0] -> count]
+        || [llength $lines] != $count + 1} {
+        error "flat: cannot read the unconstrained endpoints: [lindex $lines 0]"
+    }
+    set names [lmap line [lrange $lines 1 end] { string trim $line }]
+}
+
+flat_line "unconstrained endpoints" [llength $names]
+foreach name $names {
+    if {[dict exists $expected_unconstrained $name]} {
+        puts $flat_report [format "  %-40s %s" $name [dict get $expected_unconstrained $name]]
+    }
+}
+foreach name $names {
+    if {![dict exists $expected_unconstrained $name]} {
+        flat_miss "unconstrained endpoint $name is not on $expected_list"
+    }
+}
+dict for {name reason} $expected_unconstrained {
+    if {$name ni $names} {
+        lappend expected_notes "$name is on the list but constrained"
+    }
+}
+foreach note $expected_notes { puts $flat_report "note: $note" }
 
 puts $flat_report "flat_timing: [expr {$flat_misses ? "FAIL" : "PASS"}]"
 close $flat_report

@@ -323,7 +323,8 @@ flat-clock: flat-inputs
 flat-timing: flat-inputs
 	@failed=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_timing_run,$(corner),$(mode)))) exit $$failed
 
-# A top flop behind forty buffers must fail both the tree and the timing.
+# A top flop behind forty buffers must fail both the tree and the timing, and
+# an output off the expected list the timing.
 FLAT_BAD = FLAT_TOP=flat_bad_top FLAT_BLOCK=flat_bad_block \
            FLAT_NETLISTS="tests/cases/flat_bad_top.v tests/cases/flat_bad_block.v" \
            FLAT_TOP_SPEF=tests/cases/flat_bad.spef FLAT_BLOCK_SPEF=tests/cases/flat_bad.spef \
@@ -336,6 +337,8 @@ flat-bad:
 	@$(call expect_failure,flat timing late top flop,$(FLAT_BAD) FLAT_REPORT=$(BUILD_CHECKS)/flat_bad_timing.rpt \
 	    $(call check_pnr,$(BUILD_CHECKS)/flat_bad_timing.log,scripts/flat_timing.tcl),)
 	@grep -qF "miss: setup slack" $(BUILD_CHECKS)/flat_bad_timing.rpt && echo "flat timing: setup miss found"
+	@grep -qF "miss: unconstrained endpoint probe is not on" $(BUILD_CHECKS)/flat_bad_timing.rpt && echo "flat timing: unlisted unconstrained endpoint found"
+	@! grep -qF "miss: unconstrained endpoint monitor" $(BUILD_CHECKS)/flat_bad_timing.rpt && echo "flat timing: listed unconstrained endpoint kept"
 	@$(call expect_failure,flat missing SPEF,$(FLAT_BAD) FLAT_TOP_SPEF=tests/cases/missing.spef FLAT_REPORT=$(BUILD_CHECKS)/flat_bad_missing.rpt \
 	    $(call check_pnr,$(BUILD_CHECKS)/flat_bad_missing.log,scripts/flat_clock.tcl),)
 	@grep -qF "no file tests/cases/missing.spef" $(BUILD_CHECKS)/flat_bad_missing.log && echo "flat: missing SPEF refused"

@@ -2,10 +2,12 @@
 // flat_bad_top.v : top whose own flop sits behind a long clock chain
 // ============================================================================
 
-module flat_bad_top (clk, d, q);
+module flat_bad_top (clk, d, q, monitor, probe);
   input clk;
   input d;
   output q;
+  output monitor;
+  output probe;
   wire [40:0] late;
   wire launch;
 
@@ -55,4 +57,8 @@ module flat_bad_top (clk, d, q);
 
   DFFHQNx1_ASAP7_75t_R u_launch (.CLK(late[40]), .D(d), .QN(launch));
   flat_bad_block u_block (.clk(clk), .d(launch), .q(q));
+
+  // two outputs without a budget, one of them on the expected list
+  assign monitor = launch;
+  assign probe   = launch;
 endmodule
