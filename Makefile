@@ -48,20 +48,26 @@ SIGNOFF_SDC_DIR = /opt/signoff
 VARIANT       = $(if $(filter 5,$(LANES)),,/lanes$(LANES))
 RTL           = rtl/ulc_pkg.sv $(filter-out rtl/ulc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+ulc_row_BASE       = ulc_row
 ulc_row_BUILD      = build/ulc_row$(VARIANT)
+ulc_row_RTL        = $(RTL)
 ulc_row_MACRO_LIBS = $(LIB_DIR)/fakeregfile_32x46.lib
 ulc_row_MACRO_LEFS = $(LEF_DIR)/fakeregfile_32x46.lef
 ulc_row_BOXES      =
+ulc_row_BOX_BUILDS =
 ulc_row_SDC        = constraints/ulc_row_func.sdc
 ulc_row_SDCS       = constraints/ulc_row_func.sdc constraints/ulc_row_shift.sdc
 
+ulc_BASE           = ulc
 ulc_BUILD          = build/ulc$(VARIANT)
+ulc_RTL            = $(RTL)
 # The partition enters the top as a macro, by the hand-off views of its
 # routed database
 ulc_PARTITION      = $(ulc_row_BUILD)/views/ulc_row
 ulc_MACRO_LIBS     = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib $(ulc_PARTITION)_slow.lib
 ulc_MACRO_LEFS     = $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram_256x64.lef $(ulc_PARTITION).lef
 ulc_BOXES          = ulc_row
+ulc_BOX_BUILDS     = $(ulc_row_BUILD)
 ulc_SDC            = constraints/ulc_func.sdc
 ulc_SDCS           = constraints/ulc_func.sdc constraints/ulc_shift.sdc
 
@@ -87,14 +93,16 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# Rules of a layout name: a level, or a release's ECO of one (eco/eco.mk),
+# whose RTL may differ
 define synth_rules
 $($(1)_BUILD)/synth.stamp: FORCE
-	$$(call stamp,$(RTL) $(SYNTH_SCRIPT) $($(1)_SDC) $(SLOW_LIBS) $($(1)_MACRO_LIBS),$(1) $(LANES) $(DONT_USE) $($(1)_BOXES) $(SYNTH))
+	$$(call stamp,$($(1)_RTL) $(SYNTH_SCRIPT) $($(1)_SDC) $(SLOW_LIBS) $($(1)_MACRO_LIBS),$($(1)_BASE) $(LANES) $(DONT_USE) $($(1)_BOXES) $(SYNTH))
 
 $($(1)_BUILD)/synth.v: $($(1)_BUILD)/synth.stamp
 	@echo "synthesis: $(1), LANES $(LANES), log $($(1)_BUILD)/synth.log"
-	@SYNTH_TOP=$(1) SYNTH_OUT=$($(1)_BUILD) THREADS=$(THREADS) \
-	SYNTH_RTL="$(RTL)" SYNTH_DEFINES="ULC_LANES=$(LANES)" SYNTH_BLACKBOXES="$($(1)_BOXES)" \
+	@SYNTH_TOP=$($(1)_BASE) SYNTH_OUT=$($(1)_BUILD) THREADS=$(THREADS) \
+	SYNTH_RTL="$($(1)_RTL)" SYNTH_DEFINES="ULC_LANES=$(LANES)" SYNTH_BLACKBOXES="$($(1)_BOXES)" \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$($(1)_MACRO_LIBS)" SYNTH_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=$($(1)_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	$(SYNTH) > $($(1)_BUILD)/synth.log 2>&1 || { tail -20 $($(1)_BUILD)/synth.log; exit 1; }
@@ -111,7 +119,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # ----------------------------------------------------------------------------
 # Each stage reads the previous stage's database and writes its own, as the
 # router's .odb and as DEF, with a report and a log.
-FLOW_ENV = FLOW_TOP=$(1) FLOW_OUT=$($(1)_BUILD) FLOW_SDC=$($(1)_SDC) \
+FLOW_ENV = FLOW_TOP=$($(1)_BASE) FLOW_OUT=$($(1)_BUILD) FLOW_SDC=$($(1)_SDC) \
            FLOW_LEFS="$(CELL_LEFS) $($(1)_MACRO_LEFS)" FLOW_LIBS="$(SLOW_LIBS) $($(1)_MACRO_LIBS)" \
            FLOW_FAST_LIBS="$(FAST_LIBS) $(subst _slow.lib,_fast.lib,$($(1)_MACRO_LIBS))" \
            FLOW_TYPICAL_LIBS="$(TYPICAL_LIBS) $(subst _slow.lib,_typical.lib,$($(1)_MACRO_LIBS))" FLOW_RCX=$(RCX_RULES) \
@@ -188,41 +196,42 @@ KIT_GDS       = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(fl
 LAYER_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE   ?= python3
 
-# $(call finish_rules,level)
+# $(call finish_rules,name): a level's own layout, or a release's ECO of it
+# (eco/eco.mk), which runs the level's finish and views scripts
 define finish_rules
 $($(1)_BUILD)/finish.stamp: $($(1)_BUILD)/eco.odb FORCE
-	$$(call stamp,$($(1)_BUILD)/eco.odb $(call STAGE_SCRIPTS,$(1),finish) $($(1)_SDCS) $(PNR_HOOKS),$(1) finish $(LANES) $(PNR))
+	$$(call stamp,$($(1)_BUILD)/eco.odb $(call STAGE_SCRIPTS,$($(1)_BASE),finish) $($(1)_SDCS) $(PNR_HOOKS),$(1) finish $(LANES) $(PNR))
 
 $($(1)_BUILD)/final.odb: $($(1)_BUILD)/finish.stamp
 	@echo "finish: $(1), LANES $(LANES), log $($(1)_BUILD)/finish.log"
 	@$(FLOW_ENV) FLOW_INPUT=$($(1)_BUILD)/eco.odb \
-	$(call PNR_RUN,$($(1)_BUILD)/finish.log,flow/$(1)/finish.tcl) > /dev/null \
+	$(call PNR_RUN,$($(1)_BUILD)/finish.log,flow/$($(1)_BASE)/finish.tcl) > /dev/null \
 	    || { tail -20 $($(1)_BUILD)/finish.log; exit 1; }
 	@cat $($(1)_BUILD)/finish.rpt
 
-$($(1)_BUILD)/views/$(1)_slow.lib $($(1)_BUILD)/views/$(1)_typical.lib $($(1)_BUILD)/views/$(1)_fast.lib &: $($(1)_BUILD)/final.odb flow/$(1)/views.tcl
+$(foreach corner,slow typical fast,$($(1)_BUILD)/views/$($(1)_BASE)_$(corner).lib) &: $($(1)_BUILD)/final.odb flow/$($(1)_BASE)/views.tcl
 	@echo "timing views: $(1), logs $($(1)_BUILD)/views_*.log"
 	@for corner in slow typical fast; do \
 	    $(FLOW_ENV) FLOW_INPUT=$($(1)_BUILD)/final.odb FLOW_CORNER=$$$$corner \
-	    $(call PNR_RUN,$($(1)_BUILD)/views_$$$$corner.log,flow/$(1)/views.tcl) > /dev/null \
+	    $(call PNR_RUN,$($(1)_BUILD)/views_$$$$corner.log,flow/$($(1)_BASE)/views.tcl) > /dev/null \
 	        || { tail -20 $($(1)_BUILD)/views_$$$$corner.log; exit 1; }; \
 	    cat $($(1)_BUILD)/views_$$$$corner.rpt; done
 
 # A level's hardened blocks come in with their own GDS, their macros empty.
-$($(1)_BUILD)/final.gds: $($(1)_BUILD)/final.odb scripts/merge_gds.py $(foreach box,$($(1)_BOXES),$($(box)_BUILD)/final.gds)
+$($(1)_BUILD)/final.gds: $($(1)_BUILD)/final.odb scripts/merge_gds.py $(foreach build,$($(1)_BOX_BUILDS),$(build)/final.gds)
 	@echo "gds: $(1), log $($(1)_BUILD)/gds.log"
 	@$(PYTHON_EXE) scripts/merge_gds.py --def $($(1)_BUILD)/final.def --tech $(LAYER_TECH) \
 	    $(foreach lef,$(CELL_LEFS) $($(1)_MACRO_LEFS),--lef $(lef)) \
-	    $(foreach gds,$(KIT_GDS) $(foreach box,$($(1)_BOXES),$($(box)_BUILD)/final.gds),--gds $(gds)) \
+	    $(foreach gds,$(KIT_GDS) $(foreach build,$($(1)_BOX_BUILDS),$(build)/final.gds),--gds $(gds)) \
 	    $(foreach macro,$(filter-out $($(1)_BOXES),$(basename $(notdir $($(1)_MACRO_LEFS)))) \
 	        $(foreach box,$($(1)_BOXES),$(basename $(notdir $($(box)_MACRO_LEFS)))),--empty $(macro)) \
 	    --out $$@ > $($(1)_BUILD)/gds.log 2>&1 \
 	    || { tail -20 $($(1)_BUILD)/gds.log; exit 1; }
 	@tail -1 $($(1)_BUILD)/gds.log
-	@ln -sf ../final.gds $($(1)_BUILD)/views/$(1).gds
+	@ln -sf ../final.gds $($(1)_BUILD)/views/$($(1)_BASE).gds
 
 .PHONY: finish-$(1) views-$(1)
-views-$(1): $($(1)_BUILD)/views/$(1)_slow.lib $($(1)_BUILD)/views/$(1)_fast.lib $($(1)_BUILD)/final.gds
+views-$(1): $($(1)_BUILD)/views/$($(1)_BASE)_slow.lib $($(1)_BUILD)/views/$($(1)_BASE)_fast.lib $($(1)_BUILD)/final.gds
 finish-$(1): $($(1)_BUILD)/final.odb views-$(1)
 endef
 $(foreach level,$(ROUTED_LEVELS),$(eval $(call finish_rules,$(level))))
@@ -336,7 +345,7 @@ check-floorplan-ulc-bad: $(ulc_PARTITION).lef
 # ----------------------------------------------------------------------------
 include signoff/own_checks.mk
 
-# Release 1.1 ECO of the top
+# Releases 1.1 and 1.2, as ECOs on routed layouts
 include eco/eco.mk
 
 # Hand-off views of both levels
@@ -348,21 +357,24 @@ include formal/formal.mk
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Both 1.0 levels from synthesis to GDS and the top's ECO, the sign-off
-# command on the partition, the 1.0 top and the ECO, then the project's own
-# checks on the 1.0 layouts and on the ECO's; every part runs, and any
-# failure fails the target.  SIGNOFF_FLAGS passes options to the sign-off
-# command, such as --record.
+# The whole chain from synthesis to GDS (both 1.0 levels, the 1.1 top and
+# both 1.2 levels), the sign-off command on the 1.2 partition and top, then
+# the project's bad cases, the monitored bench, the placed partition's
+# equivalence and every own check on the 1.2 layouts.  Every part runs, and
+# any failure fails the target.  The 1.0 and 1.1 configurations run by name.
+# SIGNOFF_FLAGS passes options to the sign-off command, such as --record.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS  = ulc_row ulc ulc_symsat
+SIGNOFF_CONFIGS  = ulc_row_spare ulc_spare
+SIGNOFF_LAYOUTS  = ulc_row ulc ulc_symsat ulc_row_spare ulc_spare
+SIGNOFF_CHECKS   = own-checks-bad bench-monitors equiv-ulc_row own-checks-spare
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory finish-ulc_row finish-ulc finish-ulc_symsat THREADS=$(THREADS) || failed="$$failed layout"; \
+	$(MAKE) --no-print-directory $(addprefix finish-,$(SIGNOFF_LAYOUTS)) THREADS=$(THREADS) || failed="$$failed layout"; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) | tee build/signoff_$$config.log; \
 	    tail -n 1 build/signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; done; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory own-checks-symsat || failed="$$failed own-checks-symsat"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
 	echo "signoff: every level passed"

@@ -1,19 +1,44 @@
 # ============================================================================
-# eco.mk : release 1.1 ECO of the top, on the routed 1.0 database
+# eco.mk : releases 1.1 and 1.2, as ECOs on routed layouts
 # ============================================================================
 
-# The 1.0 sources and scripts stay as they are.  The ECO's RTL, model and
-# bench are a patched copy under the ECO's build folder, and its layout is a
-# scripted stage on the routed 1.0 top.
-ulc_symsat_BUILD = build/ulc_symsat$(VARIANT)
+# The 1.0 sources and scripts stay as they are.  Each ECO layout is a name
+# with a build folder of its own, started from a routed database by a
+# scripted stage, and finished by its level's own finish and views rules.
+#
+#   ulc_symsat     1.1 top: symmetric saturation, on the 1.0 top
+#   ulc_row_spare  1.2 partition: spare cells, on the 1.0 partition
+#   ulc_spare      1.2 top: spare cells, on the 1.1 top, with the 1.2 partition
+ECO_LAYOUTS = ulc_symsat ulc_row_spare ulc_spare
+
+# $(call eco_layout,name,level): settings that follow the level's
+define eco_layout
+$(1)_BASE       = $(2)
+$(1)_BUILD      = build/$(1)$$(VARIANT)
+$(1)_RTL        = $$($(2)_RTL)
+$(1)_SDC        = $$($(2)_SDC)
+$(1)_SDCS       = $$($(2)_SDCS)
+$(1)_BOXES      = $$($(2)_BOXES)
+$(1)_MACRO_LIBS = $$($(2)_MACRO_LIBS)
+$(1)_MACRO_LEFS = $$($(2)_MACRO_LEFS)
+$(1)_BOX_BUILDS = $$($(2)_BOX_BUILDS)
+endef
+$(eval $(call eco_layout,ulc_symsat,ulc))
+$(eval $(call eco_layout,ulc_row_spare,ulc_row))
+$(eval $(call eco_layout,ulc_spare,ulc))
+
+# Scripts that every ECO stage sources besides its own
+ECO_SHARED_SCRIPTS = $(foreach level,$(LEVELS),$(filter-out $(foreach stage,$(STAGES),flow/$(level)/$(stage).tcl),$(wildcard flow/$(level)/*.tcl)))
+
+# ----------------------------------------------------------------------------
+# Release 1.1: patched copy of the sources
+# ----------------------------------------------------------------------------
+# The ECO's RTL, model and bench are a patched copy under its build folder.
 SYMSAT_SRC       = $(ulc_symsat_BUILD)/src
 SYMSAT_PATCHES   = $(sort $(wildcard eco/symsat-*.patch))
 SYMSAT_COPIED    = $(sort $(shell find rtl model tb tests/cases -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*'))
 SYMSAT_RTL       = $(addprefix $(SYMSAT_SRC)/,$(RTL))
 
-# ----------------------------------------------------------------------------
-# Patched copy
-# ----------------------------------------------------------------------------
 $(ulc_symsat_BUILD)/source.stamp: FORCE
 	$(call stamp,$(SYMSAT_COPIED) $(SYMSAT_PATCHES),symsat source)
 
@@ -30,99 +55,129 @@ $(SYMSAT_SRC)/applied: $(ulc_symsat_BUILD)/source.stamp
 .PHONY: symsat-source
 symsat-source: $(SYMSAT_SRC)/applied
 
-# ----------------------------------------------------------------------------
-# Synthesis of the patched RTL
-# ----------------------------------------------------------------------------
-# The reference of the equivalence check, not the layout's netlist
-$(ulc_symsat_BUILD)/synth.stamp: $(SYMSAT_SRC)/applied $(ulc_PARTITION_VIEWS) FORCE
-	$(call stamp,$(SYMSAT_RTL) $(SYNTH_SCRIPT) $(ulc_SDC) $(SLOW_LIBS) $(ulc_MACRO_LIBS),ulc $(LANES) $(DONT_USE) $(ulc_BOXES) $(SYNTH))
-
-$(ulc_symsat_BUILD)/synth.v: $(ulc_symsat_BUILD)/synth.stamp
-	@echo "synthesis: ulc with the ECO's RTL, log $(ulc_symsat_BUILD)/synth.log"
-	@SYNTH_TOP=ulc SYNTH_OUT=$(ulc_symsat_BUILD) THREADS=$(THREADS) \
-	SYNTH_RTL="$(SYMSAT_RTL)" SYNTH_DEFINES="ULC_LANES=$(LANES)" SYNTH_BLACKBOXES="$(ulc_BOXES)" \
-	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(ulc_MACRO_LIBS)" SYNTH_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef" \
-	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=$(ulc_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-	$(SYNTH) > $(ulc_symsat_BUILD)/synth.log 2>&1 || { tail -20 $(ulc_symsat_BUILD)/synth.log; exit 1; }
-	@grep -h "cells\|registers\|area" $(ulc_symsat_BUILD)/results.rpt | grep -v "^#"
-
-.PHONY: synth-ulc_symsat
-synth-ulc_symsat: $(ulc_symsat_BUILD)/synth.v
+# The synthesized patched RTL is the reference of the equivalence check, not
+# the layout's netlist.
+ulc_symsat_RTL = $(SYMSAT_RTL)
+$(eval $(call synth_rules,ulc_symsat))
+$(ulc_symsat_BUILD)/synth.stamp: $(SYMSAT_SRC)/applied $(ulc_PARTITION_VIEWS)
 
 # ----------------------------------------------------------------------------
-# ECO stage
+# Release 1.2: the partition's views under the top
 # ----------------------------------------------------------------------------
-# The stage reads the 1.0 top's final database as make rebuilds it.  The
-# finish and views are the 1.0 top's own scripts.
-SYMSAT_FLOW_ENV  = $(call FLOW_ENV,ulc) FLOW_OUT=$(ulc_symsat_BUILD)
-SYMSAT_SCRIPTS   = eco/symsat.tcl $(filter-out $(foreach stage,$(STAGES),flow/ulc/$(stage).tcl),$(wildcard flow/ulc/*.tcl)) \
-                   flow/ulc_row/session.tcl flow/ulc_row/padding.tcl
+ulc_spare_PARTITION       = $(ulc_row_spare_BUILD)/views/ulc_row
+ulc_spare_PARTITION_VIEWS = $(foreach suffix,.lef _slow.lib _typical.lib _fast.lib,$(ulc_spare_PARTITION)$(suffix))
+ulc_spare_MACRO_LIBS      = $(subst $(ulc_PARTITION),$(ulc_spare_PARTITION),$(ulc_MACRO_LIBS))
+ulc_spare_MACRO_LEFS      = $(subst $(ulc_PARTITION),$(ulc_spare_PARTITION),$(ulc_MACRO_LEFS))
+ulc_spare_BOX_BUILDS      = $(ulc_row_spare_BUILD)
 
-$(ulc_symsat_BUILD)/eco.stamp: $(ulc_BUILD)/final.odb FORCE
-	$(call stamp,$(ulc_BUILD)/final.odb $(SYMSAT_SCRIPTS) $(ulc_SDCS) $(PNR_HOOKS),symsat eco $(LANES) $(DONT_USE) $(PNR))
-
-$(ulc_symsat_BUILD)/eco.odb: $(ulc_symsat_BUILD)/eco.stamp
-	@echo "eco: ulc symmetric saturation, log $(ulc_symsat_BUILD)/eco.log"
-	@$(SYMSAT_FLOW_ENV) FLOW_INPUT=$(ulc_BUILD)/final.odb \
-	$(call PNR_RUN,$(ulc_symsat_BUILD)/eco.log,eco/symsat.tcl) > /dev/null \
-	    || { tail -20 $(ulc_symsat_BUILD)/eco.log; exit 1; }
-	@cat $(ulc_symsat_BUILD)/eco.rpt
-
-$(ulc_symsat_BUILD)/finish.stamp: $(ulc_symsat_BUILD)/eco.odb FORCE
-	$(call stamp,$(ulc_symsat_BUILD)/eco.odb flow/ulc/finish.tcl $(SYMSAT_SCRIPTS) $(ulc_SDCS) $(PNR_HOOKS),symsat finish $(LANES) $(PNR))
-
-$(ulc_symsat_BUILD)/final.odb: $(ulc_symsat_BUILD)/finish.stamp
-	@echo "finish: ulc with the ECO, log $(ulc_symsat_BUILD)/finish.log"
-	@$(SYMSAT_FLOW_ENV) FLOW_INPUT=$(ulc_symsat_BUILD)/eco.odb \
-	$(call PNR_RUN,$(ulc_symsat_BUILD)/finish.log,flow/ulc/finish.tcl) > /dev/null \
-	    || { tail -20 $(ulc_symsat_BUILD)/finish.log; exit 1; }
-	@cat $(ulc_symsat_BUILD)/finish.rpt
-
-$(ulc_symsat_BUILD)/views/ulc_slow.lib $(ulc_symsat_BUILD)/views/ulc_typical.lib $(ulc_symsat_BUILD)/views/ulc_fast.lib &: $(ulc_symsat_BUILD)/final.odb flow/ulc/views.tcl
-	@echo "timing views: ulc with the ECO, logs $(ulc_symsat_BUILD)/views_*.log"
-	@for corner in slow typical fast; do \
-	    $(SYMSAT_FLOW_ENV) FLOW_INPUT=$(ulc_symsat_BUILD)/final.odb FLOW_CORNER=$$corner \
-	    $(call PNR_RUN,$(ulc_symsat_BUILD)/views_$$corner.log,flow/ulc/views.tcl) > /dev/null \
-	        || { tail -20 $(ulc_symsat_BUILD)/views_$$corner.log; exit 1; }; \
-	    cat $(ulc_symsat_BUILD)/views_$$corner.rpt; done
-
-$(ulc_symsat_BUILD)/final.gds: $(ulc_symsat_BUILD)/final.odb scripts/merge_gds.py $(ulc_row_BUILD)/final.gds
-	@echo "gds: ulc with the ECO, log $(ulc_symsat_BUILD)/gds.log"
-	@$(PYTHON_EXE) scripts/merge_gds.py --def $(ulc_symsat_BUILD)/final.def --tech $(LAYER_TECH) \
-	    $(foreach lef,$(CELL_LEFS) $(ulc_MACRO_LEFS),--lef $(lef)) \
-	    $(foreach gds,$(KIT_GDS) $(ulc_row_BUILD)/final.gds,--gds $(gds)) \
-	    $(foreach macro,$(filter-out $(ulc_BOXES),$(basename $(notdir $(ulc_MACRO_LEFS)))) \
-	        $(basename $(notdir $(ulc_row_MACRO_LEFS))),--empty $(macro)) \
-	    --out $@ > $(ulc_symsat_BUILD)/gds.log 2>&1 \
-	    || { tail -20 $(ulc_symsat_BUILD)/gds.log; exit 1; }
-	@tail -1 $(ulc_symsat_BUILD)/gds.log
-	@ln -sf ../final.gds $(ulc_symsat_BUILD)/views/ulc.gds
-
-# The floorplan check of the final layout compares it with the 1.0 floorplan.
-$(ulc_symsat_BUILD)/floorplan.def: $(ulc_BUILD)/floorplan.def
-	@mkdir -p $(@D) && cp $< $@
-
-.PHONY: eco-ulc_symsat finish-ulc_symsat
-eco-ulc_symsat: $(ulc_symsat_BUILD)/eco.odb
-finish-ulc_symsat: $(ulc_symsat_BUILD)/final.odb $(ulc_symsat_BUILD)/views/ulc_slow.lib \
-                   $(ulc_symsat_BUILD)/final.gds $(ulc_symsat_BUILD)/floorplan.def $(ulc_symsat_BUILD)/synth.v
+$(ulc_spare_PARTITION).lef: $(ulc_row_spare_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
-# Own checks on the ECO's layout
+# ECO stages
 # ----------------------------------------------------------------------------
-# The top's own checks, with the ECO's build folder in place of the top's,
-# its sign-off run for the worst paths, the patched RTL for the four-state
-# simulation, and a check folder of their own.  Every check runs, and any
-# failure fails the target.
-SYMSAT_OWN_CHECKS = check-slvt-ulc scan-shift-ulc xcheck xcheck-netlist check-floorplan-final-ulc \
-                    rule-report-ulc flat-clock flat-timing worst-paths
-SYMSAT_CHECK_VARS = ulc_BUILD=$(ulc_symsat_BUILD) BUILD_CHECKS=build/checks_symsat$(VARIANT) \
+# Start database, the stage's script and its settings, by name
+ulc_symsat_START       = $(ulc_BUILD)/final.odb
+ulc_symsat_SCRIPT      = eco/symsat.tcl
+ulc_symsat_SETTINGS    =
+
+ulc_row_spare_START    = $(ulc_row_BUILD)/final.odb
+ulc_row_spare_SCRIPT   = eco/spares.tcl
+ulc_row_spare_SETTINGS = SPARE_LEVEL=ulc_row
+
+ulc_spare_START        = $(ulc_symsat_BUILD)/final.odb
+ulc_spare_SCRIPT       = eco/spares.tcl
+ulc_spare_SETTINGS     = SPARE_LEVEL=ulc
+
+# $(call eco_stage_rules,name)
+define eco_stage_rules
+$($(1)_BUILD)/eco.stamp: $($(1)_START) FORCE
+	$$(call stamp,$($(1)_START) $($(1)_SCRIPT) $(ECO_SHARED_SCRIPTS) $($(1)_SDCS) $(PNR_HOOKS),$(1) eco $($(1)_SETTINGS) $(LANES) $(DONT_USE) $(PNR))
+
+$($(1)_BUILD)/eco.odb: $($(1)_BUILD)/eco.stamp
+	@echo "eco: $(1), log $($(1)_BUILD)/eco.log"
+	@$(FLOW_ENV) $($(1)_SETTINGS) FLOW_INPUT=$($(1)_START) \
+	$(call PNR_RUN,$($(1)_BUILD)/eco.log,$($(1)_SCRIPT)) > /dev/null \
+	    || { tail -20 $($(1)_BUILD)/eco.log; exit 1; }
+	@cat $($(1)_BUILD)/eco.rpt
+
+# The floorplan check of the final layout compares it with the level's
+# floorplan.
+$($(1)_BUILD)/floorplan.def: $($($(1)_BASE)_BUILD)/floorplan.def
+	@mkdir -p $$(@D) && cp $$< $$@
+
+.PHONY: eco-$(1)
+eco-$(1): $($(1)_BUILD)/eco.odb
+finish-$(1): $($(1)_BUILD)/floorplan.def
+endef
+$(foreach name,$(ECO_LAYOUTS),$(eval $(call eco_stage_rules,$(name))))
+$(foreach name,$(ECO_LAYOUTS),$(eval $(call finish_rules,$(name))))
+
+# The 1.2 top times its partitions by the 1.2 partition's views.
+$(ulc_spare_BUILD)/eco.stamp: $(ulc_spare_PARTITION_VIEWS)
+finish-ulc_symsat: $(ulc_symsat_BUILD)/synth.v
+
+# ----------------------------------------------------------------------------
+# Spare map
+# ----------------------------------------------------------------------------
+# Every spare cell of a routed 1.2 layout with its cluster, place and nearest
+# unit.  Every register must have a cluster within the limit of the
+# Specification, section 12.2, and the spares must make up 1 to 2 % of the
+# level's cells.
+SPARE_REACH_ulc_row = 16
+SPARE_REACH_ulc     = 28
+
+SPARE_MAP = $(PYTHON) scripts/spare_map.py $(foreach lef,$(CELL_LEFS) $($(1)_MACRO_LEFS),--lef $(lef))
+
+.PHONY: spare-map-ulc_row spare-map-ulc spare-map-bad
+spare-map-ulc_row spare-map-ulc: spare-map-%:
+	$(call SPARE_MAP,$*_spare) --level $* --def $($*_spare_BUILD)/final.def --max-distance $(SPARE_REACH_$*) \
+	    --min-share 1 --max-share 2 --report $($*_spare_BUILD)/spare_map.rpt
+
+# Each fault of the bad case, a DEF without spares, an unreadable one and a
+# missing one
+SPARE_BAD = $(call SPARE_MAP,ulc_row) --max-distance 60 --max-share 10
+
+spare-map-bad:
+	@$(call expect_failure,spare map faults,$(SPARE_BAD) --def tests/cases/spare_bad.def,cluster 02 lacks xor2)
+	@$(call expect_miss,spare map faults,um from the nearest cluster centre (cluster 02), over 60 um)
+	@$(call expect_miss,spare map faults,spare input spare_c02_nand2 B is on net _n5_)
+	@$(call expect_miss,spare map faults,spare input spare_c02_buf A is unconnected)
+	@$(call expect_miss,spare map faults,spare output spare_c02_inv Y shares net _n7_)
+	@$(call expect_miss,spare map faults,spare ratio 210.00 % is over 10 %)
+	@$(call expect_failure,spare map without spares,$(SPARE_BAD) --def tests/cases/spare_none.def,no spare cell)
+	@$(call expect_failure,spare map unreadable DEF,$(SPARE_BAD) --def tests/cases/spare_unparsed.def,cannot read COMPONENTS line)
+	@$(call expect_failure,spare map missing DEF,$(SPARE_BAD) --def tests/cases/missing.def,no file)
+
+# ----------------------------------------------------------------------------
+# Own checks on an ECO's layouts
+# ----------------------------------------------------------------------------
+# The own checks of the layouts, with the ECO's layouts in place of the
+# levels', its sign-off runs for the worst paths, the release's RTL for the
+# four-state simulation, and a check folder of their own.  Every check runs,
+# and any failure fails the target.
+LAYOUT_CHECKS = check-slvt-ulc scan-shift-ulc xcheck xcheck-netlist check-floorplan-final-ulc \
+                rule-report-ulc flat-clock flat-timing worst-paths
+
+SYMSAT_OWN_CHECKS = $(LAYOUT_CHECKS)
+SYMSAT_CHECK_VARS = CHECKED_ulc=ulc_symsat BUILD_CHECKS=build/checks_symsat$(VARIANT) \
                     SIGNOFF_RUN_ulc=build/signoff/ulc_symsat RTL="$(SYMSAT_RTL)"
 
-.PHONY: own-checks-symsat
+SPARE_OWN_CHECKS  = check-slvt-ulc_row scan-shift-ulc_row check-floorplan-final-ulc_row rule-report-ulc_row \
+                    $(LAYOUT_CHECKS) spare-map-ulc_row spare-map-ulc
+SPARE_CHECK_VARS  = CHECKED_ulc=ulc_spare CHECKED_ulc_row=ulc_row_spare BUILD_CHECKS=build/checks_spare$(VARIANT) \
+                    SIGNOFF_RUN_ulc=build/signoff/ulc_spare SIGNOFF_RUN_ulc_row=build/signoff/ulc_row_spare \
+                    RTL="$(SYMSAT_RTL)"
+
+# $(call release_checks,label,checks,variables)
+release_checks = failed=""; for check in $(2); do \
+                     echo "== $$check ($(1))"; \
+                     $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check $(3) || failed="$$failed $$check"; done; \
+                 if [ -n "$$failed" ]; then echo "own-checks-$(1): failed:$$failed"; exit 1; fi; \
+                 echo "own-checks-$(1): all passed"
+
+.PHONY: own-checks-symsat own-checks-spare
 own-checks-symsat: $(SYMSAT_SRC)/applied
-	@failed=""; for check in $(SYMSAT_OWN_CHECKS); do \
-	    echo "== $$check (ECO)"; \
-	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check $(SYMSAT_CHECK_VARS) || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "own-checks-symsat: failed:$$failed"; exit 1; fi; \
-	echo "own-checks-symsat: all passed"
+	@$(call release_checks,symsat,$(SYMSAT_OWN_CHECKS),$(SYMSAT_CHECK_VARS))
+
+own-checks-spare: $(SYMSAT_SRC)/applied
+	@$(call release_checks,spare,$(SPARE_OWN_CHECKS),$(SPARE_CHECK_VARS))

@@ -279,8 +279,8 @@ set antenna_violations [check_antennas -report_file $out/eco_antennas.rpt]
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
-# Repair runs only on a miss: setup below zero at either corner, or hold
-# below the margin kept for timing across the hierarchy.
+# No repair is scripted: setup below zero at either corner, or hold below
+# the margin kept for timing across the hierarchy, stops the stage.
 write_db $out/eco_routed.odb
 extract_parasitics -ext_model_file $::env(FLOW_RCX) -for_timing
 set lead [partition_lead $report "after the ECO"]

@@ -18,6 +18,9 @@ TARGETS = {
     "top_layer": "M6",
 }
 
+# Spare flip-flops, which stay out of the chains
+SPARE_FLOP = re.compile(r"^spare_c\d+_dff(_\d+)?$")
+
 # Targets of the top level
 TOP_TARGETS = {
     "aspect": (1.99, 2.01),  # die width over height
@@ -58,6 +61,7 @@ class CheckError(Exception):
 # ----------------------------------------------------------------------------
 # Readers
 # ----------------------------------------------------------------------------
+
 def read_config(path):
     """The flow's settings: 'set name value' lines of a Tcl file."""
     settings = {}
@@ -433,7 +437,11 @@ def check_chains(design, settings, misses, notes):
         misses.append(f"the flow stitches {chains} chains, not {TARGETS['scan_chains']}")
     components = design["components"]
     scan = {n for n, c in components.items() if c["master"].startswith("SDFH")}
-    plain = [n for n, c in components.items() if re.match(r"^DFF[HL]Q", c["master"])]
+    # Spare flip-flops stay out of the chains until an ECO uses them
+    spares = [n for n, c in components.items() if re.match(r"^DFF[HL]Q", c["master"]) and SPARE_FLOP.match(n)]
+    plain = [n for n, c in components.items() if re.match(r"^DFF[HL]Q", c["master"]) and not SPARE_FLOP.match(n)]
+    if spares:
+        notes.append(f"{len(spares)} spare flip-flops, in no chain")
     for name in plain[:5]:
         misses.append(f"flip-flop {name} ({components[name]['master']}) was not swapped for a scan flip-flop")
 

@@ -6,12 +6,15 @@ HANDOFF_DIR        = build/handoff$(VARIANT)
 HANDOFF_MODES      = func shift
 HANDOFF_LEVELS     = ulc_row ulc
 
-# Release 1.1: the partition's 1.0 layout and the top with its ECO
-HANDOFF_RELEASE        = 1.1
-HANDOFF_BUILD_ulc_row  = $(ulc_row_BUILD)
-HANDOFF_BUILD_ulc      = $(ulc_symsat_BUILD)
-HANDOFF_SOURCE_ulc_row = release 1.0 layout, unchanged
-HANDOFF_SOURCE_ulc     = release 1.0 layout with the symmetric saturation ECO
+# Release 1.2: both levels with their spare cells, the partition's on its
+# 1.0 layout and the top's on its 1.1 layout
+HANDOFF_RELEASE        = 1.2
+HANDOFF_NAME_ulc_row   = ulc_row_spare
+HANDOFF_NAME_ulc       = ulc_spare
+HANDOFF_BUILD_ulc_row  = $($(HANDOFF_NAME_ulc_row)_BUILD)
+HANDOFF_BUILD_ulc      = $($(HANDOFF_NAME_ulc)_BUILD)
+HANDOFF_SOURCE_ulc_row = release 1.0 layout with the spare-cell ECO
+HANDOFF_SOURCE_ulc     = release 1.1 layout with the spare-cell ECO
 CHECK_HANDOFF_SDC  = python3 scripts/check_handoff_sdc.py
 
 # Clocks that every mode's constraints create, and the test ports' values
@@ -44,7 +47,7 @@ handoff_written  = $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $($(1)_HAND
 handoff_files    = $(addprefix $(1)/,$(call handoff_copies,$(1)) $(call handoff_written,$(1)) $(1)_scan_chains.txt)
 
 # The partition's timing views feed the top's session at both corners
-handoff_libs     = $($(1)_MACRO_LIBS) $(subst _slow.lib,_fast.lib,$(filter %_slow.lib,$($(1)_MACRO_LIBS)))
+handoff_libs     = $($(HANDOFF_NAME_$(1))_MACRO_LIBS) $(subst _slow.lib,_fast.lib,$(filter %_slow.lib,$($(HANDOFF_NAME_$(1))_MACRO_LIBS)))
 
 # The chain tracer reads the partition as a netlist, not as a timing view
 handoff_netlists  = $(foreach level,$($(1)_HANDOFF_NETLISTS),$(HANDOFF_DIR)/$(level)/$(level).v)
@@ -80,7 +83,7 @@ $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_written,$(1))) &: $(HANDOFF_DIR)
 	@for setting in $(foreach mode,$(HANDOFF_MODES),$(mode):$(HANDOFF_CASE_$(mode))); do \
 	    mode=$$$${setting%:*}; value=$$$${setting#*:}; \
 	    for step in write verify; do \
-	        $(FLOW_ENV) FLOW_INPUT=$(HANDOFF_BUILD_$(1))/final.odb HANDOFF_SPEF=$(HANDOFF_BUILD_$(1))/views/$(1).spef \
+	        $(call FLOW_ENV,$(HANDOFF_NAME_$(1))) FLOW_INPUT=$(HANDOFF_BUILD_$(1))/final.odb HANDOFF_SPEF=$(HANDOFF_BUILD_$(1))/views/$(1).spef \
 	        HANDOFF_LEF=$(HANDOFF_BUILD_$(1))/views/$(1).lef HANDOFF_SDC=constraints/$(1)_$$$$mode.sdc \
 	        HANDOFF_MODE=$$$$mode HANDOFF_STEP=$$$$step HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
 	        HANDOFF_REPORT=$(HANDOFF_DIR)/$(1)/logs/$$$${mode}_$$$$step.rpt \

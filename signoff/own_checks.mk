@@ -8,12 +8,17 @@ PYTHON        ?= python3
 BUILD_CHECKS  = build/checks$(VARIANT)
 check_dir     = $(BUILD_CHECKS)/$(1)
 
+# Layout that a level's checks read: the level's own, or a release's ECO of
+# it, named by CHECKED_<level> on the command line
+checked_name  = $(or $(CHECKED_$(1)),$(1))
+checked_build = $($(call checked_name,$(1))_BUILD)
+
 # Layout tool in the checks' own thread count
 check_pnr     = $(let THREADS,$(CHECK_THREADS),$(call PNR_RUN,$(1),$(2)))
 
 # Latest layout database and DEF of a level
-latest_database = $(firstword $(wildcard $(addprefix $($(1)_BUILD)/,final.odb place.odb)))
-latest_layout   = $(firstword $(wildcard $(addprefix $($(1)_BUILD)/,final.def place.def synth.v)))
+latest_database = $(firstword $(wildcard $(addprefix $(call checked_build,$(1))/,final.odb place.odb)))
+latest_layout   = $(firstword $(wildcard $(addprefix $(call checked_build,$(1))/,final.def place.def synth.v)))
 
 # Netlist of a layout database: $(call write_netlist,database,netlist)
 write_netlist = mkdir -p $(dir $(2)) && NETLIST_DATABASE=$(1) NETLIST_OUTPUT=$(2) \
@@ -54,7 +59,7 @@ KIT_MODELS    = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_
 CHECK_LIBS    = $(foreach lib,$(SLOW_LIBS) $($(1)_CHECK_LIBS),--lib $(lib))
 
 # Netlists of a level and of the partitions below it, from their latest databases
-level_netlists = $(foreach level,$($(1)_NETLISTS),$(call write_netlist,$(or $(call latest_database,$(level)),$($(level)_BUILD)/final.odb),$(call check_dir,$(1))/netlists/$(level).v);)
+level_netlists = $(foreach level,$($(1)_NETLISTS),$(call write_netlist,$(or $(call latest_database,$(level)),$(call checked_build,$(level))/final.odb),$(call check_dir,$(1))/netlists/$(level).v);)
 netlist_files  = $(foreach level,$($(1)_NETLISTS),$(call check_dir,$(1))/netlists/$(level).v)
 
 # ----------------------------------------------------------------------------
@@ -86,7 +91,7 @@ equiv-bad: $(ulc_row_BUILD)/place.odb
 $(foreach level,$(LEVELS),check-slvt-$(level)): check-slvt-%:
 	@mkdir -p $(call check_dir,$*)
 	$(PYTHON) scripts/check_slvt.py --report $(call check_dir,$*)/slvt.rpt \
-	    $(or $(call latest_layout,$*),$($*_BUILD)/final.def)
+	    $(or $(call latest_layout,$*),$(call checked_build,$*)/final.def)
 
 # Over the limit, unreadable and missing inputs must each fail.
 check-slvt-bad:
@@ -222,7 +227,7 @@ floorplan_check_ulc     = $(CHECK_TOP_FLOORPLAN)
 .PHONY: $(foreach level,$(LEVELS),check-floorplan-final-$(level)) check-floorplan-final-bad
 $(foreach level,$(LEVELS),check-floorplan-final-$(level)): check-floorplan-final-%:
 	@mkdir -p $(call check_dir,$*)
-	$(floorplan_check_$*) --routed --floorplan $($*_BUILD)/floorplan.def --placed $($*_BUILD)/final.def \
+	$(floorplan_check_$*) --routed --floorplan $(call checked_build,$*)/floorplan.def --placed $(call checked_build,$*)/final.def \
 	    --report $(call check_dir,$*)/floorplan_final.rpt
 
 # Routing faults and an unrouted layout at each level, and a missing DEF.
@@ -245,14 +250,14 @@ check-floorplan-final-bad: $(ulc_PARTITION).lef
 # ----------------------------------------------------------------------------
 # Manufacturability rule report
 # ----------------------------------------------------------------------------
-RULE_REPORT = $(PYTHON) scripts/rule_report.py $(foreach lef,$(CELL_LEFS) $($(1)_MACRO_LEFS),--lef $(lef)) \
+RULE_REPORT = $(PYTHON) scripts/rule_report.py $(foreach lef,$(CELL_LEFS) $($(call checked_name,$(1))_MACRO_LEFS),--lef $(lef)) \
               $(call CHECK_LIBS,$(1)) $(foreach clock,$($(1)_CLOCKS),--clock $(clock)) \
               $(foreach box,$($(1)_BOXES),--block $(box)) --level $($(1)_LEVEL)
 
 .PHONY: $(foreach level,$(LEVELS),rule-report-$(level)) rule-report-bad
 $(foreach level,$(LEVELS),rule-report-$(level)): rule-report-%:
 	@mkdir -p $(call check_dir,$*)
-	$(call RULE_REPORT,$*) --def $($*_BUILD)/final.def --report $(call check_dir,$*)/rule_report.rpt
+	$(call RULE_REPORT,$*) --def $(call checked_build,$*)/final.def --report $(call check_dir,$*)/rule_report.rpt
 
 # One miss of each rule, counts with nothing to count, an unreadable DEF and
 # a missing one
@@ -285,7 +290,7 @@ ifeq ($(FLAT_STAGE),place)
 FLAT_NETLISTS = $(FLAT_DIR)/ulc.v $(FLAT_DIR)/ulc_row.v
 flat_spef     = $(FLAT_DIR)/$(1).spef
 else
-flat_final    = $(firstword $(wildcard $(addprefix $($(1)_BUILD)/,views/$(1).$(2) final.$(2))) $($(1)_BUILD)/views/$(1).$(2))
+flat_final    = $(firstword $(wildcard $(addprefix $(call checked_build,$(1))/,views/$(1).$(2) final.$(2))) $(call checked_build,$(1))/views/$(1).$(2))
 FLAT_NETLISTS = $(call flat_final,ulc,v) $(call flat_final,ulc_row,v)
 flat_spef     = $(call flat_final,$(1),spef)
 endif
@@ -374,7 +379,7 @@ worst-paths-bad:
 # out of date, so they are not run from here; those of the final layouts
 # read what is built.
 OWN_CHECKS_BAD = equiv-bad check-slvt-bad scan-shift-bad xcheck-bad monitors-bad check-floorplan-final-bad \
-                 rule-report-bad flat-bad worst-paths-bad
+                 rule-report-bad flat-bad worst-paths-bad spare-map-bad
 OWN_CHECKS     = bench-monitors equiv-ulc_row $(foreach level,$(LEVELS),check-slvt-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) xcheck xcheck-netlist \
                  $(foreach level,$(LEVELS),check-floorplan-final-$(level)) \
