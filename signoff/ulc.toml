@@ -12,3 +12,12 @@ design_file = "design.json"
 synth = "build/ulc/synth.v"
 def   = "build/ulc/final.def"
 gds   = "build/ulc/final.gds"
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "ulc_row"
+lef  = "build/ulc_row/views/ulc_row.lef"
+gds  = "build/ulc_row/final.gds"
+lib  = { slow = "build/ulc_row/views/ulc_row_slow.lib", typical = "build/ulc_row/views/ulc_row_typical.lib", fast = "build/ulc_row/views/ulc_row_fast.lib" }

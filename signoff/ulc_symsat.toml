@@ -12,6 +12,15 @@ def   = "build/ulc_symsat/final.def"
 gds   = "build/ulc_symsat/final.gds"
 
 # ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "ulc_row"
+lef  = "build/ulc_row/views/ulc_row.lef"
+gds  = "build/ulc_row/final.gds"
+lib  = { slow = "build/ulc_row/views/ulc_row_slow.lib", typical = "build/ulc_row/views/ulc_row_typical.lib", fast = "build/ulc_row/views/ulc_row_fast.lib" }
+
+# ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 [frozen]

@@ -1,5 +1,5 @@
 # ============================================================================
-# ulc_top.toml : sign-off settings of the top, shared by both releases
+# ulc_top.toml : sign-off settings of the top, every release
 # ============================================================================
 patience = 4
 
@@ -37,11 +37,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name  = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
-[[macro]]
-name = "ulc_row"
-lef  = "build/ulc_row/views/ulc_row.lef"
-gds  = "build/ulc_row/final.gds"
-lib  = { slow = "build/ulc_row/views/ulc_row_slow.lib", typical = "build/ulc_row/views/ulc_row_typical.lib", fast = "build/ulc_row/views/ulc_row_fast.lib" }
+# The partition's macro follows the release, in each configuration.
 
 # ----------------------------------------------------------------------------
 # Structure
