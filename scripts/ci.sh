@@ -57,6 +57,12 @@ step eco-model      python3 -m pytest -q -p no:cacheprovider build/ulc_symsat/sr
 step signoff-eco    signoff_partial run signoff/ulc_symsat.toml --only lock,design,bench --out "$LOGS/signoff_ulc_symsat"
 
 # ----------------------------------------------------------------------------
+# Release 1.2: the spare cells' configurations
+# ----------------------------------------------------------------------------
+step signoff-spare-row signoff_partial run signoff/ulc_row_spare.toml --only lock,design --out "$LOGS/signoff_ulc_row_spare"
+step signoff-spare-top signoff_partial run signoff/ulc_spare.toml --only lock,design --out "$LOGS/signoff_ulc_spare"
+
+# ----------------------------------------------------------------------------
 # Partition flow through placement, and its checks
 # ----------------------------------------------------------------------------
 step place-row      make place-ulc_row THREADS="$THREADS"
