@@ -17,8 +17,10 @@ produced it. Runs S08 and S09 are the make signoff runs of the partition and
 the top at the release 1.0 commit d731e9d, and S10 and S11 their release
 runs, all recorded in the run table. Release 1.1 changes the layer samples'
 saturation by an ECO on the routed 1.0 top (section 1.4); its runs are S12
-to S16. Figures of the top's timing given for release 1.0 below hold for
-1.1 except where section 1.4 says otherwise.
+to S16. Release 1.2 adds spare cells to both levels by ECOs on the 1.0
+partition and the 1.1 top (section 1.5); its runs are S17 to S20. Figures
+of the top's timing given for release 1.0 below hold for 1.1 and 1.2
+except where sections 1.4 and 1.5 say otherwise.
 
 
 Hand-off views
@@ -30,7 +32,7 @@ Building the views
 ``make handoff`` builds both levels to GDS where needed and collects their
 views under build/handoff/, one folder a level (build/handoff/ulc_row/ and
 build/handoff/ulc/). Each step redoes only when the content of its inputs
-changes. The views of release 1.1 come from the checkout of S12 to S16, and
+changes. The views of release 1.2 come from the checkout of S17 to S20, and
 build/handoff/manifest.txt gives the commit they were made from and the
 layout of each level, with the size and SHA-256 of every file.
 
@@ -136,6 +138,59 @@ tree and reserved tracks of sections 2 to 5 are those of release 1.0. Its
 next to the south edge. The top's worst setup slack at SS is on the new
 path into lay_data bit 0 (S14, +23.5 ps in the top's sign-off, +7.9 ps in
 flat timing), against +42.0 ps at samp_sos in release 1.0 (S09).
+
+Release 1.2
+-----------
+
+Release 1.2 adds clusters of spare cells to both levels, so that a later
+fix can be made in metal alone (Specification, section 12). It changes no
+function, port or timing target. ``make handoff`` takes the partition's
+views from build/ulc_row_spare/ and the top's from build/ulc_spare/, and
+the manifest names the source of each level. The table below lists how the
+views compare with release 1.1.
+
+====================  ====================================================
+View                  Release 1.2 against 1.1
+====================  ====================================================
+GDS                   390 spare cells in each partition and 230 in the
+                      top, their tie wires and the fill around them
+LEF abstract          equal, byte for byte, at both levels
+Liberty, SS/TT/FF     written again from the new extraction; the
+                      partition's area is 4,539.506 um2 (4,493.448 in
+                      1.0)
+Netlist               the spare cells and one tie net a cluster added;
+                      no existing net gains or loses a pin
+SPEF                  the tie nets added; no existing net rerouted
+SDC, both modes       the same delays; the top's reg_clk ports refer to
+                      u_reg_port.wdata_q[5] in place of reg_rdata[22],
+                      the register nearest the mean reg_clk arrival
+Reserved tracks       equal, byte for byte
+Scan chains           equal, byte for byte; the spare flip-flops are in
+                      no chain
+====================  ====================================================
+
+Every spare is listed in the spare map of its level, which make writes
+from the routed database as build/ulc_row_spare/spare_map.rpt and
+build/ulc_spare/spare_map.rpt (``make spare-map-ulc_row``, ``make
+spare-map-ulc``). The map gives each spare's cell, cluster, place and
+nearest unit, and for each spare flip-flop the leaf clock net and driver of
+its nearest register. A spare's inputs sit on its cluster's tie net
+(spare_cNN_tie_low) and its outputs are open. The clusters, by level, are
+summarized below (S17 and S18).
+
+=========  ========  ===========  ============  ==============================
+Level      Clusters  Spare cells  Share         Farthest register from a
+                                                cluster
+=========  ========  ===========  ============  ==============================
+ulc_row    39        390          1.42 %        12.6 um (limit 16 um)
+ulc        23        230          1.36 %        20.4 um (limit 28 um)
+=========  ========  ===========  ============  ==============================
+
+A fix that uses spares cuts the tie wire at the pins it needs and wires
+them in metal. A spare flip-flop must also be taken off its tie at CLK and
+joined to the leaf net that the map names, whose clock gate and load the
+fix must check. No base layer changes, and the spare flip-flops stay out
+of the scan chains.
 
 
 Outline, pins and layers
@@ -401,7 +456,8 @@ Chains         Clock     Flip-flops                          Length  Inverted
 =============  ========  ==================================  ======  ========
 
 A full load takes 946 shift cycles. The ten flip-flops of the five reset
-synchronizers are on no chain.
+synchronizers are on no chain, and nor are the spare flip-flops of release
+1.2 (39 in each partition and 23 in the top), whose D and CLK are tied low.
 
 
 Known limits

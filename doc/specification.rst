@@ -1142,7 +1142,8 @@ not have. These are two stages each of u_core_reset and u_core_port_reset
 flip-flops in all, all in the top, which stay plain flip-flops with an
 asynchronous clear (DFFASRHQNx1). Every
 other flip-flop is scanned, including the ordinary synchronizers
-(``ulc_sync``) and the clk copy of reg_rst_n. No chain ends on the first
+(``ulc_sync``) and the clk copy of reg_rst_n. The spare flip-flops of
+release 1.2 (section 12.1) are in no chain. No chain ends on the first
 stage of a synchronizer. A shift simulation flushes every chain.
 
 Every clock gate is the kit's ICG behind ``ulc_clock_gate``. Its test
@@ -1222,3 +1223,96 @@ clk skew, flat, SS                     23.5 ps              100 ps              
 psum_* setup slack at the top, SS      71.4 ps              0 ps                  6.5      S09
 IR drop shares                         0.5% + 1.5%          2%                    7.2
 =====================================  ===================  ====================  =======  ========
+
+
+Spare cells
+===========
+
+Cluster
+-------
+
+From release 1.2 both levels carry spare cells, so that a later fix can be
+made in metal alone. They stand in clusters of ten cells, listed below. The
+mix covers the fixes that this block is likely to need: a changed compare,
+select or saturation, a register bit, or one more pipeline register.
+
+=====  ======================  ===========  ================================================
+Kind   Cell                    Signal pins  Use
+=====  ======================  ===========  ================================================
+tie    TIELOx1_ASAP7_75t_SL    1            holds every input of the cluster low
+nand2  NAND2x1_ASAP7_75t_SL    3            compare terms, gating
+nor2   NOR2x1_ASAP7_75t_SL     3            compare terms, zero detect
+inv    INVx1_ASAP7_75t_SL      2            polarity, with aoi22 a multiplexer
+buf    BUFx2_ASAP7_75t_SL      2            load split, hold delay
+aoi21  AOI21x1_ASAP7_75t_SL    4            saturation and carry terms
+oai21  OAI21x1_ASAP7_75t_SL    4            saturation and carry terms
+aoi22  AOI22x1_ASAP7_75t_SL    5            two-way select
+xor2   XOR2x1_ASAP7_75t_SL     3            equality, sign and parity terms
+dff    DFFHQNx1_ASAP7_75t_SL   3            register bit or pipeline stage
+=====  ======================  ===========  ================================================
+
+The spares are SLVT, because a metal-only fix cannot change a cell's
+threshold later and the release 1.1 fix already needed SLVT gates to meet
+setup. Every spare input is wired to the cluster's tie cell and every spare
+output is left open, so a spare draws only leakage. An ECO cuts the tie
+wire at the pins that it uses. AOI22x1 has five signal pins and is padded
+like every listed cell (section 8.1).
+
+The spare flip-flop has its D and CLK pins tied low. It is not part of the
+clock tree and is in no scan chain, because a scan flip-flop would have to
+join a chain at layout time. An ECO that uses it cuts the tie at CLK and
+wires CLK to the nearest leaf net of the right clock branch, which the spare
+map names (section 12.3). That leaf can be behind a clock gate, so the ECO
+must check that the register's enable matches the gate, and then check the
+leaf buffer's slew and the skew of the new sink. A register added this way
+is outside the scan chains, and the test coverage drops by its faults.
+
+Count and places
+----------------
+
+The clusters follow the registers of each level. The registers are grouped
+by squares of a fixed pitch, and every square that holds enough registers
+gets a cluster at their centroid. Units where late fixes land use a finer
+pitch: in the top the gain and layer output (u_gain), the register port
+(u_reg_port, u_reg_file) and the sequencer (u_sequencer), and in the
+partition the expansion unit (u_expansion) and the lane control
+(u_sequencer). Any register left farther than the reach from every centroid
+then gets a cluster at its own place. Each spare is placed on fill within
+12 um of its centroid, where no signal wire of M1 or M2 passes over it and
+no listed cell needs the site as padding, so that the tie wires are routed
+without moving any other cell or wire.
+
+The reach sets the longest wire from a spare to the logic that it joins.
+At 13 um in the partition and 24 um in the top, that wire adds at most
+about 3 and 5 fF, a load that the x1 cells drive with a few picoseconds of
+delay. The settings and their results are listed below. The distance is
+measured from every register to the nearest cluster's centre in the spare
+maps of S17 and S18, and the limit in the last column allows for the spread
+of a cluster's cells around its centroid.
+
+=====================================  ================  ================
+Item                                   ulc_row           ulc
+=====================================  ================  ================
+pitch, finer pitch                     20 um, 14 um      30 um, 20 um
+registers for a square, finer squares  16, 4             16, 4
+reach from a centroid                  13 um             24 um
+clusters on the grid, for reach        35, 4             22, 1
+spare cells                            390               230
+share of the level's cells             1.42 %            1.36 %
+farthest register from a cluster       12.6 um           20.4 um
+limit                                  16 um             28 um
+=====================================  ================  ================
+
+The share lies within the usual 1 to 2 % at both levels. The spares are not
+counted in the placed instances of section 2.1. The block holds 4 x 390 +
+230 = 1,790 spare cells.
+
+Spare map
+---------
+
+make writes a spare map of each routed 1.2 layout, which lists every spare
+with its cell, cluster, place and nearest unit, and for each spare
+flip-flop the leaf clock net and driver of its nearest register. The map
+fails if a cluster lacks a kind, a spare input is off its tie net, a spare
+output drives a net, a register lies beyond the limit above, or the share
+falls outside 1 to 2 %.
