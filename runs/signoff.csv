@@ -29,6 +29,36 @@ ulc_row,setup_slack_ns,0.027871
 ulc_row,synth_cells,23727
 ulc_row,timed_endpoints,15678
 ulc_row,wire_length_um,153696
+ulc_row_spare,bench_latency_cycles,12
+ulc_row_spare,bench_msubcarriers_per_s,76.92
+ulc_row_spare,cell_area_um2,4127.44
+ulc_row_spare,core_area_um2,8005.5
+ulc_row_spare,die_area_um2,8401.96
+ulc_row_spare,excepted_endpoints,0
+ulc_row_spare,exceptions,4
+ulc_row_spare,hold_slack_ns,0.013318
+ulc_row_spare,period_ns,1
+ulc_row_spare,power_mw,45.9514
+ulc_row_spare,setup_slack_ns,0.027729
+ulc_row_spare,synth_cells,23727
+ulc_row_spare,timed_endpoints,15678
+ulc_row_spare,wire_length_um,154040
+ulc_spare,bench_latency_cycles,12
+ulc_spare,bench_msubcarriers_per_s,76.92
+ulc_spare,cell_area_um2,2242.49
+ulc_spare,core_area_um2,56407.7
+ulc_spare,die_area_um2,56407.7
+ulc_spare,die_aspect,2
+ulc_spare,excepted_endpoints,1164
+ulc_spare,exceptions,24
+ulc_spare,hold_slack_ns,0.008328
+ulc_spare,max_delays_ns,1
+ulc_spare,period_ns,1
+ulc_spare,power_mw,209.887
+ulc_spare,setup_slack_ns,0.023533
+ulc_spare,synth_cells,10369
+ulc_spare,timed_endpoints,12454
+ulc_spare,wire_length_um,323631
 ulc_symsat,bench_latency_cycles,12
 ulc_symsat,bench_msubcarriers_per_s,76.92
 ulc_symsat,cell_area_um2,2215.33

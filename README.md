@@ -15,6 +15,16 @@ small to show at this scale. runs/ulc_row.png shows the partition.
 
 ## Status
 
+Release 1.2 is made from this commit. It adds clusters of spare cells to
+both levels (Specification, section 12), 390 in each partition and 230 in
+the top, by scripted ECO stages on the routed 1.0 partition and the routed
+1.1 top; no start cell moved and no start net was rerouted. A rehearsal in
+the working build gave SIGNOFF PASS for signoff/ulc_row_spare.toml and
+signoff/ulc_spare.toml and wrote their rows of runs/signoff.csv, and every
+own check passed on the 1.2 layouts. The release runs from a clean
+checkout, and the README's figures for 1.2, follow in the commits after
+this one. Until then the figures below are those of release 1.1.
+
 Release 1.1 is commit e623de9. It makes both halves of every layer sample
 saturate to [-32767, 32767] (Specification, section 1.4), by an ECO on the
 routed 1.0 top: 18 gates beside the layer registers, no cell moved, the
