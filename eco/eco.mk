@@ -149,6 +149,38 @@ spare-map-bad:
 	@$(call expect_failure,spare map missing DEF,$(SPARE_BAD) --def tests/cases/missing.def,no file)
 
 # ----------------------------------------------------------------------------
+# DRC on the spare clusters
+# ----------------------------------------------------------------------------
+# The sign-off command's DRC reads sampled windows, so every cluster is also
+# cut from the ECO's GDS and from the start's at the same place and run
+# through the installed deck.  A new marker of a rule that the start clips
+# keep clean is a miss, unless the spare's master shows it by itself or it
+# is waived with its reason in eco/spare_clips_waivers.txt.
+SPARE_CLIPS = $(PYTHON_EXE) scripts/spare_clips.py --deck $(PLATFORM_DIR)/drc/asap7.lydrc --workers 4
+
+.PHONY: spare-clips-ulc_row spare-clips-ulc spare-clips-bad
+spare-clips-ulc_row spare-clips-ulc: spare-clips-%:
+	$(SPARE_CLIPS) --level $* --def $($*_spare_BUILD)/final.def --eco-gds $($*_spare_BUILD)/final.gds \
+	    --start-gds $($*_spare_START:.odb=.gds) --work $($*_spare_BUILD)/spare_clips \
+	    --waivers eco/spare_clips_waivers.txt --report $($*_spare_BUILD)/spare_clips.rpt
+
+# A new M2 spacing fault, a DEF without spares, a missing GDS, a DRC run that
+# fails, one that writes no report and an unreadable waiver file
+SPARE_CLIPS_CASE = $(BUILD_CHECKS)/spare_clips_bad
+SPARE_CLIPS_BAD  = $(SPARE_CLIPS) --level spare_clips_bad --work $(SPARE_CLIPS_CASE)/clips \
+                   --start-gds $(SPARE_CLIPS_CASE)/spare_clips_bad_start.gds
+SPARE_CLIPS_ECO  = --def tests/cases/spare_clips_bad.def --eco-gds $(SPARE_CLIPS_CASE)/spare_clips_bad_eco.gds
+
+spare-clips-bad:
+	@$(PYTHON_EXE) tests/cases/spare_clips_bad.py $(SPARE_CLIPS_CASE)
+	@$(call expect_failure,spare clips new marker,$(SPARE_CLIPS_BAD) $(SPARE_CLIPS_ECO),new M2.S.1 marker in cluster 00)
+	@$(call expect_failure,spare clips without spares,$(SPARE_CLIPS_BAD) $(SPARE_CLIPS_ECO) --def tests/cases/spare_none.def,no spare cell)
+	@$(call expect_failure,spare clips missing GDS,$(SPARE_CLIPS_BAD) $(SPARE_CLIPS_ECO) --eco-gds tests/cases/missing.gds,no file)
+	@$(call expect_failure,spare clips failed DRC run,$(SPARE_CLIPS_BAD) $(SPARE_CLIPS_ECO) --klayout false,DRC run failed)
+	@$(call expect_failure,spare clips DRC run without report,$(SPARE_CLIPS_BAD) $(SPARE_CLIPS_ECO) --klayout true,wrote no report)
+	@$(call expect_failure,spare clips unreadable waivers,$(SPARE_CLIPS_BAD) $(SPARE_CLIPS_ECO) --waivers tests/cases/spare_none.def,cannot read the waiver)
+
+# ----------------------------------------------------------------------------
 # Own checks on an ECO's layouts
 # ----------------------------------------------------------------------------
 # The own checks of the layouts, with the ECO's layouts in place of the
@@ -163,7 +195,7 @@ SYMSAT_CHECK_VARS = CHECKED_ulc=ulc_symsat BUILD_CHECKS=build/checks_symsat$(VAR
                     SIGNOFF_RUN_ulc=build/signoff/ulc_symsat RTL="$(SYMSAT_RTL)"
 
 SPARE_OWN_CHECKS  = check-slvt-ulc_row scan-shift-ulc_row check-floorplan-final-ulc_row rule-report-ulc_row \
-                    $(LAYOUT_CHECKS) spare-map-ulc_row spare-map-ulc
+                    $(LAYOUT_CHECKS) spare-map-ulc_row spare-map-ulc spare-clips-ulc_row spare-clips-ulc
 SPARE_CHECK_VARS  = CHECKED_ulc=ulc_spare CHECKED_ulc_row=ulc_row_spare BUILD_CHECKS=build/checks_spare$(VARIANT) \
                     SIGNOFF_RUN_ulc=build/signoff/ulc_spare SIGNOFF_RUN_ulc_row=build/signoff/ulc_row_spare \
                     RTL="$(SYMSAT_RTL)"

@@ -379,7 +379,7 @@ worst-paths-bad:
 # out of date, so they are not run from here; those of the final layouts
 # read what is built.
 OWN_CHECKS_BAD = equiv-bad check-slvt-bad scan-shift-bad xcheck-bad monitors-bad check-floorplan-final-bad \
-                 rule-report-bad flat-bad worst-paths-bad spare-map-bad
+                 rule-report-bad flat-bad worst-paths-bad spare-map-bad spare-clips-bad
 OWN_CHECKS     = bench-monitors equiv-ulc_row $(foreach level,$(LEVELS),check-slvt-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) xcheck xcheck-netlist \
                  $(foreach level,$(LEVELS),check-floorplan-final-$(level)) \
