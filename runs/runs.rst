@@ -4,41 +4,47 @@ Run table
 
 Every layout and sign-off run that decided something is listed below, with
 its record. runs/signoff.csv is written by the sign-off command's --record
-option, last in S12 to S14. symsat is the top with the release 1.1 ECO
-(signoff/ulc_symsat.toml). Slack is in ps at SS unless a corner is named, hold is the worst
+option, last in S17 and S18. symsat is the top with the release 1.1 ECO
+(signoff/ulc_symsat.toml); rowspare and topspare are the partition and the
+top with the release 1.2 spare cells (signoff/ulc_row_spare.toml,
+signoff/ulc_spare.toml). Slack is in ps at SS unless a corner is named, hold is the worst
 of SS and FF, overflow is global routing's, DRC is the router's count, and
 area is standard-cell area in um2 (macros apart). A commit marked * was run
 with one setting changed and not committed, as its record says.
 
-=====  ========  =======  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
-Run    Commit    Level    LANES  Stage reached   WNS       TNS    Hold      Overflow  DRC    Area     Record
-=====  ========  =======  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
-R01    84ab6c3   ulc_row  4      placement       +34.2     0      +29.6     n/a       n/a    3,213    01-first-placement.rst
-R02    84ab6c3   ulc_row  5      placement       +36.7     0      +27.6     n/a       n/a    3,954    01-first-placement.rst
-R03    a75d59b   ulc      5      placement       +22.0     0      +35.9     0         n/a    2,592    01-first-placement.rst
-R04    c2259a1   ulc_row  5      GDS             +20.0     0      +15.1 FF  0         0      4,117    02-partition-route.rst
-S01    c2259a1   ulc_row  5      sign-off        +26.1     0      +14.3 FF  0         0      4,078    03-partition-signoff.rst
-R05    daf5ff7   ulc      5      GDS             +70.6     0      +14.6 FF  0         0      2,366    04-top-route-and-mutants.rst
-M01    ff82f9c   ulc      5      mutants         n/a       n/a    n/a       n/a       n/a    n/a      04-top-route-and-mutants.rst
-R06    e858846   ulc_row  5      GDS             +27.2     0      +13.5 FF  0         0      4,079    03-partition-signoff.rst
-S02    e858846   ulc_row  5      SIGNOFF PASS    +27.2     0      +13.5 FF  0         0      4,079    03-partition-signoff.rst
-R07    91e6df9   ulc      5      GDS             +75.0     0      +11.7 FF  0         0      2,192    05-top-floorplan-and-grid.rst
-S03    91e6df9   ulc      5      sign-off        +83.1     0      +9.0 FF   0         n/a    2,192    06-top-signoff.rst
-S04    0c5b5db   ulc_row  5      SIGNOFF PASS    +27.9     0      +13.3 FF  0         0      4,081    07-make-signoff.rst
-S05    0c5b5db   ulc      5      SIGNOFF PASS    +70.9     0      +10.7 FF  0         0      2,203    07-make-signoff.rst
-S06    1f7c6d2   ulc_row  5      SIGNOFF PASS    +27.9     0      +13.3 FF  0         0      4,081    07-make-signoff.rst
-S07    1f7c6d2   ulc      5      SIGNOFF PASS    +70.9     0      +10.7 FF  0         0      2,203    07-make-signoff.rst
-M02    180ba34   both     5      mutants         n/a       n/a    n/a       n/a       n/a    n/a      08-mutant-survivors.rst
-S08    d731e9d   ulc_row  5      SIGNOFF PASS    +27.9     0      +13.3 FF  0         0      4,081    09-release-1.0.rst
-S09    d731e9d   ulc      5      SIGNOFF PASS    +42.0     0      +8.3 FF   0         0      2,213    09-release-1.0.rst
-S10    d731e9d   ulc_row  5      release PASS    +27.9     0      +13.3 FF  0         0      4,081    09-release-1.0.rst
-S11    d731e9d   ulc      5      release PASS    +42.0     0      +8.3 FF   0         0      2,213    09-release-1.0.rst
-E01    355593d*  ulc      5      slack only      +41.8     0      +10.7 FF  0         n/a    n/a      09-release-1.0.rst
-E02    355593d*  ulc      5      slack only      +70.2     0      +22.8 FF  0         n/a    2,485    09-release-1.0.rst
-M03    8aba333   both     5      mutants         n/a       n/a    n/a       n/a       n/a    n/a      10-interface-monitors.rst
-S12    e623de9   ulc_row  5      SIGNOFF PASS    +27.9     0      +13.3 FF  0         0      4,081    11-release-1.1-eco.rst
-S13    e623de9   ulc      5      SIGNOFF PASS    +42.0     0      +8.3 FF   0         0      2,213    11-release-1.1-eco.rst
-S14    e623de9   symsat   5      SIGNOFF PASS    +23.5     0      +8.3 FF   0         0      2,215    11-release-1.1-eco.rst
-S15    e623de9   ulc_row  5      release PASS    +27.9     0      +13.3 FF  0         0      4,081    11-release-1.1-eco.rst
-S16    e623de9   symsat   5      release PASS    +23.5     0      +8.3 FF   0         0      2,215    11-release-1.1-eco.rst
-=====  ========  =======  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
+=====  ========  =========  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
+Run    Commit    Level      LANES  Stage reached   WNS       TNS    Hold      Overflow  DRC    Area     Record
+=====  ========  =========  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
+R01    84ab6c3   ulc_row    4      placement       +34.2     0      +29.6     n/a       n/a    3,213    01-first-placement.rst
+R02    84ab6c3   ulc_row    5      placement       +36.7     0      +27.6     n/a       n/a    3,954    01-first-placement.rst
+R03    a75d59b   ulc        5      placement       +22.0     0      +35.9     0         n/a    2,592    01-first-placement.rst
+R04    c2259a1   ulc_row    5      GDS             +20.0     0      +15.1 FF  0         0      4,117    02-partition-route.rst
+S01    c2259a1   ulc_row    5      sign-off        +26.1     0      +14.3 FF  0         0      4,078    03-partition-signoff.rst
+R05    daf5ff7   ulc        5      GDS             +70.6     0      +14.6 FF  0         0      2,366    04-top-route-and-mutants.rst
+M01    ff82f9c   ulc        5      mutants         n/a       n/a    n/a       n/a       n/a    n/a      04-top-route-and-mutants.rst
+R06    e858846   ulc_row    5      GDS             +27.2     0      +13.5 FF  0         0      4,079    03-partition-signoff.rst
+S02    e858846   ulc_row    5      SIGNOFF PASS    +27.2     0      +13.5 FF  0         0      4,079    03-partition-signoff.rst
+R07    91e6df9   ulc        5      GDS             +75.0     0      +11.7 FF  0         0      2,192    05-top-floorplan-and-grid.rst
+S03    91e6df9   ulc        5      sign-off        +83.1     0      +9.0 FF   0         n/a    2,192    06-top-signoff.rst
+S04    0c5b5db   ulc_row    5      SIGNOFF PASS    +27.9     0      +13.3 FF  0         0      4,081    07-make-signoff.rst
+S05    0c5b5db   ulc        5      SIGNOFF PASS    +70.9     0      +10.7 FF  0         0      2,203    07-make-signoff.rst
+S06    1f7c6d2   ulc_row    5      SIGNOFF PASS    +27.9     0      +13.3 FF  0         0      4,081    07-make-signoff.rst
+S07    1f7c6d2   ulc        5      SIGNOFF PASS    +70.9     0      +10.7 FF  0         0      2,203    07-make-signoff.rst
+M02    180ba34   both       5      mutants         n/a       n/a    n/a       n/a       n/a    n/a      08-mutant-survivors.rst
+S08    d731e9d   ulc_row    5      SIGNOFF PASS    +27.9     0      +13.3 FF  0         0      4,081    09-release-1.0.rst
+S09    d731e9d   ulc        5      SIGNOFF PASS    +42.0     0      +8.3 FF   0         0      2,213    09-release-1.0.rst
+S10    d731e9d   ulc_row    5      release PASS    +27.9     0      +13.3 FF  0         0      4,081    09-release-1.0.rst
+S11    d731e9d   ulc        5      release PASS    +42.0     0      +8.3 FF   0         0      2,213    09-release-1.0.rst
+E01    355593d*  ulc        5      slack only      +41.8     0      +10.7 FF  0         n/a    n/a      09-release-1.0.rst
+E02    355593d*  ulc        5      slack only      +70.2     0      +22.8 FF  0         n/a    2,485    09-release-1.0.rst
+M03    8aba333   both       5      mutants         n/a       n/a    n/a       n/a       n/a    n/a      10-interface-monitors.rst
+S12    e623de9   ulc_row    5      SIGNOFF PASS    +27.9     0      +13.3 FF  0         0      4,081    11-release-1.1-eco.rst
+S13    e623de9   ulc        5      SIGNOFF PASS    +42.0     0      +8.3 FF   0         0      2,213    11-release-1.1-eco.rst
+S14    e623de9   symsat     5      SIGNOFF PASS    +23.5     0      +8.3 FF   0         0      2,215    11-release-1.1-eco.rst
+S15    e623de9   ulc_row    5      release PASS    +27.9     0      +13.3 FF  0         0      4,081    11-release-1.1-eco.rst
+S16    e623de9   symsat     5      release PASS    +23.5     0      +8.3 FF   0         0      2,215    11-release-1.1-eco.rst
+S17    ffd8aba   rowspare   5      SIGNOFF PASS    +27.7     0      +13.3 FF  0         0      4,127    12-release-1.2-spares.rst
+S18    ffd8aba   topspare   5      SIGNOFF PASS    +23.5     0      +8.3 FF   0         0      2,243    12-release-1.2-spares.rst
+S19    ffd8aba   rowspare   5      release PASS    +27.7     0      +13.3 FF  0         0      4,127    12-release-1.2-spares.rst
+S20    ffd8aba   topspare   5      release PASS    +23.5     0      +8.3 FF   0         0      2,243    12-release-1.2-spares.rst
+=====  ========  =========  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
