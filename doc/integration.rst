@@ -476,12 +476,14 @@ Known limits
   timing views, so the top's arcs through a partition rest on an abstract
   and are estimates.
 * Hold is thin at the samp_data port registers: +8.3 ps at FF in the top's
-  own sign-off (S09) and +7.8 ps in flat timing across the hierarchy. Both
+  own sign-off (S09, and S18 for release 1.2) and +7.8 ps in flat timing
+  across the hierarchy (+7.9 ps on the 1.2 layouts). Both
   count from the port budgets' minimum delay of 0, so a chip path that
   delivers samp_data sooner than the mean clock arrival at the block's
   port registers eats into it.
 * The partition's DRC in sign-off runs on sampled windows, and the weight
-  buffer columns were checked on clips as well.
+  buffer columns and every spare cluster of release 1.2 were checked on
+  clips as well (make spare-clips-ulc_row and spare-clips-ulc).
 * scan_out carries no meaning in functional mode, and the RTL ties it to 0,
   so a simulation of the RTL and one of the netlist differ there.
 * The hand-off SDC names the kit's cells (the port driver) and the SRAM
