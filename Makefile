@@ -291,13 +291,18 @@ PICTURE_WIDTH_ulc      = 900
 PICTURE_LEFS_ulc_row   = $(ulc_row_MACRO_LEFS)
 PICTURE_LEFS_ulc       = $(ulc_MACRO_LEFS) $(ulc_row_MACRO_LEFS)
 
+# The 1.2 layouts are drawn as their levels, with the spare clusters marked
+$(foreach setting,SHOW WIDTH LEFS,$(eval PICTURE_$(setting)_ulc_row_spare = $$(PICTURE_$(setting)_ulc_row)))
+$(foreach setting,SHOW WIDTH LEFS,$(eval PICTURE_$(setting)_ulc_spare = $$(PICTURE_$(setting)_ulc)))
+
 .PHONY: pictures
-pictures: $(PICTURE_DIR)/ulc_row.png $(PICTURE_DIR)/ulc.png
+pictures: $(foreach level,ulc_row ulc ulc_row_spare ulc_spare,$(PICTURE_DIR)/$(level).png)
 
 $(PICTURE_DIR)/%.png: build/%/final.gds scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --def build/$*/final.def \
 	    --layers $(PLATFORM_DIR)/KLayout/asap7.lyp $(foreach lef,$(PICTURE_LEFS_$*),--lef $(lef)) \
-	    --show "$(PICTURE_SHOW_$*)" --faint $(PICTURE_FAINT) --width $(PICTURE_WIDTH_$*) --out $@
+	    --show "$(PICTURE_SHOW_$*)" --faint $(PICTURE_FAINT) --width $(PICTURE_WIDTH_$*) \
+	    $(if $(filter %_spare,$*),--spares) --out $@
 
 .PHONY: clean-ulc_row clean-ulc
 clean-ulc_row clean-ulc: clean-%:

@@ -20,6 +20,7 @@ UNIT_COLOURS = [0xe6194b, 0x3cb44b, 0x4363d8, 0xf58231, 0x911eb4, 0x42d4f4, 0xf0
                 0x469990, 0x800000, 0x808000, 0x000075]
 MACRO_COLOUR = 0x000000
 PIN_COLOUR = 0xd00000
+SPARE_COLOUR = 0x000000
 MARK_LAYER = 1000
 
 # Supply pins are straps; a signal pin is far smaller than this, in um2
@@ -146,6 +147,7 @@ def main():
     parser.add_argument("--faint", default="", help="GDS layer numbers to draw faintly")
     parser.add_argument("--lef", action="append", default=[], help="LEF of macros to outline")
     parser.add_argument("--def", dest="def_path", help="the level's DEF, to label its macros and colour its registers")
+    parser.add_argument("--spares", action="store_true", help="draw each spare-cell cluster of the DEF as a black box")
     args = parser.parse_args()
 
     view = lay.LayoutView()
@@ -218,6 +220,23 @@ def main():
         sys.exit(f"layout_picture: no macro of {args.def_path} found in {args.gds}")
     marks.append((MARK_LAYER, MACRO_COLOUR, outlines, labels + unit_labels, False))
 
+    # Spare-cell clusters, each as the box of its cells grown by 1 um
+    if args.spares:
+        if not args.def_path:
+            sys.exit("layout_picture: --spares needs --def")
+        clusters = {}
+        for name, master, x, y in def_components(args.def_path):
+            found = re.match(r"^spare_c(\d+)_", name)
+            cell = layout.cell(master)
+            if not found or cell is None:
+                continue
+            size = cell.dbbox()
+            box = db.DBox(x, y, x + size.width(), y + size.height())
+            clusters[found.group(1)] = clusters.get(found.group(1), box) + box
+        if not clusters:
+            sys.exit(f"layout_picture: no spare cell in {args.def_path}")
+        marks.append((MARK_LAYER + 2, SPARE_COLOUR, [box.enlarged(1.0, 1.0) for box in clusters.values()], [], True))
+
     # Signal pins as ticks into the die, a few pixels long
     tick = 8 / scale
     ticks = []
@@ -238,7 +257,8 @@ def main():
     height = max(1, int(args.width * die.height() / die.width()))
     view.save_image(args.out, args.width, height)
     print(f"layout_picture: {args.out} ({args.width} x {height}) from {top.name}, "
-          f"{len(outlines)} macros, {len(ticks)} signal pins")
+          f"{len(outlines)} macros, {len(ticks)} signal pins"
+          + (f", {len(clusters)} spare clusters" if args.spares else ""))
 
 
 if __name__ == "__main__":

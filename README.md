@@ -6,13 +6,14 @@ layers, with weights expanded on the fly from horizontal, vertical and
 polarization factors. It is built on ASAP7 at 1.0 GHz as a top `ulc` with one
 partition `ulc_row` placed four times, 5 MAC lanes per partition and 28 SRAMs.
 
-<img src="runs/ulc.png" width="450" alt="Routed top: four partitions at the corners, the factor banks and the top's logic in the spine, the downlink channel across the middle">
+<img src="runs/ulc_spare.png" width="450" alt="Routed top of release 1.2: four partitions at the corners, the factor banks and the top's logic in the spine, the downlink channel across the middle, spare clusters as black squares">
 
-The picture is the routed top of release 1.0 (run S09), made by `make
+The picture is the routed top of release 1.2 (run S18), made by `make
 pictures`: partitions and SRAMs outlined, the top's registers coloured by
-unit, M7 drawn. The 18 gates that release 1.1 adds at the south edge and
-the spare clusters of release 1.2 are too small to show at this scale.
-runs/ulc_row.png shows the partition.
+unit, M7 drawn, and each spare-cell cluster as a black square. The 18 gates
+that release 1.1 adds at the south edge are too small to show at this
+scale. runs/ulc_row_spare.png shows the partition with its clusters, and
+runs/ulc.png and runs/ulc_row.png the 1.0 layouts.
 
 ## Status
 
