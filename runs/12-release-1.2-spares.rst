@@ -55,6 +55,86 @@ The spares make up 1.42% of the partition's 27,532 cells and 1.36% of the
 top's 16,878, so the block holds 4 x 390 + 230 = 1,790 spare cells. They
 are not counted in the placed-instance figure of the README.
 
+By cell type, every cluster holds one cell of each of the ten kinds, so
+each level has as many cells of a kind as it has clusters (39 and 23). The
+clusters are listed below from the spare maps of the release layouts, with
+their centre and spread in um and the unit that most of their cells lie
+nearest to. By that unit, the partition's clusters are: u_expansion 17,
+g_lane[3].u_lane 6, g_lane[2].u_lane 4, g_lane[0].u_lane 3, u_buffer 3,
+u_collector 3, g_lane[1].u_lane 2, g_lane[4].u_lane 1. The top's are:
+u_gain 8, u_factor_store 6, u_reg_file 3, u_psum_adder 2, u_downlink 1,
+u_reg_port 1, u_sample_input 1, u_sequencer 1.
+
+.. code-block:: text
+
+   ulc_row
+   Cluster  Centre x  Centre y  Spread  Nearest unit
+        00      38.1      64.1     1.4  u_expansion
+        01      37.3      73.4     1.7  u_expansion
+        02      48.2      58.2     1.2  u_expansion
+        03      49.8      76.6     2.3  u_expansion
+        04      64.8      50.1     1.7  u_expansion
+        05      63.9      60.8     1.3  u_expansion
+        06      63.4      74.6     1.9  u_expansion
+        07      76.9      37.1     1.1  u_buffer
+        08      75.3      48.8     2.5  u_expansion
+        09      74.5      62.4     2.0  u_expansion
+        10      77.6      73.7     1.5  u_expansion
+        11      92.9      40.3     2.1  u_expansion
+        12      90.4      47.2     1.4  u_expansion
+        13      91.8      65.5     2.3  u_expansion
+        14      92.2      72.6     1.9  u_expansion
+        15     103.6      49.4     2.1  u_expansion
+        16      98.7      62.0     4.7  u_expansion
+        17      99.2      76.1     1.0  u_expansion
+        18      13.0      11.9     1.7  g_lane[0].u_lane
+        19      14.3      30.0     1.8  g_lane[1].u_lane
+        20      14.9      51.6     1.4  g_lane[2].u_lane
+        21      14.2      68.4     1.3  g_lane[2].u_lane
+        22      29.9      10.6     2.6  g_lane[0].u_lane
+        23      30.5      29.1     2.6  g_lane[1].u_lane
+        24      29.4      50.4     1.9  g_lane[2].u_lane
+        25      28.5      68.0     1.7  g_lane[2].u_lane
+        26      48.5      12.4     1.8  g_lane[3].u_lane
+        27      49.7      29.9     2.2  u_collector
+        28      48.9      49.3     1.6  g_lane[4].u_lane
+        29      71.5      12.3     3.0  g_lane[3].u_lane
+        30      70.1      29.0     2.0  u_buffer
+        31      90.7       9.8     2.6  u_buffer
+        32      93.7      30.6     1.6  u_collector
+        33     101.7      13.8     2.7  g_lane[3].u_lane
+        34     102.4      29.2     2.5  u_collector
+        35      20.1       2.6     2.5  g_lane[0].u_lane
+        36      59.6      19.1     2.7  g_lane[3].u_lane
+        37      77.9       1.8     1.8  g_lane[3].u_lane
+        38      55.8       2.1     2.4  g_lane[3].u_lane
+
+   ulc
+   Cluster  Centre x  Centre y  Spread  Nearest unit
+        00     205.0       7.9     1.2  u_gain
+        01     130.0       8.7     1.8  u_gain
+        02     150.7       9.3     1.6  u_gain
+        03     155.7     151.3     2.3  u_sequencer
+        04     168.2      10.3     1.8  u_gain
+        05     169.0      22.9     2.3  u_gain
+        06     170.7     139.1     1.4  u_reg_file
+        07     169.7     150.9     2.9  u_reg_file
+        08     168.1     163.9     1.8  u_reg_port
+        09     188.6       7.5     2.1  u_gain
+        10     196.4      55.4     0.6  u_gain
+        11     182.8     152.9     1.5  u_reg_file
+        12     136.4      26.0     1.2  u_psum_adder
+        13     135.9      32.7     2.0  u_psum_adder
+        14     146.9     161.3     1.3  u_sample_input
+        15     169.9      28.6     0.7  u_factor_store
+        16     171.5      36.7     0.8  u_factor_store
+        17     168.1      79.2     1.9  u_downlink
+        18     169.3      96.0     1.6  u_factor_store
+        19     164.5     139.5     2.1  u_factor_store
+        20     162.9     161.6     2.4  u_factor_store
+        21     183.8     160.6     1.3  u_factor_store
+        22     196.4     107.3     0.9  u_gain
+
 3. ECO stage
 ============
 
