@@ -28,6 +28,14 @@ final DEFs have these SHA-256 sums:
    build/ulc/final.def         ab2a1d93bf67b630658f36fffdec574c4fe12365ddb82ae310fae104b752a306  (1.0)
    build/ulc_symsat/final.def  be0df3151bbc39d61b1e9c41c562944e8bd50f60638c4faf571197c55597eeeb  (1.1)
 
+The partition's sign-off settings that every release shares moved into
+signoff/ulc_row_common.toml, and the partition macro out of
+signoff/ulc_top.toml into each top configuration. With those files of
+commit 7c32f08, the 1.0 and 1.1 configurations were run in full in the
+working build on the release layouts and passed, their record checks
+comparing with runs/signoff.csv: ulc_row 29 checks, ulc 30 and ulc_symsat
+31.
+
 2. Clusters and their goals
 ===========================
 

@@ -38,8 +38,10 @@ Release 1.1 is commit e623de9 (symmetric saturation of the layer samples,
 an ECO on the routed 1.0 top, S12 to S16), and release 1.0 is commit
 d731e9d (S08 to S11). make still rebuilds their databases exactly: the
 final DEFs have the checksums of their releases. Their configurations
-(signoff/ulc_row.toml, ulc.toml, ulc_symsat.toml) run by name. Releases
-are named by commit.
+(signoff/ulc_row.toml, ulc.toml, ulc_symsat.toml) run by name; after the
+shared settings moved for 1.2, all three were run in full on those
+layouts and passed (run record of release 1.2, section 1). Releases are
+named by commit.
 
 Closed for release 1.2: the spare clusters at both levels with their spare
 maps, the 1.2 sign-off configurations with [frozen] tables against the
