@@ -73,3 +73,9 @@ inside the partitions; hold +12.5 ps at FF.
 Hold at FF has 9.0 ps at the sign-off command's reading, on the samp_data
 input ports. Flat timing lists 11 reg_wdata bits above the widest register
 field as unconstrained endpoints: they reach no register.
+
+Correction, from the review of release 1.1: of those 11 endpoints, 10 are
+reg_wdata bits 22 to 31; the eleventh is the data pin of reg_rst_n's clk
+synchronizer (u_register_reset_core.first), which the set_max_delay from
+the reset ports bounds. Flat timing now names each with its reason
+(constraints/ulc_unconstrained.tcl).
