@@ -15,12 +15,15 @@ import time
 import klayout.db as db
 import klayout.rdb as rdb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout       # noqa: E402
+import spare_map    # noqa: E402
+
 
 class ClipError(Exception):
     pass
 
 
-SPARE = re.compile(r"^spare_c(\d+)_(tie|nand2|nor2|inv|buf|aoi21|oai21|aoi22|xor2|dff)$")
 TURNED = ("E", "W", "FE", "FW")
 MOST_WORKERS = 4
 
@@ -30,52 +33,22 @@ MOST_WORKERS = 4
 # ----------------------------------------------------------------------------
 def read_spares(def_path):
     """Name, cluster, master, lower-left corner in um and orientation of
-    every spare cell of the DEF's COMPONENTS section."""
-    scale = None
-    declared = None
-    read = 0
+    every spare cell of the DEF, read by the spare map's reader."""
+    try:
+        design = spare_map.read_def(def_path)
+    except (spare_map.SpareError, layout.LayoutError) as error:
+        raise ClipError(str(error))
     spares = []
-    statement = ""
-    with open(def_path) as handle:
-        for number, line in enumerate(handle, 1):
-            line = line.split("#")[0]
-            if declared is None:
-                units = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", line)
-                if units:
-                    scale = float(units.group(1))
-                header = re.match(r"\s*COMPONENTS\s+(\d+)\s*;", line)
-                if header:
-                    declared = int(header.group(1))
-                continue
-            if line.strip().startswith("END COMPONENTS"):
-                break
-            statement += " " + line.strip()
-            if not statement.rstrip().endswith(";"):
-                continue
-            text, statement = statement.strip(), ""
-            found = re.match(r"-\s+(\S+)\s+(\S+)(.*);$", text)
-            if not found:
-                raise ClipError(f"{def_path}:{number}: cannot read COMPONENTS statement: {text[:80]}")
-            read += 1
-            name = found.group(1).replace("\\", "")
-            match = SPARE.match(name)
-            if not match:
-                continue
-            place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", found.group(3))
-            if not place:
-                raise ClipError(f"spare cell {name} is not placed in {def_path}")
-            spares.append((name, match.group(1), found.group(2),
-                           int(place.group(1)), int(place.group(2)), place.group(3)))
-        else:
-            raise ClipError(f"{def_path}: no complete COMPONENTS section")
-    if scale is None:
-        raise ClipError(f"{def_path}: no UNITS DISTANCE MICRONS statement before COMPONENTS")
-    if read != declared:
-        raise ClipError(f"{def_path}: COMPONENTS declares {declared} components, {read} were read")
+    for name, (master, status, x, y, orient) in design.components.items():
+        found = spare_map.SPARE.match(name)
+        if not found:
+            continue
+        if status not in ("PLACED", "FIXED", "COVER"):
+            raise ClipError(f"spare cell {name} is not placed in {def_path}")
+        spares.append((name, found.group(1), master, x / design.units, y / design.units, orient))
     if not spares:
         raise ClipError(f"no spare cell in {def_path} (no instance named spare_cNN_KIND)")
-    return [(name, cluster, master, x / scale, y / scale, orient)
-            for name, cluster, master, x, y, orient in spares]
+    return spares
 
 
 # ----------------------------------------------------------------------------
