@@ -332,10 +332,13 @@ flat-timing: flat-inputs
 # an output off the expected list the timing.
 FLAT_BAD = FLAT_TOP=flat_bad_top FLAT_BLOCK=flat_bad_block \
            FLAT_NETLISTS="tests/cases/flat_bad_top.v tests/cases/flat_bad_block.v" \
-           FLAT_TOP_SPEF=tests/cases/flat_bad.spef FLAT_BLOCK_SPEF=tests/cases/flat_bad.spef \
+           FLAT_TOP_SPEF=$(FLAT_BAD_SPEF) FLAT_BLOCK_SPEF=$(FLAT_BAD_SPEF) \
            FLAT_LIBS="$(SLOW_LIBS)" FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_bad.sdc FLAT_CLOCK=clk
 
+FLAT_BAD_SPEF = $(BUILD_CHECKS)/cases/flat_bad.spef
+
 flat-bad:
+	@mkdir -p $(dir $(FLAT_BAD_SPEF)) && $(PYTHON) tests/cases/flat_bad_spef.py $(FLAT_BAD_SPEF)
 	@$(call expect_failure,flat clock late top flop,$(FLAT_BAD) FLAT_REPORT=$(BUILD_CHECKS)/flat_bad_clock.rpt \
 	    $(call check_pnr,$(BUILD_CHECKS)/flat_bad_clock.log,scripts/flat_clock.tcl),)
 	@grep -qF "miss: skew" $(BUILD_CHECKS)/flat_bad_clock.rpt && echo "flat clock: skew miss found"
