@@ -69,6 +69,7 @@ ulc_spare_PARTITION_VIEWS = $(foreach suffix,.lef _slow.lib _typical.lib _fast.l
 ulc_spare_MACRO_LIBS      = $(subst $(ulc_PARTITION),$(ulc_spare_PARTITION),$(ulc_MACRO_LIBS))
 ulc_spare_MACRO_LEFS      = $(subst $(ulc_PARTITION),$(ulc_spare_PARTITION),$(ulc_MACRO_LEFS))
 ulc_spare_BOX_BUILDS      = $(ulc_row_spare_BUILD)
+ulc_spare_RTL             = $(SYMSAT_RTL)
 
 $(ulc_spare_PARTITION).lef: $(ulc_row_spare_BUILD)/final.odb
 
@@ -198,7 +199,7 @@ SPARE_OWN_CHECKS  = check-slvt-ulc_row scan-shift-ulc_row check-floorplan-final-
                     $(LAYOUT_CHECKS) spare-map-ulc_row spare-map-ulc spare-clips-ulc_row spare-clips-ulc
 SPARE_CHECK_VARS  = CHECKED_ulc=ulc_spare CHECKED_ulc_row=ulc_row_spare BUILD_CHECKS=build/checks_spare$(VARIANT) \
                     SIGNOFF_RUN_ulc=build/signoff/ulc_spare SIGNOFF_RUN_ulc_row=build/signoff/ulc_row_spare \
-                    RTL="$(SYMSAT_RTL)"
+                    RTL="$(ulc_spare_RTL)"
 
 # $(call release_checks,label,checks,variables)
 release_checks = failed=""; for check in $(2); do \
