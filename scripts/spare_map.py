@@ -207,6 +207,32 @@ def read_def(path):
 
 
 # ----------------------------------------------------------------------------
+# Used-spare list
+# ----------------------------------------------------------------------------
+def read_used(path):
+    """Spares an ECO has used: instance -> (net of its output, role, line)."""
+    if not os.path.isfile(path):
+        raise SpareError(f"no used-spare list {path}")
+    used = {}
+    faults = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) < 3 or any(mark in word for word in words[:2] for mark in "();"):
+                faults.append(f"{path}:{number}: cannot read used-spare line, expected instance, net and role: "
+                              f"{line.strip()}")
+            elif words[0] in used:
+                faults.append(f"{path}:{number}: {words[0]} is listed twice (first on line {used[words[0]][2]})")
+            else:
+                used[words[0]] = (words[1], " ".join(words[2:]), number)
+    if faults:
+        raise SpareError("\n".join(faults))
+    return used
+
+
+# ----------------------------------------------------------------------------
 # Names
 # ----------------------------------------------------------------------------
 def unit_of(name):
@@ -261,6 +287,7 @@ def main():
     parser.add_argument("--max-distance", type=float, help="farthest register from every cluster centre, um")
     parser.add_argument("--min-share", type=float, help="least spare cells per design cell, percent")
     parser.add_argument("--max-share", type=float, help="most spare cells per design cell, percent")
+    parser.add_argument("--used", help="spares an ECO has used: instance, net of its output and role a line")
     parser.add_argument("--report", help="file for the report")
     parser.add_argument("--debug", action="store_true", help="counts and times of the reading")
     args = parser.parse_args()
@@ -270,6 +297,7 @@ def main():
         for path in [args.def_path] + args.lef:
             if not os.path.isfile(path):
                 raise SpareError(f"no file {path}")
+        used = read_used(args.used) if args.used else {}
         lef = layout.read_lef(args.lef)
         read_lef_at = time.time()
         design = read_def(args.def_path)
@@ -287,6 +315,8 @@ def main():
     lines = [f"input {args.def_path}, level {level} (DEF design {design.name})",
              f"read {len(design.components)} components and {len(design.nets)} nets, "
              f"as the section headers declare"]
+    if args.used:
+        lines.append(f"used-spare list {args.used}, {len(used)} spares")
     if args.debug:
         lines.append(f"debug: {design.lines} lines, LEF {read_lef_at - started:.2f} s, "
                      f"DEF {read_def_at - read_lef_at:.2f} s")
@@ -340,6 +370,18 @@ def main():
     if not registers:
         misses.append("no register in the DEF, so nearest units and distances are not measured")
 
+    # listed spares
+    for name, (_, _, number) in sorted(used.items(), key=lambda item: item[1][2]):
+        if name not in design.components:
+            misses.append(f"{args.used}:{number}: listed {name} is no spare cell and no component of the DEF")
+        elif name not in spares:
+            misses.append(f"{args.used}:{number}: listed {name} is no spare cell "
+                          f"({design.components[name][0]}, not named spare_cNN_KIND)")
+        elif spares[name][1] == "tie":
+            misses.append(f"{args.used}:{number}: listed {name} is the tie cell of cluster {spares[name][0]}, "
+                          f"which must keep driving its tie net")
+    in_use = {name for name in used if name in spares and spares[name][1] != "tie"}
+
     # ------------------------------------------------------------------
     # Clusters
     # ------------------------------------------------------------------
@@ -391,26 +433,57 @@ def main():
                     where = f"port {pin}" if instance == "PIN" else f"{instance} {pin}"
                     misses.append(f"tie net {net_name} of cluster {cluster} also reaches {where}")
 
+    every_tie_net = set().union(*tie_nets.values())
+    used_inputs = {}  # name -> pin=net list of a used spare
     for name in sorted(spares):
         cluster, kind = spares[name]
         master = design.components[name][0]
         if kind == "tie":
             continue
+
+        # used spare: inputs on signal nets, output on the listed net alone
+        if name in in_use:
+            listed = used[name][0]
+            used_inputs[name] = []
+            for pin in signal_pins(master, "INPUT"):
+                net_name = net_of.get((name, pin))
+                used_inputs[name].append(f"{pin}={net_name or '-'}")
+                if net_name is None:
+                    misses.append(f"used spare input {name} {pin} is unconnected")
+                elif net_name in every_tie_net:
+                    misses.append(f"used spare input {name} {pin} is still on tie net {net_name}")
+            for pin in signal_pins(master, "OUTPUT") + signal_pins(master, "INOUT"):
+                net_name = net_of.get((name, pin))
+                if net_name != listed:
+                    found = f"net {net_name}" if net_name else "no net"
+                    misses.append(f"used spare output {name} {pin} drives {found}, not {listed} as listed")
+                    continue
+                others = [connection for connection in design.nets[net_name] if connection != (name, pin)]
+                if not others:
+                    misses.append(f"used spare output {name} {pin} drives net {net_name}, which reaches no other pin")
+                for instance, other in others:
+                    if instance != "PIN" and lef.macros[design.components[instance][0]]["pins"].get(
+                            other, {}).get("direction") == "OUTPUT":
+                        misses.append(f"net {net_name} of used spare {name} has a second driver, {instance} {other}")
+            continue
+
+        # unused spare: as release 1.2 placed it
+        unlisted = f", and {name} is not listed as used" if args.used else ""
         expected = tie_nets.get(cluster, set())
         for pin in signal_pins(master, "INPUT"):
             net_name = net_of.get((name, pin))
             if net_name is None:
-                misses.append(f"spare input {name} {pin} is unconnected")
+                misses.append(f"spare input {name} {pin} is unconnected{unlisted}")
             elif net_name not in expected:
                 tie = ", ".join(sorted(expected)) or "none"
                 misses.append(f"spare input {name} {pin} is on net {net_name}, not on the tie net of "
-                              f"cluster {cluster} ({tie})")
+                              f"cluster {cluster} ({tie}){unlisted}")
         for pin in signal_pins(master, "OUTPUT") + signal_pins(master, "INOUT"):
             net_name = net_of.get((name, pin))
             if net_name is not None and len(design.nets[net_name]) > 1:
                 others = len(design.nets[net_name]) - 1
                 misses.append(f"spare output {name} {pin} shares net {net_name} with "
-                              f"{others} other pin{'s' if others > 1 else ''}")
+                              f"{others} other pin{'s' if others > 1 else ''}{unlisted}")
 
     # ------------------------------------------------------------------
     # Spare rows
@@ -485,6 +558,37 @@ def main():
             masters = sorted({design.components[name][0] for name in names})
             lines.append(f"{kind:<7} {len(names):>6}  {' '.join(masters) or '-'}")
 
+    # ------------------------------------------------------------------
+    # Used and unused spares
+    # ------------------------------------------------------------------
+    if args.used:
+        rows = []
+        for name in sorted(in_use, key=lambda spare: (spares[spare][0], spare)):
+            master = design.components[name][0]
+            outputs = [net_of.get((name, pin)) for pin in signal_pins(master, "OUTPUT") + signal_pins(master, "INOUT")]
+            rows.append((name, master, spares[name][0], ", ".join(net or "-" for net in outputs) or "-",
+                         " ".join(used_inputs[name]), used[name][1]))
+        lines += ["", f"Used spares (the net each output drives, as read from the DEF; roles from {args.used})"]
+        if rows:
+            net_wide = max([len("Output net")] + [len(row[3]) for row in rows])
+            input_wide = max([len("Inputs")] + [len(row[4]) for row in rows])
+            lines.append(f"{'Instance':<{wide}} {'Cell':<24} {'Cluster':>7}  {'Output net':<{net_wide}}  "
+                         f"{'Inputs':<{input_wide}}  Role")
+            for name, master, cluster, net_name, inputs, role in rows:
+                lines.append(f"{name:<{wide}} {master:<24} {cluster:>7}  {net_name:<{net_wide}}  "
+                             f"{inputs:<{input_wide}}  {role}")
+        else:
+            lines.append("no usable spare cell is listed")
+
+        lines += ["", "Spares left unused, by kind", f"{'Kind':<7} {'Cells':>6} {'Used':>6} {'Unused':>7}"]
+        for kind in KINDS:
+            names = [name for name in spares if spares[name][1] == kind]
+            taken = len([name for name in names if name in in_use])
+            lines.append(f"{kind:<7} {len(names):>6} {taken:>6} {len(names) - taken:>7}")
+        lines.append(f"{'total':<7} {len(spares):>6} {len(in_use):>6} {len(spares) - len(in_use):>7}")
+
+    # Used spares stay in the ratio.  It is a rule on the cells release 1.2
+    # placed, and a metal-only ECO adds, removes and moves none of them.
     share = 100.0 * len(spares) / design_cells if design_cells else 0.0
     lines += ["", f"{'spare cells':<22} {len(spares):>8}",
               f"{'design cells':<22} {design_cells:>8}   placed standard cells, not spare, fill or tap",
