@@ -57,6 +57,30 @@ flat_line "insertion delay, latest" [format %.1f $insertion] "ps at [lindex $lat
 flat_line "insertion delay, earliest" [format %.1f [lindex $earliest 0]] "ps at [lindex $earliest 1]"
 flat_line "skew over all sinks" [format %.1f $skew] ps
 
+# Named sinks (a register that an ECO joined to a leaf net): the slew at
+# its clock pin, and its arrival against the other sinks of its leaf net
+set named_sinks [expr {[info exists ::env(FLAT_SINKS)] ? $::env(FLAT_SINKS) : ""}]
+foreach sink $named_sinks {
+    set found [lsearch -inline -index 1 -glob $arrivals "$sink/*"]
+    if {$found eq ""} {
+        flat_miss "named sink $sink is no sink of $clock_name"
+        continue
+    }
+    lassign $found late pin_name
+    set pin  [get_pins $pin_name]
+    set slew [get_property $pin slew_max_rise]
+    set net  [get_nets -of_objects $pin]
+    set mates {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set time [get_property $load arrival_max_rise]
+        if {$time ne "" && $time ne "INF" && $time ne "-INF"} { lappend mates [expr {$time - $port_arrival}] }
+    }
+    set mates [lsort -real $mates]
+    flat_line "named sink $sink" [format %.1f $late] "ps, slew [format %.1f $slew] ps"
+    flat_line "  leaf [get_full_name $net]" "[format %.1f [lindex $mates 0]]-[format %.1f [lindex $mates end]]" \
+        "ps ([llength $mates] sinks), skew [format %.1f [expr {[lindex $mates end] - [lindex $mates 0]}]] ps"
+}
+
 if {$insertion > $insertion_limit} {
     flat_miss "insertion delay [format %.1f $insertion] ps is over $insertion_limit ps"
 }

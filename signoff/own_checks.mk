@@ -131,11 +131,12 @@ scan-shift-bad:
 # partitions.
 XCHECK_RTL = +define+ULC_LANES=$(LANES) $(RTL) tb/models/ICGx1_ASAP7_75t_R.sv \
              tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_32x46.sv
+XCHECK_TB ?= tb/ulc_xcheck_tb.sv
 
 .PHONY: xcheck xcheck-netlist xcheck-bad
 xcheck:
 	@mkdir -p $(BUILD_CHECKS)
-	@$(SIM) $(XCHECK_RTL) tb/ulc_xcheck_tb.sv --top ulc_xcheck_tb > $(BUILD_CHECKS)/xcheck.log 2>&1 \
+	@$(SIM) $(XCHECK_RTL) $(XCHECK_TB) --top ulc_xcheck_tb > $(BUILD_CHECKS)/xcheck.log 2>&1 \
 	    || { tail -25 $(BUILD_CHECKS)/xcheck.log; exit 1; }
 	@grep "XCHECK PASS" $(BUILD_CHECKS)/xcheck.log
 
@@ -146,7 +147,7 @@ sim_netlists = $(foreach netlist,$(call netlist_files,$(1)),sed -E 's/\b(\w+_ASA
 xcheck-netlist:
 	@$(call level_netlists,ulc)
 	@$(call sim_netlists,ulc)
-	@$(SIM) $(KIT_MODELS) $(ulc_MODELS) $(patsubst %.v,%_sim.v,$(call netlist_files,ulc)) tb/ulc_xcheck_tb.sv --top ulc_xcheck_tb \
+	@$(SIM) $(KIT_MODELS) $(ulc_MODELS) $(patsubst %.v,%_sim.v,$(call netlist_files,ulc)) $(XCHECK_TB) --top ulc_xcheck_tb \
 	    > $(call check_dir,ulc)/xcheck_netlist.log 2>&1 || { tail -25 $(call check_dir,ulc)/xcheck_netlist.log; exit 1; }
 	@grep "XCHECK PASS" $(call check_dir,ulc)/xcheck_netlist.log
 
@@ -161,7 +162,7 @@ xcheck-bad:
 	@if cmp -s rtl/ulc_reg_file.sv $(XCHECK_BAD_FILE); then \
 	    echo "xcheck-bad: no ENABLE reset line to take out"; exit 1; fi
 	@$(call expect_failure,xcheck unreset ENABLE,$(SIM) $(subst rtl/ulc_reg_file.sv,$(XCHECK_BAD_FILE),$(XCHECK_RTL)) \
-	    tb/ulc_xcheck_tb.sv --top ulc_xcheck_tb,samp_ready x)
+	    $(XCHECK_TB) --top ulc_xcheck_tb,samp_ready x)
 
 # ----------------------------------------------------------------------------
 # Interface monitors of the testbench
@@ -300,7 +301,8 @@ FLAT_ENV = FLAT_TOP=ulc FLAT_BLOCK=ulc_row FLAT_NETLISTS="$(FLAT_NETLISTS)" \
 
 # $(call flat_run,script,corner,mode,report)
 flat_run = $(FLAT_ENV) FLAT_LIBS="$(call flat_libs,$(2))" FLAT_CORNER=$(2) FLAT_SDC=constraints/ulc_$(3).sdc \
-           FLAT_CLOCK=clk FLAT_REPORT=$(4) $(call check_pnr,$(4:.rpt=.log),$(1)) > /dev/null
+           FLAT_CLOCK=clk FLAT_REPORT=$(4) $(if $(FLAT_SINKS),FLAT_SINKS="$(FLAT_SINKS)") \
+           $(call check_pnr,$(4:.rpt=.log),$(1)) > /dev/null
 
 .PHONY: flat-inputs flat-clock flat-timing flat-bad
 flat_estimate = ESTIMATE_DATABASE=$($(1)_BUILD)/place.odb ESTIMATE_SPEF=$(FLAT_DIR)/$(1).spef ESTIMATE_RC=$(WIRE_RC) \
@@ -382,7 +384,8 @@ worst-paths-bad:
 # out of date, so they are not run from here; those of the final layouts
 # read what is built.
 OWN_CHECKS_BAD = equiv-bad check-slvt-bad scan-shift-bad xcheck-bad monitors-bad check-floorplan-final-bad \
-                 rule-report-bad flat-bad worst-paths-bad spare-map-bad spare-clips-bad
+                 rule-report-bad flat-bad worst-paths-bad spare-map-bad spare-clips-bad \
+                 xcheck-fullrange-bad
 OWN_CHECKS     = bench-monitors equiv-ulc_row $(foreach level,$(LEVELS),check-slvt-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) xcheck xcheck-netlist \
                  $(foreach level,$(LEVELS),check-floorplan-final-$(level)) \
