@@ -350,7 +350,7 @@ check-floorplan-ulc-bad: $(ulc_PARTITION).lef
 # ----------------------------------------------------------------------------
 include signoff/own_checks.mk
 
-# Releases 1.1 and 1.2, as ECOs on routed layouts
+# Releases 1.1 to 1.3, as ECOs on routed layouts
 include eco/eco.mk
 
 # Hand-off views of both levels
@@ -362,16 +362,17 @@ include formal/formal.mk
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# The whole chain from synthesis to GDS (both 1.0 levels, the 1.1 top and
-# both 1.2 levels), the sign-off command on the 1.2 partition and top, then
-# the project's bad cases, the monitored bench, the placed partition's
-# equivalence and every own check on the 1.2 layouts.  Every part runs, and
-# any failure fails the target.  The 1.0 and 1.1 configurations run by name.
-# SIGNOFF_FLAGS passes options to the sign-off command, such as --record.
+# The whole chain from synthesis to GDS (both 1.0 levels, the 1.1 top, both
+# 1.2 levels and the 1.3 top), the sign-off command on the 1.2 partition and
+# the 1.3 top, then the project's bad cases, the monitored benches, the
+# placed partition's equivalence and every own check on the 1.3 top with the
+# 1.2 partitions.  Every part runs, and any failure fails the target.  The
+# 1.0 to 1.2 configurations run by name.  SIGNOFF_FLAGS passes options to
+# the sign-off command, such as --record.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS  = ulc_row_spare ulc_spare
-SIGNOFF_LAYOUTS  = ulc_row ulc ulc_symsat ulc_row_spare ulc_spare
-SIGNOFF_CHECKS   = own-checks-bad bench-monitors equiv-ulc_row own-checks-spare
+SIGNOFF_CONFIGS  = ulc_row_spare ulc_fullrange
+SIGNOFF_LAYOUTS  = ulc_row ulc ulc_symsat ulc_row_spare ulc_spare ulc_fullrange
+SIGNOFF_CHECKS   = own-checks-bad bench-monitors bench-monitors-fullrange equiv-ulc_row own-checks-fullrange
 .PHONY: signoff
 signoff:
 	@failed=""; \
