@@ -12,7 +12,8 @@ block up. All of these run on the core clock clk except the register port,
 which runs on reg_clk. The downlink precoder's bus passes through two register
 stages on dl_clk and shares nothing with the rest of the block.
 
-This document gives everything that can be seen at the ports and registers.
+This document gives everything that can be seen at the ports and registers
+in release 1.3. Section 10 lists what changed from earlier releases.
 The arithmetic behind each layer sample is given in the Phlogopite-ULC
 Specification, section 1, and the internal schedule in its section 3. LANES
 is read from the ID register. The block is built with LANES = 5, and the RTL
@@ -274,8 +275,20 @@ they started, each as 8 samples in layer order 0 to 7. lay_sos is 1 only
 with layer 0 of a subcarrier whose beat 0 carried a samp_sos that the block
 took (framing, expected or early).
 
-Each half of lay_data is saturated to the symmetric range [-32767, 32767]
-(Phlogopite-ULC Specification, section 1.3), so neither half is ever 0x8000.
+Each half of lay_data is saturated to the range that OPTIONS.FULL_RANGE
+selects (Phlogopite-ULC Specification, section 1.3), as listed below. I and
+Q of one sample always use the same setting.
+
+==========  ================  =============================================
+FULL_RANGE  Range             A result of -32768 or less
+==========  ================  =============================================
+0 (reset)   [-32767, 32767]   leaves as -32767 (0x8001), so neither half is
+                              ever 0x8000
+1           [-32768, 32767]   leaves as -32768 (0x8000)
+==========  ================  =============================================
+
+Section 8 gives which samples use the new setting when FULL_RANGE is
+written while samples flow.
 
 The receiver samples layer l of a subcarrier at edge 11 + c_l, where
 c_l = floor((8l + 7) / LANES). The lay_* register is loaded one edge earlier.
@@ -326,8 +339,8 @@ completes. A write does not change reg_rdata. reg_rdata is 0 after reg_rst_n.
 Register map
 ------------
 
-Addresses are word addresses. Unmapped addresses (0x06, 0x07 and 0x10 to
-0xFF) read 0 and ignore writes. Bits not listed read 0 and ignore writes. A
+Addresses are word addresses. Unmapped addresses (0x07 and 0x10 to 0xFF)
+read 0 and ignore writes. Bits not listed read 0 and ignore writes. A
 write to a read-only register is acknowledged and has no effect, apart from
 the clearing writes noted in the table.
 
@@ -344,12 +357,15 @@ Address    Name         Access       Reset        Fields
                         clears
 0x05       SOS_MISSING  RO, write    0x0000_0000  [15:0] count of missing samp_sos, saturating at 0xFFFF
                         clears
+0x06       OPTIONS      RW           0x0000_0000  [0] FULL_RANGE, range of the layer samples (section 4)
 0x08+l     GAIN0 to     RW           0x000E_4000  [15:0] G[l], unsigned. [21:16] S[l], 0 to 63
            GAIN7
 =========  ===========  ===========  ===========  ===========================================================
 
-The reset value of GAIN is unity gain (G = 16384, S = 14). The status bits
-are defined as follows.
+The reset value of GAIN is unity gain (G = 16384, S = 14). FULL_RANGE
+selects the range of the layer samples (section 4). Only a write to OPTIONS
+changes it, so the CTRL writes of a slot change leave it as it is. The
+status bits are defined as follows.
 
 * ACTIVE_SLOT is the slot of the group being combined. It is loaded at the
   start of the first subcarrier of each group 0.
@@ -406,31 +422,33 @@ rst_n alone
 -----------
 
 rst_n clears all clk state: framing, counters, the register file (CTRL, NPRB,
-STATUS, counters, GAIN), the pipelines, the broadcast and all expansions.
-Subcarriers in flight are lost, and so is a factor write that was accepted
-but not yet performed. The contents of the factor store and of the lane
-buffers are not cleared, but they are not specified after rst_n, so the host
-writes the factors again. The reg_clk side of the register handshake is held
-cleared through a synchronizer of rst_n in reg_clk. The downlink bus is not
-affected.
+STATUS, counters, OPTIONS, GAIN), the pipelines, the broadcast and all
+expansions. Subcarriers in flight are lost, and so is a factor write that was
+accepted but not yet performed. The contents of the factor store and of the
+lane buffers are not cleared, but they are not specified after rst_n, so the
+host writes the factors again. The reg_clk side of the register handshake is
+held cleared through a synchronizer of rst_n in reg_clk. The downlink bus is
+not affected.
 
-The ports behave as follows during and after rst_n.
+The ports and OPTIONS behave as follows during and after rst_n.
 
-===============  ================================  ========================================================
-Port             During rst_n                      After the release
-===============  ================================  ========================================================
-samp_ready       falls at once, stays 0            stays 0 until CTRL.ENABLE is written 1 (section 2.2).
-                                                   The block is then not framed
-fac_ready        falls at once, stays 0            rises at the third clk edge after the release, so the
-                                                   first write can be accepted at the fourth
-lay_*            0 from the next clk edge          0 until a subcarrier started after the reset completes
-reg_ack          falls at once, stays 0            a request is served once reg_req has been low at the
-                                                   second reg_clk edge after the release or at any later
-                                                   edge. A request held high through the reset is served
-                                                   only after reg_req has been seen low
-reg_rdata        keeps its value                   keeps its value until the next read completes
-dl_*             not affected                      not affected
-===============  ================================  ========================================================
+================  ================================  ========================================================
+Port or register  During rst_n                      After the release
+================  ================================  ========================================================
+samp_ready        falls at once, stays 0            stays 0 until CTRL.ENABLE is written 1 (section 2.2).
+                                                    The block is then not framed
+fac_ready         falls at once, stays 0            rises at the third clk edge after the release, so the
+                                                    first write can be accepted at the fourth
+lay_*             0 from the next clk edge          0 until a subcarrier started after the reset completes
+OPTIONS           0 from the next clk edge          0 until written, so layer samples saturate to
+                                                    [-32767, 32767]
+reg_ack           falls at once, stays 0            a request is served once reg_req has been low at the
+                                                    second reg_clk edge after the release or at any later
+                                                    edge. A request held high through the reset is served
+                                                    only after reg_req has been seen low
+reg_rdata         keeps its value                   keeps its value until the next read completes
+dl_*              not affected                      not affected
+================  ================================  ========================================================
 
 reg_rst_n alone
 ---------------
@@ -440,36 +458,40 @@ reg_rdata to 0. The clk side of the handshake is cleared through an ordinary
 two-flip-flop synchronizer of reg_rst_n in clk, which delays the assertion
 by two clk edges as well as the release. A write that the clk side has begun
 is therefore completed, and one that it has not begun is never started. The
-register file is not reset, and the sample, factor, layer and downlink ports
-are not affected.
+register file, OPTIONS included, is not reset, and the sample, factor, layer
+and downlink ports are not affected.
 
-===============  ================================  ========================================================
-Port             During reg_rst_n                  After the release
-===============  ================================  ========================================================
-reg_ack          falls at once, stays 0            a request is served once reg_req has been low at the
-                                                   second reg_clk edge after the release or at any later
-                                                   edge. A request held high through the reset is served
-                                                   only after reg_req has been seen low
-reg_rdata        0 from the next reg_clk edge      0 until the next read completes
-other ports      not affected                      not affected
-===============  ================================  ========================================================
+================  ================================  ========================================================
+Port or register  During reg_rst_n                  After the release
+================  ================================  ========================================================
+reg_ack           falls at once, stays 0            a request is served once reg_req has been low at the
+                                                    second reg_clk edge after the release or at any later
+                                                    edge. A request held high through the reset is served
+                                                    only after reg_req has been seen low
+reg_rdata         0 from the next reg_clk edge      0 until the next read completes
+OPTIONS           keeps its value. A write that     keeps its value
+                  the clk side has begun is
+                  performed
+other ports       not affected                      not affected
+================  ================================  ========================================================
 
 dl_rst_n alone
 --------------
 
 dl_rst_n clears both valid flip-flops of the downlink stages. The data
 registers keep their value, and a word in the stages is lost. No other port
-is affected.
+and no register is affected.
 
-===============  ================================  ========================================================
-Port             During dl_rst_n                   After the release
-===============  ================================  ========================================================
-dl_out_valid     falls at once, stays 0            0 until the first word that passes reaches stage 2
-dl_out_data      may take the data of a lost word  holds its value until a word reaches stage 2
-dl_in_*          words are dropped                 a word presented at the third dl_clk edge after the
-                                                   release or later passes. Words at earlier edges are
-                                                   dropped
-===============  ================================  ========================================================
+================  ================================  ========================================================
+Port or register  During dl_rst_n                   After the release
+================  ================================  ========================================================
+dl_out_valid      falls at once, stays 0            0 until the first word that passes reaches stage 2
+dl_out_data       may take the data of a lost word  holds its value until a word reaches stage 2
+dl_in_*           words are dropped                 a word presented at the third dl_clk edge after the
+                                                    release or later passes. Words at earlier edges are
+                                                    dropped
+OPTIONS           keeps its value                   keeps its value
+================  ================================  ========================================================
 
 Resets together
 ---------------
@@ -512,6 +534,9 @@ NPRB write                           Read at the next group start. A write perfo
 GAIN write while samples flow        A layer sample output after reg_ack of the write rose uses the new G and S.
                                      A sample output before reg_req rose uses the old ones. A sample between the
                                      two may use the old or the new value of each field.
+OPTIONS write while samples flow     A layer sample output after reg_ack of the write rose uses the new
+                                     FULL_RANGE. A sample output before reg_req rose uses the old value. A sample
+                                     between the two may use either, and its I and Q halves use the same one.
 Counter clear and a marker           A marker at the edge that performs the clear is counted: the count reads 1.
 CTRL.ENABLE cleared in traffic       samp_ready falls within 2 clk edges after the write is performed. A partly
                                      received subcarrier is discarded, and started ones finish.
@@ -551,3 +576,28 @@ last flip-flop of its chain, so in functional mode it follows that
 flip-flop's state and carries no meaning. The chain lengths, and which
 chains deliver their data inverted, are given in the Phlogopite-ULC
 Integration Notes.
+
+
+Changes from release 1.2
+========================
+
+Release 1.3 adds one register and one range option. OPTIONS at address
+0x06, which read 0 and ignored writes in earlier releases, holds FULL_RANGE
+(section 5.2). At its reset value of 0 the block behaves as release 1.2,
+and with FULL_RANGE = 1 the layer samples take the range of release 1.0
+(section 4). A host that never writes 0x06 sees no difference. The ports,
+their budgets, the handshakes, the latency, the throughput and the other
+registers are those of release 1.2.
+
+The releases differ at the ports and registers as listed below.
+
+=======  ======================================================================
+Release  Change
+=======  ======================================================================
+1.0      first release. Layer samples saturate to [-32768, 32767]
+1.1      layer samples saturate to [-32767, 32767], so neither half is ever
+         0x8000
+1.2      no change at the ports or registers. Spare cells are added for later
+         fixes in metal
+1.3      OPTIONS.FULL_RANGE at 0x06 selects [-32768, 32767] when set to 1
+=======  ======================================================================

@@ -97,30 +97,41 @@ This rounds half up. The gain stage computes v = G * s and rounds by S:
 
    r = v                            if S = 0
    r = (v + 2^(S-1)) >>> S          if S > 0
-   y = sat16(r)                     sat16 clamps to [-32767, 32767]
+   y = sat16(r)                     clamps to [-32767, 32767] if FULL_RANGE = 0,
+                                    to [-32768, 32767] if FULL_RANGE = 1
 
-The range of sat16 is symmetric, so a rounded result of -32768 or less
-leaves as -32767. The reset value G = 16384, S = 14 gives unity gain. The
-examples below fix the rounding direction and the saturation.
+FULL_RANGE is bit 0 of the register OPTIONS and is 0 after reset. With
+FULL_RANGE = 0 the range of sat16 is symmetric, so a rounded result of
+-32768 or less leaves as -32767 (0x8001). With FULL_RANGE = 1 it is the
+whole 16-bit two's-complement range, and such a result leaves as -32768
+(0x8000). I and Q of one sample are always saturated with the same setting.
+The reset value G = 16384, S = 14 gives unity gain. The examples below fix
+the rounding direction and the saturation. The gain rows are at
+FULL_RANGE = 0 and the full-range rows at FULL_RANGE = 1.
 
-===================  ================================  ==========
-Operation            Input                             Result
-===================  ================================  ==========
-round12              z = 1023                          0
-round12              z = 1024                          1
-round12              z = -1024                         0
-round12              z = -1025                         -1
-round12              z = 2048 x 2048 = 4,194,304       2047
-round12              z = -4,194,304                    -2048
-gain, G = 8192       s = 5, S = 14                     3
-gain, G = 8192       s = -5, S = 14                    -2
-gain, G = 16384      s = 40,000, S = 14                32767
-gain, G = 16384      s = -32,767, S = 14               -32767
-gain, G = 16384      s = -32,768, S = 14               -32767
-gain, G = 8192       s = -65,535, S = 14               -32767
-gain, G = 16384      s = -40,000, S = 14               -32767
-gain, G = 3          s = 100, S = 0                    300
-===================  ================================  ==========
+=====================  ================================  ==========
+Operation              Input                             Result
+=====================  ================================  ==========
+round12                z = 1023                          0
+round12                z = 1024                          1
+round12                z = -1024                         0
+round12                z = -1025                         -1
+round12                z = 2048 x 2048 = 4,194,304       2047
+round12                z = -4,194,304                    -2048
+gain, G = 8192         s = 5, S = 14                     3
+gain, G = 8192         s = -5, S = 14                    -2
+gain, G = 16384        s = 40,000, S = 14                32767
+gain, G = 16384        s = -32,767, S = 14               -32767
+gain, G = 16384        s = -32,768, S = 14               -32767
+gain, G = 8192         s = -65,535, S = 14               -32767
+gain, G = 16384        s = -40,000, S = 14               -32767
+gain, G = 3            s = 100, S = 0                    300
+full range, G = 16384  s = 40,000, S = 14                32767
+full range, G = 16384  s = -32,767, S = 14               -32767
+full range, G = 16384  s = -32,768, S = 14               -32768
+full range, G = 8192   s = -65,535, S = 14               -32768
+full range, G = 16384  s = -40,000, S = 14               -32768
+=====================  ================================  ==========
 
 The Python model implements these rules bit for bit and is the reference for
 every layer sample.
@@ -130,12 +141,43 @@ Changes from release 1.0
 
 Release 1.1 changes one function. In release 1.0 sat16 clamped to
 [-32768, 32767], and a rounded result of -32768 or less left as -32768
-(0x8000). From release 1.1 it clamps to [-32767, 32767] for I and Q of every
+(0x8000). In release 1.1 it clamps to [-32767, 32767] for I and Q of every
 layer, so such a result leaves as -32767 (0x8001) and 0x8000 never appears
 in lay_data. Positive saturation and every other result are unchanged. The
 equalizer that takes the layer samples conjugates and negates them, and the
 negation of -32768 does not fit 16 bits. Ports, registers, latency,
-throughput and timing targets are those of release 1.0.
+throughput and timing targets are those of release 1.0. From release 1.3
+this range is the reset setting of an option (section 1.5).
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 changes no function. It adds the spare cells of section 12.
+
+Release 1.3 adds one register and one range option. Some equalizers that
+take the layer samples expect the range of release 1.0, so the host can
+choose it again. The register OPTIONS takes word address 0x06, which was
+unmapped until then, and its bit 0 is FULL_RANGE, read and write, reset 0.
+Its other bits read 0 and ignore writes, and 0x07 and 0x10 to 0xFF stay
+unmapped. With FULL_RANGE = 0 sat16 clamps to [-32767, 32767], as in
+release 1.1, and with FULL_RANGE = 1 to [-32768, 32767], as in release 1.0
+(section 1.3). The option is not a bit of CTRL, because host software
+writes CTRL at every slot change and would clear it.
+
+FULL_RANGE takes the write data at the clk edge after the register write is
+performed, and rst_n clears it as it clears the other registers of the
+register file (section 10). The gain unit uses it directly, with no register
+of its own, at the edge that loads the lay_* register (edge 11 of section
+3.3). A component therefore leaves as -32768 only if FULL_RANGE was 1 at the
+edge that registered it, and I and Q of one sample, registered at one edge,
+use one setting. The RTL states both edges as assertions in ulc_reg_file and
+ulc_gain. At the ports a change in traffic is stated as for a GAIN write
+(the Interface, section 8).
+
+Every output still comes from a flip-flop. Ports, port budgets, latency,
+throughput and timing targets are those of release 1.1. The change is made
+in metal alone from spare cells of the routed release 1.2 top (section
+12.4), and the partition is that of release 1.2.
 
 
 Units and pipelines
@@ -1143,8 +1185,10 @@ flip-flops in all, all in the top, which stay plain flip-flops with an
 asynchronous clear (DFFASRHQNx1). Every
 other flip-flop is scanned, including the ordinary synchronizers
 (``ulc_sync``) and the clk copy of reg_rst_n. The spare flip-flops of
-release 1.2 (section 12.1) are in no chain. No chain ends on the first
-stage of a synchronizer. A shift simulation flushes every chain.
+release 1.2 (section 12.1) are in no chain. Release 1.3 holds
+OPTIONS.FULL_RANGE in one of them, and section 12.6 counts the faults that
+scan therefore no longer reaches. No chain ends on the first stage of a
+synchronizer. A shift simulation flushes every chain.
 
 Every clock gate is the kit's ICG behind ``ulc_clock_gate``. Its test
 enable is scan_en and its functional enable is ORed with scan_mode. Each
@@ -1192,6 +1236,12 @@ each pass through an AND gate with their domain's synchronized reset after
 their flip-flop, so they fall with the reset and not one edge later. Both
 sides of the register handshake are held cleared while either rst_n or
 reg_rst_n is asserted.
+
+OPTIONS.FULL_RANGE of release 1.3 is held by a spare flip-flop, which has
+no clear pin (section 12.4). Its next-state logic loads 0 while the core
+reset from u_core_reset is asserted, so rst_n clears it synchronously at
+the same clk edges as the other registers of the register file. reg_rst_n
+and dl_rst_n leave it alone.
 
 A partition registers the top's synchronized core reset once at its pin and
 uses it as a synchronous reset. The minimum length of each reset, what it
@@ -1316,3 +1366,219 @@ flip-flop the leaf clock net and driver of its nearest register. The map
 fails if a cluster lacks a kind, a spare input is off its tie net, a spare
 output drives a net, a register lies beyond the limit above, or the share
 falls outside 1 to 2 %.
+
+Spares used by release 1.3
+--------------------------
+
+Release 1.3 builds OPTIONS.FULL_RANGE (section 1.5) from 16 spare cells of
+the top and adds no cell. The register is the spare flip-flop of cluster
+07, beside u_reg_file. Its next state is formed as below, where a write is
+the clk side's write strobe of the register port and the core reset is the
+output of u_core_reset ORed with scan_mode.
+
+.. code-block:: text
+
+   next FULL_RANGE = LOAD ? VALUE : FULL_RANGE
+   LOAD            = (write and address = 0x06) or core reset asserted
+   VALUE           = write data bit 0 and core reset released
+
+The spare mix has no multiplexer. An AOI22 drives D from LOAD and the
+inverse of VALUE (a NAND2) in one term, and from the inverse of LOAD (an
+INV) and the flip-flop's QN, which holds ~FULL_RANGE, in the other. LOAD is
+an OAI21 of two NAND2 terms, one for the upper address bits and one for the
+write and the lower address bits, and of the core reset. An INV turns QN
+into FULL_RANGE.
+
+OPTIONS is read back through an OAI21 that sets read data bit 0 when the
+address is 0x06 and FULL_RANGE is 1, and otherwise passes bit 0 of the
+release 1.2 read multiplexer, which is 0 at 0x06. The OAI21 stands ahead of
+the next-state cell of the capture register u_reg_port.access_rdata_q[0]
+and shares the decode of address bits 7 to 3 with the write side.
+
+Release 1.1 corrects bit 0 of each half after a full-range saturation
+(gates symsat_i_* and symsat_q_*). Bit 0 becomes
+D0 | (D15 & ~(D14 | ... | D1)), where Dk is the next state of bit k,
+through five NOR terms, the NAND3 gates any_low and any_high, an inverter
+and an OAI21, and D15 enters on pin C of any_high. With FULL_RANGE = 1 that
+pin must be held low, so that any_high stays 1 and bit 0 keeps D0. The mix
+has no AND2, so each half takes two cells: an INV on D15 and a NOR2 of the
+INV's output and FULL_RANGE, which drives pin C. D15 passes one gate level
+fewer than D1 to D14, which gives the site its setup slack. FULL_RANGE runs
+about 91 um south from cluster 06 to a BUF in cluster 17, halfway down the
+spine, and the BUF's net about 87 um on to clusters 02 and 04 beside the
+layer registers.
+
+The 16 spares and the nets that their outputs drive are listed below.
+
+===============  ===================  ============================================================
+Spare            Output net           Cell and inputs
+===============  ===================  ============================================================
+spare_c08_nand2  fullrange_page_n     NAND2 of address bits 7 to 4 all 0 and address bit 3 is 0
+spare_c07_nand2  fullrange_write_n    NAND2 of write and address bits 2 to 0 are 6
+spare_c07_oai21  fullrange_load       OAI21 of page_n, write_n and core reset released (LOAD)
+spare_c07_inv    fullrange_hold       INV of LOAD
+spare_c03_nand2  fullrange_value_n    NAND2 of write data bit 0 and core reset released
+spare_c07_aoi22  fullrange_d          AOI22 of load and value_n, hold and q_n (next state)
+spare_c07_dff    fullrange_q_n        flip-flop, QN = ~FULL_RANGE
+spare_c06_inv    fullrange            INV of q_n (FULL_RANGE)
+spare_c20_nand2  fullrange_read_n     NAND2 of FULL_RANGE and address bits 2 to 0 are 6
+spare_c20_inv    fullrange_rdata_0_n  INV of read data bit 0 of release 1.2
+spare_c20_oai21  fullrange_rdata_0    OAI21 of page_n, read_n and rdata_0_n (read data bit 0)
+spare_c17_buf    fullrange_south      BUF of FULL_RANGE, towards u_gain
+spare_c02_inv    fullrange_i_d15_n    INV of I next-state bit 15
+spare_c02_nor2   fullrange_i_d15      NOR2 of i_d15_n and FULL_RANGE, to symsat_i_any_high pin C
+spare_c04_inv    fullrange_q_d15_n    INV of Q next-state bit 15
+spare_c04_nor2   fullrange_q_d15      NOR2 of q_d15_n and FULL_RANGE, to symsat_q_any_high pin C
+===============  ===================  ============================================================
+
+The spares come from eight of the top's 23 clusters, listed below with
+their centres and nearest units in the spare map of S18.
+
+=======  ================  ==============  ====================================
+Cluster  Centre x, y (um)  Nearest unit    Spares used
+=======  ================  ==============  ====================================
+02       150.7, 9.3        u_gain          INV, NOR2 (I bit 15)
+03       155.7, 151.3      u_sequencer     NAND2
+04       168.2, 10.3       u_gain          INV, NOR2 (Q bit 15)
+06       170.7, 139.1      u_reg_file      INV
+07       169.7, 150.9      u_reg_file      NAND2, OAI21, INV, AOI22, flip-flop
+08       168.1, 163.9      u_reg_port      NAND2
+17       168.1, 79.2       u_downlink      BUF
+20       162.9, 161.6      u_factor_store  NAND2, INV, OAI21
+=======  ================  ==============  ====================================
+
+Before release 1.3 the top held 230 spare cells in 23 clusters, one of each
+kind a cluster. The spares left are listed below by kind. Every tie cell
+still drives its cluster's tie net.
+
+=====  ======  ====  ====
+Kind   Before  Used  Left
+=====  ======  ====  ====
+tie    23      0     23
+nand2  23      4     19
+nor2   23      2     21
+inv    23      5     18
+buf    23      1     22
+aoi21  23      0     23
+oai21  23      2     21
+aoi22  23      1     22
+xor2   23      0     23
+dff    23      1     22
+all    230     16    214
+=====  ======  ====  ====
+
+Cluster 07 has given five of its nine spares and keeps its NOR2, BUF, AOI21
+and XOR2. Every other cluster keeps at least six. The spare map of the
+release 1.3 top (make spare-map-fullrange) reads the list of used spares
+and accepts exactly these 16 off their tie nets, each driving the net
+listed for it.
+
+ECO of release 1.3
+------------------
+
+The ECO stage (make eco-ulc_fullrange) starts from the routed release 1.2
+top. It cuts the tie connections of the 16 spares, gives each spare output
+its new net and joins the spare inputs to nets of the release 1.2 netlist.
+Synthesis names most of those nets afresh in every run, so the stage finds
+each by its function rather than by its name. For each start net it holds
+a Boolean function of named registers and ports, computes the truth table
+of every net up to six cells forward of those registers from the cells'
+Liberty functions, and keeps the nets whose table matches. Where more than
+one is found, it takes the net whose driver is nearest to the spare that
+reads it. The start nets found in the release 1.2 top are listed below.
+
+==========================  ===================================================  =======  ==================
+Start net                   Function                                             Found    Net
+==========================  ===================================================  =======  ==================
+address bits 7 to 4 all 0   NOR of u_reg_port.addr_q[7:4]                        1        _03744_
+address bit 3 is 0          inverse of u_reg_port.addr_q[3]                      1        _00196_
+address bits 2 to 0 are 6   u_reg_port.addr_q[2:0] = 6                           1        _03799_
+write                       u_request_sync.q, not cross_acknowledge, both        1        _03930_
+                            resets released, write_q
+core reset released         u_core_reset.second or scan_mode                     10       net4277
+write data bit 0            u_reg_port.wdata_q[0]                                2        _03934_
+clk leaf                    clock leaf of u_reg_file nearest the flip-flop       18       clknet_leaf_10_clk
+read data bit 0             input of the capture cell whose cone holds           1        _03763_
+                            CTRL.ENABLE, the register bit 0 reads at 0x01
+I and Q bit 15              the nets on pin C of the two any_high gates          1 each   n/a
+==========================  ===================================================  =======  ==================
+
+The flip-flops of u_reg_file have no clock gate, so the spare flip-flop's
+CLK joins the leaf of u_reg_file whose buffer lies nearest to it. That leaf
+buffer now drives 22 sinks, with a slew of 44 ps at the new clock pin, and
+the new sink is clocked 315.4 ps after the block's clk pin at SS, within
+the spread of the top's registers (section 6.3).
+
+No cell is added, removed, resized or moved, fill included, so only the
+metal and via layers change. The stage routes only the changed nets, holds
+every other wire fixed, and stops if any other net's wire or any cell's
+master, place or orientation has changed. The 34 nets routed anew are the
+16 spare outputs, the tie nets of the eight clusters used and 10 start nets
+that gain or lose a pin: the four address and write terms, the core reset,
+write data bit 0, the clk leaf, read data bit 0 and bit 15 of each half.
+The router reported no violation and no antenna violation. The sign-off
+configuration of the release 1.3 top holds the same as goals (no cell
+added, removed, resized or moved, at most 34 nets rerouted) and keeps the
+ports, pins, outline, placement, base layers and clock tree of the release
+1.2 top, with the spare flip-flop's new clock pin excepted by name.
+
+Before the first run the candidate was timed on the release 1.2 top with
+the changed nets' wires estimated from a global route (make
+fullrange-probe). The gate site kept positive slack in both timers. In the
+flow's timer the setup paths through pin C of any_high had +238.1 ps (I)
+and +241.3 ps (Q) at SS, and the paths into bits 0 and 16 lost 0.8 and
+0.6 ps against the same estimate of the release 1.2 top (+5.9 to +5.1 ps
+and +9.3 to +8.7 ps). The fallback of a multiplexer after the layer
+register was therefore not needed, and every output still comes from a
+flip-flop. The ECO stage's report gives the figures below, in the flow's
+timer on the extracted wires of each layout.
+
+=================================================  ===========  ==================
+Path                                               Release 1.2  Release 1.3
+=================================================  ===========  ==================
+setup at SS, worst, into lay_data bit 0            +7.9 ps      +7.0 ps
+setup at SS, into lay_data bit 16                  +14.8 ps     +14.2 ps
+hold at FF, worst                                  +10.5 ps     +10.5 ps
+setup at SS through pin C of any_high, I / Q       n/a          +239.3 / +250.7 ps
+setup at SS into / from the FULL_RANGE flip-flop   n/a          +665.6 / +625.7 ps
+hold at FF into / from the FULL_RANGE flip-flop    n/a          +23.7 / +23.7 ps
+=================================================  ===========  ==================
+
+The path into bit 0 runs through any_low and reaches none of the new
+cells. The 0.9 ps that it lost was not traced. The worst setup path into
+the flip-flop starts at the reg_clk address register and is timed under
+the 1.0 ns maximum delay of the held buses (section 6.2).
+
+Scan coverage of release 1.3
+----------------------------
+
+The spare flip-flop that holds FULL_RANGE is in no scan chain, so scan can
+neither load FULL_RANGE nor capture its next state. The faults that scan no
+longer reaches were counted from the netlist, not measured by a test
+generator. Stuck-at-0 and stuck-at-1 were taken at every signal pin of the
+16 spares and of the 18 gates of release 1.1, and each was judged in
+three-valued logic with the flip-flop's state unknown in every pattern,
+scan_mode holding the core reset released and every other start net set by
+scan. The counts are listed below.
+
+==================================  =====  ===============  ===================
+Cells                               Pins   Stuck-at faults  Not reached by scan
+==================================  =====  ===============  ===================
+16 spares used by release 1.3       46     92               80
+18 gates of release 1.1             66     132              110
+==================================  =====  ===============  ===================
+
+The next-state cells (the NAND2, OAI21, INV and AOI22 of cluster 07 and the
+NAND2 of cluster 03) reach only the flip-flop's D, so none of their faults
+can be seen. The address NAND2 of cluster 08 also feeds the read-back OAI21,
+but that input passes only while FULL_RANGE is 1. FULL_RANGE, its INV and
+its BUF cannot be set. The bit-15 NOR2 passes D15 only while FULL_RANGE is
+0, so scan can set pin C of any_high to 0 but never to a known 1. The output
+of any_high can then never be set to 0, so any_low cannot be seen through
+the release 1.1 OAI21. The five NOR terms and any_low of each half therefore
+lose all their faults and any_high all but two. In release 1.2 scan reached
+all 132 faults of these 18 gates. The read-back INV of cluster 20 and the
+path from D0 through the release 1.1 inverter remain fully tested. A test
+generator that runs two capture cycles could write FULL_RANGE through the
+register port's scan flip-flops and reach part of these faults, which was
+not tried.
