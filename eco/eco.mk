@@ -272,7 +272,7 @@ SYMSAT_OWN_CHECKS = $(LAYOUT_CHECKS)
 SYMSAT_CHECK_VARS = CHECKED_ulc=ulc_symsat BUILD_CHECKS=build/checks_symsat$(VARIANT) \
                     SIGNOFF_RUN_ulc=build/signoff/ulc_symsat RTL="$(SYMSAT_RTL)"
 
-FULLRANGE_OWN_CHECKS = $(LAYOUT_CHECKS) spare-map-fullrange fullrange-clips
+FULLRANGE_OWN_CHECKS = $(LAYOUT_CHECKS) spare-map-fullrange eco-layers-fullrange fullrange-clips
 FULLRANGE_CHECK_VARS = CHECKED_ulc=ulc_fullrange CHECKED_ulc_row=ulc_row_spare BUILD_CHECKS=build/checks_fullrange$(VARIANT) \
                        SIGNOFF_RUN_ulc=build/signoff/ulc_fullrange SIGNOFF_RUN_ulc_row=build/signoff/ulc_row_spare \
                        RTL="$(FULLRANGE_RTL)" XCHECK_TB=$(FULLRANGE_SRC)/tb/ulc_xcheck_tb.sv FLAT_SINKS=spare_c07_dff
@@ -321,4 +321,30 @@ xcheck-fullrange-bad: $(FULLRANGE_SRC)/applied
 	@$(call expect_failure,xcheck unreset FULL_RANGE,$(SIM) $(XCHECK_FULLRANGE_BAD_RTL) \
 	    $(FULLRANGE_SRC)/tb/ulc_xcheck_tb.sv --top ulc_xcheck_tb,OPTIONS UNKNOWN at)
 	@$(call expect_miss,xcheck unreset FULL_RANGE,after rst_n alone: reg_rdata 00000001)
+
+# ----------------------------------------------------------------------------
+# Metal only
+# ----------------------------------------------------------------------------
+# The 1.3 top against the 1.2 top, DEF against DEF: every cell, pin and
+# supply net as it was, only the nets that the stage lists as routed anew
+# changed, and the metal and via layers that their old and new wires use,
+# each of them a mask that the ECO changes.
+ECO_LAYERS = python3 scripts/eco_layers.py
+
+.PHONY: eco-layers-fullrange eco-layers-bad
+eco-layers-fullrange:
+	$(ECO_LAYERS) --start $(ulc_spare_BUILD)/final.def --eco $(ulc_fullrange_BUILD)/final.def \
+	    --nets $(ulc_fullrange_BUILD)/eco_nets.rpt --report $(ulc_fullrange_BUILD)/eco_layers.rpt
+
+# A moved cell, a changed net that is not listed, a listed net that did not
+# change, a listed net left unrouted, and missing or unreadable inputs
+ECO_LAYERS_BAD = $(ECO_LAYERS) --start tests/cases/eco_layers_start.def --nets tests/cases/eco_layers_nets.txt
+
+eco-layers-bad:
+	@$(call expect_failure,eco layers faults,$(ECO_LAYERS_BAD) --eco tests/cases/eco_layers_bad.def,component u_a differs)
+	@$(call expect_miss,eco layers faults,net n_in changed and is not listed as routed anew)
+	@$(call expect_miss,eco layers faults,listed net n_missing has not changed)
+	@$(call expect_miss,eco layers faults,net spare_c00_tie_low has no routing in the ECO)
+	@$(call expect_failure,eco layers unreadable DEF,$(ECO_LAYERS_BAD) --eco tests/cases/spare_unparsed.def,cannot compare)
+	@$(call expect_failure,eco layers missing DEF,$(ECO_LAYERS_BAD) --eco tests/cases/missing.def,no file)
 

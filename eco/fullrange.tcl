@@ -86,6 +86,11 @@ set net_functions {
 set function_depth 6
 set cone_depth     12
 
+# The changed nets are routed on these layers alone, so that the ECO
+# changes as few masks as it can: M1 and V1 at the pins, M2 to M4 and their
+# vias between.
+set eco_layers M2-M4
+
 # Layer registers of I and Q, for the timing figures
 set layer_register {^u_gain\.lay_data\[(\d+)\]}
 set timed_bits     {0 15 16 31}
@@ -359,8 +364,32 @@ proc driver_distance {net x y} {
     return 1e12
 }
 
-# Each start net of the logic: of the nets with its function, the one whose
-# driver is nearest to the first spare that reads it
+# Highest routing level of a net's wire, vias by their upper layer
+proc wire_top_level {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set top 0
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set layer [expr {$via ne "NULL" ? [$via getTopLayer] : [[$shape getVia] getTopLayer]}]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        set top [expr {max($top, [$layer getRoutingLevel])}]
+    }
+    return $top
+}
+
+# Each start net of the logic: of the nets with its function whose driver
+# lies within the reach of the first spare that reads it, the one whose
+# wire keeps to the lowest layers (its old wire goes when it is routed
+# anew, so that a net held below M5 leaves the upper masks alone), and of
+# those the nearest; the nearest of all where none lies within reach.
+set start_reach 30.0
 set start_by_name {}
 dict for {name spec} $net_functions {
     lassign $spec variables formula
@@ -371,9 +400,12 @@ dict for {name spec} $net_functions {
         if {$name in [dict values $pins]} { set reader $net; break }
     }
     lassign [spare_centre $reader] x y
-    set best [lindex [lsort -real -index 1 [lmap net $found { list $net [driver_distance $net $x $y] }]] 0 0]
-    dict set start_by_name $name $best
-    report_line $report "net $name" "[$best getName] (of [llength $found])"
+    set ranked [lsort -real -index 1 [lmap net $found { list $net [driver_distance $net $x $y] [wire_top_level $net] }]]
+    set near [lmap entry $ranked { expr {[lindex $entry 1] <= $start_reach * $dbu ? $entry : [continue]} }]
+    set best [lindex [expr {[llength $near] ? [lsort -integer -index 2 $near] : $ranked}] 0]
+    lassign $best net distance level
+    dict set start_by_name $name $net
+    report_line $report "net $name" "[$net getName] (of [llength $found]), [format %.1f [expr {$distance / double($dbu)}]] um, wire to M$level"
 }
 
 # The register file's clock leaf nearest to the flip-flop
@@ -518,6 +550,10 @@ set listing [open $out/eco_nets.rpt w]
 puts $listing [join [lsort [dict keys $changed]] \n]
 close $listing
 report_line $report "nets routed anew" [dict size $changed]
+
+if {[info commands keep_net_layers] eq ""} { error "fullrange: no keep_net_layers to hold the changed nets to $eco_layers" }
+keep_net_layers [lmap name [dict keys $changed] { $block findNet $name }] $eco_layers
+report_line $report "changed nets held to" $eco_layers
 
 set wire_types {}
 dict for {name signature} $start_nets {

@@ -385,7 +385,7 @@ worst-paths-bad:
 # read what is built.
 OWN_CHECKS_BAD = equiv-bad check-slvt-bad scan-shift-bad xcheck-bad monitors-bad check-floorplan-final-bad \
                  rule-report-bad flat-bad worst-paths-bad spare-map-bad spare-clips-bad \
-                 xcheck-fullrange-bad
+                 xcheck-fullrange-bad eco-layers-bad
 OWN_CHECKS     = bench-monitors equiv-ulc_row $(foreach level,$(LEVELS),check-slvt-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) xcheck xcheck-netlist \
                  $(foreach level,$(LEVELS),check-floorplan-final-$(level)) \
