@@ -1,12 +1,13 @@
 # ============================================================================
-# fullrange_probe_signoff.tcl : the 1.2 top's gate-site slacks, sign-off timer
+# fullrange_signoff_paths.tcl : release 1.3 paths on a sign-off run's inputs
 # ============================================================================
 
-# The open timer on the inputs of the 1.2 top's sign-off run (its layout,
-# libraries, extraction and effective constraints, one corner a session),
-# for the release 1.3 probe: slack at layer bits 0, 15, 16 and 31 and
-# through pin C of each half's any_high gate.  The candidate's change comes
-# from the layout tool's probe (make fullrange-probe).
+# The open timer on the inputs of a top's sign-off run (its layout,
+# libraries, extraction and effective constraints, one corner a session):
+# slack at layer bits 0, 15, 16 and 31, through pin C of each half's
+# any_high gate, and into and out of the FULL_RANGE flip-flop where the
+# layout has it.  On the 1.2 top it gives the start of the release 1.3
+# probe, whose change comes from the layout tool (make fullrange-probe).
 set run    $::env(PROBE_RUN)
 set corner $::env(PROBE_CORNER)
 set here   $run/timing/func/$corner
@@ -37,3 +38,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 foreach gate {symsat_i_any_high symsat_q_any_high} {
     puts "probe $corner $side through $gate/C [slack -through [get_pins $gate/C] -path_delay $side]"
 }
+set flop [[ord::get_db_block] findInst spare_c07_dff]
+if {$flop ne "NULL" && [[$flop findITerm CLK] getNet] ne "NULL"
+    && ![string match spare_*_tie_low [[[$flop findITerm CLK] getNet] getName]]} {
+    puts "probe $corner $side FULL_RANGE into D [slack -to [get_pins spare_c07_dff/D] -path_delay $side]"
+    puts "probe $corner $side FULL_RANGE from CLK [slack -from [get_pins spare_c07_dff/CLK] -path_delay $side]"
+}
+
