@@ -5,27 +5,44 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-6}
-LOGS=build/ci
-mkdir -p "$LOGS"
-passed=0
-failed=0
-missed=()
+# Cores: the layout runs at THREADS, beside three heavy sign-off runs.  A
+# bench, coverage and mutants run builds three benches of four cores each,
+# and at nine cores the sign-off command builds them side by side instead of
+# one after another.  A build spends most of its time on one file, so the
+# whole CI stays under about 15 cores.
+THREADS=${THREADS:-4}
+MUTANT_CORES=${MUTANT_CORES:-9}
+BENCH_CORES=${BENCH_CORES:-4}
+LIGHT_CORES=${LIGHT_CORES:-2}
 
-# step NAME COMMAND...: runs one check, logs it, and counts it
+LOGS=build/ci
+RESULTS=$LOGS/results
+rm -rf "$RESULTS"
+mkdir -p "$RESULTS"
+
+# Every step, in the order of the summary.  One without a result at the end
+# did not run, and counts as failed.
+STEPS=(eco-source fullrange-source
+       model eco-model fullrange-model signoff-spare-row signoff-spare-top floorplan-bad handoff-bad
+       signoff-row signoff-eco
+       signoff-top signoff-fullrange
+       monitors
+       place-row sdc-row early-row floorplan-row equiv-row synth-top early-top own-checks-bad)
+
+# step NAME COMMAND...: runs one check, logs it, and records its result.
+# Steps run side by side, so each prints its name with every line.
 step() {
     local name=$1
     shift
     local start=$SECONDS
     echo "== $name"
     if "$@" > "$LOGS/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+        echo "pass $((SECONDS - start))" > "$RESULTS/$name"
+        echo "   $name: pass ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        missed+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
-        tail -n 15 "$LOGS/$name.log" | sed 's/^/   | /'
+        echo "FAIL $((SECONDS - start))" > "$RESULTS/$name"
+        printf '%s\n' "   $name: FAIL ($((SECONDS - start)) s), last lines of $LOGS/$name.log:" \
+            "$(tail -n 15 "$LOGS/$name.log" | sed "s/^/   $name | /")"
     fi
 }
 
@@ -42,50 +59,105 @@ signoff_partial() {
 }
 
 # ----------------------------------------------------------------------------
-# Model, bench and mutants
+# Patched copies of the sources
 # ----------------------------------------------------------------------------
-step model          python3 -m pytest -q -p no:cacheprovider model
-step signoff-row    signoff_partial run signoff/ulc_row.toml --only lock,design,bench,coverage,mutants --out "$LOGS/signoff_ulc_row"
-step signoff-top    signoff_partial run signoff/ulc.toml --only lock,design,bench,coverage,mutants --out "$LOGS/signoff_ulc"
-step monitors       make bench-monitors
+# Made first, since groups below read them
+step eco-source       make symsat-source
+step fullrange-source make fullrange-source
 
 # ----------------------------------------------------------------------------
-# Release 1.1 ECO: patched copy, its model and its bench
+# Groups
 # ----------------------------------------------------------------------------
-step eco-source     make symsat-source
-step eco-model      python3 -m pytest -q -p no:cacheprovider build/ulc_symsat/src/model
-step signoff-eco    signoff_partial run signoff/ulc_symsat.toml --only lock,design,bench --out "$LOGS/signoff_ulc_symsat"
+# Each group runs in the background, its steps one after another.  A step
+# with & runs beside the steps after it, and its group waits for it.  Two
+# make runs that rebuild one stamp at once would collide, so every make step
+# on the partition's stamps (the partition flow, its checks, the top's
+# synthesis and the own checks' bad cases) stays in one group.
+
+# Model tests, lock and design of release 1.2, and light bad cases
+light_checks() {
+    step model             python3 -m pytest -q -p no:cacheprovider model
+    step eco-model         python3 -m pytest -q -p no:cacheprovider build/ulc_symsat/src/model
+    step fullrange-model   python3 -m pytest -q -p no:cacheprovider build/ulc_fullrange/src/model
+    step signoff-spare-row signoff_partial run signoff/ulc_row_spare.toml --only lock,design -j "$LIGHT_CORES" \
+                               --out "$LOGS/signoff_ulc_row_spare"
+    step signoff-spare-top signoff_partial run signoff/ulc_spare.toml --only lock,design -j "$LIGHT_CORES" \
+                               --out "$LOGS/signoff_ulc_spare"
+    step floorplan-bad     make check-floorplan-bad
+    step handoff-bad       make check-handoff-sdc-bad
+}
+
+# Partition bench, coverage and mutants, then the release 1.1 bench
+partition_bench() {
+    step signoff-row signoff_partial run signoff/ulc_row.toml --only lock,design,bench,coverage,mutants \
+                         -j "$MUTANT_CORES" --out "$LOGS/signoff_ulc_row"
+    step signoff-eco signoff_partial run signoff/ulc_symsat.toml --only lock,design,bench \
+                         -j "$BENCH_CORES" --out "$LOGS/signoff_ulc_symsat"
+}
+
+# Top bench, coverage and mutants, then the release 1.3 bench
+top_bench() {
+    step signoff-top       signoff_partial run signoff/ulc.toml --only lock,design,bench,coverage,mutants \
+                               -j "$MUTANT_CORES" --out "$LOGS/signoff_ulc"
+    step signoff-fullrange signoff_partial run signoff/ulc_fullrange.toml --only lock,design,bench \
+                               -j "$BENCH_CORES" --out "$LOGS/signoff_ulc_fullrange"
+}
+
+# Both levels' benches with the interface monitors
+monitored_bench() {
+    step monitors make bench-monitors
+}
+
+# Partition flow through placement and its checks, the top's synthesis on
+# the partition's views, and the own checks' bad cases, which read those views
+partition_flow() {
+    step place-row      make place-ulc_row THREADS="$THREADS"
+    step sdc-row        sdc_matches_all build/ulc_row/floorplan.log build/ulc_row/place.log
+    step early-row      signoff_partial run signoff/ulc_row.toml --early build/ulc_row/place.def -j "$LIGHT_CORES" &
+    step floorplan-row  make check-floorplan-ulc_row
+    step equiv-row      make equiv-ulc_row
+    step synth-top      make synth-ulc THREADS="$THREADS"
+    step early-top      signoff_partial run signoff/ulc.toml --early build/ulc/synth.v -j "$LIGHT_CORES" &
+    step own-checks-bad make own-checks-bad
+    wait
+}
+
+partition_bench &
+top_bench &
+monitored_bench &
+partition_flow &
+light_checks &
+wait
 
 # ----------------------------------------------------------------------------
-# Release 1.2: the spare cells' configurations
+# Summary
 # ----------------------------------------------------------------------------
-step signoff-spare-row signoff_partial run signoff/ulc_row_spare.toml --only lock,design --out "$LOGS/signoff_ulc_row_spare"
-step signoff-spare-top signoff_partial run signoff/ulc_spare.toml --only lock,design --out "$LOGS/signoff_ulc_spare"
+passed=0
+failed=0
+missed=()
+listed=" ${STEPS[*]} "
+for result in "$RESULTS"/*; do
+    name=${result##*/}
+    [ -e "$result" ] && [[ $listed != *" $name "* ]] && STEPS+=("$name")
+done
 
-# ----------------------------------------------------------------------------
-# Partition flow through placement, and its checks
-# ----------------------------------------------------------------------------
-step place-row      make place-ulc_row THREADS="$THREADS"
-step sdc-row        sdc_matches_all build/ulc_row/floorplan.log build/ulc_row/place.log
-step floorplan-row  make check-floorplan-ulc_row
-step floorplan-bad  make check-floorplan-bad
-step equiv-row      make equiv-ulc_row
-step early-row      signoff_partial run signoff/ulc_row.toml --early build/ulc_row/place.def
-
-# ----------------------------------------------------------------------------
-# Top: synthesis and its early sign-off
-# ----------------------------------------------------------------------------
-step synth-top      make synth-ulc THREADS="$THREADS"
-step early-top      signoff_partial run signoff/ulc.toml --early build/ulc/synth.v
-
-# ----------------------------------------------------------------------------
-# The project's own checks on their bad cases
-# ----------------------------------------------------------------------------
-# After the top's synthesis, which builds the partition's views that the
-# top's cases read
-step own-checks-bad make own-checks-bad
-step handoff-bad    make check-handoff-sdc-bad
+echo "== summary"
+for name in "${STEPS[@]}"; do
+    verdict="FAIL" seconds="-" note=""
+    if [ -s "$RESULTS/$name" ]; then
+        read -r verdict seconds < "$RESULTS/$name"
+    else
+        note="  (did not run)"
+    fi
+    if [ "$verdict" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        missed+=("$name")
+    fi
+    printf '   %-4s %5s s  %s%s\n' "$verdict" "$seconds" "$name" "$note"
+done
 
 echo "ci: ${missed[*]:-nothing} missed"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS / 60)) min $((SECONDS % 60)) s"
 [ "$failed" -eq 0 ]
