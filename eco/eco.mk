@@ -236,11 +236,19 @@ spare-map-bad:
 # is waived with its reason in eco/spare_clips_waivers.txt.
 SPARE_CLIPS = $(PYTHON_EXE) scripts/spare_clips.py --deck $(PLATFORM_DIR)/drc/asap7.lydrc --workers 4
 
-.PHONY: spare-clips-ulc_row spare-clips-ulc spare-clips-bad
+.PHONY: spare-clips-ulc_row spare-clips-ulc spare-clips-bad fullrange-clips
 spare-clips-ulc_row spare-clips-ulc: spare-clips-%:
 	$(SPARE_CLIPS) --level $* --def $($*_spare_BUILD)/final.def --eco-gds $($*_spare_BUILD)/final.gds \
 	    --start-gds $($*_spare_START:.odb=.gds) --work $($*_spare_BUILD)/spare_clips \
 	    --waivers eco/spare_clips_waivers.txt --report $($*_spare_BUILD)/spare_clips.rpt
+
+# The 1.3 top's rerouted nets, each on windows along its wires, against the
+# 1.2 top
+fullrange-clips:
+	$(SPARE_CLIPS) --level ulc_fullrange --nets $(ulc_fullrange_BUILD)/eco_nets.rpt --tech $(LAYER_TECH) \
+	    --def $(ulc_fullrange_BUILD)/final.def --eco-gds $(ulc_fullrange_BUILD)/final.gds \
+	    --start-gds $(ulc_fullrange_START:.odb=.gds) --work $(ulc_fullrange_BUILD)/fullrange_clips \
+	    --waivers eco/spare_clips_waivers.txt --report $(ulc_fullrange_BUILD)/fullrange_clips.rpt
 
 # A new M2 spacing fault, a DEF without spares, a missing GDS, a DRC run that
 # fails, one that writes no report and an unreadable waiver file
@@ -248,6 +256,14 @@ SPARE_CLIPS_CASE = $(BUILD_CHECKS)/spare_clips_bad
 SPARE_CLIPS_BAD  = $(SPARE_CLIPS) --level spare_clips_bad --work $(SPARE_CLIPS_CASE)/clips \
                    --start-gds $(SPARE_CLIPS_CASE)/spare_clips_bad_start.gds
 SPARE_CLIPS_ECO  = --def tests/cases/spare_clips_bad.def --eco-gds $(SPARE_CLIPS_CASE)/spare_clips_bad_eco.gds
+
+# Net mode: a new M2 spacing fault beside a listed net, listed nets without
+# wires, unreadable routing and list lines, a GDS without the nets' wires,
+# a missing DEF and GDS, failed DRC runs, and the same layout on both sides
+SPARE_CLIPS_NETS = $(SPARE_CLIPS) --level spare_clips_nets_bad --tech $(LAYER_TECH) --work $(SPARE_CLIPS_CASE)/nets \
+                   --def tests/cases/spare_clips_nets_bad.def --nets tests/cases/spare_clips_nets.txt \
+                   --start-gds $(SPARE_CLIPS_CASE)/spare_clips_nets_start.gds \
+                   --eco-gds $(SPARE_CLIPS_CASE)/spare_clips_nets_eco.gds
 
 spare-clips-bad:
 	@$(PYTHON_EXE) tests/cases/spare_clips_bad.py $(SPARE_CLIPS_CASE)
@@ -257,6 +273,20 @@ spare-clips-bad:
 	@$(call expect_failure,spare clips failed DRC run,$(SPARE_CLIPS_BAD) $(SPARE_CLIPS_ECO) --klayout false,DRC run failed)
 	@$(call expect_failure,spare clips DRC run without report,$(SPARE_CLIPS_BAD) $(SPARE_CLIPS_ECO) --klayout true,wrote no report)
 	@$(call expect_failure,spare clips unreadable waivers,$(SPARE_CLIPS_BAD) $(SPARE_CLIPS_ECO) --waivers tests/cases/spare_none.def,cannot read the waiver)
+	@$(call expect_failure,spare clips nets new marker,$(SPARE_CLIPS_NETS),new M2.S.1 marker on net net_a at 14.985 1.018 15.055 1.028)
+	@$(call expect_failure,spare clips nets without wires,$(SPARE_CLIPS_NETS) --nets tests/cases/spare_clips_nets_unrouted.txt,net net_c has no routed wire)
+	@$(call expect_miss,spare clips nets without wires,net net_missing is listed but not in)
+	@$(call expect_failure,spare clips nets unreadable,$(SPARE_CLIPS_NETS) --nets tests/cases/spare_clips_nets_unparsed.txt,cannot read the routing of net net_e)
+	@$(call expect_miss,spare clips nets unreadable,diagonal wire in the routing of net net_d)
+	@$(call expect_miss,spare clips nets unreadable,spare_clips_nets_unparsed.txt:7: cannot read net line)
+	@$(call expect_failure,spare clips nets GDS without the wires,$(SPARE_CLIPS_NETS) --eco-gds $(SPARE_CLIPS_CASE)/spare_clips_nets_start.gds,has no M2 shape under net spare_c00_tie_low)
+	@$(call expect_failure,spare clips nets missing DEF,$(SPARE_CLIPS_NETS) --def tests/cases/missing.def,no file)
+	@$(call expect_failure,spare clips nets missing GDS,$(SPARE_CLIPS_NETS) --start-gds tests/cases/missing.gds,no file)
+	@$(call expect_failure,spare clips nets failed DRC run,$(SPARE_CLIPS_NETS) --klayout false,DRC run failed)
+	@$(call expect_failure,spare clips nets DRC run without report,$(SPARE_CLIPS_NETS) --klayout true,wrote no report)
+	@$(SPARE_CLIPS_NETS) --start-gds $(SPARE_CLIPS_CASE)/spare_clips_nets_eco.gds > $(BUILD_CHECKS)/spare_clips_nets.log 2>&1 \
+	    || { tail -20 $(BUILD_CHECKS)/spare_clips_nets.log; echo "spare clips nets: the good case failed"; exit 1; }
+	@echo "spare clips nets: the good case passed"
 
 # ----------------------------------------------------------------------------
 # Own checks on an ECO's layouts
