@@ -129,7 +129,7 @@ gain, G = 3            s = 100, S = 0                    300
 full range, G = 16384  s = 40,000, S = 14                32767
 full range, G = 16384  s = -32,767, S = 14               -32767
 full range, G = 16384  s = -32,768, S = 14               -32768
-full range, G = 8192   s = -65,535, S = 14               -32768
+full range, G = 8192   s = -65,536, S = 14               -32768
 full range, G = 16384  s = -40,000, S = 14               -32768
 =====================  ================================  ==========
 

@@ -28,12 +28,17 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f"monitored_design: cannot read {args.source}: {error}")
 
-    if "tb/ulc_tb.sv" not in files:
-        sys.exit(f"monitored_design: {args.source} has no tb/ulc_tb.sv among its bench files")
-    if any(name in files for name in MONITOR_FILES):
+    # The monitors come from the bench's own folder, which is tb/ or the tb/
+    # of a release's patched copy.
+    benches = [name for name in files if name == "tb/ulc_tb.sv" or name.endswith("/tb/ulc_tb.sv")]
+    if len(benches) != 1:
+        sys.exit(f"monitored_design: {args.source} has no single tb/ulc_tb.sv among its bench files")
+    folder = benches[0][:-len("tb/ulc_tb.sv")]
+    monitors = [folder + name for name in MONITOR_FILES]
+    if any(name in files or name.split("/")[-1] in [entry.split("/")[-1] for entry in files] for name in monitors):
         sys.exit(f"monitored_design: {args.source} already lists a monitor file")
 
-    bench["files"] = files + MONITOR_FILES
+    bench["files"] = files + monitors
     bench["plusargs"] = [f"{entry} +monitors" for entry in plusargs]
     with open(args.out, "w") as sink:
         json.dump(design, sink, indent=2)
