@@ -131,3 +131,46 @@ Findings 12 to 14 led to no change, for the reasons given, and remain
 covered by the runs named. The figures of finding 14 are those of S08 and
 S09, since no run record holds the figures first given there (87 ps and
 166 to 183 ps). Finding 18 changed the top's flow and not the RTL.
+
+
+Release 1.3
+===========
+
+The plan of release 1.3, the OPTIONS.FULL_RANGE option built in metal from
+the top's spare cells, was reviewed before the work began. That review
+numbers its findings on from the plan's first review, so its findings 15
+to 17 below are not rows 15 to 17 of section 1. Its bench runs are those of
+the release 1.3 configuration (signoff/ulc_fullrange.toml), whose bench is
+the patched copy of release 1.3 (eco/fullrange-bench.patch), and the
+checks are named as in the bench. The runs S21 to S24 are those of the run
+record "release 1.3, OPTIONS.FULL_RANGE in metal".
+
+===  ==============================================  ========  ============================================  ========================================
+No.  Failing case                                    Severity  Fix or reason for none                        Covered by
+===  ==============================================  ========  ============================================  ========================================
+15   The option in CTRL is cleared at every slot     serious   FULL_RANGE is bit 0 of a new register         test=registers (REG_RESET_VALUE,
+     change: the host sets CTRL = 0x5, then writes             OPTIONS at 0x06, until then unmapped; CTRL    REG_OPTIONS_FIELDS with 0xFFFF_FFFF and
+     CTRL = {SLOT, ENABLE} = 0x3 at the next slot,             is not touched, and 0x07 and 0x10 to 0xFF     0xFFFF_FFFE, REG_CTRL_FIELDS with
+     so -32768 leaves as 0x8001 again without                  stay unmapped (Interface, section 5.2).       0xFFFF_FFFC at either setting,
+     notice, and a host that writes ones into                                                                REG_UNMAPPED at 0x07, 0x10, 0x86, 0xFF
+     unlisted CTRL bits sets it by accident.                                                                 and random 0x10 to 0xFF);
+                                                                                                             test=saturation (FULL_RANGE_SLOT_CHANGE,
+                                                                                                             a CTRL write at a slot change with
+                                                                                                             FULL_RANGE = 1)
+16   The gate's site cannot suppress the             serious   The site is pin C (D15) of each half's        test=saturation (FULL_RANGE_VECTOR: the
+     correction: the cone is                                   release 1.1 any_high NAND3, through an        1.1 vector of workload subcarrier 1,
+     D0 | (D15 & ~|D14..D1), so with a result of               inverter and a NOR2 with FULL_RANGE, timed    layer 4, Q, gives 0x8000 at FULL_RANGE =
+     -32768 bit 0 is 1 whatever D0's branch                    in both timers before the first run; the      1 and 0x8001 at 0; FULL_RANGE_LOWEST);
+     carries, and the spare mix has no AND2, OR2               flow's timer kept +7.1 ps at bit 0, so the    equiv of S22 (the ECO netlist against
+     or NOR3.                                                  fallback was not needed (Specification,       the synthesized 1.3 RTL); the probe and
+                                                               section 12.4).                                the before and after paths into bits 0
+                                                                                                             and 16 in both timers (run record,
+                                                                                                             sections 2 and 6)
+17   The first sample of a new setting cannot be     serious   The Interface states the change from the      test=saturation (FULL_RANGE_WINDOW,
+     checked at the ports: reg_ack rises 20 to 30              ports as for a GAIN write (section 8); the    FULL_RANGE_IQ: four changes while
+     clk edges after the internal write, and the               exact edge is two assertions in the RTL       -32768 results flow, with samples
+     edge moves with the phase of the                          (ulc_reg_file, ulc_gain).                     between request and acknowledge at both
+     asynchronous clocks in the netlist                                                                      settings); the window check in every
+     simulation.                                                                                             run; the RTL assertions in every RTL run
+===  ==============================================  ========  ============================================  ========================================
+
