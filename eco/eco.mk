@@ -161,6 +161,22 @@ fullrange-probe: $(ulc_fullrange_START) $(ulc_spare_PARTITION_VIEWS)
 	    || { tail -20 $(ulc_fullrange_BUILD)/probe/probe.log; exit 1; }
 	@cat $(ulc_fullrange_BUILD)/probe/probe.rpt
 
+# The same paths in the open timer on a top's sign-off run (its layout,
+# libraries, extraction and effective constraints): SIGNOFF_PATHS_RUN names
+# the run folder, such as build/signoff/ulc_spare for the start of the probe
+# or build/signoff/ulc_fullrange after the ECO.
+OPEN_TIMER        = openroad -exit -no_init -no_splash -threads $(THREADS)
+SIGNOFF_PATHS_RUN ?= build/signoff/ulc_fullrange
+
+.PHONY: fullrange-signoff-paths
+fullrange-signoff-paths:
+	@mkdir -p $(ulc_fullrange_BUILD)/signoff_paths
+	@for corner in SS FF; do \
+	    log=$(ulc_fullrange_BUILD)/signoff_paths/$(notdir $(SIGNOFF_PATHS_RUN))_$$corner.log; \
+	    PROBE_RUN=$(SIGNOFF_PATHS_RUN) PROBE_CORNER=$$corner $(OPEN_TIMER) eco/fullrange_signoff_paths.tcl > $$log 2>&1 \
+	        || { tail -5 $$log; exit 1; }; \
+	    grep "^probe" $$log || { echo "fullrange-signoff-paths: no path in $$log"; exit 1; }; done
+
 # ----------------------------------------------------------------------------
 # Spare map
 # ----------------------------------------------------------------------------
