@@ -18,9 +18,11 @@ the top at the release 1.0 commit d731e9d, and S10 and S11 their release
 runs, all recorded in the run table. Release 1.1 changes the layer samples'
 saturation by an ECO on the routed 1.0 top (section 1.4); its runs are S12
 to S16. Release 1.2 adds spare cells to both levels by ECOs on the 1.0
-partition and the 1.1 top (section 1.5); its runs are S17 to S20. Figures
-of the top's timing given for release 1.0 below hold for 1.1 and 1.2
-except where sections 1.4 and 1.5 say otherwise.
+partition and the 1.1 top (section 1.5); its runs are S17 to S20. Release
+1.3 adds the register OPTIONS.FULL_RANGE by a metal-only ECO on the 1.2
+top, with the 1.2 partition (section 1.6); its runs are S21 to S24.
+Figures of the top's timing given for release 1.0 below hold for 1.1 to
+1.3 except where sections 1.4 to 1.6 say otherwise.
 
 
 Hand-off views
@@ -32,7 +34,7 @@ Building the views
 ``make handoff`` builds both levels to GDS where needed and collects their
 views under build/handoff/, one folder a level (build/handoff/ulc_row/ and
 build/handoff/ulc/). Each step redoes only when the content of its inputs
-changes. The views of release 1.2 come from the checkout of S17 to S20, and
+changes. The views of release 1.3 come from the checkout of S21 to S24, and
 build/handoff/manifest.txt gives the commit they were made from and the
 layout of each level, with the size and SHA-256 of every file.
 
@@ -191,6 +193,48 @@ them in metal. A spare flip-flop must also be taken off its tie at CLK and
 joined to the leaf net that the map names, whose clock gate and load the
 fix must check. No base layer changes, and the spare flip-flops stay out
 of the scan chains.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the register OPTIONS at address 0x06, whose bit 0,
+FULL_RANGE, restores the [-32768, 32767] range of release 1.0 to the layer
+samples when set (Interface, sections 4 and 5.2). It is built from 16 of
+the top's spare cells by a metal-only ECO on the routed 1.2 top
+(Specification, sections 12.4 and 12.5); the partition is the release 1.2
+partition. ``make handoff`` takes the partition's views from
+build/ulc_row_spare/ and the top's from build/ulc_fullrange/, and the
+manifest names both. The table below lists how the top's views compare
+with release 1.2; the partition's views are those of release 1.2.
+
+====================  ====================================================
+View                  Release 1.3 against 1.2
+====================  ====================================================
+GDS                   the same cells in the same places, fill included;
+                      the wires of 34 nets changed on M1 to M5 and vias
+                      V1 to V4, and M6 to M9 and their vias unchanged
+LEF abstract          equal, byte for byte
+Liberty, SS/TT/FF     written again from the new extraction; the same
+                      pins and 1,487 timing arcs a corner (SS and FF
+                      compared)
+Netlist               16 spare cells joined to the logic; 16 new nets,
+                      three pins moved (pin C of each any_high gate and
+                      input A1 of the read data capture cell of bit 0)
+SPEF                  the 34 nets routed anew
+SDC, both modes       equal, byte for byte
+Reserved tracks       equal, byte for byte
+Scan chains           equal, byte for byte; the FULL_RANGE flip-flop is in
+                      no chain
+====================  ====================================================
+
+The spare map of the 1.3 top (build/ulc_fullrange/spare_map.rpt, ``make
+spare-map-fullrange``) marks each used spare with the net that it drives
+and lists the 214 spares left by kind. The FULL_RANGE flip-flop
+(spare_c07_dff) is clocked from clknet_leaf_10_clk of u_reg_file, with a
+leaf slew of 44.0 ps and 0.8 ps of skew to that leaf's other 21 sinks at
+SS (flat clock in make signoff). It is outside the scan chains, so scan
+tests neither it nor the gates of its next state (Specification, section
+12.6).
 
 
 Outline, pins and layers

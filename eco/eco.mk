@@ -321,7 +321,8 @@ SYMSAT_CHECK_VARS = CHECKED_ulc=ulc_symsat BUILD_CHECKS=build/checks_symsat$(VAR
 FULLRANGE_OWN_CHECKS = $(LAYOUT_CHECKS) spare-map-fullrange eco-layers-fullrange fullrange-clips
 FULLRANGE_CHECK_VARS = CHECKED_ulc=ulc_fullrange CHECKED_ulc_row=ulc_row_spare BUILD_CHECKS=build/checks_fullrange$(VARIANT) \
                        SIGNOFF_RUN_ulc=build/signoff/ulc_fullrange SIGNOFF_RUN_ulc_row=build/signoff/ulc_row_spare \
-                       RTL="$(FULLRANGE_RTL)" XCHECK_TB=$(FULLRANGE_SRC)/tb/ulc_xcheck_tb.sv FLAT_SINKS=spare_c07_dff
+                       RTL="$(FULLRANGE_RTL)" XCHECK_TB=$(FULLRANGE_SRC)/tb/ulc_xcheck_tb.sv FLAT_SINKS=spare_c07_dff \
+                       FLAT_REGISTERS='^u_gain.lay_data.(0|16). ^spare_c07_dff'
 
 SPARE_OWN_CHECKS  = check-slvt-ulc_row scan-shift-ulc_row check-floorplan-final-ulc_row rule-report-ulc_row \
                     $(LAYOUT_CHECKS) spare-map-ulc_row spare-map-ulc spare-clips-ulc_row spare-clips-ulc

@@ -67,6 +67,35 @@ dict for {name reason} $expected_unconstrained {
 }
 foreach note $expected_notes { puts $flat_report "note: $note" }
 
+# ----------------------------------------------------------------------------
+# Named registers
+# ----------------------------------------------------------------------------
+# Registers that a release names (FLAT_REGISTERS, regular expressions of
+# instance names at the top): the worst slack of this session's corner into
+# their data pin and from their clock pin.  A pattern that matches no
+# register is a miss.
+set register_patterns [expr {[info exists ::env(FLAT_REGISTERS)] ? $::env(FLAT_REGISTERS) : ""}]
+proc named_slack {args} {
+    set paths [find_timing_paths {*}$args]
+    if {![llength $paths]} { return none }
+    return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+set side [expr {[string match *fast* [flat_setting FLAT_CORNER]] ? "min" : "max"}]
+foreach pattern $register_patterns {
+    set found 0
+    foreach cell [get_cells *] {
+        set name [get_full_name $cell]
+        if {![regexp $pattern [string map {\\ ""} $name]]} continue
+        set data [get_pins -quiet [get_full_name $cell]/D]
+        set clock [get_pins -quiet [get_full_name $cell]/CLK]
+        if {![llength $data] || ![llength $clock]} continue
+        incr found
+        flat_line "register $name" "[named_slack -to $data -path_delay $side] / [named_slack -from $clock -path_delay $side]" \
+            "ps $side into D / from CLK"
+    }
+    if {!$found} { flat_miss "no register matches $pattern" }
+}
+
 puts $flat_report "flat_timing: [expr {$flat_misses ? "FAIL" : "PASS"}]"
 close $flat_report
 

@@ -302,6 +302,7 @@ FLAT_ENV = FLAT_TOP=ulc FLAT_BLOCK=ulc_row FLAT_NETLISTS="$(FLAT_NETLISTS)" \
 # $(call flat_run,script,corner,mode,report)
 flat_run = $(FLAT_ENV) FLAT_LIBS="$(call flat_libs,$(2))" FLAT_CORNER=$(2) FLAT_SDC=constraints/ulc_$(3).sdc \
            FLAT_CLOCK=clk FLAT_REPORT=$(4) $(if $(FLAT_SINKS),FLAT_SINKS="$(FLAT_SINKS)") \
+           $(if $(FLAT_REGISTERS),FLAT_REGISTERS='$(FLAT_REGISTERS)') \
            $(call check_pnr,$(4:.rpt=.log),$(1)) > /dev/null
 
 .PHONY: flat-inputs flat-clock flat-timing flat-bad
@@ -352,6 +353,12 @@ flat-bad:
 	@$(call expect_failure,flat missing SPEF,$(FLAT_BAD) FLAT_TOP_SPEF=tests/cases/missing.spef FLAT_REPORT=$(BUILD_CHECKS)/flat_bad_missing.rpt \
 	    $(call check_pnr,$(BUILD_CHECKS)/flat_bad_missing.log,scripts/flat_clock.tcl),)
 	@grep -qF "no file tests/cases/missing.spef" $(BUILD_CHECKS)/flat_bad_missing.log && echo "flat: missing SPEF refused"
+	@$(call expect_failure,flat named register missing,$(FLAT_BAD) FLAT_REGISTERS='^no_such_register' FLAT_SINKS=no_such_sink \
+	    FLAT_REPORT=$(BUILD_CHECKS)/flat_bad_named.rpt $(call check_pnr,$(BUILD_CHECKS)/flat_bad_named.log,scripts/flat_timing.tcl),)
+	@grep -qF "miss: no register matches ^no_such_register" $(BUILD_CHECKS)/flat_bad_named.rpt && echo "flat timing: unmatched register refused"
+	@$(call expect_failure,flat named sink missing,$(FLAT_BAD) FLAT_SINKS=no_such_sink \
+	    FLAT_REPORT=$(BUILD_CHECKS)/flat_bad_sink.rpt $(call check_pnr,$(BUILD_CHECKS)/flat_bad_sink.log,scripts/flat_clock.tcl),)
+	@grep -qF "miss: named sink no_such_sink is no sink" $(BUILD_CHECKS)/flat_bad_sink.rpt && echo "flat clock: unmatched sink refused"
 
 # ----------------------------------------------------------------------------
 # Worst paths on record
