@@ -294,15 +294,16 @@ PICTURE_LEFS_ulc       = $(ulc_MACRO_LEFS) $(ulc_row_MACRO_LEFS)
 # The 1.2 layouts are drawn as their levels, with the spare clusters marked
 $(foreach setting,SHOW WIDTH LEFS,$(eval PICTURE_$(setting)_ulc_row_spare = $$(PICTURE_$(setting)_ulc_row)))
 $(foreach setting,SHOW WIDTH LEFS,$(eval PICTURE_$(setting)_ulc_spare = $$(PICTURE_$(setting)_ulc)))
+$(foreach setting,SHOW WIDTH LEFS,$(eval PICTURE_$(setting)_ulc_fullrange = $$(PICTURE_$(setting)_ulc)))
 
 .PHONY: pictures
-pictures: $(foreach level,ulc_row ulc ulc_row_spare ulc_spare,$(PICTURE_DIR)/$(level).png)
+pictures: $(foreach level,ulc_row ulc ulc_row_spare ulc_spare ulc_fullrange,$(PICTURE_DIR)/$(level).png)
 
 $(PICTURE_DIR)/%.png: build/%/final.gds scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --def build/$*/final.def \
 	    --layers $(PLATFORM_DIR)/KLayout/asap7.lyp $(foreach lef,$(PICTURE_LEFS_$*),--lef $(lef)) \
 	    --show "$(PICTURE_SHOW_$*)" --faint $(PICTURE_FAINT) --width $(PICTURE_WIDTH_$*) \
-	    $(if $(filter %_spare,$*),--spares) --out $@
+	    $(if $(filter %_spare ulc_fullrange,$*),--spares) $(if $(filter ulc_fullrange,$*),--eco-nets build/$*/eco_nets.rpt) --out $@
 
 .PHONY: clean-ulc_row clean-ulc
 clean-ulc_row clean-ulc: clean-%:

@@ -21,6 +21,7 @@ UNIT_COLOURS = [0xe6194b, 0x3cb44b, 0x4363d8, 0xf58231, 0x911eb4, 0x42d4f4, 0xf0
 MACRO_COLOUR = 0x000000
 PIN_COLOUR = 0xd00000
 SPARE_COLOUR = 0x000000
+ECO_COLOUR = 0xe00000
 MARK_LAYER = 1000
 
 # Supply pins are straps; a signal pin is far smaller than this, in um2
@@ -148,6 +149,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of macros to outline")
     parser.add_argument("--def", dest="def_path", help="the level's DEF, to label its macros and colour its registers")
     parser.add_argument("--spares", action="store_true", help="draw each spare-cell cluster of the DEF as a black box")
+    parser.add_argument("--eco-nets", help="file of nets that an ECO routed anew, drawn in red with the spares they join")
     args = parser.parse_args()
 
     view = lay.LayoutView()
@@ -237,6 +239,42 @@ def main():
             sys.exit(f"layout_picture: no spare cell in {args.def_path}")
         marks.append((MARK_LAYER + 2, SPARE_COLOUR, [box.enlarged(1.0, 1.0) for box in clusters.values()], [], True))
 
+    # An ECO's nets in red, each wire widened to a few pixels, and the used
+    # spares (the spares that a listed net reaches, tie nets aside) as red
+    # boxes grown by 1 um
+    eco_segments = 0
+    if args.eco_nets:
+        if not args.def_path:
+            sys.exit("layout_picture: --eco-nets needs --def")
+        sys.path.insert(0, __file__.rsplit("/", 1)[0])
+        import spare_clips
+        try:
+            names, faults = spare_clips.read_net_list(args.eco_nets)
+            if faults:
+                raise spare_clips.ClipError(*faults)
+            routes, units = spare_clips.read_routes(args.def_path, names)
+        except spare_clips.ClipError as error:
+            sys.exit(f"layout_picture: cannot read the ECO nets: {error}")
+        half = 1.5 / scale
+        wires = []
+        for name, route in routes.items():
+            if route is None:
+                sys.exit(f"layout_picture: net {name} is not in {args.def_path}")
+            for layer, x0, y0, x1, y1 in route["segments"]:
+                wires.append(db.DBox(min(x0, x1) / units - half, min(y0, y1) / units - half,
+                                     max(x0, x1) / units + half, max(y0, y1) / units + half))
+        eco_segments = len(wires)
+        design = spare_clips.read_design(args.def_path)
+        spares = spare_clips.spare_cells(design, args.def_path)
+        used = {entry[0] for entry in spare_clips.used_spares(design, spares, names)}
+        boxes = []
+        for name, master, x, y in def_components(args.def_path):
+            cell = layout.cell(master)
+            if name in used and cell is not None:
+                size = cell.dbbox()
+                boxes.append(db.DBox(x, y, x + size.width(), y + size.height()).enlarged(1.0, 1.0))
+        marks.append((MARK_LAYER + 3, ECO_COLOUR, wires + boxes, [], True))
+
     # Signal pins as ticks into the die, a few pixels long
     tick = 8 / scale
     ticks = []
@@ -258,7 +296,8 @@ def main():
     view.save_image(args.out, args.width, height)
     print(f"layout_picture: {args.out} ({args.width} x {height}) from {top.name}, "
           f"{len(outlines)} macros, {len(ticks)} signal pins"
-          + (f", {len(clusters)} spare clusters" if args.spares else ""))
+          + (f", {len(clusters)} spare clusters" if args.spares else "")
+          + (f", {eco_segments} ECO wire segments" if args.eco_nets else ""))
 
 
 if __name__ == "__main__":
