@@ -231,7 +231,7 @@ The spare map of the 1.3 top (build/ulc_fullrange/spare_map.rpt, ``make
 spare-map-fullrange``) marks each used spare with the net that it drives
 and lists the 214 spares left by kind. The FULL_RANGE flip-flop
 (spare_c07_dff) is clocked from clknet_leaf_10_clk of u_reg_file, with a
-leaf slew of 44.0 ps and 0.8 ps of skew to that leaf's other 21 sinks at
+leaf slew of 43.9 ps and 0.8 ps of skew to that leaf's other 21 sinks at
 SS (flat clock in make signoff). It is outside the scan chains, so scan
 tests neither it nor the gates of its next state (Specification, section
 12.6).

@@ -1484,8 +1484,11 @@ each by its function rather than by its name. For each start net it holds
 a Boolean function of named registers and ports, computes the truth table
 of every net up to six cells forward of those registers from the cells'
 Liberty functions, and keeps the nets whose table matches. Where more than
-one is found, it takes the net whose driver is nearest to the spare that
-reads it. The start nets found in the release 1.2 top are listed below.
+one is found, it takes, of those whose driver lies within 30 um of the
+spare that reads it, the one whose wire keeps to the lowest layers (its old
+wire goes when it is routed anew, so a net held below M5 leaves the upper
+masks alone), and of those the nearest. The start nets found in the release
+1.2 top are listed below.
 
 ==========================  ===================================================  =======  ==================
 Start net                   Function                                             Found    Net
@@ -1495,7 +1498,7 @@ address bit 3 is 0          inverse of u_reg_port.addr_q[3]                     
 address bits 2 to 0 are 6   u_reg_port.addr_q[2:0] = 6                           1        _03799_
 write                       u_request_sync.q, not cross_acknowledge, both        1        _03930_
                             resets released, write_q
-core reset released         u_core_reset.second or scan_mode                     10       net4277
+core reset released         u_core_reset.second or scan_mode                     10       _03059_
 write data bit 0            u_reg_port.wdata_q[0]                                2        _03934_
 clk leaf                    clock leaf of u_reg_file nearest the flip-flop       18       clknet_leaf_10_clk
 read data bit 0             input of the capture cell whose cone holds           1        _03763_
@@ -1505,14 +1508,18 @@ I and Q bit 15              the nets on pin C of the two any_high gates         
 
 The flip-flops of u_reg_file have no clock gate, so the spare flip-flop's
 CLK joins the leaf of u_reg_file whose buffer lies nearest to it. That leaf
-buffer now drives 22 sinks, with a slew of 44 ps at the new clock pin, and
+buffer now drives 22 sinks, with a slew of 43.9 ps at the new clock pin, and
 the new sink is clocked 315.4 ps after the block's clk pin at SS, within
 the spread of the top's registers (section 6.3).
 
 No cell is added, removed, resized or moved, fill included, so only the
-metal and via layers change. The stage routes only the changed nets, holds
-every other wire fixed, and stops if any other net's wire or any cell's
-master, place or orientation has changed. The 34 nets routed anew are the
+metal and via layers change. The stage routes only the changed nets, on M2
+to M4, holds every other wire fixed, and stops if any other net's wire or
+any cell's master, place or orientation has changed. The new wires use M1
+to M4 and the vias between; M5 and V4 change only where the old wires of
+the address and write nets, which reached M5, are taken up, so the masks
+M1 to M5 and V1 to V4 change and M6 to M9 and V5 to V8 stay those of
+release 1.2 (make eco-layers-fullrange compares the two DEFs). The 34 nets routed anew are the
 16 spare outputs, the tie nets of the eight clusters used and 10 start nets
 that gain or lose a pin: the four address and write terms, the core reset,
 write data bit 0, the clk leaf, read data bit 0 and bit 15 of each half.
@@ -1530,22 +1537,28 @@ and +241.3 ps (Q) at SS, and the paths into bits 0 and 16 lost 0.8 and
 0.6 ps against the same estimate of the release 1.2 top (+5.9 to +5.1 ps
 and +9.3 to +8.7 ps). The fallback of a multiplexer after the layer
 register was therefore not needed, and every output still comes from a
-flip-flop. The ECO stage's report gives the figures below, in the flow's
-timer on the extracted wires of each layout.
+flip-flop. The figures below come from the ECO stage's report (the flow's
+timer on the extracted wires of each layout) and from the open timer on the
+inputs of each top's sign-off run (make fullrange-signoff-paths), for the
+runs S18 (release 1.2) and S22 (release 1.3).
 
-=================================================  ===========  ==================
-Path                                               Release 1.2  Release 1.3
-=================================================  ===========  ==================
-setup at SS, worst, into lay_data bit 0            +7.9 ps      +7.0 ps
-setup at SS, into lay_data bit 16                  +14.8 ps     +14.2 ps
-hold at FF, worst                                  +10.5 ps     +10.5 ps
-setup at SS through pin C of any_high, I / Q       n/a          +239.3 / +250.7 ps
-setup at SS into / from the FULL_RANGE flip-flop   n/a          +665.6 / +625.7 ps
-hold at FF into / from the FULL_RANGE flip-flop    n/a          +23.7 / +23.7 ps
-=================================================  ===========  ==================
+================================================  ===============  ==================
+Path                                              Release 1.2      Release 1.3
+================================================  ===============  ==================
+setup at SS, worst, into lay_data bit 0           +7.9 ps          +6.9 ps
+setup at SS, into lay_data bit 16                 +14.8 ps         +13.9 ps
+hold at FF, worst                                 +10.5 ps         +10.5 ps
+setup at SS through pin C of any_high, I / Q      n/a              +238.2 / +249.2 ps
+setup at SS into / from the FULL_RANGE flip-flop  n/a              +666.1 / +613.0 ps
+hold at FF into / from the FULL_RANGE flip-flop   n/a              +23.8 / +23.8 ps
+sign-off timer, setup at SS, bit 0 / bit 16       +23.5 / +25.0    +22.6 / +24.8 ps
+sign-off timer, pin C of any_high, I / Q          +300.6 / +301.5  +254.2 / +263.4 ps
+sign-off timer, FULL_RANGE setup into / from      n/a              +672.3 / +624.9 ps
+sign-off timer, FULL_RANGE hold into / from       n/a              +23.5 / +23.5 ps
+================================================  ===============  ==================
 
 The path into bit 0 runs through any_low and reaches none of the new
-cells. The 0.9 ps that it lost was not traced. The worst setup path into
+cells. The 1.0 ps (0.9 ps in sign-off) that it lost was not traced. The worst setup path into
 the flip-flop starts at the reg_clk address register and is timed under
 the 1.0 ns maximum delay of the held buses (section 6.2).
 

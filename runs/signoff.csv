@@ -15,6 +15,22 @@ ulc,setup_slack_ns,0.04203
 ulc,synth_cells,10384
 ulc,timed_endpoints,12454
 ulc,wire_length_um,323311
+ulc_fullrange,bench_latency_cycles,12
+ulc_fullrange,bench_msubcarriers_per_s,76.92
+ulc_fullrange,cell_area_um2,2242.49
+ulc_fullrange,core_area_um2,56407.7
+ulc_fullrange,die_area_um2,56407.7
+ulc_fullrange,die_aspect,2
+ulc_fullrange,excepted_endpoints,1168
+ulc_fullrange,exceptions,24
+ulc_fullrange,hold_slack_ns,0.008587
+ulc_fullrange,max_delays_ns,1
+ulc_fullrange,period_ns,1
+ulc_fullrange,power_mw,209.891
+ulc_fullrange,setup_slack_ns,0.02258
+ulc_fullrange,synth_cells,10467
+ulc_fullrange,timed_endpoints,12456
+ulc_fullrange,wire_length_um,323963
 ulc_row,bench_latency_cycles,12
 ulc_row,bench_msubcarriers_per_s,76.92
 ulc_row,cell_area_um2,4081.38

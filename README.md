@@ -17,6 +17,17 @@ runs/ulc.png and runs/ulc_row.png the 1.0 layouts.
 
 ## Status
 
+Release 1.3 adds the register OPTIONS at address 0x06, whose bit 0,
+FULL_RANGE, restores the [-32768, 32767] range of release 1.0 to the layer
+samples, built in metal alone from 16 of the top's release 1.2 spare cells
+on the routed 1.2 top (Interface, sections 4, 5.2 and 8; Specification,
+sections 1.5 and 12.4 to 12.6). `make signoff` now builds and signs off the
+1.2 partition and the 1.3 top (signoff/ulc_fullrange.toml); in the working
+build it passed with SIGNOFF PASS at both and every own check on the 1.3
+top. The release runs from a clean checkout, and this page's figures for
+1.3, follow in the run record "release 1.3, OPTIONS.FULL_RANGE in metal".
+Until then the status and figures below are those of release 1.2.
+
 Release 1.2 is commit ffd8aba. It adds clusters of spare cells to both
 levels (Specification, section 12), so that the next fix can be made in
 metal alone: 39 clusters (390 cells) in each partition and 23 clusters (230
