@@ -205,7 +205,10 @@ the top's spare cells by a metal-only ECO on the routed 1.2 top
 partition. ``make handoff`` takes the partition's views from
 build/ulc_row_spare/ and the top's from build/ulc_fullrange/, and the
 manifest names both. The table below lists how the top's views compare
-with release 1.2; the partition's views are those of release 1.2.
+with release 1.2, as built in the release checkouts of S17 to S20 and S21
+to S24. The partition's LEF, Liberty, netlist and scan chains are equal to
+those of release 1.2, byte for byte; its GDS differs only in the bytes of
+the merge's time stamps.
 
 ====================  ====================================================
 View                  Release 1.3 against 1.2
@@ -221,7 +224,11 @@ Netlist               16 spare cells joined to the logic; 16 new nets,
                       three pins moved (pin C of each any_high gate and
                       input A1 of the read data capture cell of bit 0)
 SPEF                  the 34 nets routed anew
-SDC, both modes       equal, byte for byte
+SDC, both modes       the same delays; the clk ports refer to
+                      u_gain.shift_q[0] in place of u_gain.round_q[51],
+                      and the dl_clk ports to u_downlink.out_data[81] in
+                      place of out_data[98], the registers now nearest
+                      their clocks' mean arrival
 Reserved tracks       equal, byte for byte
 Scan chains           equal, byte for byte; the FULL_RANGE flip-flop is in
                       no chain

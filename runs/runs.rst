@@ -4,10 +4,12 @@ Run table
 
 Every layout and sign-off run that decided something is listed below, with
 its record. runs/signoff.csv is written by the sign-off command's --record
-option, last in S17 and S18. symsat is the top with the release 1.1 ECO
+option, last in S21 and S22. symsat is the top with the release 1.1 ECO
 (signoff/ulc_symsat.toml); rowspare and topspare are the partition and the
 top with the release 1.2 spare cells (signoff/ulc_row_spare.toml,
-signoff/ulc_spare.toml). Slack is in ps at SS unless a corner is named, hold is the worst
+signoff/ulc_spare.toml); fullrange is the top with the release 1.3 ECO
+(signoff/ulc_fullrange.toml). P01 is the release 1.3 probe (make
+fullrange-probe), whose slack is the flow's estimate of the candidate. Slack is in ps at SS unless a corner is named, hold is the worst
 of SS and FF, overflow is global routing's, DRC is the router's count, and
 area is standard-cell area in um2 (macros apart). A commit marked * was run
 with one setting changed and not committed, as its record says.
@@ -47,4 +49,9 @@ S17    ffd8aba   rowspare   5      SIGNOFF PASS    +27.7     0      +13.3 FF  0 
 S18    ffd8aba   topspare   5      SIGNOFF PASS    +23.5     0      +8.3 FF   0         0      2,243    12-release-1.2-spares.rst
 S19    ffd8aba   rowspare   5      release PASS    +27.7     0      +13.3 FF  0         0      4,127    12-release-1.2-spares.rst
 S20    ffd8aba   topspare   5      release PASS    +23.5     0      +8.3 FF   0         0      2,243    12-release-1.2-spares.rst
+P01    0bbafec   fullrange  5      probe           +7.1      0      n/a       n/a       n/a    2,242    13-release-1.3-fullrange.rst
+S21    91106c9   rowspare   5      SIGNOFF PASS    +27.7     0      +13.3 FF  0         0      4,127    13-release-1.3-fullrange.rst
+S22    91106c9   fullrange  5      SIGNOFF PASS    +22.6     0      +8.6 FF   0         0      2,242    13-release-1.3-fullrange.rst
+S23    91106c9   rowspare   5      release PASS    +27.7     0      +13.3 FF  0         0      4,127    13-release-1.3-fullrange.rst
+S24    91106c9   fullrange  5      release PASS    +22.6     0      +8.6 FF   0         0      2,242    13-release-1.3-fullrange.rst
 =====  ========  =========  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
