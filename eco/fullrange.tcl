@@ -133,22 +133,9 @@ foreach bit $timed_bits {
     if {[llength $found] != 1} { error "fullrange: layer register bit $bit found [llength $found] times" }
     lappend endpoints $found
 }
-proc report_endpoints {channel step} {
-    foreach corner {slow fast} {
-        foreach {side name} {max setup min hold} {
-            set worst {}
-            foreach pin $::endpoints {
-                set path [find_timing_paths -to [get_pins $pin] -path_delay $side -scene $corner]
-                lappend worst [format %.1f [get_property $path slack]]
-            }
-            report_line $channel "$step, bits $::timed_bits $name $corner" [join $worst " "] ps
-        }
-    }
-}
-report_endpoints $report "1.2"
 
 # Slacks at the layer registers, through the gate site and of the new
-# register, for the probe and the results
+# register, before and after the ECO and in the probe
 proc path_slack {args} {
     set paths [find_timing_paths {*}$args]
     if {![llength $paths]} { return "none" }
@@ -222,6 +209,9 @@ foreach net [dict keys $spare_logic] {
     if {![dict exists $spares $net]} { error "fullrange: the spare list names no spare for $net" }
 }
 if {[dict size $spares] != [dict size $spare_logic]} { error "fullrange: the spare list names nets that the logic does not use" }
+
+# The start's figures, the new register's still tied (none)
+report_probe $report "1.2"
 
 proc spare_centre {net} {
     set box [[lindex [dict get $::spares $net] 0] getBBox]
@@ -623,8 +613,7 @@ foreach corner {slow fast} {
     report_checks -path_delay min_max -scenes $corner -from [get_pins $flop/CLK] -fields {slew cap fanout} \
         -format full_clock_expanded > $out/eco_register_out_$corner.rpt
 }
-report_endpoints $report "1.3"
-report_probe     $report "1.3"
+report_probe $report "1.3"
 report_slack     $report "1.3"
 report_area      $report
 report_line      $report "router violations" [router_violations $out/eco_drc.rpt]
