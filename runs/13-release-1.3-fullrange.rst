@@ -221,31 +221,31 @@ report (the flow's timer on its own extraction) and flat timing (the
 flow's timer on both levels' netlists and SPEF, make signoff). Setup is at
 SS and hold at FF, in ps.
 
-==============================================  =================  =================
-Figure                                          1.2                1.3
-==============================================  =================  =================
-Top sign-off, setup, worst                      +23.5 (S18)        +22.6 (S22)
-Top sign-off, hold, worst (samp_data[22])       +8.3 (S18)         +8.6 (S22)
-Sign-off timer, bit 0 setup / hold              +23.5 / +78.4      +22.6 / +78.5
-Sign-off timer, bit 16 setup / hold             +25.0 / +80.2      +24.8 / +80.2
-Sign-off timer, pin C of any_high, I / Q        +300.6 / +301.5    +254.2 / +263.4
-Sign-off timer, FULL_RANGE into D, setup/hold   n/a                +672.3 / +23.5
-Sign-off timer, FULL_RANGE from CLK, setup/hold n/a                +624.9 / +23.5
-ECO stage, bit 0 setup / hold                   +7.9 / +80.2       +6.9 / +80.3
-ECO stage, bit 16 setup / hold                  +14.8 / +81.2      +13.9 / +81.3
-ECO stage, pin C of any_high, I / Q             +287.9 / +291.0    +238.2 / +249.2
-ECO stage, FULL_RANGE into D, setup/hold        n/a                +666.1 / +23.8
-ECO stage, FULL_RANGE from CLK, setup/hold      n/a                +613.0 / +23.8
-Flat timing, func, setup, worst                 +7.9               +6.9
-Flat timing, func, hold, worst                  +7.9               +7.8
-Flat timing, bit 0 setup / hold                 +7.9 / n/a         +6.9 / +80.3
-Flat timing, bit 16 setup / hold                n/a                +13.9 / +81.3
-Flat timing, FULL_RANGE into D, setup/hold      n/a                +666.1 / +23.8
-Flat clock, skew SS / FF                        23.5 / 16.7        23.5 / 16.7
-Flat clock, FULL_RANGE sink SS / FF             n/a                315.4 / 200.5 ps arrival,
-                                                                   43.9 / 25.2 ps slew, 0.8 /
-                                                                   0.9 ps to its leaf's sinks
-==============================================  =================  =================
+===============================================  ===============  ==========================
+Figure                                           1.2              1.3
+===============================================  ===============  ==========================
+Top sign-off, setup, worst                       +23.5 (S18)      +22.6 (S22)
+Top sign-off, hold, worst (samp_data[22])        +8.3 (S18)       +8.6 (S22)
+Sign-off timer, bit 0 setup / hold               +23.5 / +78.4    +22.6 / +78.5
+Sign-off timer, bit 16 setup / hold              +25.0 / +80.2    +24.8 / +80.2
+Sign-off timer, pin C of any_high, I / Q         +300.6 / +301.5  +254.2 / +263.4
+Sign-off timer, FULL_RANGE into D, setup/hold    n/a              +672.3 / +23.5
+Sign-off timer, FULL_RANGE from CLK, setup/hold  n/a              +624.9 / +23.5
+ECO stage, bit 0 setup / hold                    +7.9 / +80.2     +6.9 / +80.3
+ECO stage, bit 16 setup / hold                   +14.8 / +81.2    +13.9 / +81.3
+ECO stage, pin C of any_high, I / Q              +287.9 / +291.0  +238.2 / +249.2
+ECO stage, FULL_RANGE into D, setup/hold         n/a              +666.1 / +23.8
+ECO stage, FULL_RANGE from CLK, setup/hold       n/a              +613.0 / +23.8
+Flat timing, func, setup, worst                  +7.9             +6.9
+Flat timing, func, hold, worst                   +7.9             +7.8
+Flat timing, bit 0 setup / hold                  +7.9 / n/a       +6.9 / +80.3
+Flat timing, bit 16 setup / hold                 n/a              +13.9 / +81.3
+Flat timing, FULL_RANGE into D, setup/hold       n/a              +666.1 / +23.8
+Flat clock, skew SS / FF                         23.5 / 16.7      23.5 / 16.7
+Flat clock, FULL_RANGE sink SS / FF              n/a              315.4 / 200.5 ps arrival,
+                                                                  43.9 / 25.2 ps slew, 0.8 /
+                                                                  0.9 ps to its leaf's sinks
+===============================================  ===============  ==========================
 
 The worst setup path of the top is still the release 1.1 path into
 lay_data bit 0, through any_low, which passes none of the new cells; it
@@ -423,3 +423,9 @@ Not done or not checked
   monitors, whose runs are the project's (make bench-monitors-fullrange).
 - SRAM timing, power and IR drop rest on typical-only models and are
   estimates, as in the earlier releases.
+- Repeated code, not refactored: eco/fullrange.tcl repeats the timing
+  gate, the result reports and the holding of every other wire of
+  eco/symsat.tcl and eco/spares.tcl, which release 1.3 keeps unchanged so
+  that the 1.1 and 1.2 stages stay as released; the net mode of
+  scripts/spare_clips.py repeats the cluster mode's cutting of the ECO and
+  start clips (about ten lines each).
