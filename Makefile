@@ -93,8 +93,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# Rules of a layout name: a level, or a release's ECO of one (eco/eco.mk),
-# whose RTL may differ
+# Rules of a layout name
 define synth_rules
 $($(1)_BUILD)/synth.stamp: FORCE
 	$$(call stamp,$($(1)_RTL) $(SYNTH_SCRIPT) $($(1)_SDC) $(SLOW_LIBS) $($(1)_MACRO_LIBS),$($(1)_BASE) $(LANES) $(DONT_USE) $($(1)_BOXES) $(SYNTH))
@@ -196,8 +195,7 @@ KIT_GDS       = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(fl
 LAYER_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE   ?= python3
 
-# $(call finish_rules,name): a level's own layout, or a release's ECO of it
-# (eco/eco.mk), which runs the level's finish and views scripts
+# $(call finish_rules,name): a level's layout
 define finish_rules
 $($(1)_BUILD)/finish.stamp: $($(1)_BUILD)/eco.odb FORCE
 	$$(call stamp,$($(1)_BUILD)/eco.odb $(call STAGE_SCRIPTS,$($(1)_BASE),finish) $($(1)_SDCS) $(PNR_HOOKS),$(1) finish $(LANES) $(PNR))
@@ -291,19 +289,17 @@ PICTURE_WIDTH_ulc      = 900
 PICTURE_LEFS_ulc_row   = $(ulc_row_MACRO_LEFS)
 PICTURE_LEFS_ulc       = $(ulc_MACRO_LEFS) $(ulc_row_MACRO_LEFS)
 
-# The 1.2 layouts are drawn as their levels, with the spare clusters marked
-$(foreach setting,SHOW WIDTH LEFS,$(eval PICTURE_$(setting)_ulc_row_spare = $$(PICTURE_$(setting)_ulc_row)))
-$(foreach setting,SHOW WIDTH LEFS,$(eval PICTURE_$(setting)_ulc_spare = $$(PICTURE_$(setting)_ulc)))
-$(foreach setting,SHOW WIDTH LEFS,$(eval PICTURE_$(setting)_ulc_fullrange = $$(PICTURE_$(setting)_ulc)))
+# Pictures of release 2.0, with the spare clusters marked; those of the
+# earlier releases stay in the run records.
+PICTURE_RELEASE = 2.0
 
 .PHONY: pictures
-pictures: $(foreach level,ulc_row ulc ulc_row_spare ulc_spare ulc_fullrange,$(PICTURE_DIR)/$(level).png)
+pictures: $(foreach level,ulc_row ulc,$(PICTURE_DIR)/$(level)-$(PICTURE_RELEASE).png)
 
-$(PICTURE_DIR)/%.png: build/%/final.gds scripts/layout_picture.py
+$(PICTURE_DIR)/%-$(PICTURE_RELEASE).png: build/%/final.gds scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --def build/$*/final.def \
 	    --layers $(PLATFORM_DIR)/KLayout/asap7.lyp $(foreach lef,$(PICTURE_LEFS_$*),--lef $(lef)) \
-	    --show "$(PICTURE_SHOW_$*)" --faint $(PICTURE_FAINT) --width $(PICTURE_WIDTH_$*) \
-	    $(if $(filter %_spare ulc_fullrange,$*),--spares) $(if $(filter ulc_fullrange,$*),--eco-nets build/$*/eco_nets.rpt) --out $@
+	    --show "$(PICTURE_SHOW_$*)" --faint $(PICTURE_FAINT) --width $(PICTURE_WIDTH_$*) --spares --out $@
 
 .PHONY: clean-ulc_row clean-ulc
 clean-ulc_row clean-ulc: clean-%:
@@ -351,8 +347,6 @@ check-floorplan-ulc-bad: $(ulc_PARTITION).lef
 # ----------------------------------------------------------------------------
 include signoff/own_checks.mk
 
-# Releases 1.1 to 1.3, as ECOs on routed layouts
-include eco/eco.mk
 
 # Hand-off views of both levels
 include scripts/handoff.mk
@@ -363,17 +357,15 @@ include formal/formal.mk
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# The whole chain from synthesis to GDS (both 1.0 levels, the 1.1 top, both
-# 1.2 levels and the 1.3 top), the sign-off command on the 1.2 partition and
-# the 1.3 top, then the project's bad cases, the monitored benches, the
-# placed partition's equivalence and every own check on the 1.3 top with the
-# 1.2 partitions.  Every part runs, and any failure fails the target.  The
-# 1.0 to 1.2 configurations run by name.  SIGNOFF_FLAGS passes options to
-# the sign-off command, such as --record.
+# Both levels from synthesis to GDS, the sign-off command on the partition
+# and then the top, whose levels check reads the partition's run, then every
+# own check with its bad case.  Every part runs, and any failure fails the
+# target.  SIGNOFF_FLAGS passes options to the sign-off command, such as
+# --record.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS  = ulc_row_spare ulc_fullrange
-SIGNOFF_LAYOUTS  = ulc_row ulc ulc_symsat ulc_row_spare ulc_spare ulc_fullrange
-SIGNOFF_CHECKS   = own-checks-bad bench-monitors bench-monitors-fullrange equiv-ulc_row own-checks-fullrange
+SIGNOFF_CONFIGS  = ulc_row ulc
+SIGNOFF_LAYOUTS  = ulc_row ulc
+SIGNOFF_CHECKS   = own-checks
 .PHONY: signoff
 signoff:
 	@failed=""; \

@@ -28,6 +28,7 @@ REG_NPRB        = 0x02
 REG_STATUS      = 0x03
 REG_SOS_EARLY   = 0x04
 REG_SOS_MISSING = 0x05
+REG_OPTIONS     = 0x06
 REG_GAIN0       = 0x08
 
 GAIN_RESET    = 0x000E_4000
@@ -106,8 +107,10 @@ def sat12(value):
     return max(-2048, min(2047, value))
 
 
-def sat16(value):
-    return max(-32768, min(32767, value))
+# Symmetric, so that the negation of every layer sample fits 16 bits, unless
+# OPTIONS.FULL_RANGE asks for the two's-complement range
+def sat16(value, full_range=0):
+    return max(-32768 if full_range else -32767, min(32767, value))
 
 
 def round12(value):
@@ -122,11 +125,11 @@ def cround12(value):
     return (round12(value[0]), round12(value[1]))
 
 
-def apply_gain(total, gain, shift):
+def apply_gain(total, gain, shift, full_range=0):
     product = gain * total
     if shift == 0:
-        return sat16(product)
-    return sat16((product + (1 << (shift - 1))) >> shift)
+        return sat16(product, full_range)
+    return sat16((product + (1 << (shift - 1))) >> shift, full_range)
 
 
 # ----------------------------------------------------------------------------
@@ -257,12 +260,13 @@ def four_way_sum(samples, weights):
     return totals
 
 
-def combine_subcarrier(samples, weights, gains):
+def combine_subcarrier(samples, weights, gains, full_range=0):
     """Layer outputs (I, Q) of one subcarrier; gains[l] = (G, S)."""
     outputs = []
     for layer, total in enumerate(four_way_sum(samples, weights)):
         gain, shift = gains[layer]
-        outputs.append((apply_gain(total[0], gain, shift), apply_gain(total[1], gain, shift)))
+        outputs.append((apply_gain(total[0], gain, shift, full_range),
+                        apply_gain(total[1], gain, shift, full_range)))
     return outputs
 
 
@@ -327,6 +331,7 @@ class UlcModel:
         self.slot = 0
         self.nprb = NPRB_RESET
         self.gains = [(GAIN_RESET & 0xFFFF, GAIN_RESET >> 16)] * LAYERS
+        self.full_range = 0
         self.sos_early = 0
         self.sos_missing = 0
         self.framed = False
@@ -366,6 +371,8 @@ class UlcModel:
             self.sos_missing = 0
         elif REG_GAIN0 <= address < REG_GAIN0 + LAYERS:
             self.gains[address - REG_GAIN0] = (data & 0xFFFF, (data >> 16) & 0x3F)
+        elif address == REG_OPTIONS:
+            self.full_range = data & 1
 
     def read_register(self, address):
         if address == REG_ID:
@@ -380,6 +387,8 @@ class UlcModel:
             return self.sos_early
         if address == REG_SOS_MISSING:
             return self.sos_missing
+        if address == REG_OPTIONS:
+            return self.full_range
         if REG_GAIN0 <= address < REG_GAIN0 + LAYERS:
             gain, shift = self.gains[address - REG_GAIN0]
             return gain | (shift << 16)
@@ -474,7 +483,7 @@ class UlcModel:
         weights = self.buffer[half]
         output = LayerOutput(
             sos=self.beat_sos,
-            layers=combine_subcarrier(samples, weights.weights, self.gains),
+            layers=combine_subcarrier(samples, weights.weights, self.gains, self.full_range),
             symbol_index=self.symbol_index,
             group=weights.group,
             group_index=self.group_index,

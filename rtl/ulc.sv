@@ -79,6 +79,7 @@ module ulc
   logic [7:0]              nprb;
   logic [8*GAIN_BITS-1:0]  gain;
   logic [8*SHIFT_BITS-1:0] shift;
+  logic                    full_range;
 
   // Sample input and sequencer
   logic [3:0]              smp_we;
@@ -216,7 +217,8 @@ module ulc
     .slot          (ctrl_slot),
     .nprb          (nprb),
     .gain          (gain),
-    .shift         (shift)
+    .shift         (shift),
+    .full_range    (full_range)
   );
 
   // ==========================================================================
@@ -410,6 +412,7 @@ module ulc
     .rst_n      (core_rst_n),
     .gain       (gain),
     .shift      (shift),
+    .full_range (full_range),
     .psum_layer (psum_layer[0]),
     .sum_valid  (sum_valid),
     .sum_layer  (sum_layer),

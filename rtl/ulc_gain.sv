@@ -11,6 +11,7 @@ module ulc_gain
   // Gain table
   input  logic [8*GAIN_BITS-1:0]  gain,
   input  logic [8*SHIFT_BITS-1:0] shift,
+  input  logic                full_range,
 
   // Layer of the partial sums now entering the four-way adder
   input  logic [2:0]          psum_layer,
@@ -31,6 +32,10 @@ module ulc_gain
 
   localparam int          WIDTH     = 58;
   localparam logic [SHIFT_BITS-1:0] SHIFT_MAX = SHIFT_BITS'(57);
+
+  // Ends of the two's-complement range
+  localparam logic [OUT_BITS-1:0] OUT_LOWEST  = {1'b1, {(OUT_BITS-1){1'b0}}};
+  localparam logic [OUT_BITS-1:0] OUT_HIGHEST = {1'b0, {(OUT_BITS-1){1'b1}}};
 
   logic [SHIFT_BITS-1:0] shift_selected;
   logic [SHIFT_BITS-1:0] shift_limited;
@@ -115,19 +120,27 @@ module ulc_gain
   // Shift, saturate and layer register (edge 11)
   // ==========================================================================
 
+  // Saturation.  With FULL_RANGE at 0 the range is symmetric, [-32767,
+  // 32767], since -32768 has no 16-bit negation; with FULL_RANGE at 1 it is
+  // the whole two's-complement range.
   function automatic logic [OUT_BITS-1:0] shift_saturate(
     input logic [WIDTH-1:0]      total,
-    input logic [SHIFT_BITS-1:0] amount
+    input logic [SHIFT_BITS-1:0] amount,
+    input logic                  full
   );
-    logic [WIDTH-1:0] shifted;
-    logic             fits;
-    shifted = WIDTH'($signed(total) >>> amount);
-    fits    = &shifted[WIDTH-1:OUT_BITS-1] | ~|shifted[WIDTH-1:OUT_BITS-1];
-    return fits ? shifted[OUT_BITS-1:0] : {shifted[WIDTH-1], {(OUT_BITS-1){~shifted[WIDTH-1]}}};
+    logic [WIDTH-1:0]    shifted;
+    logic                fits;
+    logic [OUT_BITS-1:0] saturated;
+    shifted   = WIDTH'($signed(total) >>> amount);
+    fits      = &shifted[WIDTH-1:OUT_BITS-1] | ~|shifted[WIDTH-1:OUT_BITS-1];
+    saturated = fits ? shifted[OUT_BITS-1:0] : shifted[WIDTH-1] ? OUT_LOWEST : OUT_HIGHEST;
+    if (!full && saturated == OUT_LOWEST)
+      saturated = OUT_LOWEST + 1'b1;
+    return saturated;
   endfunction
 
-  assign out_i = shift_saturate(total_i, shift_add);
-  assign out_q = shift_saturate(total_q, shift_add);
+  assign out_i = shift_saturate(total_i, shift_add, full_range);
+  assign out_q = shift_saturate(total_q, shift_add, full_range);
 
   // Outputs read 0 whenever lay_valid is low
   assign keep = valid_add & rst_n;
@@ -144,5 +157,11 @@ module ulc_gain
     lay_layer <= keep ? layer_add : 3'd0;
     lay_data  <= keep ? {out_q, out_i} : '0;
   end
+
+  // FULL_RANGE acts at the layer register's edge: a component leaves as
+  // -32768 only if FULL_RANGE was 1 at the edge that registered it.
+  assert property (@(posedge clk) keep && !full_range |=> lay_data[OUT_BITS-1:0] != OUT_LOWEST
+                                                        && lay_data[2*OUT_BITS-1:OUT_BITS] != OUT_LOWEST)
+    else $error("a layer sample left as -32768 while FULL_RANGE was 0");
 
 endmodule

@@ -28,7 +28,8 @@ module ulc_reg_file
   output logic         slot,
   output logic [7:0]   nprb,
   output logic [8*GAIN_BITS-1:0]  gain,
-  output logic [8*SHIFT_BITS-1:0] shift
+  output logic [8*SHIFT_BITS-1:0] shift,
+  output logic         full_range
 );
 
   // ==========================================================================
@@ -41,6 +42,7 @@ module ulc_reg_file
   localparam logic [7:0]            ADDR_STATUS      = 8'h03;
   localparam logic [7:0]            ADDR_SOS_EARLY   = 8'h04;
   localparam logic [7:0]            ADDR_SOS_MISSING = 8'h05;
+  localparam logic [7:0]            ADDR_OPTIONS     = 8'h06;
   localparam logic [4:0]            ADDR_GAIN_BASE   = 5'b00001;
 
   localparam logic [31:0]           ID_VALUE         = 32'h554C_0000 + 32'(LANES);
@@ -104,6 +106,22 @@ module ulc_reg_file
     end
   end
 
+  // OPTIONS: FULL_RANGE only
+  logic options_write;
+
+  assign options_write = write && access_addr == ADDR_OPTIONS;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      full_range <= 1'b0;
+    else if (options_write)
+      full_range <= access_wdata[0];
+  end
+
+  // The write's edge is the one at which the gain unit takes the new value.
+  assert property (@(posedge clk) options_write && rst_n |=> full_range == $past(access_wdata[0]))
+    else $error("OPTIONS.FULL_RANGE did not take the write data at the edge after the write");
+
   // ==========================================================================
   // Framing counters
   // ==========================================================================
@@ -143,6 +161,7 @@ module ulc_reg_file
         ADDR_STATUS:      access_rdata[2:0] = {prefetch_slot, framed, active_slot};
         ADDR_SOS_EARLY:   access_rdata[15:0] = early_count;
         ADDR_SOS_MISSING: access_rdata[15:0] = missing_count;
+        ADDR_OPTIONS:     access_rdata[0]    = full_range;
         default:          access_rdata = '0;
       endcase
     end

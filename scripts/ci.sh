@@ -22,10 +22,9 @@ mkdir -p "$RESULTS"
 
 # Every step, in the order of the summary.  One without a result at the end
 # did not run, and counts as failed.
-STEPS=(eco-source fullrange-source
-       model eco-model fullrange-model signoff-spare-row signoff-spare-top floorplan-bad handoff-bad
-       signoff-row signoff-eco
-       signoff-top signoff-fullrange
+STEPS=(model floorplan-bad handoff-bad
+       signoff-row
+       signoff-top
        monitors
        place-row sdc-row early-row floorplan-row equiv-row synth-top early-top own-checks-bad)
 
@@ -59,13 +58,6 @@ signoff_partial() {
 }
 
 # ----------------------------------------------------------------------------
-# Patched copies of the sources
-# ----------------------------------------------------------------------------
-# Made first, since groups below read them
-step eco-source       make symsat-source
-step fullrange-source make fullrange-source
-
-# ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 # Each group runs in the background, its steps one after another.  A step
@@ -74,33 +66,23 @@ step fullrange-source make fullrange-source
 # on the partition's stamps (the partition flow, its checks, the top's
 # synthesis and the own checks' bad cases) stays in one group.
 
-# Model tests, lock and design of release 1.2, and light bad cases
+# Model tests and light bad cases
 light_checks() {
     step model             python3 -m pytest -q -p no:cacheprovider model
-    step eco-model         python3 -m pytest -q -p no:cacheprovider build/ulc_symsat/src/model
-    step fullrange-model   python3 -m pytest -q -p no:cacheprovider build/ulc_fullrange/src/model
-    step signoff-spare-row signoff_partial run signoff/ulc_row_spare.toml --only lock,design -j "$LIGHT_CORES" \
-                               --out "$LOGS/signoff_ulc_row_spare"
-    step signoff-spare-top signoff_partial run signoff/ulc_spare.toml --only lock,design -j "$LIGHT_CORES" \
-                               --out "$LOGS/signoff_ulc_spare"
     step floorplan-bad     make check-floorplan-bad
     step handoff-bad       make check-handoff-sdc-bad
 }
 
-# Partition bench, coverage and mutants, then the release 1.1 bench
+# Partition bench, coverage and mutants
 partition_bench() {
     step signoff-row signoff_partial run signoff/ulc_row.toml --only lock,design,bench,coverage,mutants \
                          -j "$MUTANT_CORES" --out "$LOGS/signoff_ulc_row"
-    step signoff-eco signoff_partial run signoff/ulc_symsat.toml --only lock,design,bench \
-                         -j "$BENCH_CORES" --out "$LOGS/signoff_ulc_symsat"
 }
 
-# Top bench, coverage and mutants, then the release 1.3 bench
+# Top bench, coverage and mutants
 top_bench() {
-    step signoff-top       signoff_partial run signoff/ulc.toml --only lock,design,bench,coverage,mutants \
-                               -j "$MUTANT_CORES" --out "$LOGS/signoff_ulc"
-    step signoff-fullrange signoff_partial run signoff/ulc_fullrange.toml --only lock,design,bench \
-                               -j "$BENCH_CORES" --out "$LOGS/signoff_ulc_fullrange"
+    step signoff-top signoff_partial run signoff/ulc.toml --only lock,design,bench,coverage,mutants \
+                         -j "$MUTANT_CORES" --out "$LOGS/signoff_ulc"
 }
 
 # Both levels' benches with the interface monitors

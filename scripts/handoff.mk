@@ -6,15 +6,14 @@ HANDOFF_DIR        = build/handoff$(VARIANT)
 HANDOFF_MODES      = func shift
 HANDOFF_LEVELS     = ulc_row ulc
 
-# Release 1.3: the 1.2 partition (its 1.0 layout with spare cells) and the
-# 1.3 top (the 1.2 top with OPTIONS.FULL_RANGE built in metal from spares)
-HANDOFF_RELEASE        = 1.3
-HANDOFF_NAME_ulc_row   = ulc_row_spare
-HANDOFF_NAME_ulc       = ulc_fullrange
+# Release 2.0: both levels laid out anew, with the write clocks gated
+HANDOFF_RELEASE        = 2.0
+HANDOFF_NAME_ulc_row   = ulc_row
+HANDOFF_NAME_ulc       = ulc
 HANDOFF_BUILD_ulc_row  = $($(HANDOFF_NAME_ulc_row)_BUILD)
 HANDOFF_BUILD_ulc      = $($(HANDOFF_NAME_ulc)_BUILD)
-HANDOFF_SOURCE_ulc_row = release 1.0 layout with the spare-cell ECO
-HANDOFF_SOURCE_ulc     = release 1.2 layout with the OPTIONS.FULL_RANGE metal-only ECO
+HANDOFF_SOURCE_ulc_row = release 2.0 layout
+HANDOFF_SOURCE_ulc     = release 2.0 layout
 CHECK_HANDOFF_SDC  = python3 scripts/check_handoff_sdc.py
 
 # Clocks that every mode's constraints create, and the test ports' values

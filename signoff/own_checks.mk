@@ -151,9 +151,10 @@ xcheck-netlist:
 	    > $(call check_dir,ulc)/xcheck_netlist.log 2>&1 || { tail -25 $(call check_dir,ulc)/xcheck_netlist.log; exit 1; }
 	@grep "XCHECK PASS" $(call check_dir,ulc)/xcheck_netlist.log
 
-# CTRL.ENABLE left out of the reset must show an unknown samp_ready.  The bad
-# register file is the current one less that reset line, made afresh, and
-# the case fails if the line is no longer there to take out.
+# CTRL.ENABLE left out of the reset must show an unknown samp_ready, and
+# OPTIONS.FULL_RANGE held through reset an unknown OPTIONS read.  Each bad
+# register file is the current one with that reset line changed, made
+# afresh, and the case fails if the line is no longer there to change.
 XCHECK_BAD_FILE = $(BUILD_CHECKS)/xcheck_bad_reg_file.sv
 
 xcheck-bad:
@@ -163,6 +164,11 @@ xcheck-bad:
 	    echo "xcheck-bad: no ENABLE reset line to take out"; exit 1; fi
 	@$(call expect_failure,xcheck unreset ENABLE,$(SIM) $(subst rtl/ulc_reg_file.sv,$(XCHECK_BAD_FILE),$(XCHECK_RTL)) \
 	    $(XCHECK_TB) --top ulc_xcheck_tb,samp_ready x)
+	@sed 's/^\( *full_range *<=\) *1.b0;$$/\1 full_range;/' rtl/ulc_reg_file.sv > $(XCHECK_BAD_FILE)
+	@if cmp -s rtl/ulc_reg_file.sv $(XCHECK_BAD_FILE); then \
+	    echo "xcheck-bad: no FULL_RANGE reset line to take out"; exit 1; fi
+	@$(call expect_failure,xcheck unreset FULL_RANGE,$(SIM) $(subst rtl/ulc_reg_file.sv,$(XCHECK_BAD_FILE),$(XCHECK_RTL)) \
+	    $(XCHECK_TB) --top ulc_xcheck_tb,OPTIONS UNKNOWN at)
 
 # ----------------------------------------------------------------------------
 # Interface monitors of the testbench
@@ -384,6 +390,66 @@ worst-paths-bad:
 	    --signoff ulc_row=tests/cases/missing,no file)
 
 # ----------------------------------------------------------------------------
+# Spare map
+# ----------------------------------------------------------------------------
+# Every spare cell of a routed layout with its cluster, place and nearest
+# unit.  Every register must have a cluster within the limit of the
+# Specification, section 12.2, and the spares must make up 1 to 2 % of the
+# level's cells.
+SPARE_REACH_ulc_row = 16
+SPARE_REACH_ulc     = 28
+
+SPARE_MAP = $(PYTHON) scripts/spare_map.py $(foreach lef,$(CELL_LEFS) $($(1)_MACRO_LEFS),--lef $(lef))
+
+.PHONY: spare-map-ulc_row spare-map-ulc spare-map-bad
+spare-map-ulc_row spare-map-ulc: spare-map-%:
+	@mkdir -p $(call check_dir,$*)
+	$(call SPARE_MAP,$(call checked_name,$*)) --level $* --def $(call checked_build,$*)/final.def \
+	    --max-distance $(SPARE_REACH_$*) --min-share 1 --max-share 2 --report $(call check_dir,$*)/spare_map.rpt
+
+# Each fault of the bad case, a DEF without spares, an unreadable one and a
+# missing one
+SPARE_BAD = $(call SPARE_MAP,ulc_row) --max-distance 60 --max-share 10
+
+# The small ECO cases hold more spares than design cells
+SPARE_USED = $(call SPARE_MAP,ulc_row) --max-distance 60 --min-share 100 --max-share 300
+
+spare-map-bad:
+	@$(call expect_failure,spare map faults,$(SPARE_BAD) --def tests/cases/spare_bad.def,cluster 02 lacks xor2)
+	@$(call expect_miss,spare map faults,um from the nearest cluster centre (cluster 02), over 60 um)
+	@$(call expect_miss,spare map faults,spare input spare_c02_nand2 B is on net _n5_)
+	@$(call expect_miss,spare map faults,spare input spare_c02_buf A is unconnected)
+	@$(call expect_miss,spare map faults,spare output spare_c02_inv Y shares net _n7_)
+	@$(call expect_miss,spare map faults,spare ratio 210.00 % is over 10 %)
+	@$(call expect_failure,spare map without spares,$(SPARE_BAD) --def tests/cases/spare_none.def,no spare cell)
+	@$(call expect_failure,spare map unreadable DEF,$(SPARE_BAD) --def tests/cases/spare_unparsed.def,cannot read COMPONENTS line)
+	@$(call expect_failure,spare map missing DEF,$(SPARE_BAD) --def tests/cases/missing.def,no file)
+	@$(call expect_failure,spare map used spares,$(SPARE_BAD) --def tests/cases/spare_used_bad.def --used tests/cases/spare_used_bad.txt,spare_c02_xor2 is not listed as used)
+	@$(call expect_miss,spare map used spares,used spare input spare_c02_nor2 B is still on tie net spare_c02_tie_low)
+	@$(call expect_miss,spare map used spares,used spare output spare_c01_inv Y drives net eco_gain_option)
+	@$(call expect_miss,spare map used spares,listed _100_ is no spare cell)
+	@$(call expect_miss,spare map used spares,listed spare_c03_inv is no spare cell and no component of the DEF)
+	@$(call expect_miss,spare map used spares,listed spare_c01_tie is the tie cell of cluster 01)
+	@$(call expect_miss,spare map used spares,used spare input spare_c01_oai21 B is unconnected)
+	@$(call expect_miss,spare map used spares,net eco_options_d of used spare spare_c01_oai21 has a second driver)
+	@$(call expect_miss,spare map used spares,used spare output spare_c02_inv Y drives no net)
+	@$(call expect_miss,spare map used spares,used spare output spare_c01_buf Y drives net eco_spare_buf)
+	@$(call expect_miss,spare map used spares,spare ratio 222.22 % is over 10 %)
+	@$(call expect_miss,spare map used spares,um from the nearest cluster centre (cluster 02))
+	@$(call expect_failure,spare map unreadable used list,$(SPARE_BAD) --def tests/cases/spare_used.def --used tests/cases/spare_used_unparsed.txt,cannot map)
+	@$(call expect_miss,spare map unreadable used list,spare_used_unparsed.txt:7: cannot read used-spare line)
+	@$(call expect_miss,spare map unreadable used list,spare_used_unparsed.txt:8: cannot read used-spare line)
+	@$(call expect_miss,spare map unreadable used list,spare_used_unparsed.txt:9: spare_c01_dff is listed twice)
+	@$(call expect_failure,spare map missing used list,$(SPARE_BAD) --def tests/cases/spare_used.def --used tests/cases/missing.txt,no used-spare list)
+	@mkdir -p $(BUILD_CHECKS)
+	@$(SPARE_USED) --def tests/cases/spare_used.def --used tests/cases/spare_used.txt > $(BUILD_CHECKS)/spare_used.log 2>&1 \
+	    && grep -qE '^spare_c02_nor2 .* eco_i_d15_gated ' $(BUILD_CHECKS)/spare_used.log \
+	    && grep -qE '^inv +2 +2 +0$$' $(BUILD_CHECKS)/spare_used.log \
+	    && grep -qE '^total +20 +5 +15$$' $(BUILD_CHECKS)/spare_used.log \
+	    || { tail -20 $(BUILD_CHECKS)/spare_used.log; echo "spare map used spares: the good case failed"; exit 1; }
+	@echo "spare map used spares: the good case passed"
+
+# ----------------------------------------------------------------------------
 # All own checks
 # ----------------------------------------------------------------------------
 # Every check runs, even after a failure, and the run fails if any failed.
@@ -391,12 +457,12 @@ worst-paths-bad:
 # out of date, so they are not run from here; those of the final layouts
 # read what is built.
 OWN_CHECKS_BAD = equiv-bad check-slvt-bad scan-shift-bad xcheck-bad monitors-bad check-floorplan-final-bad \
-                 rule-report-bad flat-bad worst-paths-bad spare-map-bad spare-clips-bad \
-                 xcheck-fullrange-bad eco-layers-bad
+                 rule-report-bad flat-bad worst-paths-bad spare-map-bad
 OWN_CHECKS     = bench-monitors equiv-ulc_row $(foreach level,$(LEVELS),check-slvt-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) xcheck xcheck-netlist \
                  $(foreach level,$(LEVELS),check-floorplan-final-$(level)) \
-                 $(foreach level,$(LEVELS),rule-report-$(level)) flat-clock flat-timing worst-paths
+                 $(foreach level,$(LEVELS),rule-report-$(level)) $(foreach level,$(LEVELS),spare-map-$(level)) \
+                 flat-clock flat-timing worst-paths
 
 .PHONY: own-checks own-checks-bad
 own-checks-bad:
