@@ -97,6 +97,8 @@ module ulc_row
 
     ulc_weight_ram u_weights (
       .clk           (clk),
+      .scan_en       (scan_en),
+      .scan_mode     (scan_mode),
       .read_address  (read_address),
       .read_data     (weight_data),
       .write_enable  (write_enable[lane]),
