@@ -126,10 +126,11 @@ FLOW_ENV = FLOW_TOP=$($(1)_BASE) FLOW_OUT=$($(1)_BUILD) FLOW_SDC=$($(1)_SDC) \
            $(if $(PNR_HOOKS),FLOW_HOOKS="$(PNR_HOOKS)")
 
 # A stage's stamp takes its own script and the shared ones, not the scripts
-# of the other stages.
-STAGES        = floorplan place cts route eco finish views
-STAGE_SCRIPTS = flow/$(1)/$(2).tcl \
-                $(filter-out $(foreach stage,$(STAGES),flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl))
+# of the other stages.  The top sources the partition's shared scripts too.
+STAGES         = floorplan place cts route eco finish views
+SHARED_SCRIPTS = $(filter-out $(foreach stage,$(STAGES),flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl))
+STAGE_SCRIPTS  = flow/$(1)/$(2).tcl $(call SHARED_SCRIPTS,$(1)) \
+                 $(if $(filter-out ulc_row,$(1)),$(call SHARED_SCRIPTS,ulc_row))
 
 # $(call layout_rules,level,stage,previous database)
 define layout_rules

@@ -81,6 +81,43 @@ foreach sink $named_sinks {
         "ps ([llength $mates] sinks), skew [format %.1f [expr {[lindex $mates end] - [lindex $mates 0]}]] ps"
 }
 
+# Gated macro clock pins (FLAT_GATED, glob patterns of pins): each pin's
+# arrival, and its skew to the flip-flops of its lane, named by the pin's
+# instance up to its lane (g_lane[K]) in the same block instance
+set gated_patterns [expr {[info exists ::env(FLAT_GATED)] ? $::env(FLAT_GATED) : ""}]
+foreach pattern $gated_patterns {
+    set pins [lsearch -all -inline -index 1 -glob $arrivals $pattern]
+    if {![llength $pins]} {
+        flat_miss "no gated pin matches $pattern"
+        continue
+    }
+    foreach found [lsort -index 1 -dictionary $pins] {
+        lassign $found late pin_name
+        if {![regexp {^(.*g_lane\[\d+\])\.} $pin_name -> lane]} {
+            flat_miss "gated pin $pin_name names no lane"
+            continue
+        }
+        set mates {}
+        foreach entry $arrivals {
+            lassign $entry time name
+            if {[string match "$lane.u_lane.*" $name]} { lappend mates $time }
+        }
+        if {![llength $mates]} {
+            flat_miss "no flip-flop of $lane beside $pin_name"
+            continue
+        }
+        set mates [lsort -real $mates]
+        set low  [lindex $mates 0]
+        set high [lindex $mates end]
+        set apart [expr {max(abs($late - $low), abs($late - $high))}]
+        flat_line "gated $pin_name" [format %.1f $late] \
+            "ps; lane flip-flops [format %.1f $low]-[format %.1f $high] ps ([llength $mates]), skew [format %.1f $apart] ps"
+        if {$apart > $skew_limit} {
+            flat_miss "gated pin $pin_name is [format %.1f $apart] ps from its lane's flip-flops, over $skew_limit ps"
+        }
+    }
+}
+
 if {$insertion > $insertion_limit} {
     flat_miss "insertion delay [format %.1f $insertion] ps is over $insertion_limit ps"
 }

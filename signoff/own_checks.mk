@@ -288,6 +288,7 @@ rule-report-bad:
 # (views/LEVEL.v and .spef, else final.v and .spef); place writes netlists
 # from the placed databases and estimates their parasitics, for a first look.
 FLAT_STAGE   ?= final
+FLAT_GATED   ?= */g_lane*.u_weights.u_regfile/wclk
 FLAT_CORNERS  = slow fast
 FLAT_MODES    = func shift
 flat_libs     = $(if $(filter fast,$(1)),$(FAST_LIBS),$(SLOW_LIBS)) $(ulc_CHECK_LIBS)
@@ -308,6 +309,7 @@ FLAT_ENV = FLAT_TOP=ulc FLAT_BLOCK=ulc_row FLAT_NETLISTS="$(FLAT_NETLISTS)" \
 # $(call flat_run,script,corner,mode,report)
 flat_run = $(FLAT_ENV) FLAT_LIBS="$(call flat_libs,$(2))" FLAT_CORNER=$(2) FLAT_SDC=constraints/ulc_$(3).sdc \
            FLAT_CLOCK=clk FLAT_REPORT=$(4) $(if $(FLAT_SINKS),FLAT_SINKS="$(FLAT_SINKS)") \
+           $(if $(FLAT_GATED),FLAT_GATED='$(FLAT_GATED)') \
            $(if $(FLAT_REGISTERS),FLAT_REGISTERS='$(FLAT_REGISTERS)') \
            $(call check_pnr,$(4:.rpt=.log),$(1)) > /dev/null
 
@@ -365,6 +367,9 @@ flat-bad:
 	@$(call expect_failure,flat named sink missing,$(FLAT_BAD) FLAT_SINKS=no_such_sink \
 	    FLAT_REPORT=$(BUILD_CHECKS)/flat_bad_sink.rpt $(call check_pnr,$(BUILD_CHECKS)/flat_bad_sink.log,scripts/flat_clock.tcl),)
 	@grep -qF "miss: named sink no_such_sink is no sink" $(BUILD_CHECKS)/flat_bad_sink.rpt && echo "flat clock: unmatched sink refused"
+	@$(call expect_failure,flat gated pin missing,$(FLAT_BAD) FLAT_GATED='*/no_such_gated/wclk' \
+	    FLAT_REPORT=$(BUILD_CHECKS)/flat_bad_gated.rpt $(call check_pnr,$(BUILD_CHECKS)/flat_bad_gated.log,scripts/flat_clock.tcl),)
+	@grep -qF "miss: no gated pin matches */no_such_gated/wclk" $(BUILD_CHECKS)/flat_bad_gated.rpt && echo "flat clock: unmatched gated pin refused"
 
 # ----------------------------------------------------------------------------
 # Worst paths on record
@@ -388,6 +393,29 @@ worst-paths-bad:
 	    --flat tests/cases/worst_paths_no_hold,no min paths)
 	@$(call expect_failure,worst paths missing report,$(PYTHON) scripts/worst_paths.py \
 	    --signoff ulc_row=tests/cases/missing,no file)
+
+# ----------------------------------------------------------------------------
+# Write clock gates of the weight buffers
+# ----------------------------------------------------------------------------
+# The open timer on the partition's last sign-off run, at SS and at FF: each
+# gated wclk pin against its lane's flip-flops, the gate's enable paths and
+# the write pins' setup and hold.
+OPEN_TIMER = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+gate_paths = GATE_RUN=$(1) GATE_CORNER=$(2) $(OPEN_TIMER) scripts/gate_paths.tcl > $(3) 2>&1 \
+             || { tail -5 $(3); exit 1; }; grep -q "^gate paths: " $(3) || { tail -5 $(3); exit 1; }
+
+.PHONY: gate-paths gate-paths-bad
+gate-paths:
+	@mkdir -p $(call check_dir,ulc_row)
+	@for corner in SS FF; do \
+	    $(call gate_paths,$(SIGNOFF_RUN_ulc_row),$$corner,$(call check_dir,ulc_row)/gate_paths_$$corner.log); done
+	@grep -h "^gate" $(call check_dir,ulc_row)/gate_paths_SS.log $(call check_dir,ulc_row)/gate_paths_FF.log \
+	    | tee $(call check_dir,ulc_row)/gate_paths.rpt
+
+# A run folder without its files
+gate-paths-bad:
+	@$(call expect_failure,gate paths missing run,GATE_RUN=tests/cases/missing GATE_CORNER=SS \
+	    $(OPEN_TIMER) scripts/gate_paths.tcl,gate paths: no file tests/cases/missing/timing/func/SS/sta.tcl)
 
 # ----------------------------------------------------------------------------
 # Spare map
@@ -457,12 +485,12 @@ spare-map-bad:
 # out of date, so they are not run from here; those of the final layouts
 # read what is built.
 OWN_CHECKS_BAD = equiv-bad check-slvt-bad scan-shift-bad xcheck-bad monitors-bad check-floorplan-final-bad \
-                 rule-report-bad flat-bad worst-paths-bad spare-map-bad
+                 rule-report-bad flat-bad worst-paths-bad spare-map-bad gate-paths-bad
 OWN_CHECKS     = bench-monitors equiv-ulc_row $(foreach level,$(LEVELS),check-slvt-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) xcheck xcheck-netlist \
                  $(foreach level,$(LEVELS),check-floorplan-final-$(level)) \
                  $(foreach level,$(LEVELS),rule-report-$(level)) $(foreach level,$(LEVELS),spare-map-$(level)) \
-                 flat-clock flat-timing worst-paths
+                 flat-clock flat-timing worst-paths gate-paths
 
 .PHONY: own-checks own-checks-bad
 own-checks-bad:

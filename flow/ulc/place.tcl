@@ -6,6 +6,7 @@ set here [file dirname [info script]]
 source $here/config.tcl
 source $here/../ulc_row/scan.tcl
 source $here/../ulc_row/padding.tcl
+source $here/../ulc_row/spares.tcl
 set out $::env(FLOW_OUT)
 
 # ----------------------------------------------------------------------------
@@ -132,6 +133,11 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design -case_ports
 
 # ----------------------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------------------
+lassign [add_spare_clusters $block ulc] spare_clusters spare_cells
+
+# ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
 detailed_placement
@@ -244,6 +250,8 @@ puts $report [format "%-28s %12s" "check_placement" clean]
 puts $report [format "%-28s %12s" "chain lengths" [join $chain_lengths ,]]
 puts $report [format "%-28s %12d" "scan enable buffers" $scan_en_buffers]
 puts $report [format "%-28s %12d" "padded masters" [llength $padded]]
+puts $report [format "%-28s %12d" "spare clusters" $spare_clusters]
+puts $report [format "%-28s %12d" "spare cells" $spare_cells]
 close $report
 
 write_db  $out/place.odb

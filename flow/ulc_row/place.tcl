@@ -6,6 +6,7 @@ set here [file dirname [info script]]
 source $here/config.tcl
 source $here/scan.tcl
 source $here/padding.tcl
+source $here/spares.tcl
 set out $::env(FLOW_OUT)
 
 # ----------------------------------------------------------------------------
@@ -52,6 +53,15 @@ set chain_lengths [scan_stitch $flops $inputs $outputs $port_buffer]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design -case_ports
+
+# ----------------------------------------------------------------------------
+# Write clock gates and Spare clusters
+# ----------------------------------------------------------------------------
+set gates [place_macro_clock_gates $block $weight_buffer {wclk rclk}]
+if {[llength $gates] != [llength [lsearch -all -inline [lmap inst [$block getInsts] { [$inst getMaster] getName }] $weight_buffer]]} {
+    error "place: [llength $gates] write clock gates for the weight buffers"
+}
+lassign [add_spare_clusters $block ulc_row] spare_clusters spare_cells
 
 # ----------------------------------------------------------------------------
 # Detailed placement
@@ -142,6 +152,9 @@ puts $report [format "%-24s %12s" "check_placement" clean]
 puts $report [format "%-24s %12s" "chain lengths" [join $chain_lengths ,]]
 puts $report [format "%-24s %12d" "scan enable buffers" $scan_en_buffers]
 puts $report [format "%-24s %12d" "padded masters" [llength $padded]]
+puts $report [format "%-24s %12d" "spare clusters" $spare_clusters]
+puts $report [format "%-24s %12d" "spare cells" $spare_cells]
+puts $report [format "%-24s %12d" "write clock gates" [llength $gates]]
 close $report
 
 write_db  $out/place.odb
