@@ -355,6 +355,9 @@ include scripts/handoff.mk
 # Proofs that mutant survivors change no output, run by make formal
 include formal/formal.mk
 
+# Releases 1.0 to 1.3, rebuilt from their own commit (outside CI)
+include releases.mk
+
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
