@@ -70,6 +70,7 @@ ulc_BOXES          = ulc_row
 ulc_BOX_BUILDS     = $(ulc_row_BUILD)
 ulc_SDC            = constraints/ulc_func.sdc
 ulc_SDCS           = constraints/ulc_func.sdc constraints/ulc_shift.sdc
+ulc_INPUTS         = constraints/ulc_pins.txt
 
 LEVELS        = ulc_row ulc
 
@@ -135,7 +136,7 @@ STAGE_SCRIPTS  = flow/$(1)/$(2).tcl $(call SHARED_SCRIPTS,$(1)) \
 # $(call layout_rules,level,stage,previous database)
 define layout_rules
 $($(1)_BUILD)/$(2).stamp: $(3) FORCE
-	$$(call stamp,$(3) $(call STAGE_SCRIPTS,$(1),$(2)) $($(1)_SDCS) $(PNR_HOOKS),$(1) $(2) $(LANES) $(DONT_USE) $(PNR))
+	$$(call stamp,$(3) $(call STAGE_SCRIPTS,$(1),$(2)) $($(1)_SDCS) $($(1)_INPUTS) $(PNR_HOOKS),$(1) $(2) $(LANES) $(DONT_USE) $(PNR))
 
 $($(1)_BUILD)/$(2).odb: $($(1)_BUILD)/$(2).stamp
 	@echo "$(2): $(1), LANES $(LANES), log $($(1)_BUILD)/$(2).log"

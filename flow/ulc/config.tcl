@@ -69,6 +69,7 @@ set pin_groups {
     right  {dl_out_*}
 }
 set pin_layers_vertical   M5
+set pin_list_file         constraints/ulc_pins.txt
 set pin_layers_horizontal {M4 M6}
 
 # ----------------------------------------------------------------------------

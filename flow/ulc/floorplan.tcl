@@ -213,7 +213,42 @@ set loose [lmap bterm [$block getBTerms] {
     set name
 }]
 if {[llength $loose]} { error "floorplan: ports on no edge: $loose" }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# Each signal pin goes where release 1.3 had it (constraints/ulc_pins.txt,
+# drawn from the 1.3 top's final DEF), so that the block's footprint for
+# chip integration is unchanged.  The pin placer, on the 2.0 netlist, set
+# pins of the right edge beside the supply straps.  Every port must be on
+# the list, and the sides above still hold for each.
+set pin_list [open $pin_list_file]
+set listed {}
+while {[gets $pin_list line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(\S+) (M\d) (-?[\d.]+) (-?[\d.]+) ([\d.]+) ([\d.]+)$} $line -> name layer x y width height]} {
+        error "floorplan: cannot read pin line '$line' of $pin_list_file"
+    }
+    if {[$block findBTerm $name] eq "NULL"} { error "floorplan: listed pin $name is no port" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status \
+        -force_to_die_boundary
+    lappend listed $name
+}
+close $pin_list
+set unlisted [lmap name $placed { if {$name in $listed} continue; set name }]
+if {[llength $unlisted]} { error "floorplan: ports not on the pin list: [lrange $unlisted 0 9]" }
+set die  [$block getDieArea]
+set near [expr {round(0.1 * $dbu)}]
+foreach {edge patterns} $pin_groups {
+    foreach port [get_ports $patterns] {
+        set box [lindex [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBoxes] 0]
+        switch $edge {
+            left    { set gap [expr {[$box xMin] - [$die xMin]}] }
+            right   { set gap [expr {[$die xMax] - [$box xMax]}] }
+            bottom  { set gap [expr {[$box yMin] - [$die yMin]}] }
+            default { set gap [expr {[$die yMax] - [$box yMax]}] }
+        }
+        set on [expr {$gap >= 0 && $gap < $near}]
+        if {!$on} { error "floorplan: pin [get_full_name $port] is not on the $edge edge: [$box xMin] [$box yMin] [$box xMax] [$box yMax] in die [$die xMin] [$die yMin] [$die xMax] [$die yMax], gap $gap near $near" }
+    }
+}
 
 # Signal pins that lie closer to a supply wire or via of their layer than the
 # layer's spacing to a wide wire.  Only supply shapes near the die's edge can

@@ -21,6 +21,10 @@ set utilization_margin 2
 set aspect_ratio       0.72
 set core_margin        1.08
 
+# Core of release 1.0, in um (width height), which every later release
+# keeps; the outline above is what it came from.
+set core_size          {105.516 75.870}
+
 # The east column of weight buffers stands at this share of the core width
 # left over by the two columns, so the lanes get the larger part and the
 # expansion unit, row buffer and collector the strip at the pin edge.

@@ -17,7 +17,10 @@ set clock_max_skew           30
 # ----------------------------------------------------------------------------
 # Hold is repaired with margin at both corners, since timing across the
 # hierarchy reads hold inside the partition a few ps worse than alone.
-set setup_margin             10
+# Setup takes a wide margin: across the hierarchy the timer read the lanes'
+# full-adder chains about 28 ps slower than the partition's own timer did
+# (release 2.0, acc_i[39] of lane 3: +20.5 ps alone, -7.6 ps flat).
+set setup_margin             40
 set hold_margin              15
 
 # The ECO round on the routed database runs where extracted hold is below

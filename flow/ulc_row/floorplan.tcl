@@ -62,6 +62,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set tap_estimate [expr {$rows * (2 + $core_width / $tap_distance) * $tap_area}]
 }
 
+# The release 1.0 core stands; the utilization above only checks it.
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+}
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
