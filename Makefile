@@ -353,6 +353,9 @@ include signoff/own_checks.mk
 # Hand-off views of both levels
 include scripts/handoff.mk
 
+# Power of the sign-off runs by unit and group
+include scripts/power.mk
+
 # Proofs that mutant survivors change no output, run by make formal
 include formal/formal.mk
 

@@ -223,6 +223,35 @@ monitor-mutants:
 	@mkdir -p $(MONITOR_DIR); failed=0; $(foreach level,$(LEVELS),$(call monitored_run,$(level),mutants) \
 	    grep "survivor" $(MONITOR_DIR)/mutants_$(level).log;) exit $$failed
 
+# Hand mutants of the lane write gates, where the drawn mutants seldom fall.
+# Each patches a copy of the RTL, and the monitored bench of the partition
+# must fail on it with the message given. A gate left open changes no port,
+# so only the write monitor can catch it.
+GATE_MUTANT_DIR    = $(MONITOR_DIR)/gate_mutants
+GATE_MUTANTS       = open other shut
+gate_open_message  = WRITE_CLOCK
+gate_other_message = WRITE_CLOCK
+gate_shut_message  = no wclk edge at edge
+gate_mutant_run    = folder=$(GATE_MUTANT_DIR)/$(1); rm -rf $$folder; mkdir -p $$folder; \
+                     if ! { cp -r rtl $$folder/ && \
+                            patch -s -p1 -d $$folder --forward --batch < tests/cases/gate_mutant_$(1).patch && \
+                            sed 's\#"rtl/\#"'$$folder'/rtl/\#' $(ulc_row_DESIGN) > $$folder/ulc_row_plain.json && \
+                            python3 scripts/monitored_design.py $$folder/ulc_row_plain.json $$folder/ulc_row.json > /dev/null; }; then \
+                         echo "gate mutant $(1): the patched copy cannot be made"; failed=1; \
+                     else \
+                         signoff run signoff/ulc_row.toml -D design_file=$$folder/ulc_row.json --only bench -j $(CHECK_THREADS) \
+                             --out $$folder/bench > $$folder/bench.log 2>&1; \
+                         caught=$$(grep -lF -- "$(gate_$(1)_message)" $$folder/bench/bench/run.*.log 2>/dev/null | wc -l); \
+                         if grep -q "^PASS  bench " $$folder/bench.log; then echo "gate mutant $(1): the monitored bench passed"; failed=1; \
+                         elif ! grep -q "^FAIL  bench " $$folder/bench.log || [ $$caught -eq 0 ]; then \
+                             grep -E "^(FAIL|ERROR) " $$folder/bench.log; echo "gate mutant $(1): failed without '$(gate_$(1)_message)'"; failed=1; \
+                         else echo "gate mutant $(1): caught with '$(gate_$(1)_message)' in $$caught runs"; fi; \
+                     fi;
+
+.PHONY: gate-mutants
+gate-mutants:
+	@mkdir -p $(GATE_MUTANT_DIR); failed=0; $(foreach mutant,$(GATE_MUTANTS),$(call gate_mutant_run,$(mutant))) exit $$failed
+
 # ----------------------------------------------------------------------------
 # Floorplan targets on the final layouts
 # ----------------------------------------------------------------------------
@@ -485,12 +514,13 @@ spare-map-bad:
 # out of date, so they are not run from here; those of the final layouts
 # read what is built.
 OWN_CHECKS_BAD = equiv-bad check-slvt-bad scan-shift-bad xcheck-bad monitors-bad check-floorplan-final-bad \
-                 rule-report-bad flat-bad worst-paths-bad spare-map-bad gate-paths-bad
+                 rule-report-bad flat-bad worst-paths-bad spare-map-bad gate-paths-bad power-table-bad
 OWN_CHECKS     = bench-monitors equiv-ulc_row $(foreach level,$(LEVELS),check-slvt-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) xcheck xcheck-netlist \
                  $(foreach level,$(LEVELS),check-floorplan-final-$(level)) \
                  $(foreach level,$(LEVELS),rule-report-$(level)) $(foreach level,$(LEVELS),spare-map-$(level)) \
-                 flat-clock flat-timing worst-paths gate-paths
+                 flat-clock flat-timing worst-paths gate-paths \
+                 power-table-ulc_row power-table-ulc
 
 .PHONY: own-checks own-checks-bad
 own-checks-bad:
