@@ -85,8 +85,27 @@ foreach sink $named_sinks {
 # arrival, and its skew to the flip-flops of its lane, named by the pin's
 # instance up to its lane (g_lane[K]) in the same block instance
 set gated_patterns [expr {[info exists ::env(FLAT_GATED)] ? $::env(FLAT_GATED) : ""}]
+# Macro clock pins need not be register clock pins to the timer, so they
+# are found by name.
+set macro_clock_pins {}
+if {[llength $gated_patterns]} {
+    foreach pin [get_pins -hierarchical -quiet */*] {
+        set name [get_full_name $pin]
+        set matched 0
+        foreach pattern $gated_patterns {
+            if {[string match $pattern $name]} { set matched 1 }
+        }
+        if {!$matched} continue
+        set late [get_property $pin arrival_max_rise]
+        if {$late eq "" || $late eq "INF" || $late eq "-INF"} {
+            flat_miss "no clock arrival at gated pin $name"
+            continue
+        }
+        lappend macro_clock_pins [list [expr {$late - $port_arrival}] $name]
+    }
+}
 foreach pattern $gated_patterns {
-    set pins [lsearch -all -inline -index 1 -glob $arrivals $pattern]
+    set pins [lsearch -all -inline -index 1 -glob $macro_clock_pins $pattern]
     if {![llength $pins]} {
         flat_miss "no gated pin matches $pattern"
         continue
@@ -100,7 +119,7 @@ foreach pattern $gated_patterns {
         set mates {}
         foreach entry $arrivals {
             lassign $entry time name
-            if {[string match "$lane.u_lane.*" $name]} { lappend mates $time }
+            if {[string first "$lane.u_lane." $name] == 0} { lappend mates $time }
         }
         if {![llength $mates]} {
             flat_miss "no flip-flop of $lane beside $pin_name"
