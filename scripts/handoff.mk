@@ -43,7 +43,8 @@ handoff_sources  = $(HANDOFF_BUILD_$(1))/final.gds $(HANDOFF_BUILD_$(1))/views/$
 # Written by the layout tool from the final database
 handoff_written  = $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $($(1)_HANDOFF_TRACKS)
 
-handoff_files    = $(addprefix $(1)/,$(call handoff_copies,$(1)) $(call handoff_written,$(1)) $(1)_scan_chains.txt)
+handoff_files    = $(addprefix $(1)/,$(call handoff_copies,$(1)) $(call handoff_written,$(1)) $(1)_scan_chains.txt \
+                   $(1)_rule_report.rpt)
 
 # The partition's timing views feed the top's session at both corners
 handoff_libs     = $($(HANDOFF_NAME_$(1))_MACRO_LIBS) $(subst _slow.lib,_fast.lib,$(filter %_slow.lib,$($(HANDOFF_NAME_$(1))_MACRO_LIBS)))
@@ -110,6 +111,13 @@ $(HANDOFF_DIR)/$(1)/$(1)_scan_chains.txt: $(call handoff_netlists,$(1)) scripts/
 	@{ echo "$(1): scan chains traced through the hand-off netlists"; echo; \
 	   grep "^chain " $(HANDOFF_DIR)/$(1)/logs/scan_chains.log | sort -V; } > $$@
 	@tail -1 $(HANDOFF_DIR)/$(1)/logs/scan_chains.log
+
+# The manufacturability rule report of the final layout
+$(HANDOFF_DIR)/$(1)/$(1)_rule_report.rpt: $(HANDOFF_BUILD_$(1))/final.def scripts/rule_report.py
+	@mkdir -p $(HANDOFF_DIR)/$(1)/logs && $(MAKE) --no-print-directory rule-report-$(1) > $(HANDOFF_DIR)/$(1)/logs/rule_report.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$(1)/logs/rule_report.log; exit 1; }
+	@cp -f $(call check_dir,$(1))/rule_report.rpt $$@
+	@tail -1 $$@
 
 .PHONY: handoff-$(1)
 handoff-$(1): $(addprefix $(HANDOFF_DIR)/,$(call handoff_files,$(1)))
