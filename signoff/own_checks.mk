@@ -173,12 +173,15 @@ xcheck-bad:
 # ----------------------------------------------------------------------------
 # Interface monitors of the testbench
 # ----------------------------------------------------------------------------
-# The broadcast and weight-write monitors around the expansion unit's RTL.
-# Traffic without a fault must pass, and each injected fault must fail with
-# its own message.
+# The broadcast and weight-write monitors around the expansion unit's RTL,
+# with a write gate in front of each lane buffer. Traffic without a fault
+# must pass, and each injected fault must fail with its own message. The
+# write monitors come from the bench's bind file, whose ulc_row target is
+# absent here and only warned of.
 MONITORS_SIM = $(SIM) +define+ULC_LANES=$(LANES) rtl/ulc_pkg.sv rtl/ulc_clock_gate.sv rtl/ulc_expansion.sv \
                tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_32x46.sv tb/ulc_tb_pkg.sv \
-               tb/ulc_fbc_monitor.sv tb/ulc_weight_write_monitor.sv tests/monitors_bad_tb.sv --top monitors_bad_tb
+               tb/ulc_fbc_monitor.sv tb/ulc_weight_write_monitor.sv tb/ulc_monitor_bind.sv tests/monitors_bad_tb.sv \
+               --top monitors_bad_tb
 
 .PHONY: monitors-bad
 monitors-bad:
@@ -201,16 +204,25 @@ monitors-bad:
 	@$(call expect_failure,monitors write left out,$(MONITORS_SIM) +case=write_missing,WRITE_MISSING)
 	@$(call expect_failure,monitors write doubled,$(MONITORS_SIM) +case=write_double,WRITE_UNEXPECTED)
 	@$(call expect_failure,monitors write after reset,$(MONITORS_SIM) +case=write_reset,WRITE_UNEXPECTED)
+	@$(call expect_failure,monitors write gate left open,$(MONITORS_SIM) +case=gate_open,WRITE_CLOCK)
+	@$(call expect_miss,monitors write gate left open,with wen_in 0)
+	@$(call expect_failure,monitors write gate shut on a write,$(MONITORS_SIM) +case=gate_closed,WRITE_MISSING)
+	@$(call expect_miss,monitors write gate shut on a write,no wclk edge at edge)
+	@$(call expect_failure,monitors write gate on the inverted clock,$(MONITORS_SIM) +case=gate_inverted,WRITE_CLOCK)
+	@$(call expect_miss,monitors write gate on the inverted clock,away from rclk)
+	@$(call expect_failure,monitors write gate with a glitch,$(MONITORS_SIM) +case=gate_double,WRITE_CLOCK)
+	@$(call expect_miss,monitors write gate with a glitch,times at edge)
 
 # Every bench run with the monitors bound, at both levels, by the sign-off
 # command's own bench and mutant runs on a copy of the design description.
 # The sign-off runs themselves keep the monitors out, since its bench may
 # not bind to the design's modules.
 MONITOR_DIR      = build/monitors$(VARIANT)
+MONITOR_CORES   ?= 4
 ulc_DESIGN       = design.json
 ulc_row_DESIGN   = designs/ulc_row.json
 monitored_run    = python3 scripts/monitored_design.py $($(1)_DESIGN) $(MONITOR_DIR)/$(1).json > /dev/null && \
-                   signoff run signoff/$(1).toml -D design_file=$(MONITOR_DIR)/$(1).json --only $(2) \
+                   signoff run signoff/$(1).toml -D design_file=$(MONITOR_DIR)/$(1).json --only $(2) -j $(MONITOR_CORES) \
                        --out $(MONITOR_DIR)/$(2)_$(1) > $(MONITOR_DIR)/$(2)_$(1).log 2>&1; \
                    grep -E "^(PASS|FAIL|ERROR) " $(MONITOR_DIR)/$(2)_$(1).log; \
                    grep -q "^PASS  $(2) " $(MONITOR_DIR)/$(2)_$(1).log || { echo "$(2) with monitors: $(1) failed"; failed=1; };
@@ -520,7 +532,7 @@ OWN_CHECKS     = bench-monitors equiv-ulc_row $(foreach level,$(LEVELS),check-sl
                  $(foreach level,$(LEVELS),check-floorplan-final-$(level)) \
                  $(foreach level,$(LEVELS),rule-report-$(level)) $(foreach level,$(LEVELS),spare-map-$(level)) \
                  flat-clock flat-timing worst-paths gate-paths \
-                 power-table-ulc_row power-table-ulc
+                 power-table-ulc_row power-table-ulc gate-mutants
 
 .PHONY: own-checks own-checks-bad
 own-checks-bad:

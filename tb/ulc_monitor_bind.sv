@@ -15,8 +15,9 @@ bind ulc_row ulc_fbc_monitor u_fbc_monitor (
   .fbc_data  (fbc_data)
 );
 
-// Write port of each lane's weight buffer
+// Write port of each lane's weight buffer, counted on the free-running rclk
 bind fakeregfile_32x46 ulc_weight_write_monitor u_write_monitor (
+  .rclk     (rclk),
   .wclk     (wclk),
   .wen_in   (wen_in),
   .waddr_in (waddr_in),

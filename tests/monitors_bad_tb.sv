@@ -4,10 +4,12 @@
 
 `timescale 1ns/1ps
 
-typedef enum int {FAULT_NONE, FAULT_ADDRESS, FAULT_DATA, FAULT_DROP, FAULT_REPEAT, FAULT_STRAY} fault_t;
+typedef enum int {FAULT_NONE, FAULT_ADDRESS, FAULT_DATA, FAULT_DROP, FAULT_REPEAT, FAULT_STRAY, FAULT_GATE_OPEN,
+                  FAULT_GATE_CLOSED, FAULT_GATE_INVERTED, FAULT_GATE_DOUBLE} fault_t;
 
 // Partition stand-in: the expansion unit between the broadcast monitor and
-// the lane buffers, with a fault injected into one lane's write port
+// the lane buffers, each clocked through its own write gate, with a fault
+// injected into one lane's write port or gate
 module monitors_bad_row
   import ulc_pkg::*;
 (
@@ -62,6 +64,11 @@ module monitors_bad_row
     localparam int PER_EXPANSION = (64 - lane + LANES - 1) / LANES;
 
     logic        enable;
+    logic        gate_enable;
+    logic        gate_clock;
+    logic        write_clock;
+    logic        buffer_clock;
+    logic        glitch = 1'b0;
     logic [4:0]  address;
     logic [45:0] data;
     logic        enable_before;
@@ -104,24 +111,46 @@ module monitors_bad_row
         enable = 1'b1;
     end
 
+    // Write gate as in the lane buffer, with its own faults: open in every
+    // cycle, closed at the third write, or on the inverted clock
+    always_comb begin
+      gate_enable = enable;
+      gate_clock  = clk;
+      if (fault_lane == lane && fault_kind == FAULT_GATE_OPEN)
+        gate_enable = 1'b1;
+      if (fault_lane == lane && fault_kind == FAULT_GATE_CLOSED && write_enable[lane] && writes == 2)
+        gate_enable = 1'b0;
+      if (fault_lane == lane && fault_kind == FAULT_GATE_INVERTED)
+        gate_clock = !clk;
+    end
+
+    ulc_clock_gate u_write_gate (
+      .clk_in      (gate_clock),
+      .enable      (gate_enable),
+      .test_enable (1'b0),
+      .clk_out     (write_clock)
+    );
+
+    // A glitch in the same time step gives a second wclk edge at each write
+    always @(posedge write_clock)
+      if (fault_lane == lane && fault_kind == FAULT_GATE_DOUBLE) begin
+        glitch = 1'b1;
+        #0 glitch = 1'b0;
+      end
+
+    assign buffer_clock = write_clock & !glitch;
+
+    // The write monitor comes from the bind file, as in the bench
     fakeregfile_32x46 u_regfile (
       .rdata_out (read_word),
       .raddr_in  (5'd0),
-      .ren_in    (1'b0),
+      .ren_in    (1'b1),
       .wdata_in  (data),
       .waddr_in  (address),
       .wen_in    (enable),
       .wmask_in  ({46{1'b1}}),
       .rclk      (clk),
-      .wclk      (clk)
-    );
-
-    ulc_weight_write_monitor u_write_monitor (
-      .wclk     (clk),
-      .wen_in   (enable),
-      .waddr_in (address),
-      .wdata_in (data),
-      .wmask_in ({46{1'b1}})
+      .wclk      (buffer_clock)
     );
   end
 
@@ -283,14 +312,22 @@ module monitors_bad_tb;
       "write_missing": fault_kind = FAULT_DROP;
       "write_double":  fault_kind = FAULT_REPEAT;
       "write_reset":   fault_kind = FAULT_STRAY;
+      "gate_open":     fault_kind = FAULT_GATE_OPEN;
+      "gate_closed":   fault_kind = FAULT_GATE_CLOSED;
+      "gate_inverted": fault_kind = FAULT_GATE_INVERTED;
+      "gate_double":   fault_kind = FAULT_GATE_DOUBLE;
       default:         fault_kind = FAULT_NONE;
     endcase
     fault_lane = 1;
 
     run_sequence();
 
-    $display("NOTE  case %s: %0d broadcast words and %0d weight writes checked, %0d monitor errors", case_name,
-             words_checked, writes_checked, monitor_errors);
+    $display("NOTE  case %s: %0d broadcast words and %0d weight writes checked over %0d clk edges, %0d monitor errors",
+             case_name, words_checked, writes_checked, clk_edge, monitor_errors);
+    if (write_monitors != ulc_pkg::LANES) begin
+      $display("ERROR MONITORS: %0d weight-write monitors in place, expected %0d", write_monitors, ulc_pkg::LANES);
+      monitor_errors++;
+    end
     if (words_checked < 40 || writes_checked < 3 * 64) begin
       $display("ERROR MONITORS: too little was checked");
       monitor_errors++;
