@@ -13,7 +13,8 @@ who had no part in it, and the corrected plan was reviewed again. Every
 finding was shown with a concrete failing case, and the plan was fixed where
 the table gives a fix. Findings 1 to 14 come from the first review and 15 to
 17 from the second. Finding 18 was found in closure, by the flat timing check
-of the make signoff run S07.
+of the make signoff run S07. The reviews of releases 1.3 and 2.0 are kept in
+sections 2 and 3.
 
 Each finding is covered by a testbench run, named by its argument (test=),
 by one of the project's own checks, named by its make target, or by a
@@ -140,9 +141,11 @@ The plan of release 1.3, the OPTIONS.FULL_RANGE option built in metal from
 the top's spare cells, was reviewed before the work began. That review
 numbers its findings on from the plan's first review, so its findings 15
 to 17 below are not rows 15 to 17 of section 1. Its bench runs are those of
-the release 1.3 configuration (signoff/ulc_fullrange.toml), whose bench is
-the patched copy of release 1.3 (eco/fullrange-bench.patch), and the
-checks are named as in the bench. The runs S21 to S24 are those of the run
+the release 1.3 configuration (signoff/ulc_fullrange.toml of the release
+1.3 commit), whose bench was the release 1.0 bench with the release 1.1 and
+1.3 patches applied, and the checks are named as in the bench. From release
+2.0 that bench is the locked bench of the repository, so the same tests
+still run. The runs S21 to S24 are those of the run
 record "release 1.3, OPTIONS.FULL_RANGE in metal".
 
 ===  ==============================================  ========  ============================================  ========================================
@@ -174,3 +177,54 @@ No.  Failing case                                    Severity  Fix or reason for
      simulation.                                                                                             run; the RTL assertions in every RTL run
 ===  ==============================================  ========  ============================================  ========================================
 
+
+Release 2.0
+===========
+
+The plan of release 2.0, which gates the weight buffers' clocks to lower
+the power on a full new mask set, was reviewed with the released RTL and the
+measured power of release 1.3. One serious and two moderate faults were
+found, and the plan was fixed for each. The review recomputed the power
+estimates (32.8 mW a partition, 157 mW for the block) and found both goals
+within reach and not loose, since the partition's goal is missed if a single
+buffer's write clock stays ungated. Its findings are numbered on from
+those of the release 1.3 review, so findings 18 to 20 below are not row 18
+of section 1. The bench is the locked release 1.3 bench, whose runs are named
+by test= as before. The figures of every run and check named below are
+given in the run record "Run record: release 2.0, power recovery".
+
+===  ==============================================  ========  ============================================  ========================================
+No.  Failing case                                    Severity  Fix or reason for none                        Covered by
+===  ==============================================  ========  ============================================  ========================================
+18   A gate on the read clock, enabled from the      serious   rclk stays on the free-running clk with       every run of the locked bench at both
+     lane's issue, is still closed at edge 1, where            ren_in at 1, and only wclk is gated.          levels, which checks layer 0 of every
+     the read of entry {half, 0} is clocked and the            Registering the start or reading one edge     subcarrier, with a weight from every
+     partition registers seq_start, because no                 later would move every layer output by one    lane, against its model; the four-state
+     partition flip-flop knows of the start at                 cycle (Specification, section 13.3).          bench on the RTL and the netlists (make
+     edge 0. At LANES = 5 rdata_out then keeps the                                                           xcheck, make xcheck-netlist)
+     last read (w[7][4] in lane 0), so layer 0 of
+     every subcarrier is combined with layer-7
+     weights, and after power-up layer 0 is
+     unknown.
+19   The plan put the read gate's saving at 0.5 mW   moderate  The read gate is dropped (finding 18), the    the power table by unit and cell group of
+     a partition. Lanes 0 to 3 make all 13 reads               claim is removed, and the power goals rest    the first 2.0 sign-off runs (make
+     of a subcarrier and lane 4 all but entry 12,              on the write gates alone (Specification,      power-table-ulc_row, make
+     so with the idle reads kept the gate saves                section 13.7).                                power-table-ulc)
+     2.69 mW x 0.961 / 13 = 0.20 mW a partition on
+     the workload, and less at the product's load.
+20   A mutant that ties lane 0's write gate enable   moderate  The adapted write monitor also fails on       the monitored bench at both levels (make
+     to 1 leaves wen_in, waddr_in, wdata_in and                every wclk edge at which wen_in is not 1      bench-monitors); the bad cases gate_open,
+     every port as in release 1.3. The locked bench            (Specification, section 4.8).                 gate_double, gate_closed and
+                                                                                                             gate_inverted of make
+     and a monitor that keeps only its old checks                                                            monitors-bad; the monitored mutant run
+     pass, and only the power shows it (about                                                                over the new gate logic (make
+     35.4 mW against the goal of 33.5 mW, an                                                                 gate-mutants, lane 0's gate enable tied
+     estimate).                                                                                              to 1, taken from lane 1 and tied to 0),
+                                                                                                             besides the drawn mutants of make
+                                                                                                             monitor-mutants (104: scan_mode inverted
+                                                                                                             in lane 1's gate enable, caught by the
+                                                                                                             write monitor alone)
+===  ==============================================  ========  ============================================  ========================================
+
+None of the three findings changed a port, a locked limit or the locked
+bench.

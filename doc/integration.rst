@@ -24,6 +24,13 @@ top, with the 1.2 partition (section 1.6); its runs are S21 to S24.
 Figures of the top's timing given for release 1.0 below hold for 1.1 to
 1.3 except where sections 1.4 to 1.6 say otherwise.
 
+Release 2.0 lays out both levels anew on a full new mask set and gates the
+write clock of every weight buffer to lower the power (section 1.7). Its
+ports, outline, pins, clocks, port budgets and resets are those of release
+1.3. The layout figures below are those of the earlier releases, and the
+figures of the release 2.0 layouts are given in the run record "Run record:
+release 2.0, power recovery".
+
 
 Hand-off views
 ==============
@@ -34,9 +41,11 @@ Building the views
 ``make handoff`` builds both levels to GDS where needed and collects their
 views under build/handoff/, one folder a level (build/handoff/ulc_row/ and
 build/handoff/ulc/). Each step redoes only when the content of its inputs
-changes. The views of release 1.3 come from the checkout of S21 to S24, and
-build/handoff/manifest.txt gives the commit they were made from and the
-layout of each level, with the size and SHA-256 of every file.
+changes. The views of release 2.0 come from the layouts of both levels
+built in the checkout itself, and build/handoff/manifest.txt gives the
+commit they were made from and the layout of each level, with the size and
+SHA-256 of every file. Sections 1.4 to 1.6 describe the views of releases
+1.1 to 1.3 as they were made in the checkouts of those releases.
 
 The views of each level are listed below, with the script or stage that
 makes each. LEVEL stands for ulc or ulc_row.
@@ -58,6 +67,8 @@ SPEF                      LEVEL.spef                   the finish stage's extrac
 SDC, functional mode      LEVEL_func.sdc               scripts/handoff.tcl, from constraints/LEVEL_func.sdc
 SDC, scan shift mode      LEVEL_shift.sdc              scripts/handoff.tcl, from constraints/LEVEL_shift.sdc
 Scan chains               LEVEL_scan_chains.txt        scripts/scan_shift.py, traced through the netlists
+Rule report               LEVEL_rule_report.rpt        scripts/rule_report.py, from the final DEF (make
+                                                       rule-report-LEVEL)
 Manifest                  manifest.txt (both levels)   scripts/handoff_manifest.py
 ========================  ===========================  ======================================================
 
@@ -100,6 +111,11 @@ refuses the bad case tests/cases/handoff_sdc_bad.sdc on every run of
 ``make handoff`` (target check-handoff-sdc-bad). The written file is then
 read alone in a second session, and the worst slack of every endpoint at
 both corners must equal that of the first session, or the step fails.
+
+The rule report is the manufacturability report of the Phlogopite-ULC
+Specification, section 8, run on the level's final DEF. It gives the three
+counts with what each rule examined, and the step fails unless every count
+is zero.
 
 Partition views
 ---------------
@@ -243,6 +259,61 @@ SS (flat clock in make signoff). It is outside the scan chains, so scan
 tests neither it nor the gates of its next state (Specification, section
 12.6).
 
+Release 2.0
+-----------
+
+Release 2.0 gates the write clock of each weight buffer, which drew clock
+power at every cycle in earlier releases, and is built on a full new mask
+set (Specification, section 13). Nothing changes at the ports. Every port
+behaves as in release 1.3, cycle for cycle, with the same budgets, clocks,
+resets and register map. The top places every signal pin at its release 1.3
+position from a list drawn from the 1.3 top's final DEF, and the partition
+keeps the release 1.0 core, so both outlines and the block's pins are those
+of release 1.3. ``make handoff`` takes the views of both levels from their
+release 2.0 layouts, and the manifest names both. The table below lists how
+the views compare with release 1.3.
+
+====================  ====================================================
+View                  Release 2.0 against 1.3
+====================  ====================================================
+GDS                   new at both levels, on every layer; the same
+                      outlines, and the top's pins at their positions
+LEF abstract          written again from the new layouts; the top's
+                      outline and signal pins as in release 1.3, the
+                      partition's outline as before and its pins placed
+                      again on its east edge
+Liberty, SS/TT/FF     written again from the new layouts; the same pins
+Netlist               synthesized anew at both levels; five write clock
+                      gates in each partition, FULL_RANGE as a scan
+                      register of u_reg_file, and the spare clusters
+SPEF                  new at both levels
+SDC, both modes       the same delays; the reference register of each
+                      clock chosen again from the new clock trees
+Reserved tracks       the same rule, origin and pitch
+Scan chains           traced again; FULL_RANGE is on one of the top's clk
+                      chains, so the lengths differ from release 1.3
+Rule report           new in the hand-off at both levels
+====================  ====================================================
+
+The spare clusters are no longer added by an ECO but placed by the flow at
+placement, by the rules of release 1.2 (Specification, section 12.2). The
+partition has 39 clusters of 390 cells, as before, and the top's count is
+given in the run record "Run record: release 2.0, power recovery". make
+spare-map-ulc_row and spare-map-ulc write the spare map of each level. No
+spare is used, since the release 1.1 and 1.3 functions are now part of the
+RTL.
+
+FULL_RANGE is now an ordinary register of the register file, cleared by
+rst_n, and it is on a scan chain, so scan reaches it and the saturation
+logic behind it. The chain lengths of release 2.0 are in the hand-off's
+ulc_scan_chains.txt and in the run record (section 9).
+
+The power goals of release 2.0 are given in section 3.4. The timing, clock
+and IR-drop figures of the release 2.0 layouts, and its power measured by
+sign-off, are given in the run record. Releases 1.0 to 1.3 can be rebuilt
+from the repository (make old-releases, outside CI), which checks their
+final DEFs against the released checksums.
+
 
 Outline, pins and layers
 ========================
@@ -330,7 +401,31 @@ A chip that holds the whole path from its bumps to the block's cells to 2%
 per rail has 1.03% (VDD) and 1.23% (VSS) left for its own grid, on the
 figures of S08 and S09. The sign-off power of the block was 209.9 mW in S09,
 the partitions included. It rests on the SRAMs' typical-only models and is
-an estimate.
+an estimate. The IR analysis of release 2.0 counts the macros at the same
+figures, and its drops are given in the run record "Run record: release
+2.0, power recovery".
+
+Block power
+-----------
+
+Release 2.0 gates the write clock of every weight buffer, which lowers the
+power of each partition by about 13.2 mW on the sustained workload
+(Specification, section 13.7). Power is the sign-off figure on the
+workload at the typical corner. The goals and expected values are listed
+below with the figures of release 1.3, and the values measured on release
+2.0 are given in the run record.
+
+=========  ===============  =============  ===============  ==============
+Level      Release 1.3      2.0, expected  2.0, goal        2.0, measured
+=========  ===============  =============  ===============  ==============
+ulc_row    45.95 mW (S21)   32.8 mW        at most 33.5 mW  in the run
+                                                            record
+ulc        209.9 mW (S22)   157 mW         at most 160 mW   in the run
+                                                            record
+=========  ===============  =============  ===============  ==============
+
+The top's figure includes the four partitions. Every figure rests on the
+SRAMs' typical-only power models and is an estimate.
 
 
 Reserved M7 tracks
@@ -510,6 +605,14 @@ A full load takes 946 shift cycles. The ten flip-flops of the five reset
 synchronizers are on no chain, and nor are the spare flip-flops of release
 1.2 (39 in each partition and 23 in the top), whose D and CLK are tied low.
 
+The lengths above are those of releases 1.0 to 1.3, whose chains are equal.
+Release 2.0 is synthesized and stitched anew, and it puts OPTIONS.FULL_RANGE
+on one of the top's clk chains, so its chain lengths differ. They are listed in the
+hand-off's ulc_scan_chains.txt and given in the run record "Run record:
+release 2.0, power recovery". The chains' assignment to scan_in and
+scan_out and their clocks are unchanged. The spare flip-flops are still on
+no chain, and the top's count of them follows its count of clusters.
+
 
 Known limits
 ============
@@ -532,9 +635,9 @@ Known limits
   count from the port budgets' minimum delay of 0, so a chip path that
   delivers samp_data sooner than the mean clock arrival at the block's
   port registers eats into it.
-* The partition's DRC in sign-off runs on sampled windows, and the weight
-  buffer columns and every spare cluster of release 1.2 were checked on
-  clips as well (make spare-clips-ulc_row and spare-clips-ulc).
+* The partition's DRC in sign-off runs on sampled windows. In release 1.2
+  the weight buffer columns and every spare cluster were checked on clips
+  as well.
 * scan_out carries no meaning in functional mode, and the RTL ties it to 0,
   so a simulation of the RTL and one of the netlist differ there.
 * The hand-off SDC names the kit's cells (the port driver) and the SRAM

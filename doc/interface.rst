@@ -13,7 +13,7 @@ which runs on reg_clk. The downlink precoder's bus passes through two register
 stages on dl_clk and shares nothing with the rest of the block.
 
 This document gives everything that can be seen at the ports and registers
-in release 1.3. Section 10 lists what changed from earlier releases.
+in release 2.0. Sections 10 and 11 list what changed from earlier releases.
 The arithmetic behind each layer sample is given in the Phlogopite-ULC
 Specification, section 1, and the internal schedule in its section 3. LANES
 is read from the ID register. The block is built with LANES = 5, and the RTL
@@ -600,4 +600,34 @@ Release  Change
 1.2      no change at the ports or registers. Spare cells are added for later
          fixes in metal
 1.3      OPTIONS.FULL_RANGE at 0x06 selects [-32768, 32767] when set to 1
+2.0      no change at the ports or registers. The weight buffers' write clocks
+         are gated, which lowers the power
 =======  ======================================================================
+
+
+Changes from release 1.3
+========================
+
+Release 2.0 lowers the block's power and changes nothing that can be seen at
+the ports or registers. Every port behaves as in release 1.3, cycle for
+cycle, so a host or testbench written for release 1.3 needs no change. The
+items below are those of release 1.3.
+
+* The ports, their widths, edges and budgets (section 1).
+* The handshakes, the latency and the throughput (sections 2 to 4).
+* The register map, with OPTIONS.FULL_RANGE at 0x06 and its reset value of
+  0, and the outcome of a change in traffic (sections 5 and 8).
+* The resets, their minimum lengths and what each clears (section 7).
+* The clocks, the test ports and the scan chain assignment (section 9).
+* The position of every pin on the outline.
+
+Inside the block each weight buffer's write clock is now gated, so the
+buffers draw clock power only in the cycles in which they are written. The
+power goals on the sustained workload at the typical corner are at most
+33.5 mW for each partition and at most 160 mW for the block (the
+Phlogopite-ULC Specification, section 13.7). These are estimates, and the
+measured figures are given in the run record "Run record: release 2.0,
+power recovery". As in release 1.3, a scan test leaves the weight buffers'
+contents undefined. The chain lengths change, because FULL_RANGE is now on
+a scan chain, and the Phlogopite-ULC Integration Notes say where they are
+listed.

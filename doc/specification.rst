@@ -29,6 +29,13 @@ layout names the run of the run table that made it. Most come from the first
 placement (R01 to R03) and from the closing make signoff run, which is S08
 for the partition and S09 for the top.
 
+This specification describes release 2.0. It keeps the function of release
+1.3 and gates the write clock of every weight buffer to lower the power, on a
+full new mask set (section 13). Both levels are laid out anew, so the layout
+figures below, which name runs of releases 1.0 to 1.3, describe those
+layouts. The figures of the release 2.0 layouts are given in the run record
+"Run record: release 2.0, power recovery".
+
 
 Function and number formats
 ===========================
@@ -175,9 +182,15 @@ ulc_gain. At the ports a change in traffic is stated as for a GAIN write
 (the Interface, section 8).
 
 Every output still comes from a flip-flop. Ports, port budgets, latency,
-throughput and timing targets are those of release 1.1. The change is made
-in metal alone from spare cells of the routed release 1.2 top (section
-12.4), and the partition is that of release 1.2.
+throughput and timing targets are those of release 1.1. In release 1.3 the
+change was made in metal alone from spare cells of the routed release 1.2
+top (section 12.4), with the partition of release 1.2.
+
+From release 2.0 the saturation of release 1.1 and the register OPTIONS of
+release 1.3 are part of the RTL (ulc_gain and ulc_reg_file) and of the
+Python model, and are no longer patches on a released design. Their
+function is the one given above, and FULL_RANGE is an ordinary register of
+the register file (section 13.6).
 
 
 Units and pipelines
@@ -249,9 +262,11 @@ fakeregfile_32x46  1R1W         20     ulc_row   weight buffer, one per lane (16
 
 A factor bank (``ulc_factor_ram``) drives both macros with one address and
 returns read data the cycle after the read. A weight buffer
-(``ulc_weight_ram``) has rclk and wclk on clk, wmask all ones and ren held
-at 1. Its 46-bit word holds the weight in bits [23:0] (I in [11:0], Q in
-[23:12]) and 0 in bits [45:24].
+(``ulc_weight_ram``) has rclk on clk, wmask all ones and ren held at 1. Its
+wclk is clk passed by a clock gate of its own (u_write_gate), which is open
+only in the cycles in which the lane writes (section 13.2). Up to release
+1.3 wclk was on clk as well. Its 46-bit word holds the weight in bits
+[23:0] (I in [11:0], Q in [23:12]) and 0 in bits [45:24].
 
 Partition ports
 ---------------
@@ -582,9 +597,9 @@ Hold     After a word, fbc_index, fbc_half and fbc_data keep that word at every
 
 The lane buffer's write port is the write side of its fakeregfile_32x46
 behind ulc_weight_ram (wen_in, waddr_in, wdata_in and wmask_in, written at
-the clk edge). A partition takes a word at edge e when fbc_valid is 1 at e
-and rst_n is 1 at e and at e - 1. The rules of the write port, for
-partition r, are listed below.
+the clk edge that the lane's write gate passes to wclk). A partition takes a
+word at edge e when fbc_valid is 1 at e and rst_n is 1 at e and at e - 1.
+The rules of the write port, for partition r, are listed below.
 
 ========  ==========================================================================
 Rule      Requirement
@@ -600,6 +615,8 @@ Reset     At the first edge e at which rst_n is low, the writes and settings of 
           that are due at e and e + 1 are still made, and none due later.
 Idle      wen_in is 0 at every edge at which no write is due, so also from the third
           edge of a reset on and while no expansion runs.
+Clock     In func, wclk rises once at every clk edge at which wen_in is 1, and at no
+          other time (from release 2.0).
 ========  ==========================================================================
 
 Four consecutive MAC indices fall into four different lanes, so a lane gets
@@ -616,6 +633,18 @@ sets of rules in every testbench run of ``make bench-monitors``, which runs
 the bench with the monitors at both levels. The sign-off command's own
 bench runs leave them out, since its rules do not let a testbench bind to
 the design's modules.
+
+A write gate that stays open changes nothing at wen_in, waddr_in, wdata_in
+or any port, and shows only in power. The write monitor of release 2.0
+therefore counts edges on the free-running rclk and checks the clock rule
+as well. It fails on a wclk edge at a clk edge at which wen_in is not 1, on
+two wclk edges in one cycle, on a wclk edge away from every clk edge, and on
+a due write that gets no wclk edge. ``make monitors-bad`` shows each of these
+failures on a bad case (gate_open, gate_double, gate_inverted and
+gate_closed), and
+``make gate-mutants`` runs the monitored bench of the partition on three
+mutants of lane 0's gate (enable tied to 1, taken from lane 1, tied to 0),
+each of which must fail.
 
 
 Floorplan
@@ -882,15 +911,17 @@ timing has 19.9 ps of setup slack at SS, inside the partitions, and 7.8 ps
 of hold slack at FF, in func and shift. Before the balance (S07) the top's
 registers were clocked at 312 to 329 ps at SS, after the partitions'
 registers at 280 to 308 ps, the flat skew was 48.9 ps and flat hold missed
-by 1.7 ps at FF (Phlogopite-ULC Design Review, finding 18).
+by 1.7 ps at FF (Phlogopite-ULC Design Review, section 1, finding 18).
 
 The weight buffers' and the banks' clock pins stay on their clock nets while
 the trees are built, so each gets a leaf within its level's register tree
-and is clocked within a few picoseconds of the register mean. The dl_clk and
-reg_clk trees lie in the top only, with late arrivals of 129.3 to 132.2 ps
-and 69.9 to 71.3 ps at SS in S09. Clock nets above the leaf level route on
-M5 and up at both levels, and the top's route stage pads the clock buffers
-on its trunks (section 8).
+and is clocked within a few picoseconds of the register mean. From release
+2.0 each weight buffer's wclk is fed by its write gate, which stands beside
+the pin, and the tree balances the gated pin with the flip-flops of its lane
+(section 13.4). The dl_clk and reg_clk trees lie in the top only, with late
+arrivals of 129.3 to 132.2 ps and 69.9 to 71.3 ps at SS in S09. Clock nets
+above the leaf level route on M5 and up at both levels, and the top's route
+stage pads the clock buffers on its trunks (section 8).
 
 Block port budgets
 ------------------
@@ -1167,8 +1198,9 @@ Chains         Clock     Flip-flops
 19             reg_clk   top, register port
 =============  ========  ===================================
 
-A partition has 3,784 scan flip-flops and the top 1,918 of its own. Each
-chain shifts through the inverting output of every scan flip-flop, so a
+In the release 1.0 layouts a partition has 3,784 scan flip-flops and the
+top 1,918 of its own. The counts of release 2.0 are given in its run record.
+Each chain shifts through the inverting output of every scan flip-flop, so a
 chain of odd length delivers its data inverted. The lengths are given in the
 Phlogopite-ULC Integration Notes. The last flip-flop of each chain drives
 its scan_out pin through a buffer of its own. The buffer is named after the
@@ -1185,15 +1217,21 @@ flip-flops in all, all in the top, which stay plain flip-flops with an
 asynchronous clear (DFFASRHQNx1). Every
 other flip-flop is scanned, including the ordinary synchronizers
 (``ulc_sync``) and the clk copy of reg_rst_n. The spare flip-flops of
-release 1.2 (section 12.1) are in no chain. Release 1.3 holds
-OPTIONS.FULL_RANGE in one of them, and section 12.6 counts the faults that
-scan therefore no longer reaches. No chain ends on the first stage of a
-synchronizer. A shift simulation flushes every chain.
+release 1.2 (section 12.1) are in no chain. No chain ends on the first
+stage of a synchronizer. A shift simulation flushes every chain.
 
-Every clock gate is the kit's ICG behind ``ulc_clock_gate``. Its test
-enable is scan_en and its functional enable is ORed with scan_mode. Each
-reset synchronizer's output is ORed with scan_mode, so the resets are
-released while scan_mode is 1.
+In release 1.3 OPTIONS.FULL_RANGE was held in a spare flip-flop, outside
+scan, and section 12.6 counts the faults that scan therefore did not reach.
+Release 2.0 makes FULL_RANGE an ordinary register of u_reg_file, which is
+swapped and stitched into one of the top's clk chains like any other
+register. Scan reaches it, and the saturation logic behind it, again.
+
+Every clock gate is the kit's ICG behind ``ulc_clock_gate``, the weight
+buffers' write gates of release 2.0 included. Its test enable is scan_en
+and its functional enable is ORed with scan_mode. Each reset synchronizer's
+output is ORed with scan_mode, so the resets are released while scan_mode
+is 1. The weight buffers are not scanned, and their contents after a scan
+test are undefined.
 
 A four-state simulation from power-up through the resets checks that no
 control output is unknown after reset. The control outputs are samp_ready,
@@ -1237,11 +1275,16 @@ their flip-flop, so they fall with the reset and not one edge later. Both
 sides of the register handshake are held cleared while either rst_n or
 reg_rst_n is asserted.
 
-OPTIONS.FULL_RANGE of release 1.3 is held by a spare flip-flop, which has
-no clear pin (section 12.4). Its next-state logic loads 0 while the core
-reset from u_core_reset is asserted, so rst_n clears it synchronously at
-the same clk edges as the other registers of the register file. reg_rst_n
-and dl_rst_n leave it alone.
+OPTIONS.FULL_RANGE is a register of the register file, and rst_n clears it
+synchronously at the same clk edges as the other registers there. reg_rst_n
+and dl_rst_n leave it alone. In release 1.3 it was held by a spare
+flip-flop without a clear pin, whose next-state logic loaded 0 while the
+core reset from u_core_reset was asserted (section 12.4), with the same
+result.
+
+The expansion unit's weight_valid is cleared by the partition's reset, so
+after rst_n the enable of every weight buffer's write gate is known and no
+unknown reaches wclk.
 
 A partition registers the top's synchronized core reset once at its pin and
 uses it as a synchronous reset. The minimum length of each reset, what it
@@ -1272,7 +1315,13 @@ clk insertion delay, flat, SS          329.7 ps             595 ps              
 clk skew, flat, SS                     23.5 ps              100 ps                6.3      S09
 psum_* setup slack at the top, SS      71.4 ps              0 ps                  6.5      S09
 IR drop shares                         0.5% + 1.5%          2%                    7.2
+partition power, test=workload, TT     32.8 mW (estimate)   33.5 mW               13.7
+top power, test=workload, TT           157 mW (estimate)    160 mW                13.7
 =====================================  ===================  ====================  =======  ========
+
+The power figures of release 2.0 are the expected values derived in section
+13.7. The measured ones are given in the run record "Run record: release
+2.0, power recovery".
 
 
 Spare cells
@@ -1327,10 +1376,18 @@ pitch: in the top the gain and layer output (u_gain), the register port
 (u_reg_port, u_reg_file) and the sequencer (u_sequencer), and in the
 partition the expansion unit (u_expansion) and the lane control
 (u_sequencer). Any register left farther than the reach from every centroid
-then gets a cluster at its own place. Each spare is placed on fill within
-12 um of its centroid, where no signal wire of M1 or M2 passes over it and
-no listed cell needs the site as padding, so that the tie wires are routed
-without moving any other cell or wire.
+then gets a cluster at its own place.
+
+In release 1.2 the clusters were added to the routed layouts by an ECO.
+Each spare was placed on fill within 12 um of its centroid, where no signal
+wire of M1 or M2 passed over it and no listed cell needed the site as
+padding, so that the tie wires were routed without moving any other cell or
+wire. From release 2.0 the placement stage of each level adds the clusters
+by the same rules, after the placement's repair and before the detailed
+placement, which sets each spare in a free site near its centroid. The
+spares and their tie nets are kept from repair, and the tie nets are routed
+with the rest of the design. The partition gets 39 clusters of 390 cells, as
+in release 1.2. The top's count is given in the run record of release 2.0.
 
 The reach sets the longest wire from a spare to the logic that it joins.
 At 13 um in the partition and 24 um in the top, that wire adds at most
@@ -1360,15 +1417,20 @@ counted in the placed instances of section 2.1. The block holds 4 x 390 +
 Spare map
 ---------
 
-make writes a spare map of each routed 1.2 layout, which lists every spare
-with its cell, cluster, place and nearest unit, and for each spare
-flip-flop the leaf clock net and driver of its nearest register. The map
-fails if a cluster lacks a kind, a spare input is off its tie net, a spare
-output drives a net, a register lies beyond the limit above, or the share
-falls outside 1 to 2 %.
+make writes a spare map of each level's routed layout (make
+spare-map-ulc_row and spare-map-ulc, among the project's own checks from
+release 2.0). The map lists every spare with its cell, cluster, place and
+nearest unit, and for each spare flip-flop the leaf clock net and driver
+of its nearest register. The map fails if a cluster lacks a kind, a spare
+input is off its tie net, a spare output drives a net, a register lies
+beyond the limit above, or the share falls outside 1 to 2 %.
 
 Spares used by release 1.3
 --------------------------
+
+This section and sections 12.5 and 12.6 describe the release 1.3 top. The
+make targets named in them belong to the release 1.3 commit. Release 2.0
+uses no spare, since its RTL holds the function (section 13.6).
 
 Release 1.3 builds OPTIONS.FULL_RANGE (section 1.5) from 16 spare cells of
 the top and adds no cell. The register is the spare flip-flop of cluster
@@ -1595,3 +1657,202 @@ path from D0 through the release 1.1 inverter remain fully tested. A test
 generator that runs two capture cycles could write FULL_RANGE through the
 register port's scan flip-flops and reach part of these faults, which was
 not tried.
+
+These counts apply to release 1.3 alone. In release 2.0 FULL_RANGE is a
+scan flip-flop and the saturation is synthesized from the RTL, so scan
+reaches both (section 13.6).
+
+
+Release 2.0: power recovery
+===========================
+
+Reason
+------
+
+Release 1.3 signs off at 209.9 mW on test=workload at the typical corner
+(S22), and each partition draws 45.95 mW (S21). In the partition's power
+report 26.9 mW of this is internal power on the clock pins of its five
+fakeregfile_32x46. Both rclk and wclk of every buffer take the free-running
+clk and draw 1.345 pJ at each edge, while wen_in is high in only 2.06% of the
+workload's cycles. Release 2.0 gates the write clocks on a full new mask
+set. Its function, ports, clocks, modes, limits, outline and floorplan are
+those of release 1.3, and every port behaves as in release 1.3, cycle for
+cycle.
+
+Write clock gates
+-----------------
+
+In each lane's ``ulc_weight_ram``, wclk passes through a clock gate of its
+own, u_write_gate, a ``ulc_clock_gate``. Its functional enable is the lane's
+write_enable ORed with scan_mode, and its test enable is scan_en.
+write_enable also stays on wen_in, so the buffer sees the same writes as in
+release 1.3, and in func the gate passes exactly the clk edges at which
+wen_in is 1. The enable is the expansion unit's lane decode of its
+registered weight_valid, so it settles in the cycle before the edge that it
+gates. At LANES = 5 a lane takes 13 writes a group (lane 4 takes 12), and its wclk
+toggles in those cycles alone. The write rules of section 4.8, the clock
+rule included, are unchanged by the gate.
+
+Read clock
+----------
+
+rclk stays on the free-running clk, and ren_in stays at 1. The read of
+entry {half, 0} is clocked at edge 1, the edge at which the partition
+registers seq_start (section 3.3), and no partition flip-flop knows of the
+start at edge 0. A read gate enabled from the lane's issue would therefore
+be closed at edge 1. rdata_out would keep the last read of the previous
+subcarrier (w[7][4] in lane 0 at LANES = 5), and layer 0 of every subcarrier
+would be combined with layer-7 weights, or with unknown ones after power-up.
+Registering the start or reading one edge later would move every layer
+output by one cycle. A read gate that stays open in every idle cycle could
+skip only lane 4's unused entry 12, about 0.2 mW per partition, which does
+not justify the risk (Phlogopite-ULC Design Review, section 3, findings 18
+and 19).
+
+Clock tree and placement
+------------------------
+
+The placement stage moves each write gate onto its buffer's wclk pin after
+the placement's repair and before the detailed placement, which then sets
+the gate in the nearest free site beside the macro. The gated net is thus a
+short stub at the leaf. The stage stops unless it finds one gate for every
+weight buffer, and it also stops if a gated net has any load other than the
+buffer's wclk pin. The clock tree balances each gated pin with the
+flip-flops of its lane. rclk and the factor banks' clock pins stay on their
+clock nets as before (section 6.3).
+
+The flat clock check (make flat-clock) reports each gated wclk pin against
+the flip-flops of its lane across the hierarchy, and fails if the two lie
+further apart than the skew limit of 100 ps. The gated pins also count as
+clk sinks in the flat insertion delay and skew.
+
+Timing
+------
+
+Every release 1.3 target holds: setup and hold at SS and FF with OCV at each
+level and flat, skew and insertion delay across the hierarchy, IR drop, SLVT
+share, channels, routing layers and the three manufacturability rules. The
+gates add the two checks below.
+
+* Clock gating setup at SS, from write_enable to the enable pin of each
+  write gate. The gate stands at the leaf, so its clock arrives earlier than
+  the lane's flip-flops' by its own delay, and the path is timed to that
+  earlier arrival. No deeper decode is placed on write_enable, so the path
+  stays the registered weight_valid and the lane decode.
+* Hold at FF from the expansion unit's product registers, which drive the
+  write address and data, to the gated write pins (wen_in, waddr_in and
+  wdata_in). The gated pin is balanced with the lane's flip-flops, and the
+  hold buffers of section 6.7 stay on these pins. The macros' 50 ps hold
+  figure is an estimate.
+
+The gate paths check (make gate-paths) reads the partition's sign-off run
+with the open timer at SS and at FF. For each of the five gates it reports
+the gated pin's clock arrival against the lane's flip-flops, the setup and
+hold slack at the gate's enable, and the setup and hold slack at the write
+pins. It fails if a gate, pin or path cannot be found, and the sign-off
+command judges the slack. The read side is unchanged.
+
+Test and reset
+--------------
+
+The write gates follow the rule of section 9. Their functional enable is
+ORed with scan_mode and their test enable is scan_en, so every write gate is
+open in shift, and the buffers' write pins are timed in shift as in release
+1.3. The buffers are not scanned, and their contents after a scan test stay
+undefined. After rst_n the cleared weight_valid makes every enable known, so
+no unknown reaches wclk. The four-state simulation (make xcheck on the RTL,
+make xcheck-netlist on the netlists) covers this.
+
+The release 1.1 saturation and the release 1.3 register OPTIONS are written
+in the RTL (ulc_gain and ulc_reg_file) and the Python model. FULL_RANGE is an
+ordinary register of u_reg_file with the register file's synchronous reset
+from the core reset. It is swapped for a scan flip-flop and stitched into one
+of the top's clk chains, so scan reaches it and the saturation logic behind
+it again. In release 1.3 it was a spare flip-flop cleared through its D
+input and outside scan (sections 9 and 12.6). The chain lengths of release
+2.0 therefore differ from those of release 1.3. They are traced in the
+hand-off view of the scan chains and given in the run record.
+
+Power goals
+-----------
+
+Power is the sign-off command's power_mw on test=workload at TT. Its power
+settings are unchanged, so the stated macro powers of section 7.2 stay in
+the figures. In release 1.3 each clock pin of a weight buffer draws
+1.345 pJ at each of its two edges a cycle. With the write clock gated, wclk
+toggles only in the cycles with wen_in at 1, and the goals are derived as
+follows.
+
+.. code-block:: text
+
+   saving per partition  = 5 buffers x 2 edges x 1.345 pJ x 1 GHz
+                           x (1 - 0.0206)                          = 13.2 mW
+   partition, expected   = 45.95 - 13.2                            = 32.8 mW
+   top, expected         = 4 x 32.8 + 18.6 (factor banks)
+                           + 7.4 (top logic)                       = 157 mW
+
+The goals are listed below. The partition's goal needs at least 12.45 mW of
+the 13.2 mW, so a single buffer left ungated (2.63 mW) misses it. The top's
+configuration takes each partition at the figure of the partition's own run.
+
+=========  ===============  =============  ===============
+Level      Release 1.3      2.0, expected  2.0, goal
+=========  ===============  =============  ===============
+ulc_row    45.95 mW (S21)   32.8 mW        at most 33.5 mW
+ulc        209.9 mW (S22)   157 mW         at most 160 mW
+=========  ===============  =============  ===============
+
+These figures are estimates, because the SRAMs' power model is typical-only.
+The measured figures of release 2.0, with the power table by unit and cell
+group of its sign-off runs (make power-table-ulc_row and
+power-table-ulc), are given in the run record "Run record: release 2.0,
+power recovery". Any further change for power is made only after that table
+names its group and its figure.
+
+Layout
+------
+
+Every layer changes, so both levels are synthesized, placed and routed
+anew. The partition keeps the release 1.0 core of 105.516 x 75.870 um, and
+its floorplan's utilization only checks that core. The top places every
+signal pin at its release 1.3 position from a list (constraints/ulc_pins.txt,
+which scripts/pin_list.py writes from the release 1.3 top's final DEF). The
+floorplan stops on a port that is not listed, on a listed pin that is no
+port, and on a pin that is off its edge. Both outlines and the block's pins
+are therefore those of release 1.3. The spare clusters are placed by the flow
+(section 12.2).
+
+Old releases
+------------
+
+The repository builds release 2.0. make old-releases, which runs outside
+CI, rebuilds the six released layouts of releases 1.0 to 1.3 from the tree
+of the release 1.3 commit, which holds the release 1.0 flow and the ECOs of
+releases 1.1 to 1.3. It compares the SHA-256 of each final DEF with the one
+released, and fails on any difference or missing layout.
+
+Changes from release 1.3
+------------------------
+
+Release 2.0 differs from release 1.3 as listed below.
+
+=====================  ==================================================  ==================================================
+Item                   Release 1.3                                         Release 2.0
+=====================  ==================================================  ==================================================
+weight buffer wclk     free-running clk                                    clk through the lane's own clock gate, open
+                                                                           while write_enable is 1 or scan_mode is 1
+weight buffer rclk     free-running clk, ren_in at 1                       unchanged
+saturation, OPTIONS    ECO patches on the released RTL and model           part of the RTL and the Python model
+FULL_RANGE register    spare flip-flop of the top, cleared through D,      register of u_reg_file with its synchronous
+                       outside scan                                        reset, on a clk scan chain
+spare clusters         added to the routed layouts by ECO                  placed by the flow at placement, by the same rules
+layouts                1.0 partition with spares, 1.2 top with a           both levels anew on a full mask set, with the
+                       metal-only ECO                                      partition core and top pins of release 1.3
+testbench              release 1.0 bench with the 1.1 and 1.3 patches      the same bench, locked, with the write monitor
+                                                                           adapted to the gated clock
+power goals            none                                                partition at most 33.5 mW, top at most 160 mW
+=====================  ==================================================  ==================================================
+
+Ports, their behaviour cycle for cycle, the register map, the clocks, the
+modes, the locked limits, the outline and the floorplan are those of release
+1.3.
