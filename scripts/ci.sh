@@ -22,7 +22,7 @@ mkdir -p "$RESULTS"
 
 # Every step, in the order of the summary.  One without a result at the end
 # did not run, and counts as failed.
-STEPS=(model floorplan-bad handoff-bad
+STEPS=(model floorplan-bad handoff-bad old-releases-bad
        signoff-row
        signoff-top
        monitors
@@ -71,6 +71,7 @@ light_checks() {
     step model             python3 -m pytest -q -p no:cacheprovider model
     step floorplan-bad     make check-floorplan-bad
     step handoff-bad       make check-handoff-sdc-bad
+    step old-releases-bad  make old-releases-bad
 }
 
 # Partition bench, coverage and mutants
