@@ -1,20 +1,20 @@
 name,figure,value
 ulc,bench_latency_cycles,12
 ulc,bench_msubcarriers_per_s,76.92
-ulc,cell_area_um2,2212.91
+ulc,cell_area_um2,2263.11
 ulc,core_area_um2,56407.7
 ulc,die_area_um2,56407.7
 ulc,die_aspect,2
-ulc,excepted_endpoints,1164
+ulc,excepted_endpoints,1168
 ulc,exceptions,24
-ulc,hold_slack_ns,0.008308
+ulc,hold_slack_ns,0.014974
 ulc,max_delays_ns,1
 ulc,period_ns,1
-ulc,power_mw,209.851
-ulc,setup_slack_ns,0.04203
-ulc,synth_cells,10384
-ulc,timed_endpoints,12454
-ulc,wire_length_um,323311
+ulc,power_mw,156.945
+ulc,setup_slack_ns,0.084411
+ulc,synth_cells,10719
+ulc,timed_endpoints,12458
+ulc,wire_length_um,317482
 ulc_fullrange,bench_latency_cycles,12
 ulc_fullrange,bench_msubcarriers_per_s,76.92
 ulc_fullrange,cell_area_um2,2242.49
@@ -33,18 +33,18 @@ ulc_fullrange,timed_endpoints,12456
 ulc_fullrange,wire_length_um,323963
 ulc_row,bench_latency_cycles,12
 ulc_row,bench_msubcarriers_per_s,76.92
-ulc_row,cell_area_um2,4081.38
+ulc_row,cell_area_um2,4153.74
 ulc_row,core_area_um2,8005.5
 ulc_row,die_area_um2,8401.96
 ulc_row,excepted_endpoints,0
 ulc_row,exceptions,4
-ulc_row,hold_slack_ns,0.013317
+ulc_row,hold_slack_ns,0.014342
 ulc_row,period_ns,1
-ulc_row,power_mw,45.9468
-ulc_row,setup_slack_ns,0.027871
-ulc_row,synth_cells,23727
-ulc_row,timed_endpoints,15678
-ulc_row,wire_length_um,153696
+ulc_row,power_mw,32.7079
+ulc_row,setup_slack_ns,0.053996
+ulc_row,synth_cells,23933
+ulc_row,timed_endpoints,15683
+ulc_row,wire_length_um,154710
 ulc_row_spare,bench_latency_cycles,12
 ulc_row_spare,bench_msubcarriers_per_s,76.92
 ulc_row_spare,cell_area_um2,4127.44
