@@ -4,11 +4,12 @@ Run table
 
 Every layout and sign-off run that decided something is listed below, with
 its record. runs/signoff.csv is written by the sign-off command's --record
-option, last in S21 and S22. symsat is the top with the release 1.1 ECO
+option, last in S25 and S26. symsat is the top with the release 1.1 ECO
 (signoff/ulc_symsat.toml); rowspare and topspare are the partition and the
 top with the release 1.2 spare cells (signoff/ulc_row_spare.toml,
 signoff/ulc_spare.toml); fullrange is the top with the release 1.3 ECO
-(signoff/ulc_fullrange.toml). P01 is the release 1.3 probe (make
+(signoff/ulc_fullrange.toml); these configurations belong to the release
+1.3 commit. From R08 on, ulc_row and ulc are the release 2.0 levels. P01 is the release 1.3 probe (make
 fullrange-probe), whose slack is the flow's estimate of the candidate. Slack is in ps at SS unless a corner is named, hold is the worst
 of SS and FF, overflow is global routing's, DRC is the router's count, and
 area is standard-cell area in um2 (macros apart). A commit marked * was run
@@ -54,4 +55,13 @@ S21    91106c9   rowspare   5      SIGNOFF PASS    +27.7     0      +13.3 FF  0 
 S22    91106c9   fullrange  5      SIGNOFF PASS    +22.6     0      +8.6 FF   0         0      2,242    13-release-1.3-fullrange.rst
 S23    91106c9   rowspare   5      release PASS    +27.7     0      +13.3 FF  0         0      4,127    13-release-1.3-fullrange.rst
 S24    91106c9   fullrange  5      release PASS    +22.6     0      +8.6 FF   0         0      2,242    13-release-1.3-fullrange.rst
+R08    6ff6d65*  ulc        5      CTS (stopped)   -7.6      -15.2  +13.9 FF  n/a       n/a    n/a      14-release-2.0-power.rst
+R09    6ff6d65   ulc_row    5      GDS             +44.7     0      +15.2 FF  0         0      4,174    14-release-2.0-power.rst
+R10    6ff6d65   ulc        5      GDS             +73.8     0      +14.5 FF  0         0      2,423    14-release-2.0-power.rst
+S25    31532d6   ulc_row    5      SIGNOFF PASS    +54.0     0      +14.3 FF  0         0      4,154    14-release-2.0-power.rst
+S26    31532d6   ulc        5      SIGNOFF PASS    +84.4     0      +15.0 FF  0         0      2,263    14-release-2.0-power.rst
+S27    31532d6   ulc_row    5      SIGNOFF PASS    +54.0     0      +14.3 FF  0         0      4,154    14-release-2.0-power.rst
+S28    31532d6   ulc        5      SIGNOFF PASS    +84.4     0      +15.0 FF  0         0      2,263    14-release-2.0-power.rst
+S29    31532d6   ulc_row    5      release PASS    +54.0     0      +14.3 FF  0         0      4,154    14-release-2.0-power.rst
+S30    31532d6   ulc        5      release PASS    +84.4     0      +15.0 FF  0         0      2,263    14-release-2.0-power.rst
 =====  ========  =========  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
