@@ -412,17 +412,15 @@ Release 2.0 gates the write clock of every weight buffer, which lowers the
 power of each partition by about 13.2 mW on the sustained workload
 (Specification, section 13.7). Power is the sign-off figure on the
 workload at the typical corner. The goals and expected values are listed
-below with the figures of release 1.3, and the values measured on release
-2.0 are given in the run record.
+below with the figures of release 1.3 and those measured on release 2.0
+(the run record gives them by group and unit).
 
-=========  ===============  =============  ===============  ==============
+=========  ===============  =============  ===============  ================
 Level      Release 1.3      2.0, expected  2.0, goal        2.0, measured
-=========  ===============  =============  ===============  ==============
-ulc_row    45.95 mW (S21)   32.8 mW        at most 33.5 mW  in the run
-                                                            record
-ulc        209.9 mW (S22)   157 mW         at most 160 mW   in the run
-                                                            record
-=========  ===============  =============  ===============  ==============
+=========  ===============  =============  ===============  ================
+ulc_row    45.95 mW (S21)   32.8 mW        at most 33.5 mW  32.71 mW (S27)
+ulc        209.9 mW (S22)   157 mW         at most 160 mW   156.9 mW (S28)
+=========  ===============  =============  ===============  ================
 
 The top's figure includes the four partitions. Every figure rests on the
 SRAMs' typical-only power models and is an estimate.
