@@ -8,8 +8,8 @@ PYTHON        ?= python3
 BUILD_CHECKS  = build/checks$(VARIANT)
 check_dir     = $(BUILD_CHECKS)/$(1)
 
-# Layout that a level's checks read: the level's own, or a release's ECO of
-# it, named by CHECKED_<level> on the command line
+# Layout that a level's checks read: the level's own, or another layout name
+# with rules of its own, given by CHECKED_<level> on the command line
 checked_name  = $(or $(CHECKED_$(1)),$(1))
 checked_build = $($(call checked_name,$(1))_BUILD)
 
