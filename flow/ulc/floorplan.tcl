@@ -188,11 +188,13 @@ source $here/pdn.tcl
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# North and south pins within the spine, west and east pins within the
-# downlink channel.  The pins are placed after the grid, so that the pin
-# placer keeps them off the supply straps: the router finds no way into a
-# pin under a strap, and placed ahead of the grid, 43 pins lay under or
-# beside one.
+# Each signal pin goes where release 1.3 had it (constraints/ulc_pins.txt,
+# drawn from the 1.3 top's final DEF), so that the block's footprint for
+# chip integration is unchanged.  On the 2.0 netlist the pin placer set pins
+# of the right edge beside the supply straps.  The pins are placed after the
+# grid; every port must be on the list, on its group's edge and within its
+# group's span: north and south pins within the spine, west and east pins
+# within the downlink channel.
 set channel_low  [microns [[[$block findInst [lindex $partitions 6]] getBBox] yMax]]
 set channel_high [microns [[[$block findInst [lindex $partitions 0]] getBBox] yMin]]
 set spans [dict create \
@@ -202,10 +204,7 @@ set spans [dict create \
     right  [list $channel_low $channel_high]]
 set placed {}
 foreach {edge patterns} $pin_groups {
-    set names [lsort -unique [lmap port [get_ports $patterns] { get_full_name $port }]]
-    lassign [dict get $spans $edge] low high
-    set_io_pin_constraint -pin_names $names -region $edge:[format %.3f $low]-[format %.3f $high]
-    lappend placed {*}$names
+    lappend placed {*}[lsort -unique [lmap port [get_ports $patterns] { get_full_name $port }]]
 }
 set loose [lmap bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -214,11 +213,6 @@ set loose [lmap bterm [$block getBTerms] {
 }]
 if {[llength $loose]} { error "floorplan: ports on no edge: $loose" }
 
-# Each signal pin goes where release 1.3 had it (constraints/ulc_pins.txt,
-# drawn from the 1.3 top's final DEF), so that the block's footprint for
-# chip integration is unchanged.  The pin placer, on the 2.0 netlist, set
-# pins of the right edge beside the supply straps.  Every port must be on
-# the list, and the sides above still hold for each.
 set pin_list [open $pin_list_file]
 set listed {}
 while {[gets $pin_list line] >= 0} {
@@ -234,19 +228,25 @@ while {[gets $pin_list line] >= 0} {
 close $pin_list
 set unlisted [lmap name $placed { if {$name in $listed} continue; set name }]
 if {[llength $unlisted]} { error "floorplan: ports not on the pin list: [lrange $unlisted 0 9]" }
+
 set die  [$block getDieArea]
 set near [expr {round(0.1 * $dbu)}]
 foreach {edge patterns} $pin_groups {
+    lassign [dict get $spans $edge] low high
     foreach port [get_ports $patterns] {
-        set box [lindex [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBoxes] 0]
+        set name [get_full_name $port]
+        set box  [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
         switch $edge {
-            left    { set gap [expr {[$box xMin] - [$die xMin]}] }
-            right   { set gap [expr {[$die xMax] - [$box xMax]}] }
-            bottom  { set gap [expr {[$box yMin] - [$die yMin]}] }
-            default { set gap [expr {[$die yMax] - [$box yMax]}] }
+            left    { set gap [expr {[$box xMin] - [$die xMin]}]; set along [$box yCenter] }
+            right   { set gap [expr {[$die xMax] - [$box xMax]}]; set along [$box yCenter] }
+            bottom  { set gap [expr {[$box yMin] - [$die yMin]}]; set along [$box xCenter] }
+            default { set gap [expr {[$die yMax] - [$box yMax]}]; set along [$box xCenter] }
         }
-        set on [expr {$gap >= 0 && $gap < $near}]
-        if {!$on} { error "floorplan: pin [get_full_name $port] is not on the $edge edge: [$box xMin] [$box yMin] [$box xMax] [$box yMax] in die [$die xMin] [$die yMin] [$die xMax] [$die yMax], gap $gap near $near" }
+        if {$gap < 0 || $gap >= $near} { error "floorplan: pin $name is not on the $edge edge" }
+        set along [microns $along]
+        if {$along < $low || $along > $high} {
+            error "floorplan: pin $name lies at [format %.3f $along] um, outside the $edge span [format %.3f $low]-[format %.3f $high]"
+        }
     }
 }
 
