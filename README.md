@@ -108,11 +108,14 @@ release 1.3 sign-off power report (S21, S22).
 ## Targets and measured results
 
 Figures name their run in the run table (runs/runs.rst). S27 to S30 were
-made from the release 2.0 commit in one clean checkout; S25 and S26, in the
-working build, gave the same figures and wrote runs/signoff.csv.
-"make signoff" rows are the project's own checks in the same run. Figures
+made from the release 2.0 commit 31532d6 in one clean checkout; S25 and
+S26, in the working build, gave the same figures and wrote
+runs/signoff.csv. "make signoff" rows are the project's own checks in the
+run of S27 and S28, at 31532d6. A later commit (4fb2ae5) reworded the top
+floorplan's pin checks and rebuilt the top to the same final DEF. Figures
 that rest on the SRAMs' typical-only timing and power models are
-estimates. Release 1.3 figures are from S21 (partition) and S22 (top).
+estimates. Release 1.3 figures are from S21 (partition) and S22 (top), at
+commit 91106c9.
 
 | Target | Limit | Release 1.3 | Release 2.0 | Run |
 |---|---|---|---|---|
