@@ -55,8 +55,10 @@ ulc_row_MACRO_LIBS = $(LIB_DIR)/fakeregfile_32x46.lib
 ulc_row_MACRO_LEFS = $(LEF_DIR)/fakeregfile_32x46.lef
 ulc_row_BOXES      =
 ulc_row_BOX_BUILDS =
-ulc_row_SDC        = constraints/ulc_row_func.sdc
-ulc_row_SDCS       = constraints/ulc_row_func.sdc constraints/ulc_row_shift.sdc
+# Both levels are synthesized, placed and repaired at the 1.1 GHz grade's
+# period; the 1.0 GHz grade's constraints differ only in the period.
+ulc_row_SDC        = constraints/ulc_row_func_1100.sdc
+ulc_row_SDCS       = constraints/ulc_row_func_1100.sdc constraints/ulc_row_shift.sdc
 
 ulc_BASE           = ulc
 ulc_BUILD          = build/ulc$(VARIANT)
@@ -68,8 +70,8 @@ ulc_MACRO_LIBS     = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.li
 ulc_MACRO_LEFS     = $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram_256x64.lef $(ulc_PARTITION).lef
 ulc_BOXES          = ulc_row
 ulc_BOX_BUILDS     = $(ulc_row_BUILD)
-ulc_SDC            = constraints/ulc_func.sdc
-ulc_SDCS           = constraints/ulc_func.sdc constraints/ulc_shift.sdc
+ulc_SDC            = constraints/ulc_func_1100.sdc
+ulc_SDCS           = constraints/ulc_func_1100.sdc constraints/ulc_shift.sdc
 ulc_INPUTS         = constraints/ulc_pins.txt
 
 LEVELS        = ulc_row ulc
@@ -168,7 +170,7 @@ $(foreach level,$(ROUTED_LEVELS),$(eval $(call layout_rules,$(level),eco,$($(lev
 FLOW_FLAT_THREADS = 3
 flow_flat = FLAT_TOP=ulc FLAT_BLOCK=ulc_row FLAT_NETLISTS="$(ulc_BUILD)/$(1)_flat/ulc.v $(ulc_PARTITION).v" \
             FLAT_TOP_SPEF=$(firstword $(wildcard $(ulc_BUILD)/$(1)_flat/ulc_$(2).spef) $(ulc_BUILD)/$(1)_flat/ulc.spef) FLAT_BLOCK_SPEF=$(ulc_PARTITION).spef \
-            FLAT_LIBS="$(call flat_libs,$(2))" FLAT_CORNER=$(2) FLAT_SDC=constraints/ulc_func.sdc FLAT_CLOCK=clk \
+            FLAT_LIBS="$(call flat_libs,$(2))" FLAT_CORNER=$(2) FLAT_SDC=$(ulc_SDC) FLAT_CLOCK=clk \
             FLAT_REPORT=$(ulc_BUILD)/$(1)_flat/$(3)_$(2).rpt \
             $(let THREADS,$(FLOW_FLAT_THREADS),$(call PNR_RUN,$(ulc_BUILD)/$(1)_flat/$(3)_$(2).log,scripts/flat_$(3).tcl)) > /dev/null
 
@@ -241,6 +243,20 @@ UNROUTED_LEVELS = $(filter-out $(ROUTED_LEVELS),$(LEVELS))
 .PHONY: $(foreach level,$(UNROUTED_LEVELS),cts-$(level) route-$(level) eco-$(level) finish-$(level))
 $(foreach level,$(UNROUTED_LEVELS),cts-$(level) route-$(level) eco-$(level) finish-$(level)):
 	@echo "$@: not yet" >&2; exit 1
+
+# ----------------------------------------------------------------------------
+# Worst setup slack by register group
+# ----------------------------------------------------------------------------
+# make unit-paths-LEVEL UNIT_STAGE=place: the stage's database at the slow
+# corner, the endpoints grouped with lane and bit indices taken out.
+UNIT_STAGE ?= place
+.PHONY: $(foreach level,$(LEVELS),unit-paths-$(level))
+$(foreach level,$(LEVELS),unit-paths-$(level)): unit-paths-%:
+	@$(call FLOW_ENV,$*) FLOW_INPUT=$($*_BUILD)/$(UNIT_STAGE).odb UNIT_STAGE=$(UNIT_STAGE) \
+	    UNIT_REPORT=$($*_BUILD)/$(UNIT_STAGE)_units.rpt \
+	    $(call PNR_RUN,$($*_BUILD)/$(UNIT_STAGE)_units.log,scripts/unit_paths.tcl) > /dev/null \
+	    || { tail -20 $($*_BUILD)/$(UNIT_STAGE)_units.log; exit 1; }
+	@head -40 $($*_BUILD)/$(UNIT_STAGE)_units.rpt
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
@@ -355,6 +371,9 @@ include scripts/handoff.mk
 
 # Power of the sign-off runs by unit and group
 include scripts/power.mk
+
+# Constraints and descriptions of the 1.1 GHz grade
+include scripts/grades.mk
 
 # Proofs that mutant survivors change no output, run by make formal
 include formal/formal.mk

@@ -92,8 +92,9 @@ foreach {clock budget chains} [list $core 400 $core_chains $downlink 410 18 $reg
 # Register handshake crossings
 # ----------------------------------------------------------------------------
 # Request and acknowledge each enter the other clock through a two-flip-flop
-# synchronizer.  The path into the first stage is bounded to one core clock
-# period, with no hold check, since the receiving edge is unrelated.
+# synchronizer.  The path into the first stage is bounded to 1 ns, with no
+# hold check, since the receiving edge is unrelated.  The bound is one core
+# clock period at 1.0 GHz and stays below two at 1.1 GHz.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cells u_reg_port.u_request_sync.first*]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_cells u_reg_port.u_request_sync.first*]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_reg_port.u_acknowledge_sync.first*]
@@ -101,14 +102,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_cells u_reg_port.u_acknowle
 
 # Write flag, address and write data are held stable from the request until
 # the acknowledge, and the core side reads them only after its synchronized
-# request, two core clocks later.  The path is bounded to one core clock
-# period, with no hold check.
+# request, two core clocks later.  The path is bounded to 1 ns, with no hold
+# check.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_reg_port.write_q* u_reg_port.addr_q* u_reg_port.wdata_q*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_reg_port.write_q* u_reg_port.addr_q* u_reg_port.wdata_q*}] -to [get_clocks clk]
 
 # Read data is held in the core clock from the access until the next access,
 # and the register clock takes it only after its synchronized acknowledge.
-# The path is bounded to one core clock period, with no hold check.
+# The path is bounded to 1 ns, with no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_reg_port.access_rdata_q*] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_cells u_reg_port.access_rdata_q*] -to [get_clocks reg_clk]
 
@@ -118,7 +119,7 @@ set_false_path -hold -from [get_cells u_reg_port.access_rdata_q*] -to [get_clock
 # The three resets are asynchronous to every clock.  Each enters its clock
 # domains only at the first stages of synchronizers (the clear pins of the
 # reset synchronizers, and the data pin of the plain synchronizer of
-# reg_rst_n in clk).  The wire to them is bounded to one core clock period,
-# with no hold or removal check, since the release edge is unrelated.
+# reg_rst_n in clk).  The wire to them is bounded to 1 ns, with no hold or
+# removal check, since the release edge is unrelated.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n dl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n dl_rst_n}]

@@ -39,17 +39,21 @@ set_load 5 [get_ports *]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Inputs arrive 550 ps and psum_* are due 600 ps after the mean clock arrival
-# at the registers.  row_id is a strap tied at the top, but the netlist is
-# shared by all four rows, so it is timed as an ordinary input here rather
-# than fixed by case analysis or left unbounded by a false path.
+# Inputs arrive 640 ps and psum_* are due 620 ps after the mean clock arrival
+# at the registers, the split of the 1.1 GHz grade, which holds at both.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set inputs [get_ports {rst_n row_id* smp_* seq_* fbc_* scan_in*}]
-set_input_delay  {*}$outside -max 550 $inputs
+set inputs [get_ports {rst_n smp_* seq_* fbc_* scan_in*}]
+set_input_delay  {*}$outside -max 640 $inputs
 set_input_delay  {*}$outside -min 0   $inputs
 
+# row_id is tied at the top by a tie cell beside each pin, but the netlist is
+# shared by all four rows, so it is timed as an input with a tie cell's
+# budget rather than fixed by case analysis or left unbounded.
+set_input_delay  {*}$outside -max 100 [get_ports row_id*]
+set_input_delay  {*}$outside -min 0   [get_ports row_id*]
+
 set outputs [get_ports {psum_* scan_out*}]
-set_output_delay {*}$outside -max 600 $outputs
+set_output_delay {*}$outside -max 620 $outputs
 set_output_delay {*}$outside -min 0   $outputs

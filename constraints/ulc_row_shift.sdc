@@ -44,12 +44,15 @@ set_load 5 [get_ports *]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set inputs [get_ports {rst_n row_id* smp_* seq_* fbc_*}]
-set_input_delay  {*}$outside -max 550  $inputs
+set inputs [get_ports {rst_n smp_* seq_* fbc_*}]
+set_input_delay  {*}$outside -max 640  $inputs
 set_input_delay  {*}$outside -min 0    $inputs
 
+set_input_delay  {*}$outside -max 100  [get_ports row_id*]
+set_input_delay  {*}$outside -min 0    [get_ports row_id*]
+
 set outputs [get_ports psum_*]
-set_output_delay {*}$outside -max 600  $outputs
+set_output_delay {*}$outside -max 620  $outputs
 set_output_delay {*}$outside -min 0    $outputs
 
 set_input_delay  {*}$outside -max 5000 [get_ports scan_in*]

@@ -22,9 +22,9 @@ mkdir -p "$RESULTS"
 
 # Every step, in the order of the summary.  One without a result at the end
 # did not run, and counts as failed.
-STEPS=(model floorplan-bad handoff-bad old-releases-bad
-       signoff-row
-       signoff-top
+STEPS=(model floorplan-bad handoff-bad old-releases-bad grades grades-bad
+       signoff-row design-row-1100
+       signoff-top design-top-1100
        monitors
        place-row sdc-row early-row floorplan-row equiv-row synth-top early-top own-checks-bad)
 
@@ -72,18 +72,24 @@ light_checks() {
     step floorplan-bad     make check-floorplan-bad
     step handoff-bad       make check-handoff-sdc-bad
     step old-releases-bad  make old-releases-bad
+    step grades            make grades-check
+    step grades-bad        make grades-bad
 }
 
 # Partition bench, coverage and mutants
 partition_bench() {
     step signoff-row signoff_partial run signoff/ulc_row.toml --only lock,design,bench,coverage,mutants \
                          -j "$MUTANT_CORES" --out "$LOGS/signoff_ulc_row"
+    step design-row-1100 signoff_partial run signoff/ulc_row_1100.toml --only lock,design \
+                         --out "$LOGS/signoff_ulc_row_1100"
 }
 
 # Top bench, coverage and mutants
 top_bench() {
     step signoff-top signoff_partial run signoff/ulc.toml --only lock,design,bench,coverage,mutants \
                          -j "$MUTANT_CORES" --out "$LOGS/signoff_ulc"
+    step design-top-1100 signoff_partial run signoff/ulc_1100.toml --only lock,design \
+                         --out "$LOGS/signoff_ulc_1100"
 }
 
 # Both levels' benches with the interface monitors
@@ -91,16 +97,17 @@ monitored_bench() {
     step monitors make bench-monitors
 }
 
-# Partition flow through placement and its checks, the top's synthesis on
-# the partition's views, and the own checks' bad cases, which read those views
+# Partition flow through placement at the 1.1 GHz grade and its checks, the
+# top's synthesis on the partition's views, early sign-off of both levels at
+# that grade, and the own checks' bad cases, which read those views
 partition_flow() {
     step place-row      make place-ulc_row THREADS="$THREADS"
     step sdc-row        sdc_matches_all build/ulc_row/floorplan.log build/ulc_row/place.log
-    step early-row      signoff_partial run signoff/ulc_row.toml --early build/ulc_row/place.def -j "$LIGHT_CORES" &
+    step early-row      signoff_partial run signoff/ulc_row_1100.toml --early build/ulc_row/place.def -j "$LIGHT_CORES" &
     step floorplan-row  make check-floorplan-ulc_row
     step equiv-row      make equiv-ulc_row
     step synth-top      make synth-ulc THREADS="$THREADS"
-    step early-top      signoff_partial run signoff/ulc.toml --early build/ulc/synth.v -j "$LIGHT_CORES" &
+    step early-top      signoff_partial run signoff/ulc_1100.toml --early build/ulc/synth.v -j "$LIGHT_CORES" &
     step own-checks-bad make own-checks-bad
     wait
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# ulc.toml : sign-off configuration of the top, release 2.0
+# ulc.toml : sign-off of the top, 1.0 GHz grade
 # ============================================================================
 include  = ["signoff/ulc.limits.toml", "signoff/ulc_top.toml"]
 design   = "$design_file"
@@ -14,6 +14,17 @@ def   = "build/ulc/final.def"
 gds   = "build/ulc/final.gds"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ulc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ulc_shift.sdc"]
+
+# ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -24,11 +35,12 @@ lib    = { slow = "build/ulc_row/views/ulc_row_slow.lib", typical = "build/ulc_r
 report = "build/signoff/ulc_row/report.json"
 
 # ----------------------------------------------------------------------------
-# Goals of release 2.0
+# Goals
 # ----------------------------------------------------------------------------
 # Power on test=workload at TT, with each partition at its own run's figure.
-# Four partitions at 32.8 mW, 18.6 mW for the factor banks and 7.4 mW of the
-# top's logic make 157 mW expected, against 209.9 mW in release 1.3.
+# Four partitions at their goal of 33.3 mW, 18.64 mW for the factor banks and
+# 7.47 mW of the top's logic (S26) make 159.31 mW, which leaves 0.69 mW for
+# the top's own repair.
 [[goal]]
 figure = "power_mw"
-max    = 160
+max    = 160.0

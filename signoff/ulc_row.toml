@@ -1,5 +1,5 @@
 # ============================================================================
-# ulc_row.toml : sign-off configuration of the row partition, release 2.0
+# ulc_row.toml : sign-off of the row partition, 1.0 GHz grade
 # ============================================================================
 include = ["signoff/ulc_row.limits.toml", "signoff/ulc_row_common.toml"]
 design  = "$design_file"
@@ -14,11 +14,22 @@ def   = "build/ulc_row/final.def"
 gds   = "build/ulc_row/final.gds"
 
 # ----------------------------------------------------------------------------
-# Goals of release 2.0
+# Modes
 # ----------------------------------------------------------------------------
-# Power on test=workload at TT.  Release 1.3 drew 45.95 mW; gating each
-# weight buffer's write clock saves 5 x 2 x 1.345 pJ x 1 GHz x (1 - 0.0206)
-# = 13.2 mW, so 32.8 mW is expected.  A single buffer left ungated misses.
+[[mode]]
+name = "func"
+sdc  = ["constraints/ulc_row_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ulc_row_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# Power on test=workload at TT.  Release 2.0 drew 32.71 mW (S27).  Repair for
+# the 1.1 GHz grade may add 0.59 mW, 4.5% of the logic's power, so that four
+# partitions at the goal leave the top 0.69 mW of its own goal for its repair.
 [[goal]]
 figure = "power_mw"
-max    = 33.5
+max    = 33.3

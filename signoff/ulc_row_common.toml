@@ -4,17 +4,6 @@
 patience = 3
 
 # ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/ulc_row_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ulc_row_shift.sdc"]
-
-# ----------------------------------------------------------------------------
 # Port budgets: the project's split of each boundary path with the top
 # ----------------------------------------------------------------------------
 # Drivers and loads stand for the top's port registers and the partition pins'
@@ -26,25 +15,31 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # Every input is registered at its pin; the top's register and the wire over
-# the spine take the first 550 ps.
+# the spine take the first 640 ps.
 [[timing.port]]
-name     = ["smp_*", "seq_*", "fbc_*", "row_id*", "rst_n"]
+name     = ["smp_*", "seq_*", "fbc_*", "rst_n"]
 modes    = ["func", "shift"]
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.640]
 
-# The four-way adder in the top needs 600 ps of the cycle after psum_ leaves.
+# row_id is tied at the top by a tie cell beside each pin.
+[[timing.port]]
+name     = ["row_id*"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 0.100]
+
+# The four-way adder in the top needs 620 ps of the cycle after psum_ leaves.
 [[timing.port]]
 name      = ["psum_*"]
 modes     = ["func", "shift"]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.620]
 
 # Scan ports take the functional budgets in func, and the shift budget of
 # the top's scan ports in shift
 [[timing.port]]
 name      = ["scan_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.550]
-output_ns = [0.0, 0.600]
+input_ns  = [0.0, 0.640]
+output_ns = [0.0, 0.620]
 
 [[timing.port]]
 name      = ["scan_*"]

@@ -4,16 +4,8 @@
 patience = 4
 
 # ----------------------------------------------------------------------------
-# Modes
+# Scan ports in func
 # ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/ulc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ulc_shift.sdc"]
-
 # Scan ports also carry a budget in func, against the clock of their chain,
 # so that no endpoint is left unconstrained there.
 [[timing.port]]
