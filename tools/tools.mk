@@ -24,7 +24,4 @@ EQUIV          = $(EQUIV_TOOL) --config
 TOOL_VERSIONS  = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
 
 # Hooks of the layout tool's own commands, sourced by the flow's stages
-PNR_HOOKS      = tools/hooks/net_layers.tcl
-
-# Fan-in and fan-out walks under their SDC names, for the partition's views
-PNR_VIEW_HOOKS = tools/hooks/fanout.tcl
+PNR_HOOKS      = tools/hooks/net_layers.tcl tools/hooks/joint_inputs.tcl tools/hooks/fanout.tcl
