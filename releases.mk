@@ -1,116 +1,99 @@
 # ============================================================================
-# releases.mk : rebuild of releases 1.0 to 1.3 against their sums
+# releases.mk : rebuild of releases 1.0 to 2.0 against their sums
 # ============================================================================
 
-# The tree of release 1.3 builds all six released layouts in one chain, in a
-# build folder of its own.  Outputs stay under build/releases.
-RELEASES_COMMIT  = 91106c9beac340bb6eeef334ffe0325e39fd723b
+# Each release tree builds its layouts in a build folder of its own, under
+# build/releases.  A layout is named by its release and name, since 1.0 and
+# 2.0 both have a ulc_row and a ulc.
 RELEASES_DIR     = build/releases
-RELEASES_TREE    = $(RELEASES_DIR)/tree
-RELEASES_BUILD   = $(RELEASES_DIR)/build
 RELEASES_LIST    = releases.sha256
 RELEASES_REPORT  = $(RELEASES_DIR)/sums.rpt
-RELEASES_LAYOUTS = ulc_row ulc ulc_symsat ulc_row_spare ulc_spare ulc_fullrange
+RELEASES_SUMS    = python3 scripts/release_sums.py
+
+# Release 1.3 tree: the layouts of releases 1.0 to 1.3 in one chain
+RELEASES_1.3_COMMIT  = 91106c9beac340bb6eeef334ffe0325e39fd723b
+RELEASES_1.3_TREE    = $(RELEASES_DIR)/tree
+RELEASES_1.3_BUILD   = $(RELEASES_DIR)/build
+RELEASES_1.3_LAYOUTS = 1.0/ulc_row 1.0/ulc 1.1/ulc_symsat 1.2/ulc_row_spare 1.2/ulc_spare 1.3/ulc_fullrange
+
+# Release 2.0 tree
+RELEASES_2.0_COMMIT  = 31532d67dcb18442e2cb65dc3fac408038ffc55d
+RELEASES_2.0_TREE    = $(RELEASES_DIR)/tree-2.0
+RELEASES_2.0_BUILD   = $(RELEASES_DIR)/build-2.0
+RELEASES_2.0_LAYOUTS = 2.0/ulc_row 2.0/ulc
+
+RELEASES_TREES       = 1.3 2.0
 
 # Placement and routing split their work by thread, so a layout repeats
-# exactly only at the thread count of its release, which was 6.
+# exactly only at the thread count of its release, which was 6 for each.
 RELEASES_THREADS = 6
 RELEASES_LANES   = 5
 
 # ----------------------------------------------------------------------------
-# Comparison
-# ----------------------------------------------------------------------------
-# $(call RELEASES_COMPARE,expected list,build folder,report)
-# Each list line is "sum  layout  release".  A line that cannot be read, a
-# layout listed twice or not at all, a missing DEF and a sum that differs
-# each fail.
-RELEASES_ROW = printf '%-14s %-8s %-64s %-64s %s\n'
-
-RELEASES_COMPARE = ( \
-    set -f; list=$(1); build=$(2); report=$(3); status=0; \
-    mkdir -p $$(dirname $$report); rm -f $$report $$report.valid $$report.notes; \
-    if [ ! -f "$$list" ]; then echo "old releases: no expected list $$list"; exit 1; fi; \
-    : > $$report.valid; : > $$report.notes; \
-    line_number=0; \
-    while IFS= read -r line || [ -n "$$line" ]; do \
-        line_number=$$((line_number + 1)); \
-        case $$line in ''|'\#'*) continue;; esac; \
-        set -- $$line; readable=1; \
-        [ $$\# -eq 3 ] && [ $${\#1} -eq 64 ] || readable=0; \
-        case $$1 in *[!0-9a-f]*) readable=0;; esac; \
-        case $$3 in [0-9]*.[0-9]*) ;; *) readable=0;; esac; \
-        case $$3 in *[!0-9.]*) readable=0;; esac; \
-        if [ $$readable -eq 0 ]; then \
-            echo "$$list:$$line_number: cannot read line '$$line'"; status=1; \
-        elif ! echo " $(RELEASES_LAYOUTS) " | grep -qF " $$2 "; then \
-            echo "$$list:$$line_number: $$2 is no released layout"; status=1; \
-        else echo "$$1 $$2 $$3" >> $$report.valid; fi; \
-    done < $$list >> $$report.notes; \
-    $(RELEASES_ROW) layout release expected rebuilt result > $$report; \
-    for name in $(RELEASES_LAYOUTS); do \
-        count=0; expected=unlisted; release=-; \
-        while read -r sum layout listed_release; do \
-            if [ "$$layout" = "$$name" ]; then count=$$((count + 1)); expected=$$sum; release=$$listed_release; fi; \
-        done < $$report.valid; \
-        def=$$build/$$name/final.def; \
-        if [ -f $$def ]; then rebuilt=$$(sha256sum < $$def); rebuilt=$${rebuilt%% *}; \
-        else rebuilt=missing; echo "$$name: no final DEF at $$def" >> $$report.notes; fi; \
-        if [ $$count -eq 0 ]; then echo "$$name is not listed in $$list" >> $$report.notes; \
-        elif [ $$count -gt 1 ]; then echo "$$name is listed $$count times in $$list" >> $$report.notes; \
-        elif [ $$rebuilt != missing ] && [ "$$rebuilt" != "$$expected" ]; then \
-            echo "$$name: rebuilt sum differs from release $$release" >> $$report.notes; fi; \
-        if [ $$count -eq 1 ] && [ "$$rebuilt" = "$$expected" ]; then result=same; else result=DIFFERS; status=1; fi; \
-        $(RELEASES_ROW) $$name $$release $$expected $$rebuilt $$result >> $$report; \
-    done; \
-    if [ -s $$report.notes ]; then echo >> $$report; cat $$report.notes >> $$report; fi; \
-    rm -f $$report.valid $$report.notes; \
-    if [ $$status -eq 0 ]; then echo "old releases: every final DEF has its released sum" >> $$report; \
-    else echo "old releases: DIFFERS from $$list" >> $$report; fi; \
-    cat $$report; exit $$status )
-
-# ----------------------------------------------------------------------------
 # Rebuild
 # ----------------------------------------------------------------------------
-# The release tree and its build folder are made afresh, so that every stage
-# runs.  A failed chain still gets its comparison, and fails after it.
-# LANES is passed as well, since a LANES from the caller's command line would
-# build the variants into other folders.
-.PHONY: old-releases
-old-releases:
-	@echo "old releases: tree of $(RELEASES_COMMIT) in $(RELEASES_TREE)"
-	@rm -rf $(RELEASES_TREE) $(RELEASES_BUILD) $(RELEASES_DIR)/tree.tar $(RELEASES_DIR)/chain.failed $(RELEASES_REPORT)
-	@mkdir -p $(RELEASES_TREE) $(RELEASES_BUILD)
-	@git archive --format=tar -o $(RELEASES_DIR)/tree.tar $(RELEASES_COMMIT)
-	@tar -xf $(RELEASES_DIR)/tree.tar -C $(RELEASES_TREE)
-	@rm -f $(RELEASES_DIR)/tree.tar
-	@ln -s ../build $(RELEASES_TREE)/build
-	@echo "old releases: $(RELEASES_LAYOUTS), THREADS $(RELEASES_THREADS)"
-	@$(MAKE) --no-print-directory -C $(RELEASES_TREE) $(addprefix finish-,$(RELEASES_LAYOUTS)) \
-	    THREADS=$(RELEASES_THREADS) LANES=$(RELEASES_LANES) || touch $(RELEASES_DIR)/chain.failed
+# Every tree and build folder is made afresh, so that every stage runs.  A
+# failed chain still gets its comparison, and fails after it.  LANES is
+# passed as well, since a LANES from the caller's command line would build
+# the variants into other folders.
+RELEASES_CHAINS = $(addprefix old-releases-tree-,$(RELEASES_TREES))
+RELEASES_BUILDS = $(foreach tree,$(RELEASES_TREES),--build $(RELEASES_$(tree)_BUILD) $(RELEASES_$(tree)_LAYOUTS))
+
+.PHONY: old-releases $(RELEASES_CHAINS)
+$(RELEASES_CHAINS): old-releases-tree-%:
+	@echo "old releases: tree of $(RELEASES_$*_COMMIT) in $(RELEASES_$*_TREE)"
+	@rm -rf $(RELEASES_$*_TREE) $(RELEASES_$*_BUILD) $(RELEASES_DIR)/chain-$*.failed
+	@mkdir -p $(RELEASES_$*_TREE) $(RELEASES_$*_BUILD)
+	@git archive --format=tar $(RELEASES_$*_COMMIT) | tar -xf - -C $(RELEASES_$*_TREE)
+	@ln -s ../$(notdir $(RELEASES_$*_BUILD)) $(RELEASES_$*_TREE)/build
+	@echo "old releases: $(RELEASES_$*_LAYOUTS), THREADS $(RELEASES_THREADS)"
+	@start=$$SECONDS; \
+	$(MAKE) --no-print-directory -C $(RELEASES_$*_TREE) $(addprefix finish-,$(notdir $(RELEASES_$*_LAYOUTS))) \
+	    THREADS=$(RELEASES_THREADS) LANES=$(RELEASES_LANES) || touch $(RELEASES_DIR)/chain-$*.failed; \
+	echo "old releases: tree $* took $$((SECONDS - start)) s"
+
+old-releases: $(RELEASES_CHAINS)
 	@status=0; \
-	if [ -e $(RELEASES_DIR)/chain.failed ]; then echo "old releases: the chain failed"; status=1; fi; \
-	$(call RELEASES_COMPARE,$(RELEASES_LIST),$(RELEASES_BUILD),$(RELEASES_REPORT)) || status=1; \
+	for tree in $(RELEASES_TREES); do \
+	    if [ -e $(RELEASES_DIR)/chain-$$tree.failed ]; then echo "old releases: the chain of tree $$tree failed"; status=1; fi; \
+	done; \
+	$(RELEASES_SUMS) --list $(RELEASES_LIST) $(RELEASES_BUILDS) --report $(RELEASES_REPORT) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Bad case
 # ----------------------------------------------------------------------------
-# The comparison alone, on small generated DEFs: first against their own
-# sums, which must pass, then against the wrong list with one DEF removed,
-# an empty list and a missing one, which must each fail.
-RELEASES_CASE     = $(RELEASES_DIR)/bad
-RELEASES_BAD_LIST = tests/cases/releases_bad.sha256
-RELEASES_BAD_MISSES = "ulc: rebuilt sum differs from release 1.0" \
-                      "ulc_symsat: no final DEF at" \
-                      "ulc_row_spare is listed 2 times" \
-                      "releases_bad.sha256:20: cannot read line" \
-                      "releases_bad.sha256:23: ulc_extra is no released layout" \
-                      "ulc_spare is not listed" \
-                      "ulc_fullrange is not listed"
+# The comparison alone, on small generated DEFs that differ by release:
+# first against their own sums, which must pass, then against the wrong list
+# with one DEF removed, an empty list, a missing one and a folder in place of
+# one, which must each fail.
+RELEASES_CASE        = $(RELEASES_DIR)/bad
+RELEASES_BAD_LIST    = tests/cases/releases_bad.sha256
+RELEASES_CASE_BUILDS = $(foreach tree,$(RELEASES_TREES),--build $(RELEASES_CASE)/build-$(tree) $(RELEASES_$(tree)_LAYOUTS))
+RELEASES_BAD_MISSES  = "ulc 1.0: rebuilt sum differs from the released one" \
+                       "ulc 2.0: rebuilt sum differs from the released one" \
+                       "ulc_symsat 1.1: no final DEF at" \
+                       "ulc_row_spare 1.2 is listed 2 times" \
+                       "releases_bad.sha256:24: cannot read line" \
+                       "releases_bad.sha256:27: ulc_extra 1.3 is no released layout" \
+                       "releases_bad.sha256:30: ulc_symsat 2.0 is no released layout" \
+                       "ulc_spare 1.2 is not listed" \
+                       "ulc_fullrange 1.3 is not listed"
+
+# $(call RELEASES_STAND_INS,tree release): writes the tree's stand-in DEFs and
+# prints their list lines
+RELEASES_STAND_INS = \
+    for layout in $(RELEASES_$(1)_LAYOUTS); do \
+        release=$${layout%/*}; name=$${layout\#*/}; folder=$(RELEASES_CASE)/build-$(1)/$$name; \
+        mkdir -p $$folder; \
+        printf 'VERSION 5.8 ;\n\# release %s\nDESIGN %s ;\nEND DESIGN\n' $$release $$name > $$folder/final.def; \
+        sum=$$(sha256sum < $$folder/final.def); echo "$${sum%% *}  $$name  $$release"; \
+    done;
 
 # $(call RELEASES_EXPECT_FAILURE,label,list,message)
 RELEASES_EXPECT_FAILURE = \
-    if $(call RELEASES_COMPARE,$(2),$(RELEASES_CASE)/build,$(RELEASES_CASE)/$(1).rpt) > $(RELEASES_CASE)/$(1).log 2>&1; then \
+    if $(RELEASES_SUMS) --list $(2) $(RELEASES_CASE_BUILDS) --report $(RELEASES_CASE)/$(1).rpt \
+        > $(RELEASES_CASE)/$(1).log 2>&1; then \
         echo "old-releases-bad: the $(1) case passed"; exit 1; fi; \
     grep -qF -- "$(3)" $(RELEASES_CASE)/$(1).log \
         || { tail -20 $(RELEASES_CASE)/$(1).log; echo "old-releases-bad: the $(1) case failed without '$(3)'"; exit 1; }; \
@@ -119,26 +102,24 @@ RELEASES_EXPECT_FAILURE = \
 .PHONY: old-releases-bad
 old-releases-bad:
 	@rm -rf $(RELEASES_CASE)
-	@for name in $(RELEASES_LAYOUTS); do \
-	    mkdir -p $(RELEASES_CASE)/build/$$name; \
-	    printf 'VERSION 5.8 ;\nDESIGN %s ;\nEND DESIGN\n' $$name > $(RELEASES_CASE)/build/$$name/final.def; done
-
-	@for name in $(RELEASES_LAYOUTS); do \
-	    sum=$$(sha256sum < $(RELEASES_CASE)/build/$$name/final.def); echo "$${sum%% *}  $$name  1.0"; \
-	done > $(RELEASES_CASE)/good.sha256
-	@$(call RELEASES_COMPARE,$(RELEASES_CASE)/good.sha256,$(RELEASES_CASE)/build,$(RELEASES_CASE)/good.rpt) \
+	@mkdir -p $(RELEASES_CASE)
+	@{ $(foreach tree,$(RELEASES_TREES),$(call RELEASES_STAND_INS,$(tree))) } > $(RELEASES_CASE)/good.sha256
+	@$(RELEASES_SUMS) --list $(RELEASES_CASE)/good.sha256 $(RELEASES_CASE_BUILDS) --report $(RELEASES_CASE)/good.rpt \
 	    > $(RELEASES_CASE)/good.log 2>&1 \
 	    || { cat $(RELEASES_CASE)/good.log; echo "old-releases-bad: the good case failed"; exit 1; }
 	@echo "old-releases-bad: the good case passed"
 
-	@rm -f $(RELEASES_CASE)/build/ulc_symsat/final.def
+	@rm -f $(RELEASES_CASE)/build-1.3/ulc_symsat/final.def
 	@$(call RELEASES_EXPECT_FAILURE,wrong,$(RELEASES_BAD_LIST),old releases: DIFFERS from)
-	@grep -qE '^ulc_row +1\.0 +[0-9a-f]{64} +[0-9a-f]{64} +same$$' $(RELEASES_CASE)/wrong.rpt \
-	    || { echo "old-releases-bad: the right ulc_row line is not 'same'"; exit 1; }
+	@for release in 1.0 2.0; do \
+	    grep -qE "^ulc_row +$$release +[0-9a-f]{64} +[0-9a-f]{64} +same$$" $(RELEASES_CASE)/wrong.rpt \
+	        || { echo "old-releases-bad: the right ulc_row $$release line is not 'same'"; exit 1; }; done
 	@for miss in $(RELEASES_BAD_MISSES); do \
 	    grep -qF -- "$$miss" $(RELEASES_CASE)/wrong.log \
 	        || { echo "old-releases-bad: no miss for '$$miss'"; exit 1; }; done
 	@: > $(RELEASES_CASE)/empty.sha256
-	@$(call RELEASES_EXPECT_FAILURE,empty,$(RELEASES_CASE)/empty.sha256,ulc_row is not listed)
+	@$(call RELEASES_EXPECT_FAILURE,empty,$(RELEASES_CASE)/empty.sha256,ulc_row 1.0 is not listed)
 	@$(call RELEASES_EXPECT_FAILURE,missing,tests/cases/missing.sha256,no expected list)
+	@mkdir -p $(RELEASES_CASE)/folder.sha256
+	@$(call RELEASES_EXPECT_FAILURE,folder,$(RELEASES_CASE)/folder.sha256,cannot read)
 	@echo "old-releases-bad: refused, with every expected miss"
