@@ -39,14 +39,19 @@ set_load 5 [get_ports *]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Inputs arrive 640 ps and psum_* are due 620 ps after the mean clock arrival
-# at the registers, the split of the 1.1 GHz grade, which holds at both.
+# Budgets count from the mean clock arrival at the registers and are split
+# for the 1.1 GHz grade, so they hold at both.  Samples, sequence and factor
+# inputs arrive 560 ps and the core reset 640 ps after it, and psum_* are due
+# 620 ps after it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set inputs [get_ports {rst_n smp_* seq_* fbc_* scan_in*}]
-set_input_delay  {*}$outside -max 640 $inputs
+set inputs [get_ports {smp_* seq_* fbc_* scan_in*}]
+set_input_delay  {*}$outside -max 560 $inputs
 set_input_delay  {*}$outside -min 0   $inputs
+
+set_input_delay  {*}$outside -max 640 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 
 # row_id is tied at the top by a tie cell beside each pin, but the netlist is
 # shared by all four rows, so it is timed as an input with a tie cell's

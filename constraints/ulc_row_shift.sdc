@@ -44,9 +44,12 @@ set_load 5 [get_ports *]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set inputs [get_ports {rst_n smp_* seq_* fbc_*}]
-set_input_delay  {*}$outside -max 640  $inputs
+set inputs [get_ports {smp_* seq_* fbc_*}]
+set_input_delay  {*}$outside -max 560  $inputs
 set_input_delay  {*}$outside -min 0    $inputs
+
+set_input_delay  {*}$outside -max 640  [get_ports rst_n]
+set_input_delay  {*}$outside -min 0    [get_ports rst_n]
 
 set_input_delay  {*}$outside -max 100  [get_ports row_id*]
 set_input_delay  {*}$outside -min 0    [get_ports row_id*]

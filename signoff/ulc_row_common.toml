@@ -15,9 +15,14 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # Every input is registered at its pin; the top's register and the wire over
-# the spine take the first 640 ps.
+# the spine take the first 560 ps, and the core reset's tree 640 ps.
 [[timing.port]]
-name     = ["smp_*", "seq_*", "fbc_*", "rst_n"]
+name     = ["smp_*", "seq_*", "fbc_*"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name     = ["rst_n"]
 modes    = ["func", "shift"]
 input_ns = [0.0, 0.640]
 
@@ -38,7 +43,7 @@ output_ns = [0.0, 0.620]
 [[timing.port]]
 name      = ["scan_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.640]
+input_ns  = [0.0, 0.560]
 output_ns = [0.0, 0.620]
 
 [[timing.port]]
