@@ -171,10 +171,10 @@ FLOW_FLAT_THREADS = 3
 flow_flat = FLAT_TOP=ulc FLAT_BLOCK=ulc_row FLAT_NETLISTS="$(ulc_BUILD)/$(1)_flat/ulc.v $(ulc_PARTITION).v" \
             FLAT_TOP_SPEF=$(firstword $(wildcard $(ulc_BUILD)/$(1)_flat/ulc_$(2).spef) $(ulc_BUILD)/$(1)_flat/ulc.spef) FLAT_BLOCK_SPEF=$(ulc_PARTITION).spef \
             FLAT_LIBS="$(call flat_libs,$(2))" FLAT_CORNER=$(2) FLAT_SDC=$(ulc_SDC) FLAT_CLOCK=clk \
-            FLAT_REPORT=$(ulc_BUILD)/$(1)_flat/$(3)_$(2).rpt \
+            FLAT_REPORT=$(ulc_BUILD)/$(1)_flat/$(3)_$(2).rpt $(if $(PNR_HOOKS),FLAT_HOOKS="$(PNR_HOOKS)") \
             $(let THREADS,$(FLOW_FLAT_THREADS),$(call PNR_RUN,$(ulc_BUILD)/$(1)_flat/$(3)_$(2).log,scripts/flat_$(3).tcl)) > /dev/null
 
-$(ulc_BUILD)/%_flat.rpt: $(ulc_BUILD)/%.odb $(ulc_PARTITION_VIEWS) scripts/flat_session.tcl scripts/flat_timing.tcl scripts/flat_clock.tcl
+$(ulc_BUILD)/%_flat.rpt: $(ulc_BUILD)/%.odb $(ulc_PARTITION_VIEWS) scripts/flat_session.tcl scripts/flat_timing.tcl scripts/flat_clock.tcl $(PNR_HOOKS)
 	@echo "flat timing: ulc after $*, reports $(ulc_BUILD)/$*_flat/"
 	@rm -f $@; pids=""; \
 	$(foreach script,timing clock,$(foreach corner,slow fast,( $(call flow_flat,$*,$(corner),$(script)) ) & pids="$$pids $$!";)) \
@@ -211,7 +211,7 @@ $($(1)_BUILD)/final.odb: $($(1)_BUILD)/finish.stamp
 	    || { tail -20 $($(1)_BUILD)/finish.log; exit 1; }
 	@cat $($(1)_BUILD)/finish.rpt
 
-$(foreach corner,slow typical fast,$($(1)_BUILD)/views/$($(1)_BASE)_$(corner).lib) &: $($(1)_BUILD)/final.odb flow/$($(1)_BASE)/views.tcl
+$(foreach corner,slow typical fast,$($(1)_BUILD)/views/$($(1)_BASE)_$(corner).lib) &: $($(1)_BUILD)/final.odb flow/$($(1)_BASE)/views.tcl $(PNR_HOOKS)
 	@echo "timing views: $(1), logs $($(1)_BUILD)/views_*.log"
 	@for corner in slow typical fast; do \
 	    $(FLOW_ENV) FLOW_INPUT=$($(1)_BUILD)/final.odb FLOW_CORNER=$$$$corner \
@@ -384,22 +384,29 @@ include releases.mk
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Both levels from synthesis to GDS, the sign-off command on the partition
-# and then the top, whose levels check reads the partition's run, then every
-# own check with its bad case.  Every part runs, and any failure fails the
-# target.  SIGNOFF_FLAGS passes options to the sign-off command, such as
-# --record.
+# Both levels from synthesis to GDS, once, then the sign-off command at both
+# grades: the partition's two configurations side by side, then the top's,
+# whose levels check reads its grade's partition run.  Every own check with
+# its bad case follows.  Every part runs, and any failure fails the target.
+# SIGNOFF_FLAGS passes options to the sign-off command, such as --record.
+# Runs that record their figures go one after another, since each rewrites
+# runs/signoff.csv.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS  = ulc_row ulc
+SIGNOFF_STEPS    = $(if $(findstring --record,$(SIGNOFF_FLAGS)),ulc_row ulc_row_1100 ulc ulc_1100,"ulc_row ulc_row_1100" "ulc ulc_1100")
 SIGNOFF_LAYOUTS  = ulc_row ulc
 SIGNOFF_CHECKS   = own-checks
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory $(addprefix finish-,$(SIGNOFF_LAYOUTS)) THREADS=$(THREADS) || failed="$$failed layout"; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) | tee build/signoff_$$config.log; \
-	    tail -n 1 build/signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; done; \
+	for step in $(SIGNOFF_STEPS); do \
+	    for config in $$step; do \
+	        signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1 & done; \
+	    wait; \
+	    for config in $$step; do \
+	        cat build/signoff_$$config.log; \
+	        tail -n 1 build/signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; done; \
+	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \

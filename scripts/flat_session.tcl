@@ -44,6 +44,11 @@ set ::clock_tree_built 1
 read_sdc [flat_file [flat_setting FLAT_SDC]]
 set_propagated_clock [all_clocks]
 
+# Settings of the layout tool's own, as in the flow's sessions
+if {[info exists ::env(FLAT_HOOKS)]} {
+    foreach hook $::env(FLAT_HOOKS) { source [flat_file $hook] }
+}
+
 set flat_report [open [flat_setting FLAT_REPORT] w]
 set flat_misses 0
 

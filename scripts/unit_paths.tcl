@@ -17,7 +17,7 @@ open_stage $::env(FLOW_INPUT) [expr {$stage ni {floorplan place}}]
 if {$stage in {floorplan place cts}} {
     estimate_parasitics -placement
 } else {
-    extract_parasitics -ext_model_file $::env(FLOW_RCX)
+    extract_parasitics -ext_model_file $::env(FLOW_RCX) -for_timing
 }
 
 # ----------------------------------------------------------------------------

@@ -215,6 +215,21 @@ proc view_tree_latency {library slew} {
     return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
 }
 
+# Port registers' mean against the view's midpoint, in ps, as written beside
+# the view.  The top balances and leads by the port registers, so that useful
+# skew on an inner register of the partition leaves the boundary in place.
+proc view_port_offset {library} {
+    set path [file rootname $library]_ports.txt
+    if {![file isfile $path]} { error "balance: no port register figures $path" }
+    set source [open $path]
+    set text   [read $source]
+    close $source
+    if {![regexp -line {^port_register_offset_ps ([-\d.]+)$} $text -> offset]} {
+        error "balance: no port register offset in $path"
+    }
+    return $offset
+}
+
 # The partition's view of a corner, from the libraries of the session
 proc partition_view {corner} {
     global partition
@@ -242,8 +257,8 @@ proc top_register_means {} {
     return $means
 }
 
-# Offset of one partition's registers from the top's register mean, in ps at
-# each corner: positive where the partition's registers come first.
+# Offset of one partition's port registers from the top's register mean, in
+# ps at each corner: positive where the partition's registers come first.
 proc partition_offsets {instance means} {
     set pin  [get_pins $instance/clk]
     set slew [get_property $pin slew_max_rise]
@@ -251,7 +266,8 @@ proc partition_offsets {instance means} {
     foreach corner {slow fast} {
         set arrival [mid_arrival $pin $corner]
         if {$arrival eq ""} { error "balance: no clock arrival at $instance/clk" }
-        set latency [view_tree_latency [partition_view $corner] $slew]
+        set view    [partition_view $corner]
+        set latency [expr {[view_tree_latency $view $slew] + [view_port_offset $view]}]
         dict set offsets $corner [expr {[dict get $means $corner] - $arrival - $latency}]
     }
     return $offsets

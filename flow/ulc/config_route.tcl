@@ -22,10 +22,13 @@ set balance_cells            {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75
 set balance_tolerance        2.0
 set balance_stages           4
 
-# A partition that trails the top's registers gets no cell.  Up to this
-# many ps at the fast corner it costs only input port setup, which has
-# margin; beyond it the tree must be built again.
-set balance_trail_limit      10.0
+# A partition that trails the top's registers gets no cell.  The trail costs
+# psum_* setup at SS and hold into the partition's inputs at FF, which the
+# top's own repair and the flat timing both see.  The first tree at 0.909 ns
+# left the partitions 0.8 to 6.0 ps behind at SS and 12.6 to 17.9 ps at FF
+# (release 2.0: 2.0 to 4.4 and 11.2 to 13.8).  Beyond this figure the tree
+# must be built again.
+set balance_trail_limit      15.0
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -6,6 +6,7 @@ set here [file dirname [info script]]
 source $here/config.tcl
 source $here/tracks.tcl
 source $here/../ulc_row/scan.tcl
+source $here/../ulc_row/session.tcl
 set out $::env(FLOW_OUT)
 
 # ----------------------------------------------------------------------------
@@ -16,6 +17,7 @@ foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
 read_verilog $::env(FLOW_NETLIST)
 link_design $::env(FLOW_TOP)
 read_sdc $::env(FLOW_SDC)
+load_hooks
 source $::env(FLOW_RC)
 set_dont_use $::env(FLOW_DONT_USE)
 

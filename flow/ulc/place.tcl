@@ -7,6 +7,7 @@ source $here/config.tcl
 source $here/../ulc_row/scan.tcl
 source $here/../ulc_row/padding.tcl
 source $here/../ulc_row/spares.tcl
+source $here/../ulc_row/session.tcl
 set out $::env(FLOW_OUT)
 
 # ----------------------------------------------------------------------------
@@ -15,6 +16,7 @@ set out $::env(FLOW_OUT)
 foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
 read_db $::env(FLOW_INPUT)
 read_sdc $::env(FLOW_SDC)
+load_hooks
 source $::env(FLOW_RC)
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers

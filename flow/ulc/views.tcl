@@ -2,6 +2,7 @@
 # views.tcl : timing view of the routed top level at one corner
 # ============================================================================
 
+source [file join [file dirname [info script]] .. ulc_row session.tcl]
 set out    $::env(FLOW_OUT)
 set top    $::env(FLOW_TOP)
 set corner $::env(FLOW_CORNER)
@@ -14,6 +15,7 @@ set corner $::env(FLOW_CORNER)
 set libraries [dict get {slow FLOW_LIBS typical FLOW_TYPICAL_LIBS fast FLOW_FAST_LIBS} $corner]
 foreach lib $::env($libraries) { read_liberty $lib }
 read_db $::env(FLOW_INPUT)
+load_hooks
 
 # ----------------------------------------------------------------------------
 # Constraints

@@ -15,12 +15,10 @@ set clock_max_skew           30
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Hold is repaired with margin at both corners, since timing across the
-# hierarchy reads hold inside the partition a few ps worse than alone.
-# Setup takes a wide margin: across the hierarchy the timer read the lanes'
-# full-adder chains about 28 ps slower than the partition's own timer did
-# (release 2.0, acc_i[39] of lane 3: +20.5 ps alone, -7.6 ps flat).
-set setup_margin             40
+# Setup keeps 10 ps for the drift from estimated to extracted wires (6.1 ps
+# from the tree to the routed layout of release 2.0).  Hold keeps 15 ps, since
+# the sign-off timer read hold at FF up to 5.8 ps below the flow's.
+set setup_margin             10
 set hold_margin              15
 
 # The ECO round on the routed database runs where extracted hold is below

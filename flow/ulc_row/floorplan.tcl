@@ -5,6 +5,7 @@
 set here [file dirname [info script]]
 source $here/config.tcl
 source $here/scan.tcl
+source $here/session.tcl
 set out $::env(FLOW_OUT)
 
 # ----------------------------------------------------------------------------
@@ -15,6 +16,7 @@ foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
 read_verilog $::env(FLOW_NETLIST)
 link_design $::env(FLOW_TOP)
 read_sdc $::env(FLOW_SDC)
+load_hooks
 source $::env(FLOW_RC)
 set_dont_use $::env(FLOW_DONT_USE)
 

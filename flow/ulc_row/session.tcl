@@ -27,9 +27,13 @@ proc open_stage {database {tree_built 1}} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     pad_cells
 
-    # Procedures of the layout tool's own, from the tool layer
+    load_hooks
+}
+
+# Settings and procedures of the layout tool's own, from the tool layer
+proc load_hooks {} {
     if {[info exists ::env(FLOW_HOOKS)]} {
-        foreach hook $::env(FLOW_HOOKS) { source $hook }
+        foreach hook $::env(FLOW_HOOKS) { uplevel #0 [list source $hook] }
     }
 }
 
