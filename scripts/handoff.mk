@@ -3,23 +3,25 @@
 # ============================================================================
 
 HANDOFF_DIR        = build/handoff$(VARIANT)
-HANDOFF_MODES      = func shift
+HANDOFF_MODES      = func func_1100 shift
 HANDOFF_LEVELS     = ulc_row ulc
 
-# Release 2.0: both levels laid out anew, with the write clocks gated
-HANDOFF_RELEASE        = 2.0
+# Release 3.0: both levels laid out anew at the 1.1 GHz grade, with the
+# constraints of both grades
+HANDOFF_RELEASE        = 3.0
 HANDOFF_NAME_ulc_row   = ulc_row
 HANDOFF_NAME_ulc       = ulc
 HANDOFF_BUILD_ulc_row  = $($(HANDOFF_NAME_ulc_row)_BUILD)
 HANDOFF_BUILD_ulc      = $($(HANDOFF_NAME_ulc)_BUILD)
-HANDOFF_SOURCE_ulc_row = release 2.0 layout
-HANDOFF_SOURCE_ulc     = release 2.0 layout
+HANDOFF_SOURCE_ulc_row = release 3.0 layout
+HANDOFF_SOURCE_ulc     = release 3.0 layout
 CHECK_HANDOFF_SDC  = python3 scripts/check_handoff_sdc.py
 
 # Clocks that every mode's constraints create, and the test ports' values
 ulc_row_HANDOFF_CLOCKS = clk
 ulc_HANDOFF_CLOCKS     = clk dl_clk reg_clk
 HANDOFF_CASE_func      = 0
+HANDOFF_CASE_func_1100 = 0
 HANDOFF_CASE_shift     = 1
 
 # Only the top reserves M7 tracks

@@ -331,7 +331,7 @@ rule-report-bad:
 FLAT_STAGE   ?= final
 FLAT_GATED   ?= */g_lane*.u_weights.u_regfile/wclk
 FLAT_CORNERS  = slow fast
-FLAT_MODES    = func shift
+FLAT_MODES    = func func_1100 shift
 flat_libs     = $(if $(filter fast,$(1)),$(FAST_LIBS),$(SLOW_LIBS)) $(ulc_CHECK_LIBS)
 FLAT_DIR      = $(call check_dir,ulc)/flat_$(FLAT_STAGE)
 
@@ -350,6 +350,7 @@ FLAT_ENV = FLAT_TOP=ulc FLAT_BLOCK=ulc_row FLAT_NETLISTS="$(FLAT_NETLISTS)" \
 # $(call flat_run,script,corner,mode,report)
 flat_run = $(FLAT_ENV) FLAT_LIBS="$(call flat_libs,$(2))" FLAT_CORNER=$(2) FLAT_SDC=constraints/ulc_$(3).sdc \
            FLAT_CLOCK=clk FLAT_REPORT=$(4) $(if $(FLAT_SINKS),FLAT_SINKS="$(FLAT_SINKS)") \
+           $(if $(PNR_HOOKS),FLAT_HOOKS="$(PNR_HOOKS)") \
            $(if $(FLAT_GATED),FLAT_GATED='$(FLAT_GATED)') \
            $(if $(FLAT_REGISTERS),FLAT_REGISTERS='$(FLAT_REGISTERS)') \
            $(call check_pnr,$(4:.rpt=.log),$(1)) > /dev/null
@@ -418,12 +419,12 @@ flat-bad:
 # Read from the sign-off command's last run of each level and from the flat
 # timing of the final netlists.
 .PHONY: worst-paths worst-paths-bad
-SIGNOFF_RUN_ulc_row ?= build/signoff/ulc_row
-SIGNOFF_RUN_ulc     ?= build/signoff/ulc
+SIGNOFF_RUNS = ulc_row ulc_row_1100 ulc ulc_1100
+$(foreach config,$(SIGNOFF_RUNS),$(eval SIGNOFF_RUN_$(config) ?= build/signoff/$(config)))
 
 worst-paths:
 	@mkdir -p $(BUILD_CHECKS)
-	$(PYTHON) scripts/worst_paths.py $(foreach level,$(LEVELS),--signoff $(level)=$(SIGNOFF_RUN_$(level))/timing) \
+	$(PYTHON) scripts/worst_paths.py $(foreach config,$(SIGNOFF_RUNS),--signoff $(config)=$(SIGNOFF_RUN_$(config))/timing) \
 	    --flat $(call check_dir,ulc)/flat_final --report $(BUILD_CHECKS)/worst_paths.rpt
 
 # An unreadable slack, a report without hold paths and a missing report
@@ -446,11 +447,14 @@ gate_paths = GATE_RUN=$(1) GATE_CORNER=$(2) $(OPEN_TIMER) scripts/gate_paths.tcl
              || { tail -5 $(3); exit 1; }; grep -q "^gate paths: " $(3) || { tail -5 $(3); exit 1; }
 
 .PHONY: gate-paths gate-paths-bad
+# Each grade's partition run, since the enable paths take its period
+GATE_CONFIGS = ulc_row ulc_row_1100
 gate-paths:
 	@mkdir -p $(call check_dir,ulc_row)
-	@for corner in SS FF; do \
-	    $(call gate_paths,$(SIGNOFF_RUN_ulc_row),$$corner,$(call check_dir,ulc_row)/gate_paths_$$corner.log); done
-	@grep -h "^gate" $(call check_dir,ulc_row)/gate_paths_SS.log $(call check_dir,ulc_row)/gate_paths_FF.log \
+	@$(foreach config,$(GATE_CONFIGS),for corner in SS FF; do \
+	    $(call gate_paths,$(SIGNOFF_RUN_$(config)),$$corner,$(call check_dir,ulc_row)/gate_paths_$(config)_$$corner.log); done;)
+	@$(foreach config,$(GATE_CONFIGS),grep -h "^gate" $(call check_dir,ulc_row)/gate_paths_$(config)_SS.log \
+	    $(call check_dir,ulc_row)/gate_paths_$(config)_FF.log | sed 's/^/$(config) /';) \
 	    | tee $(call check_dir,ulc_row)/gate_paths.rpt
 
 # A run folder without its files
@@ -532,7 +536,7 @@ OWN_CHECKS     = bench-monitors equiv-ulc_row $(foreach level,$(LEVELS),check-sl
                  $(foreach level,$(LEVELS),check-floorplan-final-$(level)) \
                  $(foreach level,$(LEVELS),rule-report-$(level)) $(foreach level,$(LEVELS),spare-map-$(level)) \
                  flat-clock flat-timing worst-paths gate-paths \
-                 power-table-ulc_row power-table-ulc gate-mutants
+                 $(foreach config,$(SIGNOFF_RUNS),power-table-$(config)) gate-mutants
 
 .PHONY: own-checks own-checks-bad
 own-checks-bad:
