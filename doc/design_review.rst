@@ -13,15 +13,17 @@ who had no part in it, and the corrected plan was reviewed again. Every
 finding was shown with a concrete failing case, and the plan was fixed where
 the table gives a fix. Findings 1 to 14 come from the first review and 15 to
 17 from the second. Finding 18 was found in closure, by the flat timing check
-of the make signoff run S07. The reviews of releases 1.3 and 2.0 are kept in
-sections 2 and 3.
+of the make signoff run S07. The reviews of releases 1.3, 2.0 and 3.0 are
+kept in sections 2 to 4.
 
 Each finding is covered by a testbench run, named by its argument (test=),
 by one of the project's own checks, named by its make target, or by a
 sign-off run of the partition (signoff/ulc_row.toml) or the top
-(signoff/ulc.toml). The testbench runs at LANES = 5, and the same bench is
-built at LANES = 4 from the file list tb/lanes4.f. Runs are named as in the
-run table. The findings are listed below.
+(signoff/ulc.toml), and from release 3.0 also of their 1.1 GHz grade
+(signoff/ulc_row_1100.toml, signoff/ulc_1100.toml). The testbench runs at
+LANES = 5, and the same bench is built at LANES = 4 from the file list
+tb/lanes4.f. Runs are named as in the run table. The findings are listed
+below.
 
 ===  ==============================================  ========  ============================================  ========================================
 No.  Failing case                                    Severity  Fix or reason for none                        Covered by
@@ -228,3 +230,63 @@ No.  Failing case                                    Severity  Fix or reason for
 
 None of the three findings changed a port, a locked limit or the locked
 bench.
+
+
+Release 3.0
+===========
+
+The plan of release 3.0, which adds a 1.1 GHz speed grade signed off on the
+layouts of one mask set, was reviewed with the released design, its locked
+bench and its sign-off configurations. Two serious and two moderate faults
+were found, and the plan was fixed for each. The review recomputed the
+period arithmetic, the expected power at 1.1 GHz (35.4 mW a partition,
+168.6 mW for the block), IR drop at that power (about 0.26% and 0.59%
+against shares of 0.5% and 1.5%), the SLVT share, skew, insertion delay and
+the crossings' bound of 1.0 ns, which stays below two periods at 0.909 ns,
+and found them consistent. Its findings are numbered on from those of the
+release 2.0 review. The bench is the locked bench of release 2.0, whose
+runs are named by test= as before. Sign-off runs are named by their
+configuration, and the run record of release 3.0 lists their figures.
+
+===  ==============================================  ========  ============================================  ========================================
+No.  Failing case                                    Severity  Fix or reason for none                        Covered by
+===  ==============================================  ========  ============================================  ========================================
+21   The locked bench expects layer l of a           serious   The latency stays 12 cycles and every port    the locked bench at both grades,
+     subcarrier at beat 7's edge + 11 + c_l and                keeps the schedule of release 2.0. A path     test=workload with its SCHEDULE check,
+     fails SCHEDULE at any other edge. A register              that needs an RTL fix is restructured, or     in the sign-off runs of
+     added between beat 7 and layer 0 puts                     its logic moves between existing stages.      signoff/ulc_row.toml and
+     layer 0 at edge 13, within the limit of 13                No register was added, since release 3.0      signoff/ulc.toml at 1.0 ns and of
+     cycles, yet fails SCHEDULE for all 8 layers               changes no RTL (Specification, section        signoff/ulc_row_1100.toml and
+     of every subcarrier at both grades.                       14.2).                                        signoff/ulc_1100.toml at 0.909 ns;
+                                                                                                             the latency of 12 cycles in each
+                                                                                                             sign-off run's bench figure
+22   Every configuration's func mode names one SDC   serious   Each grade has its own functional             the sdc, slack and power checks of the
+     with clk at 1.0 ns. A 1.1 GHz configuration               constraints, named by its configurations      four configurations' sign-off runs at
+     that keeps it fails the sdc check, being                  and differing only in clk's period. The       their grade's period, with each run's
+     looser than the locked 0.909 ns, and runs its             1.1 GHz configurations also take a design     period_ns figure; make grades-check,
+     bench 10% away from the SDC's period, so the              description with clk at 0.909 ns. The flow    which fails unless every grade file is
+     power check fails. An SDC moved to 0.909 ns               and flat timing use the 0.909 ns set          as written from its base and so differs
+     for the flow instead makes the 1.0 GHz                    (Specification, section 14.1).                only in clk's period; make grades-bad
+     configuration take its power at 1.1 GHz,
+     about 35.4 mW a partition against its goal.
+23   At 1.0 GHz four partitions at 33.5 mW, the      moderate  The goals of both levels are derived          the power goals of the four
+     factor banks' 18.64 mW and the top's logic at             together and leave the top an allowance for   configurations' sign-off runs; make
+     7.47 mW make 160.1 mW against the top's goal              its own repair, 0.69 mW at 1.0 GHz (goals     power-table-ulc_row,
+     of 160 mW, before the top's own repair for                33.3 and 160.0 mW) and 0.76 mW at 1.1 GHz     power-table-ulc_row_1100,
+     91 ps. At 1.1 GHz 4 x 36.3 + 18.80 + 8.22 =               (36.0 and 172.0 mW) (Specification,           power-table-ulc and
+     172.2 mW against 172 mW. Partitions that meet             section 14.7).                                power-table-ulc_1100
+     their goals would fail the top's.
+24   The top's balance and hold lead take the        moderate  Useful skew is allowed only on registers      flat timing after the top's tree and at
+     partition's arrival midway between its view's             that are not port registers, and only with    sign-off (make flat-timing, modes func,
+     clock paths (168.6 to 186.6 ps at SS in S08).             its figure. The partition writes its port     func_1100 and shift, at SS and FF); the
+     A 40 ps delay on the lane accumulators moves              registers' mean clock arrival beside each     port-register figures written beside
+     that midpoint by 20 ps while the port                     view, and the top's balance and hold lead     the partition's views
+     registers stay, so the balance clocks them                take the partition's arrival from it.         (views/ulc_row_<corner>_ports.txt) and
+     about 20 ps early at SS. Every input into the             Release 3.0 uses no useful skew               read by the top's balance
+     partition loses 20 ps, and hold from psum_*               (Specification, section 14.5).                (flow/ulc/clock.tcl); no useful skew
+     into the top about 13 ps at FF.                                                                         in release 3.0
+===  ==============================================  ========  ============================================  ========================================
+
+None of the four findings changed a port, the RTL or the locked bench.
+Finding 22 changed the constraints and configurations, finding 23 the power
+goals and finding 24 the top's flow.

@@ -13,7 +13,7 @@ which runs on reg_clk. The downlink precoder's bus passes through two register
 stages on dl_clk and shares nothing with the rest of the block.
 
 This document gives everything that can be seen at the ports and registers
-in release 2.0. Sections 10 and 11 list what changed from earlier releases.
+in release 3.0. Sections 10 to 12 list what changed from earlier releases.
 The arithmetic behind each layer sample is given in the Phlogopite-ULC
 Specification, section 1, and the internal schedule in its section 3. LANES
 is read from the ID register. The block is built with LANES = 5, and the RTL
@@ -58,7 +58,7 @@ Downlink       dl_in_valid   in   1      dl_clk   west   0.41    downlink word v
 Downlink       dl_in_data    in   128    dl_clk   west   0.41    downlink word
 Downlink       dl_out_valid  out  1      dl_clk   east   0.41    downlink word valid, two stages later
 Downlink       dl_out_data   out  128    dl_clk   east   0.41    downlink word, two stages later
-Clock, reset   clk           in   1               north          core clock, 1.0 GHz
+Clock, reset   clk           in   1               north          core clock, 1.0 or 1.1 GHz (section 1.1)
 Clock, reset   rst_n         in   1      async    north          core reset, active low
 Clock, reset   reg_clk       in   1               north          register port clock, 100 MHz
 Clock, reset   reg_rst_n     in   1      async    north          register port reset, active low
@@ -81,6 +81,24 @@ Every input is registered in the block at its first flip-flop, and every
 output comes from a flip-flop. samp_ready, fac_ready, reg_ack and
 dl_out_valid each pass through one AND gate with their domain's synchronized
 reset after the flip-flop, so they fall as soon as that reset is asserted.
+
+Speed grades
+------------
+
+The block is built in two speed grades from one layout. They differ only in
+the period of clk in functional mode, as listed below with the sign-off
+configurations and the functional constraints of each grade.
+
+=======  ===============  =============================  ===============================
+Grade    clk period       Configurations                 Constraints, functional mode
+=======  ===============  =============================  ===============================
+1.0 GHz  1.0 ns           ulc, partition ulc_row         constraints/ulc_func.sdc
+1.1 GHz  0.909 ns         ulc_1100, partition            constraints/ulc_func_1100.sdc
+                          ulc_row_1100
+=======  ===============  =============================  ===============================
+
+dl_clk, reg_clk, the shift mode, the port budgets in ns and every
+handshake, schedule and latency in cycles are the same at both grades.
 
 
 Sample input
@@ -124,8 +142,9 @@ expects as beat 7 is accepted under these conditions even if it carries
 samp_sos, and is then handled as an early samp_sos.
 
 With samp_valid held high and the weights ready, starts are exactly C edges
-apart. One subcarrier is combined every C cycles, which is 76.9 M
-subcarriers/s at LANES = 5 (62.5 M subcarriers/s at LANES = 4).
+apart. One subcarrier is combined every C cycles, which at LANES = 5 is
+76.9 M subcarriers/s at 1.0 GHz and 84.6 M subcarriers/s at 1.1 GHz (62.5 M
+and 68.8 M at LANES = 4).
 
 Symbols and groups
 ------------------
@@ -602,6 +621,8 @@ Release  Change
 1.3      OPTIONS.FULL_RANGE at 0x06 selects [-32768, 32767] when set to 1
 2.0      no change at the ports or registers. The weight buffers' write clocks
          are gated, which lowers the power
+3.0      no change at the ports or registers. A speed grade with clk at 1.1 GHz
+         is added (section 1.1)
 =======  ======================================================================
 
 
@@ -631,3 +652,40 @@ power recovery". As in release 1.3, a scan test leaves the weight buffers'
 contents undefined. The chain lengths change, because FULL_RANGE is now on
 a scan chain, and the Phlogopite-ULC Integration Notes say where they are
 listed.
+
+
+Changes from release 2.0
+========================
+
+Release 3.0 adds a speed grade with clk at 1.1 GHz (section 1.1) and changes
+nothing that can be seen at the ports or registers. At both grades every
+port behaves as in release 2.0, cycle for cycle, so a host or testbench
+written for release 2.0 needs no change other than the period of clk. The
+items below are those of release 2.0.
+
+* The ports, their widths, edges and budgets in ns (section 1).
+* The handshakes, the schedule and the latency of 12 cycles (sections 2 to
+  4).
+* The register map, with its reset values, and the outcome of a change in
+  traffic (sections 5 and 8).
+* The resets, their minimum lengths and what each clears (section 7).
+* dl_clk, reg_clk, the test ports, the shift mode and the scan chain
+  assignment (section 9).
+* The position of every pin on the outline.
+
+The throughput scales with clk, and the latency in time with its period.
+The throughputs at each grade are listed below, with the latency of 12
+cycles.
+
+=======  ======================  ======================  ========
+Grade    LANES = 5               LANES = 4               Latency
+=======  ======================  ======================  ========
+1.0 GHz  76.9 M subcarriers/s    62.5 M subcarriers/s    12 ns
+1.1 GHz  84.6 M subcarriers/s    68.8 M subcarriers/s    10.9 ns
+=======  ======================  ======================  ========
+
+The power goals on the sustained workload at the typical corner are at most
+33.3 mW for each partition and 160.0 mW for the block at 1.0 GHz, and at
+most 36.0 mW and 172.0 mW at 1.1 GHz (the Phlogopite-ULC Specification,
+section 14.7). These are estimates, and the run record of release 3.0 lists
+the sign-off figures.

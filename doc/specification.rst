@@ -9,9 +9,10 @@ Phlogopite-ULC is the uplink MU-MIMO combiner of a 32T32R radio unit. Each of
 the two instances in the baseband ASIC takes the 32 antenna streams of half a
 100 MHz carrier and combines them into 8 uplink layers, with weights expanded
 from horizontal, vertical and polarization factors by outer product. The
-block is built on ASAP7 at 1.0 GHz in two levels: the top ``ulc`` and the
-partition ``ulc_row``, hardened once and placed four times (u_row0 to
-u_row3). Partition r owns antenna row r.
+block is built on ASAP7 in two levels: the top ``ulc`` and the partition
+``ulc_row``, hardened once and placed four times (u_row0 to u_row3).
+Partition r owns antenna row r. One layout serves two speed grades, with the
+core clock at 1.0 GHz or at 1.1 GHz (section 14.1).
 
 LANES, the number of MAC lanes in a partition, sets the size. The RTL
 supports 4 and 5. The first placement chose 5 (section 2.1), which is the
@@ -29,12 +30,16 @@ layout names the run of the run table that made it. Most come from the first
 placement (R01 to R03) and from the closing make signoff run, which is S08
 for the partition and S09 for the top.
 
-This specification describes release 2.0. It keeps the function of release
-1.3 and gates the write clock of every weight buffer to lower the power, on a
-full new mask set (section 13). Both levels are laid out anew, so the layout
-figures below, which name runs of releases 1.0 to 1.3, describe those
-layouts. The figures of the release 2.0 layouts are given in the run record
-"Run record: release 2.0, power recovery".
+This specification describes release 3.0. It keeps the function and ports
+of release 2.0 and adds a 1.1 GHz speed grade, signed off on the same
+layouts as the 1.0 GHz grade (section 14). Release 2.0 kept the function of
+release 1.3 and gated the write clock of every weight buffer to lower the
+power, on a full new mask set (section 13). Both levels have been laid out
+anew in each of these releases, so the layout figures below, which name runs
+of releases 1.0 to 1.3, describe those layouts. The figures of the release
+2.0 layouts are given in the run record "Run record: release 2.0, power
+recovery", and the run record of release 3.0 lists the sign-off figures of
+release 3.0.
 
 
 Function and number formats
@@ -304,7 +309,8 @@ scan_out        out  4      chain outputs, tied to 0 in the RTL
 The top changes seq_half only while no start is pending and at least 2
 cycles before the seq_start that uses it. row_id is static and not
 registered, but the partition's netlist serves all four rows, so its
-constraints time row_id as an ordinary input (section 6.5).
+constraints time row_id as an input, with the short budget of a tie cell
+beside each pin at the top (section 6.5).
 
 
 Schedule and latency
@@ -412,16 +418,17 @@ the schedule can start at the next edge (the Interface, section 2.2). Starts
 are thus at least C edges apart and the latency is constant.
 
 At full rate the block combines one subcarrier every C cycles. The table
-below compares this with the rate that 137 PRBs need, 137 x 12 x 28,000 =
-46.03 M subcarriers/s, and with the specification's goal of 46.1 M/s. The
-workload run of the testbench measures 76.92 M subcarriers/s at LANES = 5.
+below compares this, at each speed grade, with the rate that 137 PRBs need,
+137 x 12 x 28,000 = 46.03 M subcarriers/s, and with the specification's goal
+of 46.1 M/s. The workload run of the testbench measures 76.92 M
+subcarriers/s at LANES = 5 and 1.0 GHz.
 
-==========  ===========  =======================  ===================
-LANES       Cycles (C)   Subcarriers per second   Margin over 46.03 M
-==========  ===========  =======================  ===================
-5           13           76.9 M                   67%
-4           16           62.5 M                   36%
-==========  ===========  =======================  ===================
+======  ==========  ==================  ========  ==================  ========
+LANES   Cycles (C)  At 1.0 GHz, per s   Margin    At 1.1 GHz, per s   Margin
+======  ==========  ==================  ========  ==================  ========
+5       13          76.9 M              67%       84.6 M              84%
+4       16          62.5 M              36%       68.8 M              49%
+======  ==========  ==================  ========  ==================  ========
 
 
 Factor store and expansion
@@ -794,10 +801,16 @@ with the figures listed below.
 ========  =============  =============  ========================================
 Clock     Period, func   Period, shift  Source
 ========  =============  =============  ========================================
-clk       1.0 ns         10 ns          core clock, 1.0 GHz
+clk       1.0 ns         10 ns          core clock, 1.0 GHz grade
+clk       0.909 ns       10 ns          core clock, 1.1 GHz grade
 dl_clk    1.01725 ns     10 ns          downlink clock, 983.04 MHz
 reg_clk   10 ns          10 ns          register port clock, 100 MHz
 ========  =============  =============  ========================================
+
+Each grade has its own functional constraints, which differ only in clk's
+period. Both levels are synthesized, placed and repaired at 0.909 ns, and
+flat timing in the flow uses that period, so one layout meets both grades
+(section 14.1).
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps for every clock. Early
 and late derates are 5% on cells and wires, and 10% on the SRAM macros
@@ -817,9 +830,10 @@ of the crossings below is timed, and fails. The constraints hold these
 exceptions, each for the reason given.
 
 * The paths into the first stage of the request and acknowledge
-  synchronizers get a maximum delay of one clk period (1.0 ns), without
-  clock latency and without a hold check, because the receiving edge is
-  unrelated to the launching one.
+  synchronizers get a maximum delay of 1.0 ns, without clock latency and
+  without a hold check, because the receiving edge is unrelated to the
+  launching one. The bound is one clk period at 1.0 GHz and less than two
+  at 1.1 GHz, and it is the same at both grades.
 * The held buses, from the reg_clk registers of the write flag, address and
   write data to clk and from the clk read data register to reg_clk, get the
   same 1.0 ns maximum delay without a hold check. They are stable from the
@@ -852,13 +866,17 @@ seven buffers of the R, L and SL flavours, and further cells are added while
 each improves the balance, up to four a partition, until the partition's
 register mean lies within 2 ps of the top's. The partition's register mean is
 taken midway between its view's minimum and maximum clock tree paths at the
-slew on its clk pin. The error weighs the offset at FF equally with the
-offset at SS scaled to FF by the ratio of the top's register means at the two
-corners. The latencies are read from the partition's views at build time, so
-a rebuilt partition is rebalanced by the next build of the top. A delay
-cell cannot move a partition's registers earlier, so a partition that trails
-the top's registers gets no cell. Up to 10 ps at FF that costs only input
-port setup, which has margin, and beyond it the flow stops.
+slew on its clk pin. From release 3.0 the offset of the partition's port
+registers from that midpoint, which the partition writes beside each view,
+is added to it, so that the balance holds the boundary (section 14.5). The
+error weighs the offset at FF equally with the offset at SS scaled to FF by
+the ratio of the top's register means at the two corners. The latencies are
+read from the partition's views at build time, so a rebuilt partition is
+rebalanced by the next build of the top. A delay cell cannot move a
+partition's registers earlier, so a partition that trails the top's
+registers gets no cell. A trail costs psum_* setup at SS and input hold at
+FF, which the top's repair and flat timing both see. Up to 15 ps of error
+(10 ps up to release 2.0) is accepted, and beyond it the flow stops.
 
 The offsets of the partitions' register means from the top's in S09 are
 listed below, positive where the partition's registers come first. Each
@@ -885,8 +903,9 @@ Flat timing and the flat clock check run inside the top's flow, after the
 clock tree stage on estimated parasitics and after the ECO round on
 extracted ones. Both read the top's netlist with the partition's final
 views, in func at SS and FF, and a miss stops the flow ahead of routing or
-of the finish. make flat-timing, in func and shift, and make flat-clock
-repeat them on the final layouts.
+of the finish. From release 3.0 the flow's flat timing uses the 0.909 ns
+constraints. make flat-timing, in func at both grades and in shift, and
+make flat-clock repeat them on the final layouts.
 
 The late clock arrivals of S09 are listed below, measured flat from the
 block's clk pin. The factor banks and the weight buffers are given against
@@ -938,40 +957,38 @@ Partition port budgets
 
 The partition's port budgets split each boundary path between the two
 levels. They are the project's own, kept in the partition's constraints and
-sign-off configuration, and flat timing across the hierarchy holds the
+sign-off configurations, and flat timing across the hierarchy holds the
 whole path. Delays count from the mean clock arrival at the partition's
 registers, as the block's budgets do, and each level applies the 30 ps
-setup uncertainty to its own share. The estimates below use the kit's SS
-figures for RVT cells, about 0.10 ns from clock to output and 0.05 to
-0.06 ns per buffer or full-adder stage.
+setup uncertainty to its own share.
 
-The partition registers every input at its pin, so inside the partition an
-input needs only its pin wire and the flip-flop's setup. The top takes the
-larger share, 550 ps, for its launching register's clock to output (0.10 ns)
-and up to 150 um of buffered wire over the spine to four rows (0.16 ns,
-estimate), and 1,000 - 550 - 30 = 420 ps remain for the partition. psum_*
-leave flip-flops, so the partition needs only a clock to output and an
-output buffer, while the top needs the wire to the four-way adder (0.16 ns),
-the 4:2 compression (0.12 ns), the 40-bit carry-propagate adder (0.28 ns)
-and setup (0.02 ns), 0.58 ns in all (estimate). psum_* therefore get an
-output delay of 600 ps, which leaves the partition 370 ps. The budgets are
-listed below, and minimum delays are 0.
+The budgets below are those of release 3.0. They split the 0.909 ns period
+of the 1.1 GHz grade, so they hold at both grades, and section 14.3 derives
+them from the measured boundary paths of release 2.0. The partition
+registers every input at its pin and drives psum_* from flip-flops, so the
+top takes the larger share of every path. row_id is tied at the top, and
+its budget is that of a tie cell beside each pin. Minimum delays are 0.
 
 =====================================  ====  ===============  ===============
 Ports                                  Dir   func             shift
 =====================================  ====  ===============  ===============
-smp_*, seq_*, fbc_*, row_id, rst_n     in    input 0.55 ns    input 0.55 ns
-scan_in                                in    input 0.55 ns    input 5.0 ns
-psum_*                                 out   output 0.60 ns   output 0.60 ns
-scan_out                               out   output 0.60 ns   output 5.0 ns
+smp_*, seq_*, fbc_*                    in    input 0.56 ns    input 0.56 ns
+rst_n                                  in    input 0.64 ns    input 0.64 ns
+row_id                                 in    input 0.10 ns    input 0.10 ns
+scan_in                                in    input 0.56 ns    input 5.0 ns
+psum_*                                 out   output 0.62 ns   output 0.62 ns
+scan_out                               out   output 0.62 ns   output 5.0 ns
 scan_en, scan_mode                     in    held at 0        held at 1
 =====================================  ====  ===============  ===============
 
-The layouts close these paths. In S09 the top's psum_* paths into the
-four-way adder have 71.4 ps of setup slack at SS in sign-off (66.9 ps in the
-top's own finish report). Flat timing, which times
-each boundary path whole, lists its ten worst clk setup paths at SS, and
-all of them lie inside the partitions (section 6.3).
+Up to release 2.0 the budgets were split for 1.0 ns from estimates. Every
+input had 0.55 ns, for the top's launching register (0.10 ns) and up to
+150 um of buffered wire over the spine (0.16 ns), and psum_* had 0.60 ns,
+for the wire to the four-way adder, its 4:2 compression, its 40-bit
+carry-propagate adder and setup (0.58 ns). With those budgets the top's
+psum_* paths had 71.4 ps of setup slack at SS in the sign-off of S09, and
+the ten worst clk setup paths of flat timing lay inside the partitions
+(section 6.3).
 
 Modes
 -----
@@ -1302,7 +1319,8 @@ section that derives it and, for a layout figure, the run that measured it.
 Item                                   Value                Limit or target       Section  Run
 =====================================  ===================  ====================  =======  ========
 latency                                12 cycles            13 cycles             3.3
-throughput                             76.9 M/s             46.1 M/s              3.4
+throughput, 1.0 GHz                    76.9 M/s             46.1 M/s              3.4
+throughput, 1.1 GHz                    84.6 M/s             46.1 M/s              3.4
 expansion                              36 cycles            128 cycles budget,    4.5
                                                             156 cycles group
 placed instances without taps          122,558              about 120,000         2.1      R02, R03
@@ -1315,13 +1333,15 @@ clk insertion delay, flat, SS          329.7 ps             595 ps              
 clk skew, flat, SS                     23.5 ps              100 ps                6.3      S09
 psum_* setup slack at the top, SS      71.4 ps              0 ps                  6.5      S09
 IR drop shares                         0.5% + 1.5%          2%                    7.2
-partition power, test=workload, TT     32.8 mW (estimate)   33.5 mW               13.7
-top power, test=workload, TT           157 mW (estimate)    160 mW                13.7
+partition power, 1.0 GHz               32.71 mW             33.3 mW               14.7     S27
+top power, 1.0 GHz                     156.9 mW             160.0 mW              14.7     S28
+partition power, 1.1 GHz               35.4 mW (estimate)   36.0 mW               14.7
+top power, 1.1 GHz                     168.6 mW (estimate)  172.0 mW              14.7
 =====================================  ===================  ====================  =======  ========
 
-The power figures of release 2.0 are the expected values derived in section
-13.7. The measured ones are given in the run record "Run record: release
-2.0, power recovery".
+Power is taken on test=workload at TT. The values at 1.0 GHz are those of
+the release 2.0 layouts, and those at 1.1 GHz are expected from them
+(section 14.7). The run record of release 3.0 lists the sign-off figures.
 
 
 Spare cells
@@ -1856,3 +1876,329 @@ power goals            none                                                parti
 Ports, their behaviour cycle for cycle, the register map, the clocks, the
 modes, the locked limits, the outline and the floorplan are those of release
 1.3.
+
+
+Release 3.0: a 1.1 GHz speed grade
+==================================
+
+Speed grades
+------------
+
+Release 2.0 signs off at 1.0 GHz with setup slack of +54.0 ps in the
+partition (S27), +84.4 ps at the top (S28) and +43.5 ps in flat timing.
+Release 3.0 adds a grade with the core clock at 1.1 GHz (0.909 ns), and the
+two grades share one mask set. Both levels are synthesized, placed and
+repaired at 0.909 ns, and the one layout of each level is signed off at
+both grades, as listed below.
+
+=========  ==========  ======================  =====================================
+Grade      clk, func   Configurations          Functional constraints
+=========  ==========  ======================  =====================================
+1.0 GHz    1.0 ns      ulc_row, ulc            constraints/ulc_row_func.sdc,
+                                               constraints/ulc_func.sdc
+1.1 GHz    0.909 ns    ulc_row_1100, ulc_1100  constraints/ulc_row_func_1100.sdc,
+                                               constraints/ulc_func_1100.sdc
+=========  ==========  ======================  =====================================
+
+The locked limits of the two grades differ only in clk's period in func,
+and so do their functional constraints. Both grades use the same shift
+constraints.
+The sign-off command times each mode by its constraints, and its power
+check needs the testbench to run within 1% of their period. The design
+description sets the testbench's period, so the 1.1 GHz configurations also
+take descriptions with clk at 0.909 ns (designs/ulc_row_1100.json,
+designs/ulc_1100.json). scripts/grade.py writes the 1.1 GHz constraints and
+descriptions from the 1.0 GHz files (make grades), and make grades-check
+fails while a written copy is stale.
+
+Function and limits
+-------------------
+
+Release 3.0 keeps the function, ports, registers, outline, macro places,
+pin places and floorplan of release 2.0, and every port behaves as in
+release 2.0, cycle for cycle. The RTL is that of release 2.0, because every
+path closed through the constraints and the flow (section 14.6). The
+latency stays 12 cycles at both grades. The limit of 13 leaves one cycle,
+but a register spent on it would move every layer output by one edge,
+which the locked testbench fails (Phlogopite-ULC Design Review, section 4,
+finding 21).
+
+At both grades dl_clk (983.04 MHz), reg_clk (100 MHz), the shift mode
+(10 ns), the uncertainty, the derates, the block's port budgets in ns, the
+throughput goal, the clock tree's skew and insertion limits, IR drop, the
+SLVT share, utilization, channels, routing layers and the three
+manufacturability rules are those of release 2.0. The crossings keep their
+bound of 1.0 ns (section 6.2).
+
+Partition port budgets
+----------------------
+
+At 0.909 ns every boundary path has 909 - 30 = 879 ps for the shares of the
+two levels. The split of release 2.0 was made for 1.0 ns from estimates
+(section 6.5), so release 3.0 splits each path again from measured shares.
+These come from flat timing of the release 2.0 final netlists at SS, over
+the four partition copies. For an input the top's share runs from its
+launching register's clock to the partition pin, and the partition's share
+from the pin to the capturing register, setup included. For psum_* the
+partition's share runs from its register's clock to the pin, and the top's
+from the pin to the four-way adder's register. The largest shares of each
+group are listed below.
+
+=======  ===============  ====================
+Ports    Top share used   Partition share used
+=======  ===============  ====================
+smp_*    353.6 ps         175.7 ps
+seq_*    369.3 ps         162 ps
+fbc_*    456 ps           172 ps
+rst_n    607.5 ps         161 ps
+psum_*   606.5 ps         234 ps
+=======  ===============  ====================
+
+The smp_* share of the partition ends at the enable of the row buffer's
+clock gate, which has 45 ps of setup. The psum_* share of the partition is
+the register's clock to output (106.6 ps), an inverter and the output
+buffer, and the top's share includes the adder register's setup of
+20.7 ps.
+
+The budgets of release 3.0, which hold at both grades, are listed below.
+Each is counted from the mean clock arrival at the partition's registers,
+and the partition's share is 879 ps less the budget.
+
+===================  ==========  ===============  =======  =========  ========
+Ports                Budget      Partition share  Used     Top share  Used
+===================  ==========  ===============  =======  =========  ========
+smp_*, seq_*, fbc_*  in 560 ps   319 ps           176 ps   560 ps     456 ps
+rst_n                in 640 ps   239 ps           161 ps   640 ps     607.5 ps
+row_id               in 100 ps   779 ps                    100 ps
+psum_*               out 620 ps  259 ps           234 ps   620 ps     606.5 ps
+===================  ==========  ===============  =======  =========  ========
+
+In func scan_in takes the budget of smp_* and scan_out that of psum_*. In
+shift every functional port keeps its budget and the scan ports have
+5.0 ns (section 6.5).
+
+The inputs are split by group because one budget does not fit them all. The
+first budgets gave every input 640 ps, the figure that rst_n needs, and the
+first partition layout at 0.909 ns then missed by 13.1 ps on smp_we into
+the row buffer's clock gate enable (R13). That gate is clocked at the root
+of the partition's tree, ahead of the registers from whose mean the budget
+counts, and has 85 ps of setup. smp_*, seq_* and fbc_* use at most 456 ps
+at the top, so they take 560 ps and leave the partition 319 ps. rst_n keeps
+640 ps. With these budgets the partition read +47.3 ps (R14).
+
+row_id is tied at the top by a tie cell beside each pin, so it needs only a
+tie cell's budget. With 640 ps its paths into the expansion unit's operands
+read -20.6 ps at placement, in a partition whose worst path read -25.5 ps
+(R11), and synthesis relaxed its timing of the whole clock for them. With
+100 ps the placement read +22.4 ps (R12).
+
+Timer difference and repair margins
+-----------------------------------
+
+In release 2.0 flat timing read lane 3's accumulator path about 28 ps
+slower than the partition's own timer on the same cells, slews and loads.
+The cause was not traced, and the partition's setup repair margin was
+raised from 10 to 40 ps. At 0.909 ns such a margin costs 4.4% of the
+period in upsizing and power, so release 3.0 traced the difference to its
+cause.
+
+The layout tool's timer adds a delay for gate inputs that switch together
+(the joint-input term) to a share of gates that it draws by instance path.
+The same gate in two copies of the partition can therefore be timed with
+the term in one and without it in the other. On the release 2.0 layout at
+SS, lane 3's path from acc_i[0] to acc_i[39] read +68.75 ps in the
+partition alone and +44.27 ps in the flat copies u_row1 and u_row2,
+24.48 ps apart. The flat session added the term to three FAx1 stages,
+7.7 ps each before derate, at equal slew, load, delay table and derate and
+with identical wire models. Renaming the partition's instance, and nothing
+else, moved the path between +44.27 ps (as u_row1 or u_row2) and +75.70 ps
+(as u_row3). The libraries (the same 15 SS Liberty files in the same order
+in both sessions), the derates of 0.95 and 1.05, clock reconvergence
+pessimism, the clock slew and the parasitics were ruled out.
+
+With the term on, the worst flat endpoint read 38.25 ps below the partition
+alone (u_row0, g_lane[1].acc_q[39]). With it off, flat and partition timing
+agree within 0.01 ps on every register endpoint of all four copies at SS
+and FF. The sign-off timer has no such term. On the release 2.0 layout it
+read every endpoint with less than 100 ps of setup slack 3.65 ps or more
+better than the flow with the term off (worst +54.0 ps against +48.3 ps),
+and hold at FF up to 5.77 ps below the flow. A hook of the tool layer
+(tools/) therefore turns the term off in every layout session, flat timing
+included.
+
+The partition's repair margins are set from these figures, as listed below.
+
+======================  ===========  ===========  ===============================================
+Margin                  Release 2.0  Release 3.0  Derivation
+======================  ===========  ===========  ===============================================
+setup repair            40 ps        10 ps        6.1 ps of drift from the estimated (tree) to
+                                                  the extracted (routed) parasitics of release
+                                                  2.0, and 0.01 ps between flat and partition
+                                                  timing, rounded up
+hold repair             15 ps        15 ps        covers the sign-off timer's hold at FF, up to
+                                                  5.8 ps below the flow's
+======================  ===========  ===========  ===============================================
+
+Useful skew and the boundary
+----------------------------
+
+No useful skew is used in release 3.0. A later change may use it only on
+registers that are not port registers, only with its figure, and within
+the skew limit of 100 ps, in which it counts. The port registers are those
+reached from a data input of the partition or reaching a data output, scan
+ports left out, 893 in the final partition.
+
+The top's balance cells and hold lead (section 6.3) take the partition's
+clock arrival from its port registers. The partition's views stage writes
+the port registers' mean clock arrival beside each corner's view
+(views/ulc_row_<corner>_ports.txt), with its offset from the view's
+midpoint, and the top's clock tree stage adds that offset to the midpoint.
+With the midpoint alone, a skewed inner register would move the boundary.
+A 40 ps delay on the lane accumulators moves the midpoint by 20 ps while
+the port registers stay, so the balance would clock them about 20 ps early
+at SS. Every input path into the partition would lose 20 ps, and hold from
+psum_* into the top about 13 ps at FF (Phlogopite-ULC Design Review,
+section 4, finding 24). In the final partition (R16) the offsets are
++0.4 ps, +1.1 ps and +1.6 ps in the slow, typical and fast views. Flat
+timing after the tree and at sign-off shows any shift of the boundary.
+
+The balance's trail limit rises from 10 to 15 ps. The first tree at
+0.909 ns left the partitions' registers 0.8 to 6.0 ps behind the top's at
+SS and 12.6 to 17.9 ps at FF, against 2.0 to 4.4 and 11.2 to 13.8 ps in
+release 2.0.
+
+Closure at 0.909 ns
+-------------------
+
+Both levels closed at 0.909 ns through the budgets, the timer setting and
+the margins above, with no change to the RTL. The flow's runs are listed
+below, with the worst setup slack at SS in the flow's timer.
+
+=====  ========================  ================================================  =========
+Run    Level and stage           Settings                                          Setup
+=====  ========================  ================================================  =========
+R11    partition, placement      inputs and row_id at 640 ps                       -25.5 ps
+R12    partition, placement      inputs at 640 ps, row_id at 100 ps                +22.4 ps
+R13    partition, layout         term on, setup margin 40 ps, inputs at 640 ps     -13.1 ps
+R14    partition, layout         term on, setup margin 40 ps, inputs at 560 ps     +47.3 ps
+R16    partition, final layout   term off, setup margin 10 ps                      +19.0 ps
+R18    top, final layout         term off, port-register balance                   +39.9 ps
+=====  ========================  ================================================  =========
+
+The final layouts of the flow give the figures below. The run record of
+release 3.0 lists the sign-off figures.
+
+=========================================  =================  =================
+Figure                                     Partition (R16)    Top (R18)
+=========================================  =================  =================
+setup at SS                                +19.0 ps           +39.9 ps
+hold at FF                                 +15.1 ps           +15.4 ps
+psum_* setup at the top, SS                                   +66.4 ps
+flat timing at 0.909 ns, setup / hold                         +19.0 / +15.1 ps
+flat clock skew, SS / FF                                      20.7 / 24.8 ps
+flat insertion delay, SS / FF                                 274.4 / 180.2 ps
+SLVT share (release 2.0)                   14.15% (12.2%)     8.8% (4.7%)
+spare cells and their share                390, 1.38%         220, 1.30%
+farthest register from a cluster (limit)   12.6 um (16 um)    23.6 um (28 um)
+=========================================  =================  =================
+
+The partition's worst path runs in the expansion unit's g_product block
+(real_qi, from operand_b). The lanes' part_qi_high (+20.7 ps), the
+collector's psum_data (+21.0 ps), the acc_q loop (+21.5 ps) and acc_i
+(+23.6 ps) follow.
+
+Power goals
+-----------
+
+Power is the sign-off command's power_mw on test=workload at TT, with the
+power settings unchanged. The goals of the two levels are derived together,
+so that four partitions at their goal leave the top room for its own
+repair. The parts come from the power tables of release 2.0 (S27 for the
+partition, S26 for the top).
+
+At 1.0 GHz the partition drew 32.71 mW. Its goal allows 0.59 mW for the
+repair at 0.909 ns, 4.5% of its logic's 13.26 mW. The top keeps the goal of
+160 mW, which leaves 0.69 mW for the top's own repair. At 1.1 GHz internal
+and switching power scale by 1.1, while leakage and the stated SRAM power
+do not, and the allowances are those of the 1.0 GHz grade scaled by 1.1
+(0.65 and 0.76 mW). The goals are derived as follows.
+
+.. code-block:: text
+
+   1.0 GHz
+   partition, goal  = 32.71 + 0.59 (repair)                        = 33.3 mW
+   top, goal        = 4 x 33.3 + 18.64 (factor banks)
+                      + 7.47 (top logic) + 0.69 (repair)           = 160.0 mW
+
+   1.1 GHz
+   partition        = 13.72 x 1.1 (weight buffers, internal)
+                      + 0.67 (their leakage and switching)
+                      + 5.0 (stated) + 13.26 x 1.1 (logic)
+                      + 0.04 (cell leakage)                        = 35.4 mW
+   partition, goal  = 35.4 + 0.65 (repair)                         = 36.0 mW
+   top              = 4 x 35.4 + 16.0 (factor banks, stated)
+                      + 1.61 x 1.1 (factor banks, internal)
+                      + 1.03 (factor banks, leakage)
+                      + 7.47 x 1.1 (top logic)                     = 168.6 mW
+   top, goal        = 4 x 36.0 + 18.80 (factor banks)
+                      + 8.22 (top logic) + 0.76 (repair)           = 171.8 mW
+
+The top's goal at 1.1 GHz is 171.8 mW rounded up to 172.0 mW. The goals of
+the four configurations are listed below, and the expected figures at
+1.0 GHz are those of release 2.0.
+
+==============  =======  ================  ================
+Configuration   Grade    Expected          Goal
+==============  =======  ================  ================
+ulc_row         1.0 GHz  32.71 mW (S27)    at most 33.3 mW
+ulc             1.0 GHz  156.9 mW (S28)    at most 160.0 mW
+ulc_row_1100    1.1 GHz  35.4 mW           at most 36.0 mW
+ulc_1100        1.1 GHz  168.6 mW          at most 172.0 mW
+==============  =======  ================  ================
+
+These figures are estimates, because the SRAMs' power models are
+typical-only. The run record of release 3.0 lists the sign-off figures,
+with the power tables by group and unit of all four configurations (make
+power-table-ulc_row, power-table-ulc_row_1100, power-table-ulc and
+power-table-ulc_1100).
+
+Sign-off and old releases
+-------------------------
+
+make signoff builds both levels once and runs the sign-off command on
+ulc_row and ulc_row_1100, then on ulc and ulc_1100. The project's own
+checks run at both grades where they depend on the period: flat timing in
+func at 1.0 and 0.909 ns and in shift, the write gate paths on both
+partition runs, and the worst paths and power tables on all four runs. The
+hand-off gives the functional constraints of both grades beside those of
+shift. The run record of release 3.0 lists the sign-off figures.
+
+make old-releases also rebuilds release 2.0 from its commit and compares
+its two final DEF sums (ulc_row 2ee8bd55, ulc 6cfe81f2) with those
+released, besides the six layouts of releases 1.0 to 1.3.
+
+Changes from release 2.0
+------------------------
+
+Release 3.0 differs from release 2.0 as listed below.
+
+=======================  ======================================  ==================================================
+Item                     Release 2.0                             Release 3.0
+=======================  ======================================  ==================================================
+speed grades             1.0 GHz                                 1.0 GHz and 1.1 GHz, from one layout
+sign-off configurations  ulc_row, ulc                            ulc_row, ulc, ulc_row_1100, ulc_1100
+functional constraints   one set, clk at 1.0 ns                  one set per grade, differing only in clk's period
+layout period            1.0 ns                                  0.909 ns
+partition port budgets   inputs 0.55 ns, outputs 0.60 ns         by group (section 14.3)
+joint-input term         on in the layout tool's timer           off in every layout session
+partition setup margin   40 ps                                   10 ps
+top's balance            partition's register midpoint           partition's port registers
+balance trail limit      10 ps                                   15 ps
+power goals              partition 33.5 mW, top 160 mW           33.3 and 160.0 mW at 1.0 GHz, 36.0 and 172.0 mW
+                                                                 at 1.1 GHz
+old releases             1.0 to 1.3                              1.0 to 2.0
+=======================  ======================================  ==================================================
+
+Ports, their behaviour cycle for cycle, the register map, the RTL, the
+latency, the locked limits of the 1.0 GHz grade, the outline and the
+floorplan are those of release 2.0.
