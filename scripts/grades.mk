@@ -50,7 +50,7 @@ grades-bad:
 	    grep -qF "$$miss" $(GRADE_BAD)/$$name.log || { cat $(GRADE_BAD)/$$name.log; echo "grades-bad: $$name without '$$miss'"; exit 1; }; \
 	done
 	@cp -r constraints designs design.json scripts $(GRADE_BAD)/
-	@sed -i 's/-max 640 \$$inputs/-max 600 $$inputs/' $(GRADE_BAD)/constraints/ulc_row_func_1100.sdc
+	@sed -i "s/-setup 30 /-setup 31 /" $(GRADE_BAD)/constraints/ulc_row_func_1100.sdc
 	@if $(MAKE) --no-print-directory -C $(GRADE_BAD) -f $(CURDIR)/scripts/grades.mk grades-check > $(GRADE_BAD)/stale.log 2>&1; then \
 	    echo "grades-bad: a stale copy passed"; exit 1; fi
 	@grep -qF "ulc_row_func_1100.sdc is not as written" $(GRADE_BAD)/stale.log || { cat $(GRADE_BAD)/stale.log; exit 1; }
