@@ -393,6 +393,7 @@ include releases.mk
 # runs/signoff.csv.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_STEPS    = $(if $(findstring --record,$(SIGNOFF_FLAGS)),ulc_row ulc_row_1100 ulc ulc_1100,"ulc_row ulc_row_1100" "ulc ulc_1100")
+SIGNOFF_JOBS    ?= $(if $(findstring --record,$(SIGNOFF_FLAGS)),14,7)
 SIGNOFF_LAYOUTS  = ulc_row ulc
 SIGNOFF_CHECKS   = own-checks
 .PHONY: signoff
@@ -401,7 +402,7 @@ signoff:
 	$(MAKE) --no-print-directory $(addprefix finish-,$(SIGNOFF_LAYOUTS)) THREADS=$(THREADS) || failed="$$failed layout"; \
 	for step in $(SIGNOFF_STEPS); do \
 	    for config in $$step; do \
-	        signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1 & done; \
+	        signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1 & done; \
 	    wait; \
 	    for config in $$step; do \
 	        cat build/signoff_$$config.log; \

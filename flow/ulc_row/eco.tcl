@@ -25,12 +25,19 @@ report_slack $report "routed"
 # Misses
 # ----------------------------------------------------------------------------
 # The round runs only where extracted timing misses setup at either corner,
-# or hold by less than the ECO's hold margin.
+# or hold by less than the ECO's hold margin, or a net breaks a slew or load
+# limit with the test ports free.
 set misses 0
 foreach corner {slow fast} {
     if {[sta::worst_slack -max -scene $corner] < 0} { incr misses }
     if {[sta::worst_slack -min -scene $corner] < $eco_hold_margin} { incr misses }
 }
+with_output_to_variable limits {
+    with_test_ports_free { report_check_types -max_slew -max_capacitance -violators }
+}
+set limit_misses [regexp -all -line {\(VIOLATED\)$} $limits]
+report_line $report "routed, limit violations" $limit_misses
+if {$limit_misses} { incr misses }
 
 # Pins and places of every signal net, to find the nets that the round touches
 proc net_shapes {} {
@@ -60,6 +67,7 @@ if {$misses} {
     }
     global_route -start_incremental
 
+    with_test_ports_free { repair_design }
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -48,8 +48,10 @@ foreach corner {slow fast} {
         -format full_clock_expanded > $out/finish_setup_$corner.rpt
     report_checks -path_delay min -scenes $corner -group_path_count 20 \
         -format full_clock_expanded > $out/finish_hold_$corner.rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner \
-        > $out/finish_limits_$corner.rpt
+    with_test_ports_free {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner \
+            > $out/finish_limits_$corner.rpt
+    }
 }
 
 set report [open $out/finish.rpt w]

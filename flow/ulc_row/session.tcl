@@ -30,6 +30,17 @@ proc open_stage {database {tree_built 1}} {
     load_hooks
 }
 
+# The functional constraints hold the test ports by case analysis, which
+# leaves the scan enable's tree without slew, so that no limit report or
+# repair sees it.  Design rules are checked and repaired with them free.
+proc with_test_ports_free {script} {
+    set ports [get_ports {scan_en scan_mode}]
+    unset_case_analysis $ports
+    set result [uplevel 1 $script]
+    set_case_analysis 0 $ports
+    return $result
+}
+
 # Settings and procedures of the layout tool's own, from the tool layer
 proc load_hooks {} {
     if {[info exists ::env(FLOW_HOOKS)]} {
