@@ -307,9 +307,9 @@ PICTURE_WIDTH_ulc      = 900
 PICTURE_LEFS_ulc_row   = $(ulc_row_MACRO_LEFS)
 PICTURE_LEFS_ulc       = $(ulc_MACRO_LEFS) $(ulc_row_MACRO_LEFS)
 
-# Pictures of release 2.0, with the spare clusters marked; those of the
+# Pictures of release 3.0, with the spare clusters marked; those of the
 # earlier releases stay in the run records.
-PICTURE_RELEASE = 2.0
+PICTURE_RELEASE = 3.0
 
 .PHONY: pictures
 pictures: $(foreach level,ulc_row ulc,$(PICTURE_DIR)/$(level)-$(PICTURE_RELEASE).png)
