@@ -1,20 +1,36 @@
 name,figure,value
 ulc,bench_latency_cycles,12
 ulc,bench_msubcarriers_per_s,76.92
-ulc,cell_area_um2,2263.11
+ulc,cell_area_um2,2221.04
 ulc,core_area_um2,56407.7
 ulc,die_area_um2,56407.7
 ulc,die_aspect,2
 ulc,excepted_endpoints,1168
 ulc,exceptions,24
-ulc,hold_slack_ns,0.014974
+ulc,hold_slack_ns,0.01256
 ulc,max_delays_ns,1
 ulc,period_ns,1
-ulc,power_mw,156.945
-ulc,setup_slack_ns,0.084411
-ulc,synth_cells,10719
+ulc,power_mw,157.54
+ulc,setup_slack_ns,0.137999
+ulc,synth_cells,10708
 ulc,timed_endpoints,12458
-ulc,wire_length_um,317482
+ulc,wire_length_um,317340
+ulc_1100,bench_latency_cycles,12
+ulc_1100,bench_msubcarriers_per_s,84.62
+ulc_1100,cell_area_um2,2221.04
+ulc_1100,core_area_um2,56407.7
+ulc_1100,die_area_um2,56407.7
+ulc_1100,die_aspect,2
+ulc_1100,excepted_endpoints,1168
+ulc_1100,exceptions,24
+ulc_1100,hold_slack_ns,0.01256
+ulc_1100,max_delays_ns,1
+ulc_1100,period_ns,0.909
+ulc_1100,power_mw,169.022
+ulc_1100,setup_slack_ns,0.046999
+ulc_1100,synth_cells,10708
+ulc_1100,timed_endpoints,12458
+ulc_1100,wire_length_um,317340
 ulc_fullrange,bench_latency_cycles,12
 ulc_fullrange,bench_msubcarriers_per_s,76.92
 ulc_fullrange,cell_area_um2,2242.49
@@ -33,18 +49,32 @@ ulc_fullrange,timed_endpoints,12456
 ulc_fullrange,wire_length_um,323963
 ulc_row,bench_latency_cycles,12
 ulc_row,bench_msubcarriers_per_s,76.92
-ulc_row,cell_area_um2,4153.74
+ulc_row,cell_area_um2,4247.31
 ulc_row,core_area_um2,8005.5
 ulc_row,die_area_um2,8401.96
 ulc_row,excepted_endpoints,0
 ulc_row,exceptions,4
-ulc_row,hold_slack_ns,0.014342
+ulc_row,hold_slack_ns,0.014705
 ulc_row,period_ns,1
-ulc_row,power_mw,32.7079
-ulc_row,setup_slack_ns,0.053996
-ulc_row,synth_cells,23933
+ulc_row,power_mw,32.8851
+ulc_row,setup_slack_ns,0.11722
+ulc_row,synth_cells,25039
 ulc_row,timed_endpoints,15683
-ulc_row,wire_length_um,154710
+ulc_row,wire_length_um,155872
+ulc_row_1100,bench_latency_cycles,12
+ulc_row_1100,bench_msubcarriers_per_s,84.62
+ulc_row_1100,cell_area_um2,4247.31
+ulc_row_1100,core_area_um2,8005.5
+ulc_row_1100,die_area_um2,8401.96
+ulc_row_1100,excepted_endpoints,0
+ulc_row_1100,exceptions,4
+ulc_row_1100,hold_slack_ns,0.014705
+ulc_row_1100,period_ns,0.909
+ulc_row_1100,power_mw,35.5709
+ulc_row_1100,setup_slack_ns,0.02622
+ulc_row_1100,synth_cells,25039
+ulc_row_1100,timed_endpoints,15683
+ulc_row_1100,wire_length_um,155872
 ulc_row_spare,bench_latency_cycles,12
 ulc_row_spare,bench_msubcarriers_per_s,76.92
 ulc_row_spare,cell_area_um2,4127.44

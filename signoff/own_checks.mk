@@ -453,8 +453,8 @@ gate-paths:
 	@mkdir -p $(call check_dir,ulc_row)
 	@$(foreach config,$(GATE_CONFIGS),for corner in SS FF; do \
 	    $(call gate_paths,$(SIGNOFF_RUN_$(config)),$$corner,$(call check_dir,ulc_row)/gate_paths_$(config)_$$corner.log); done;)
-	@$(foreach config,$(GATE_CONFIGS),grep -h "^gate" $(call check_dir,ulc_row)/gate_paths_$(config)_SS.log \
-	    $(call check_dir,ulc_row)/gate_paths_$(config)_FF.log | sed 's/^/$(config) /';) \
+	@{ $(foreach config,$(GATE_CONFIGS),grep -h "^gate" $(call check_dir,ulc_row)/gate_paths_$(config)_SS.log \
+	    $(call check_dir,ulc_row)/gate_paths_$(config)_FF.log | sed 's/^/$(config) /';) } \
 	    | tee $(call check_dir,ulc_row)/gate_paths.rpt
 
 # A run folder without its files
