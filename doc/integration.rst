@@ -9,7 +9,8 @@ Phlogopite-ULC is delivered as one hardened block, ``ulc``, of 335.88 x
 167.94 um on ASAP7. It contains four copies of the row partition
 ``ulc_row`` (107.676 x 78.030 um), the eight factor-bank SRAMs and the top's
 logic, and it combines the 32 antenna streams of half a 100 MHz carrier into
-8 uplink layers at 1.0 GHz. The block is built with LANES = 5, so each
+8 uplink layers at 1.0 GHz, or at 1.1 GHz in the speed grade of release
+3.0. The block is built with LANES = 5, so each
 partition holds 5 MAC lanes and 5 weight buffers. The ports and their
 behaviour are given in the Phlogopite-ULC Interface and the design in the
 Phlogopite-ULC Specification. Every figure below names the run that
@@ -27,9 +28,12 @@ Figures of the top's timing given for release 1.0 below hold for 1.1 to
 Release 2.0 lays out both levels anew on a full new mask set and gates the
 write clock of every weight buffer to lower the power (section 1.7). Its
 ports, outline, pins, clocks, port budgets and resets are those of release
-1.3. The layout figures below are those of the earlier releases, and the
-figures of the release 2.0 layouts are given in the run record "Run record:
-release 2.0, power recovery".
+1.3. Release 3.0 lays both levels out again on one new mask set, closed at
+1.1 GHz, and signs each layout off at two speed grades, 1.0 GHz and 1.1 GHz
+(section 1.8). The layout figures below are those of the earlier releases,
+and the figures of the release 2.0 and 3.0 layouts are given in their run
+records, "Run record: release 2.0, power recovery" and "Run record: release
+3.0, a 1.1 GHz speed grade".
 
 
 Hand-off views
@@ -41,7 +45,7 @@ Building the views
 ``make handoff`` builds both levels to GDS where needed and collects their
 views under build/handoff/, one folder a level (build/handoff/ulc_row/ and
 build/handoff/ulc/). Each step redoes only when the content of its inputs
-changes. The views of release 2.0 come from the layouts of both levels
+changes. The views of release 3.0 come from the layouts of both levels
 built in the checkout itself, and build/handoff/manifest.txt gives the
 commit they were made from and the layout of each level, with the size and
 SHA-256 of every file. Sections 1.4 to 1.6 describe the views of releases
@@ -65,6 +69,8 @@ Liberty, FF               LEVEL_fast.lib               the same
 Netlist                   LEVEL.v                      the finish stage; scripts/handoff.tcl checks it
 SPEF                      LEVEL.spef                   the finish stage's extraction
 SDC, functional mode      LEVEL_func.sdc               scripts/handoff.tcl, from constraints/LEVEL_func.sdc
+SDC, func, 1.1 GHz grade  LEVEL_func_1100.sdc          scripts/handoff.tcl, from
+                                                       constraints/LEVEL_func_1100.sdc
 SDC, scan shift mode      LEVEL_shift.sdc              scripts/handoff.tcl, from constraints/LEVEL_shift.sdc
 Scan chains               LEVEL_scan_chains.txt        scripts/scan_shift.py, traced through the netlists
 Rule report               LEVEL_rule_report.rpt        scripts/rule_report.py, from the final DEF (make
@@ -315,6 +321,54 @@ from the repository (make old-releases, outside CI), which checks their
 final DEFs against the released checksums.
 
 
+Release 3.0
+-----------
+
+Release 3.0 adds a 1.1 GHz speed grade (Specification, section 14). One
+layout of each level, on one new mask set, is signed off at both grades,
+and nothing changes at the ports: every port behaves as in release 2.0,
+cycle for cycle, with the same latency of 12 cycles, the same block port
+budgets in ns, clocks other than clk, resets and register map. The grades
+differ only in clk's period, as listed below.
+
+=========  ==============  ===========================  ==========================
+Grade      clk, func       Sign-off configurations      Hand-off constraints
+=========  ==============  ===========================  ==========================
+1.0 GHz    1.0 ns          ulc_row, ulc                 LEVEL_func.sdc
+1.1 GHz    0.909 ns        ulc_row_1100, ulc_1100       LEVEL_func_1100.sdc
+=========  ==============  ===========================  ==========================
+
+The two func constraint files of a level differ only in clk's period, and
+LEVEL_shift.sdc serves both grades. The chip times the block at its own
+grade with that grade's file; the Liberty views, abstract, netlist, SPEF
+and GDS serve both. The table below lists how the views compare with
+release 2.0.
+
+====================  ====================================================
+View                  Release 3.0 against 2.0
+====================  ====================================================
+GDS                   new at both levels, on every layer; the same
+                      outlines, macro places and pin places
+LEF abstract          written again; the same outlines and pins
+Liberty, SS/TT/FF     written again from the new layouts; the same pins
+Netlist               synthesized at 0.909 ns; the same registers, scan
+                      chains and clock gates
+SPEF                  new at both levels
+SDC                   func of each grade and shift; the partition's
+                      budgets split again for 0.909 ns (Specification,
+                      section 14.3), the block's budgets unchanged
+Reserved tracks       the same rule, origin and pitch
+Scan chains           traced again
+Rule report           new at both levels
+====================  ====================================================
+
+The partition's views also carry, for each corner, the mean clock arrival
+of the partition's port registers against the midpoint of its view's
+clock-tree arcs (views/ulc_row_CORNER_ports.txt in the build). The top
+balances its tree to the port registers, so that a skewed register inside
+the partition cannot move the boundary. Release 3.0 uses no useful skew.
+
+
 Outline, pins and layers
 ========================
 
@@ -422,6 +476,19 @@ ulc_row    45.95 mW (S21)   32.8 mW        at most 33.5 mW  32.71 mW (S27)
 ulc        209.9 mW (S22)   157 mW         at most 160 mW   156.9 mW (S28)
 =========  ===============  =============  ===============  ================
 
+Release 3.0 measures the power of its one layout at each grade against
+goals derived before its first sign-off run (Specification, section 14.7),
+as listed below.
+
+=========  =======  ===========  =================  =================
+Level      Grade    Expected     Goal               Measured
+=========  =======  ===========  =================  =================
+ulc_row    1.0 GHz  32.7 mW      at most 33.3 mW    32.89 mW (S33)
+ulc_row    1.1 GHz  35.4 mW      at most 36.0 mW    35.57 mW (S34)
+ulc        1.0 GHz  156.9 mW     at most 160.0 mW   157.54 mW (S35)
+ulc        1.1 GHz  168.6 mW     at most 172.0 mW   169.02 mW (S36)
+=========  =======  ===========  =================  =================
+
 The top's figure includes the four partitions. Every figure rests on the
 SRAMs' typical-only power models and is an estimate.
 
@@ -461,17 +528,19 @@ listed below. In scan shift every clock runs at 10 ns.
 Clock     Period, func  Frequency    Edge  Sinks
 ========  ============  ===========  ====  ==========================================
 clk       1.0 ns        1.0 GHz      N     the top's registers, the factor banks, the
-                                           partitions' registers and weight buffers
+          (0.909 ns)    (1.1 GHz)          partitions' registers and weight buffers
 dl_clk    1.01725 ns    983.04 MHz   W     the downlink stages and their reset
                                            synchronizer
 reg_clk   10 ns         100 MHz      N     the reg_clk side of the register port
 ========  ============  ===========  ====  ==========================================
 
-No clock groups are declared, so every path between clocks is timed except
-the crossings of the register port and of the resets. Their exceptions are
+clk's figures in parentheses are those of the 1.1 GHz grade (section
+1.8). No clock groups are declared, so every path between clocks is timed
+except the crossings of the register port and of the resets. Their exceptions are
 a maximum delay of 1.0 ns without clock latency and no hold check, on the
 paths into the first stage of each handshake synchronizer, on the held
-address, write data and read data, and from the three reset pins. The chip
+address, write data and read data, and from the three reset pins. The
+1.0 ns bound is one clk period at 1.0 GHz and below two at 1.1 GHz. The chip
 must treat the three clocks as unrelated and add no path between them at
 the block's ports.
 
@@ -492,8 +561,10 @@ flat skew, clk              23.5 ps   16.7 ps
 
 In S09 the top's own registers are clocked at 306.8 to 323.6 ps at SS and the
 partitions' at 306.2 to 329.7 ps, since the top's tree places a balance cell
-in front of each partition's clk pin (Specification, section 6.3). The
-Liberty views carry each clock's
+in front of each partition's clk pin (Specification, section 6.3). In
+release 3.0 (make signoff in the working build at 0174ecc, the layouts of
+S33 to S36) the flat insertion of clk is 279.7 ps at SS and 179.8 ps at FF,
+with a skew of 24.1 ps and 20.5 ps. The Liberty views carry each clock's
 insertion as clock-tree arcs that depend on the slew at the clock pin, so the
 chip balances its tree against the view of the corner it times.
 

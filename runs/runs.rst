@@ -4,13 +4,17 @@ Run table
 
 Every layout and sign-off run that decided something is listed below, with
 its record. runs/signoff.csv is written by the sign-off command's --record
-option, last in S25 and S26. symsat is the top with the release 1.1 ECO
+option, last in S33 to S36. symsat is the top with the release 1.1 ECO
 (signoff/ulc_symsat.toml); rowspare and topspare are the partition and the
 top with the release 1.2 spare cells (signoff/ulc_row_spare.toml,
 signoff/ulc_spare.toml); fullrange is the top with the release 1.3 ECO
 (signoff/ulc_fullrange.toml); these configurations belong to the release
 1.3 commit. From R08 on, ulc_row and ulc are the release 2.0 levels. P01 is the release 1.3 probe (make
-fullrange-probe), whose slack is the flow's estimate of the candidate. Slack is in ps at SS unless a corner is named, hold is the worst
+fullrange-probe), whose slack is the flow's estimate of the candidate.
+From R11 on, ulc_row and ulc are the release 3.0 levels, laid out at
+0.909 ns; row1100 and ulc1100 are their 1.1 GHz sign-off configurations
+(signoff/ulc_row_1100.toml, signoff/ulc_1100.toml), whose slack is at
+0.909 ns, and R rows of release 3.0 give the flow's slack at 0.909 ns. Slack is in ps at SS unless a corner is named, hold is the worst
 of SS and FF, overflow is global routing's, DRC is the router's count, and
 area is standard-cell area in um2 (macros apart). A commit marked * was run
 with one setting changed and not committed, as its record says.
@@ -64,4 +68,20 @@ S27    31532d6   ulc_row    5      SIGNOFF PASS    +54.0     0      +14.3 FF  0 
 S28    31532d6   ulc        5      SIGNOFF PASS    +84.4     0      +15.0 FF  0         0      2,263    14-release-2.0-power.rst
 S29    31532d6   ulc_row    5      release PASS    +54.0     0      +14.3 FF  0         0      4,154    14-release-2.0-power.rst
 S30    31532d6   ulc        5      release PASS    +84.4     0      +15.0 FF  0         0      2,263    14-release-2.0-power.rst
+R11    76d64a0*  ulc_row    5      placement       -25.5     -347   +28.3     n/a       n/a    4,062    15-release-3.0-grade.rst
+R12    76d64a0   ulc_row    5      placement       +22.4     0      +30.1     n/a       n/a    4,114    15-release-3.0-grade.rst
+R13    76d64a0   ulc_row    5      finish (views)  -13.1     -19.5  +16.1 FF  0         0      4,304    15-release-3.0-grade.rst
+R14    76d64a0*  ulc_row    5      GDS             +47.3     0      +15.5 FF  0         0      4,310    15-release-3.0-grade.rst
+R15    76d64a0*  ulc        5      GDS             +54.4     0      +14.6 FF  0         0      2,411    15-release-3.0-grade.rst
+R16    46553f3   ulc_row    5      GDS             +19.0     0      +15.1 FF  0         0      4,286    15-release-3.0-grade.rst
+R17    46553f3*  ulc        5      CTS (stopped)   n/a       n/a    n/a       n/a       n/a    n/a      15-release-3.0-grade.rst
+R18    46553f3   ulc        5      GDS             +39.9     0      +15.4 FF  0         0      2,391    15-release-3.0-grade.rst
+S31    46553f3   ulc_row    5      sign-off        +117.2    0      +14.7 FF  0         0      4,247    15-release-3.0-grade.rst
+S32    46553f3   row1100    5      sign-off        +26.2     0      +14.7 FF  0         0      4,247    15-release-3.0-grade.rst
+R19    0174ecc   ulc_row    5      GDS             +19.0     0      +15.1 FF  0         0      4,286    15-release-3.0-grade.rst
+R20    0174ecc   ulc        5      GDS             +41.7     0      +10.8 FF  0         0      2,381    15-release-3.0-grade.rst
+S33    0174ecc   ulc_row    5      SIGNOFF PASS    +117.2    0      +14.7 FF  0         0      4,247    15-release-3.0-grade.rst
+S34    0174ecc   row1100    5      SIGNOFF PASS    +26.2     0      +14.7 FF  0         0      4,247    15-release-3.0-grade.rst
+S35    0174ecc   ulc        5      SIGNOFF PASS    +138.0    0      +12.6 FF  0         0      2,221    15-release-3.0-grade.rst
+S36    0174ecc   ulc1100    5      SIGNOFF PASS    +47.0     0      +12.6 FF  0         0      2,221    15-release-3.0-grade.rst
 =====  ========  =========  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
