@@ -96,6 +96,31 @@ foreach pattern $register_patterns {
     if {!$found} { flat_miss "no register matches $pattern" }
 }
 
+# ----------------------------------------------------------------------------
+# Boundary paths
+# ----------------------------------------------------------------------------
+# Worst setup and hold of the paths into the partitions' inputs and out of
+# their outputs, the clock pin apart.  A direction without a path is a miss.
+set block_pins [dict create input {} output {}]
+foreach instance $flat_instances {
+    foreach pin [get_pins $instance/*] {
+        set direction [get_property $pin direction]
+        if {[get_property $pin name] eq [flat_setting FLAT_CLOCK] || ![dict exists $block_pins $direction]} continue
+        dict lappend block_pins $direction $pin
+    }
+}
+foreach {direction label} {input into output "out of"} {
+    foreach {delay name} {max setup min hold} {
+        set pins [dict get $block_pins $direction]
+        set paths [expr {[llength $pins] ? [find_timing_paths -through $pins -path_delay $delay -group_path_count 1] : {}}]
+        if {![llength $paths]} {
+            flat_miss "no $name path $label the partitions"
+            continue
+        }
+        flat_line "boundary $name, $label partitions" [format %.1f [get_property [lindex $paths 0] slack]] ps
+    }
+}
+
 puts $flat_report "flat_timing: [expr {$flat_misses ? "FAIL" : "PASS"}]"
 close $flat_report
 

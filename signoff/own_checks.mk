@@ -406,6 +406,12 @@ flat-bad:
 	@$(call expect_failure,flat named register missing,$(FLAT_BAD) FLAT_REGISTERS='^no_such_register' FLAT_SINKS=no_such_sink \
 	    FLAT_REPORT=$(BUILD_CHECKS)/flat_bad_named.rpt $(call check_pnr,$(BUILD_CHECKS)/flat_bad_named.log,scripts/flat_timing.tcl),)
 	@grep -qF "miss: no register matches ^no_such_register" $(BUILD_CHECKS)/flat_bad_named.rpt && echo "flat timing: unmatched register refused"
+	@$(call expect_failure,flat partition without boundary paths,$(FLAT_BAD) \
+	    FLAT_NETLISTS="tests/cases/flat_bad_top.v tests/cases/flat_bad_unlinked_block.v" \
+	    FLAT_REPORT=$(BUILD_CHECKS)/flat_bad_boundary.rpt $(call check_pnr,$(BUILD_CHECKS)/flat_bad_boundary.log,scripts/flat_timing.tcl),)
+	@grep -qF "miss: no setup path into the partitions" $(BUILD_CHECKS)/flat_bad_boundary.rpt \
+	    && grep -qF "miss: no hold path out of the partitions" $(BUILD_CHECKS)/flat_bad_boundary.rpt \
+	    && echo "flat timing: partition without boundary paths refused"
 	@$(call expect_failure,flat named sink missing,$(FLAT_BAD) FLAT_SINKS=no_such_sink \
 	    FLAT_REPORT=$(BUILD_CHECKS)/flat_bad_sink.rpt $(call check_pnr,$(BUILD_CHECKS)/flat_bad_sink.log,scripts/flat_clock.tcl),)
 	@grep -qF "miss: named sink no_such_sink is no sink" $(BUILD_CHECKS)/flat_bad_sink.rpt && echo "flat clock: unmatched sink refused"
