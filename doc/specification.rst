@@ -2058,7 +2058,7 @@ A 40 ps delay on the lane accumulators moves the midpoint by 20 ps while
 the port registers stay, so the balance would clock them about 20 ps early
 at SS. Every input path into the partition would lose 20 ps, and hold from
 psum_* into the top about 13 ps at FF (Phlogopite-ULC Design Review,
-section 4, finding 24). In the final partition (R16) the offsets are
+section 4, finding 24). In the final partition (R19) the offsets are
 +0.4 ps, +1.1 ps and +1.6 ps in the slow, typical and fast views. Flat
 timing after the tree and at sign-off shows any shift of the boundary.
 
@@ -2081,25 +2081,27 @@ R11    partition, placement      inputs and row_id at 640 ps                    
 R12    partition, placement      inputs at 640 ps, row_id at 100 ps                +22.4 ps
 R13    partition, layout         term on, setup margin 40 ps, inputs at 640 ps     -13.1 ps
 R14    partition, layout         term on, setup margin 40 ps, inputs at 560 ps     +47.3 ps
-R16    partition, final layout   term off, setup margin 10 ps                      +19.0 ps
-R18    top, final layout         term off, port-register balance                   +39.9 ps
+R16    partition, layout         term off, setup margin 10 ps                      +19.0 ps
+R18    top, layout               term off, port-register balance                   +39.9 ps
+R19    partition, final layout   R16 with the ECO round's limit repair             +19.0 ps
+R20    top, final layout         on R19                                            +41.7 ps
 =====  ========================  ================================================  =========
 
 The final layouts of the flow give the figures below. The run record of
 release 3.0 lists the sign-off figures.
 
 =========================================  =================  =================
-Figure                                     Partition (R16)    Top (R18)
+Figure                                     Partition (R19)    Top (R20)
 =========================================  =================  =================
-setup at SS                                +19.0 ps           +39.9 ps
-hold at FF                                 +15.1 ps           +15.4 ps
-psum_* setup at the top, SS                                   +66.4 ps
-flat timing at 0.909 ns, setup / hold                         +19.0 / +15.1 ps
-flat clock skew, SS / FF                                      20.7 / 24.8 ps
-flat insertion delay, SS / FF                                 274.4 / 180.2 ps
+setup at SS                                +19.0 ps           +41.7 ps
+hold at FF                                 +15.1 ps           +10.8 ps
+psum_* setup at the top, SS                                   +87.2 ps
+flat timing at 0.909 ns, setup / hold                         +19.0 / +14.5 ps
+flat clock skew, SS / FF                                      24.1 / 20.5 ps
+flat insertion delay, SS / FF                                 279.7 / 179.8 ps
 SLVT share (release 2.0)                   14.15% (12.2%)     8.8% (4.7%)
 spare cells and their share                390, 1.38%         220, 1.30%
-farthest register from a cluster (limit)   12.6 um (16 um)    23.6 um (28 um)
+farthest register from a cluster (limit)   12.6 um (16 um)    20.9 um (28 um)
 =========================================  =================  =================
 
 The partition's worst path runs in the expansion unit's g_product block

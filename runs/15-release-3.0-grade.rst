@@ -236,7 +236,8 @@ Timing, clock and layout at both grades
 Sign-off figures are the command's (S27, S28 for release 2.0; S33 to S36
 for release 3.0); flat figures are make signoff's own checks on the final
 netlists and SPEF of both levels (the flow's timer, now without the
-joint-input term); setup at SS, hold at FF, in ps.
+joint-input term), the boundary rows from make flat-timing at 8f85d5e on
+the same layouts; setup at SS, hold at FF, in ps.
 
 .. code-block:: text
 
@@ -245,6 +246,8 @@ joint-input term); setup at SS, hold at FF, in ps.
    top sign-off setup / hold               +84.4 / +15.0     +138.0 / +12.6    +47.0 / +12.6
    flat timing func setup / hold           +43.5 / +14.8     +110.0 / +14.5    +19.0 / +14.5
    flat timing shift setup / hold          +206.1 / +14.8    +334.5 / +14.5    (shift only)
+   boundary into partitions, setup / hold  (not listed)      +223.9 / +26.6    +132.9 / +26.6
+   boundary out of partitions, setup/hold  (not listed)      +179.1 / +71.8    +88.1 / +71.8
    flat clock insertion SS / FF            277.0 / 182.6     279.7 / 179.8     the same
    flat clock skew SS / FF                 22.5 / 25.4       24.1 / 20.5       the same
    gated wclk pins to their lane, flat     4.5-9.3 (SS)      3.4-10.5 SS, 2.5-9.0 FF
