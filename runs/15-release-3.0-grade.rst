@@ -268,9 +268,11 @@ The partition's planned utilization rose from 54.13 to 55.58 % because
 synthesis at 0.909 ns gives 1,106 more cells (25,039 against 23,933); it
 stays within the specification's 54 +- 2 %. The partition registers' mean
 clock arrival lies +0.4, +1.1 and +1.6 ps from the view's midpoint at SS,
-TT and FF, which the top's balance now takes (finding 24). The partitions
-trail the top's registers by 0.8 to 6.0 ps at SS and 12.6 to 17.9 ps at FF
-after the tree; hold at FF is +14.5 ps flat.
+TT and FF, which the top's balance now takes (finding 24). In the final
+top (R20) the tree left the partitions 2.2 to 3.0 ps ahead of the top's
+registers at SS and 9.4 to 10.4 ps behind them at FF (7.5 to 11.0 ps behind
+at FF once routed), inside the former trail limit of 10 ps; the raise to
+15 ps was needed only for the tree of R17. Hold at FF is +14.5 ps flat.
 
 What failed on the way
 ======================
@@ -313,3 +315,48 @@ own commit, each at THREADS=6, and every final DEF kept its released sum:
 895b03d2, ab2a1d93, be0df315, 3198b014, 37a61a39, c85ca37a, 2ee8bd55,
 6cfe81f2 (build/releases/sums.rpt). The comparison is now
 scripts/release_sums.py, whose bad cases run in CI.
+
+Release runs
+============
+
+One clean clone of 8f85d5e with an empty build folder:
+
+- make signoff THREADS=6 (59.2 min): both levels from synthesis to GDS,
+  final DEFs af517d50 and 913d629c, byte for byte those of the working
+  build; SIGNOFF PASS for ulc_row (S37, 29 checks, the record included)
+  and ulc_row_1100 (S38, 29) side by side, then ulc (S39, 30) and
+  ulc_1100 (S40, 30); every own check passed with its bad case ("own-checks:
+  all passed", "signoff: every level passed"). Every figure of the four
+  reports equals that of S33 to S36.
+- make handoff: 25 files of the 3.0 views of both levels, the func
+  constraints of both grades among them, with both rule reports; the
+  manifest names commit 8f85d5e and a clean work tree.
+- signoff run --release, -j 7 a run: ulc_row (S41) and ulc_row_1100 (S42)
+  side by side, 20 minutes, then ulc (S43) and ulc_1100 (S44) side by side,
+  23 minutes. Every one gave SIGNOFF PASS with the record check (16/16 and
+  18/18 items). runs/S37-S44-release-3.0.txt holds excerpts.
+
+Open and weak
+=============
+
+- The joint-input term is off in every layout session. The flow's timer
+  then agrees with itself across the hierarchy and with the sign-off
+  timer, which has no such term. Whether the effect is real on these cells
+  was not simulated; the release 1.2 record found +2.1 ps by circuit
+  simulation on one AO331 cell where the tool gave +4.7 ps.
+- No useful skew is used, so the port-register balance of finding 24 has
+  been exercised only at offsets of +0.4 to +1.6 ps.
+- The top's balance trail limit is now 15 ps. The final tree stays inside
+  10 ps, but the tree of R17 trailed by 17.9 ps at FF and 6.0 ps at SS. A
+  trail is held by the top's repair and checked by flat timing (hold
+  +14.5 ps flat on the final layouts).
+- The top's sign-off hold at FF fell from +15.0 to +12.6 ps.
+- Carried from release 2.0: the sign-off command's own bench and mutant
+  runs go without the monitors (survivors 19, 99, 104, 106, 109 in the
+  partition and 96 at the top; 99 and 106 with the monitors, both proved by
+  make formal); no fault count or test generator on the netlists; the
+  write monitor pairs edges by simulation time; make gate-mutants covers
+  the partition only; SRAM-based figures are estimates; the sign-off DRC
+  reads sampled windows.
+- No locked limit was found to misstate the requirements, and no item of
+  the sign-off command needed a 'tool:' row.

@@ -84,4 +84,12 @@ S33    0174ecc   ulc_row    5      SIGNOFF PASS    +117.2    0      +14.7 FF  0 
 S34    0174ecc   row1100    5      SIGNOFF PASS    +26.2     0      +14.7 FF  0         0      4,247    15-release-3.0-grade.rst
 S35    0174ecc   ulc        5      SIGNOFF PASS    +138.0    0      +12.6 FF  0         0      2,221    15-release-3.0-grade.rst
 S36    0174ecc   ulc1100    5      SIGNOFF PASS    +47.0     0      +12.6 FF  0         0      2,221    15-release-3.0-grade.rst
+S37    8f85d5e   ulc_row    5      SIGNOFF PASS    +117.2    0      +14.7 FF  0         0      4,247    15-release-3.0-grade.rst
+S38    8f85d5e   row1100    5      SIGNOFF PASS    +26.2     0      +14.7 FF  0         0      4,247    15-release-3.0-grade.rst
+S39    8f85d5e   ulc        5      SIGNOFF PASS    +138.0    0      +12.6 FF  0         0      2,221    15-release-3.0-grade.rst
+S40    8f85d5e   ulc1100    5      SIGNOFF PASS    +47.0     0      +12.6 FF  0         0      2,221    15-release-3.0-grade.rst
+S41    8f85d5e   ulc_row    5      release PASS    +117.2    0      +14.7 FF  0         0      4,247    15-release-3.0-grade.rst
+S42    8f85d5e   row1100    5      release PASS    +26.2     0      +14.7 FF  0         0      4,247    15-release-3.0-grade.rst
+S43    8f85d5e   ulc        5      release PASS    +138.0    0      +12.6 FF  0         0      2,221    15-release-3.0-grade.rst
+S44    8f85d5e   ulc1100    5      release PASS    +47.0     0      +12.6 FF  0         0      2,221    15-release-3.0-grade.rst
 =====  ========  =========  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
