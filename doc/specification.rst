@@ -2063,9 +2063,10 @@ section 4, finding 24). In the final partition (R19) the offsets are
 timing after the tree and at sign-off shows any shift of the boundary.
 
 The balance's trail limit rises from 10 to 15 ps. The first tree at
-0.909 ns left the partitions' registers 0.8 to 6.0 ps behind the top's at
-SS and 12.6 to 17.9 ps at FF, against 2.0 to 4.4 and 11.2 to 13.8 ps in
-release 2.0.
+0.909 ns (R17) left the partitions' registers 0.8 to 6.0 ps behind the
+top's at SS and 12.6 to 17.9 ps at FF, against 2.0 to 4.4 and 11.2 to
+13.8 ps in release 2.0. The final tree (R20) leaves them 2.2 to 3.0 ps
+ahead at SS and 9.4 to 10.4 ps behind at FF.
 
 Closure at 0.909 ns
 -------------------
