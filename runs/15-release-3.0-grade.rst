@@ -360,3 +360,22 @@ Open and weak
   reads sampled windows.
 - No locked limit was found to misstate the requirements, and no item of
   the sign-off command needed a 'tool:' row.
+
+Review of the change after the release
+======================================
+
+The change since release 2.0 was read again (git diff against 4077076).
+Left as it is, and listed here:
+
+- The partition's views stage parses a register's clock arrival with its
+  own small procedure (midway between early and late), beside the late
+  arrivals of flow/ulc_row/session.tcl and the top's parser in
+  flow/ulc/clock.tcl. Folding them together would rerun the views of the
+  released layout for no change of figure.
+- with_test_ports_free restores scan_en and scan_mode to 0, the value of
+  the func constraints that the flow reads; it serves no other mode.
+- The repeated blocks in tb/ulc_tb.sv (the locked bench) and the
+  same-shape assertions of model/test_ulc_model.py are those of release
+  2.0; release 3.0 changes neither file.
+- The ECO round's limit check counts violators of slew and load only;
+  fanout has no limit in the kit's Liberty or the constraints.
