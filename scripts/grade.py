@@ -2,11 +2,12 @@
 # ============================================================================
 # grade.py : a speed grade's constraints and design description
 # ============================================================================
-"""Write a speed grade's copy of a func-mode SDC or of a design description.
+"""Write a grade's or a product's copy of a func-mode SDC or of a design description.
 
 The copy differs from its base only in the core clock's period (and, for a
-description, in the constraints that it names).  Anything that cannot be read
-as expected stops the script with an error.
+description, in the constraints that it names and, with --lanes, in the
+define ULC_LANES that it sets for the design and for the bench).  Anything
+that cannot be read as expected stops the script with an error.
 """
 
 import argparse
@@ -43,7 +44,7 @@ def grade_sdc(base, out_name, period_ps, grade):
     return "\n".join(graded) + "\n"
 
 
-def grade_design(base, period_ns, sdc_map):
+def grade_design(base, period_ns, sdc_map, lanes=None):
     try:
         design = json.loads(base.read_text())
     except json.JSONDecodeError as error:
@@ -56,12 +57,20 @@ def grade_design(base, period_ns, sdc_map):
     clocks[0]["target_ns"] = period_ns
 
     named = design.get("flow", {}).get("sdc")
-    if named is not None:
+    if named is not None and sdc_map:
         for number, path in enumerate(named):
             if path in sdc_map:
                 named[number] = sdc_map[path]
         if not any(path in sdc_map.values() for path in named):
             fail(f"{base}: its flow names none of {sorted(sdc_map)}")
+
+    if lanes is not None:
+        if "defines" in design or "defines" in design.get("bench", {}):
+            fail(f"{base}: it sets defines already")
+        if "bench" not in design:
+            fail(f"{base}: no bench to set ULC_LANES for")
+        design["defines"] = {"ULC_LANES": str(lanes)}
+        design["bench"]["defines"] = {"ULC_LANES": str(lanes)}
     return json.dumps(design, indent=2) + "\n"
 
 
@@ -72,17 +81,20 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--grade", default="1.1 GHz grade")
+    parser.add_argument("--lanes", type=int, help="a description's ULC_LANES, for the design and the bench")
     parser.add_argument("--sdc", action="append", default=[],
                         help="BASE=GRADED: a constraints file that the description names")
     args = parser.parse_args()
 
     if not args.base.is_file():
         fail(f"no file {args.base}")
+    if args.lanes is not None and (args.kind != "design" or args.lanes < 1):
+        fail("--lanes is for a design description, and at least 1")
     if args.kind == "sdc":
         text = grade_sdc(args.base, args.out.name, args.period_ns * 1000, args.grade)
     else:
         sdc_map = dict(item.split("=", 1) for item in args.sdc)
-        text = grade_design(args.base, args.period_ns, sdc_map)
+        text = grade_design(args.base, args.period_ns, sdc_map, args.lanes)
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(text)
 
