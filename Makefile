@@ -44,8 +44,17 @@ SIGNOFF_SDC_DIR = /opt/signoff
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
-# A LANES other than 5 builds into a folder of its own under the level.
-VARIANT       = $(if $(filter 5,$(LANES)),,/lanes$(LANES))
+# LANES chooses the product: 5 is the five-lane product of release 3.0, 4 is
+# L4, the four-lane product on its own outline, built into folders of its own
+# (build/ulc_row_l4, build/ulc_l4).  Each level's sizes and places of a
+# product stand in flow/LEVEL/product/lanesN.tcl.  The five-lane product is
+# placed and repaired at the 1.1 GHz grade's period (its 1.0 GHz grade's
+# constraints differ only in the period); L4 is a 1.0 GHz part only.
+ifeq ($(filter 4 5,$(LANES)),)
+$(error LANES is $(LANES): the products have 5 or 4 lanes)
+endif
+VARIANT       = $(if $(filter 5,$(LANES)),,_l$(LANES))
+FLOW_GRADE    = $(if $(filter 5,$(LANES)),_1100,)
 RTL           = rtl/ulc_pkg.sv $(filter-out rtl/ulc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 ulc_row_BASE       = ulc_row
@@ -55,10 +64,9 @@ ulc_row_MACRO_LIBS = $(LIB_DIR)/fakeregfile_32x46.lib
 ulc_row_MACRO_LEFS = $(LEF_DIR)/fakeregfile_32x46.lef
 ulc_row_BOXES      =
 ulc_row_BOX_BUILDS =
-# Both levels are synthesized, placed and repaired at the 1.1 GHz grade's
-# period; the 1.0 GHz grade's constraints differ only in the period.
-ulc_row_SDC        = constraints/ulc_row_func_1100.sdc
-ulc_row_SDCS       = constraints/ulc_row_func_1100.sdc constraints/ulc_row_shift.sdc
+ulc_row_SDC        = constraints/ulc_row_func$(FLOW_GRADE).sdc
+ulc_row_SDCS       = constraints/ulc_row_func$(FLOW_GRADE).sdc constraints/ulc_row_shift.sdc
+ulc_row_PRODUCT    = flow/ulc_row/product/lanes$(LANES).tcl
 
 ulc_BASE           = ulc
 ulc_BUILD          = build/ulc$(VARIANT)
@@ -70,9 +78,10 @@ ulc_MACRO_LIBS     = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.li
 ulc_MACRO_LEFS     = $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram_256x64.lef $(ulc_PARTITION).lef
 ulc_BOXES          = ulc_row
 ulc_BOX_BUILDS     = $(ulc_row_BUILD)
-ulc_SDC            = constraints/ulc_func_1100.sdc
-ulc_SDCS           = constraints/ulc_func_1100.sdc constraints/ulc_shift.sdc
-ulc_INPUTS         = constraints/ulc_pins.txt
+ulc_SDC            = constraints/ulc_func$(FLOW_GRADE).sdc
+ulc_SDCS           = constraints/ulc_func$(FLOW_GRADE).sdc constraints/ulc_shift.sdc
+ulc_PRODUCT        = flow/ulc/product/lanes$(LANES).tcl
+ulc_INPUTS         = constraints/ulc$(VARIANT)_pins.txt
 
 LEVELS        = ulc_row ulc
 
@@ -125,15 +134,15 @@ FLOW_ENV = FLOW_TOP=$($(1)_BASE) FLOW_OUT=$($(1)_BUILD) FLOW_SDC=$($(1)_SDC) \
            FLOW_LEFS="$(CELL_LEFS) $($(1)_MACRO_LEFS)" FLOW_LIBS="$(SLOW_LIBS) $($(1)_MACRO_LIBS)" \
            FLOW_FAST_LIBS="$(FAST_LIBS) $(subst _slow.lib,_fast.lib,$($(1)_MACRO_LIBS))" \
            FLOW_TYPICAL_LIBS="$(TYPICAL_LIBS) $(subst _slow.lib,_typical.lib,$($(1)_MACRO_LIBS))" FLOW_RCX=$(RCX_RULES) \
-           FLOW_TRACKS=$(TRACKS) FLOW_RC=$(WIRE_RC) FLOW_DONT_USE="$(DONT_USE)" \
+           FLOW_TRACKS=$(TRACKS) FLOW_RC=$(WIRE_RC) FLOW_DONT_USE="$(DONT_USE)" FLOW_LANES=$(LANES) \
            $(if $(PNR_HOOKS),FLOW_HOOKS="$(PNR_HOOKS)")
 
 # A stage's stamp takes its own script and the shared ones, not the scripts
 # of the other stages.  The top sources the partition's shared scripts too.
 STAGES         = floorplan place cts route eco finish views
 SHARED_SCRIPTS = $(filter-out $(foreach stage,$(STAGES),flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl))
-STAGE_SCRIPTS  = flow/$(1)/$(2).tcl $(call SHARED_SCRIPTS,$(1)) \
-                 $(if $(filter-out ulc_row,$(1)),$(call SHARED_SCRIPTS,ulc_row))
+STAGE_SCRIPTS  = flow/$(1)/$(2).tcl $(call SHARED_SCRIPTS,$(1)) $($(1)_PRODUCT) \
+                 $(if $(filter-out ulc_row,$(1)),$(call SHARED_SCRIPTS,ulc_row) $(ulc_row_PRODUCT))
 
 # $(call layout_rules,level,stage,previous database)
 define layout_rules
@@ -261,7 +270,7 @@ $(foreach level,$(LEVELS),unit-paths-$(level)): unit-paths-%:
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/ulc_row/config.tcl \
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/ulc_row/config.tcl --config $(ulc_row_PRODUCT) \
                   $(foreach lef,$(CELL_LEFS) $(ulc_row_MACRO_LEFS),--lef $(lef))
 
 # One miss of each kind that the bad case holds
@@ -337,7 +346,7 @@ $(ulc_BUILD)/synth.stamp: $(ulc_PARTITION_VIEWS)
 .PHONY: partition-views-ulc
 partition-views-ulc: $(ulc_PARTITION_VIEWS) $(ulc_row_BUILD)/final.gds
 
-CHECK_TOP_FLOORPLAN = python3 scripts/check_floorplan.py --level top --config flow/ulc/config.tcl \
+CHECK_TOP_FLOORPLAN = python3 scripts/check_floorplan.py --level top --config flow/ulc/config.tcl --config $(ulc_PRODUCT) \
                       $(foreach lef,$(CELL_LEFS) $(ulc_MACRO_LEFS),--lef $(lef))
 
 # One miss of each kind that the top's bad case holds
@@ -382,24 +391,34 @@ include formal/formal.mk
 include releases.mk
 
 # ----------------------------------------------------------------------------
-# Sign-off of every level
+# Sign-off of both products
 # ----------------------------------------------------------------------------
-# Both levels from synthesis to GDS, once, then the sign-off command at both
-# grades: the partition's two configurations side by side, then the top's,
-# whose levels check reads its grade's partition run.  Every own check with
-# its bad case follows.  Every part runs, and any failure fails the target.
-# SIGNOFF_FLAGS passes options to the sign-off command, such as --record.
-# Runs that record their figures go one after another, since each rewrites
+# Both products' layouts from synthesis to GDS, once: the five-lane product
+# (LANES 5) and L4 (LANES 4).  The five-lane product's final DEFs must equal
+# those of its release (released.sha256).  Then the sign-off command on every
+# configuration, the partitions side by side before the tops, whose levels
+# check reads their product's partition run, and every own check of each
+# product.  Every part runs, and any failure fails the target.  SIGNOFF_FLAGS
+# passes options to the sign-off command, such as --record.  Runs that
+# record their figures go one after another, since each rewrites
 # runs/signoff.csv.
-SIGNOFF_FLAGS   ?=
-SIGNOFF_STEPS    = $(if $(findstring --record,$(SIGNOFF_FLAGS)),ulc_row ulc_row_1100 ulc ulc_1100,"ulc_row ulc_row_1100" "ulc ulc_1100")
-SIGNOFF_JOBS    ?= $(if $(findstring --record,$(SIGNOFF_FLAGS)),14,7)
-SIGNOFF_LAYOUTS  = ulc_row ulc
-SIGNOFF_CHECKS   = own-checks
+SIGNOFF_FLAGS    ?=
+SIGNOFF_PRODUCTS  = 5 4
+SIGNOFF_RELEASED  = released.sha256
+SIGNOFF_PARTS     = ulc_row ulc_row_1100 ulc_row_l4
+SIGNOFF_TOPS      = ulc ulc_1100 ulc_l4
+SIGNOFF_STEPS     = $(if $(findstring --record,$(SIGNOFF_FLAGS)),$(SIGNOFF_PARTS) $(SIGNOFF_TOPS),"$(SIGNOFF_PARTS)" "$(SIGNOFF_TOPS)")
+SIGNOFF_JOBS     ?= $(if $(findstring --record,$(SIGNOFF_FLAGS)),14,5)
+SIGNOFF_LAYOUTS   = ulc_row ulc
 .PHONY: signoff
 signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory $(addprefix finish-,$(SIGNOFF_LAYOUTS)) THREADS=$(THREADS) || failed="$$failed layout"; \
+	@failed=""; start=$$SECONDS; \
+	for lanes in $(SIGNOFF_PRODUCTS); do \
+	    $(MAKE) --no-print-directory $(addprefix finish-,$(SIGNOFF_LAYOUTS)) THREADS=$(THREADS) LANES=$$lanes \
+	        || failed="$$failed layout-$$lanes"; done; \
+	python3 scripts/release_sums.py --list $(SIGNOFF_RELEASED) --build build $(addprefix 3.0/,$(SIGNOFF_LAYOUTS)) \
+	    --report build/released.rpt || failed="$$failed released-layouts"; \
+	echo "signoff: layouts took $$((SECONDS - start)) s"; \
 	for step in $(SIGNOFF_STEPS); do \
 	    for config in $$step; do \
 	        signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1 & done; \
@@ -408,7 +427,9 @@ signoff:
 	        cat build/signoff_$$config.log; \
 	        tail -n 1 build/signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; done; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	echo "signoff: layouts and sign-off runs took $$((SECONDS - start)) s"; \
+	for lanes in $(SIGNOFF_PRODUCTS); do \
+	    $(MAKE) --no-print-directory own-checks LANES=$$lanes || failed="$$failed own-checks-$$lanes"; done; \
+	echo "signoff: took $$((SECONDS - start)) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
-	echo "signoff: every level passed"
+	echo "signoff: every level of both products passed"

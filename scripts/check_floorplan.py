@@ -62,9 +62,21 @@ class CheckError(Exception):
 # Readers
 # ----------------------------------------------------------------------------
 
-def read_config(path):
-    """The flow's settings: 'set name value' lines of a Tcl file."""
+def read_config(paths):
+    """The flow's settings: 'set name value' lines of Tcl files, later files
+    over earlier ones (the level's settings, then its product's)."""
     settings = {}
+    for path in paths:
+        read_config_file(path, settings)
+    for name in ("utilization", "core_margin", "macro_halo", "pin_edge", "pin_layer",
+                 "signal_layers", "clock_layers", "top_layer", "scan_chains",
+                 "weight_buffer", "pin_region_fbc", "pin_region_psum"):
+        if name not in settings:
+            raise CheckError(f"config: {name} is not set in {', '.join(paths)}")
+    return settings
+
+
+def read_config_file(path, settings):
     with open(path) as handle:
         for line in handle:
             line = line.split("#", 1)[0].strip()
@@ -75,12 +87,6 @@ def read_config(path):
             if value.startswith("{") and value.endswith("}"):
                 value = value[1:-1].split()
             settings[match.group(1)] = value
-    for name in ("utilization", "core_margin", "macro_halo", "pin_edge", "pin_layer",
-                 "signal_layers", "clock_layers", "top_layer", "scan_chains",
-                 "weight_buffer", "pin_region_fbc", "pin_region_psum"):
-        if name not in settings:
-            raise CheckError(f"config: {name} is not set in {path}")
-    return settings
 
 
 def read_lef(paths):
@@ -555,9 +561,22 @@ def check_layers(design, settings, misses, notes):
 # ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
-def read_top_config(path):
-    """'set name value' commands of a Tcl file, values in braces over lines."""
+def read_top_config(paths):
+    """'set name value' commands of Tcl files, values in braces over lines,
+    later files over earlier ones (the level's settings, then its product's)."""
     settings = {}
+    for path in paths:
+        read_top_config_file(path, settings)
+    for name in ("partition", "bank_wide", "bank_narrow", "partitions", "banks", "pin_groups",
+                 "pin_layers_vertical", "pin_layers_horizontal", "signal_layers", "clock_layers",
+                 "top_layer", "reserved_layer", "reserved_every", "scan_chains", "scan_in", "scan_out",
+                 "partition_chains"):
+        if name not in settings:
+            raise CheckError(f"config: {name} is not set in {', '.join(paths)}")
+    return settings
+
+
+def read_top_config_file(path, settings):
     with open(path) as handle:
         lines = [line.split("#", 1)[0] if not line.lstrip().startswith("#") else "" for line in handle]
     text = "\n".join(lines)
@@ -574,13 +593,6 @@ def read_top_config(path):
         else:
             value = text[start:].split("\n", 1)[0].strip()
         settings[match.group(1)] = value
-    for name in ("partition", "bank_wide", "bank_narrow", "partitions", "banks", "pin_groups",
-                 "pin_layers_vertical", "pin_layers_horizontal", "signal_layers", "clock_layers",
-                 "top_layer", "reserved_layer", "reserved_every", "scan_chains", "scan_in", "scan_out",
-                 "partition_chains"):
-        if name not in settings:
-            raise CheckError(f"config: {name} is not set in {path}")
-    return settings
 
 
 def tcl_groups(value):
@@ -946,7 +958,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check a placed or routed partition or top against its floorplan and scan targets.")
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap and taps")
     parser.add_argument("--placed", required=True, help="DEF after placement and stitching")
-    parser.add_argument("--config", required=True, help="the partition's layout settings (Tcl)")
+    parser.add_argument("--config", action="append", required=True,
+                        help="the level's layout settings (Tcl), then its product's; later over earlier")
     parser.add_argument("--lef", action="append", required=True, help="LEF files, technology first")
     parser.add_argument("--report", help="file for the figures")
     parser.add_argument("--level", choices=("partition", "top"), default="partition")

@@ -69,7 +69,6 @@ set pin_groups {
     right  {dl_out_*}
 }
 set pin_layers_vertical   M5
-set pin_list_file         constraints/ulc_pins.txt
 set pin_layers_horizontal {M4 M6}
 
 # ----------------------------------------------------------------------------
@@ -132,3 +131,11 @@ set place_density      0.60
 set downlink_cells     {u_downlink.* u_downlink_reset.*}
 set padding_min_pins   5
 set padding_sites      1
+
+# ----------------------------------------------------------------------------
+# Product
+# ----------------------------------------------------------------------------
+# Sizes and places of the product that FLOW_LANES names, over the settings
+# above
+if {![info exists ::env(FLOW_LANES)]} { error "config: FLOW_LANES names no product" }
+source [file join [file dirname [info script]] product lanes$::env(FLOW_LANES).tcl]

@@ -21,9 +21,8 @@ set utilization_margin 2
 set aspect_ratio       0.72
 set core_margin        1.08
 
-# Core of release 1.0, in um (width height), which every later release
-# keeps; the outline above is what it came from.
-set core_size          {105.516 75.870}
+# The core's size in um (width height) is the product's, in
+# product/lanesN.tcl at the end of this file.
 
 # The east column of weight buffers stands at this share of the core width
 # left over by the two columns, so the lanes get the larger part and the
@@ -71,3 +70,11 @@ set scan_out           scan_out
 set place_density      0.62
 set padding_min_pins   5
 set padding_sites      1
+
+# ----------------------------------------------------------------------------
+# Product
+# ----------------------------------------------------------------------------
+# Sizes and places of the product that FLOW_LANES names, over the settings
+# above
+if {![info exists ::env(FLOW_LANES)]} { error "config: FLOW_LANES names no product" }
+source [file join [file dirname [info script]] product lanes$::env(FLOW_LANES).tcl]

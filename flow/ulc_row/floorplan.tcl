@@ -55,16 +55,25 @@ set site_width [expr {[$site_object getWidth] / double($dbu)}]
 set row_height [expr {[$site_object getHeight] / double($dbu)}]
 set tap_area   [master_area [$db findMaster $tap_master]]
 
+# A product whose height is set by the top's outline (core_rows) takes its
+# width from the utilization; otherwise the aspect ratio sets both.
 set tap_estimate 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
     set core_area   [expr {($cell_area + $macro_area + $tap_estimate) / ($utilization / 100.0)}]
-    set core_width  [expr {$site_width * round(sqrt($core_area / $aspect_ratio) / $site_width)}]
-    set core_height [expr {$row_height * round($aspect_ratio * $core_width / $row_height)}]
+    if {[info exists core_rows]} {
+        set core_height [expr {$row_height * $core_rows}]
+        set core_width  [expr {$site_width * round($core_area / $core_height / $site_width)}]
+    } else {
+        set core_width  [expr {$site_width * round(sqrt($core_area / $aspect_ratio) / $site_width)}]
+        set core_height [expr {$row_height * round($aspect_ratio * $core_width / $row_height)}]
+    }
     set rows        [expr {round($core_height / $row_height)}]
     set tap_estimate [expr {$rows * (2 + $core_width / $tap_distance) * $tap_area}]
 }
+puts [format "floorplan: scan netlist %.1f um2 of cells, %.1f um2 of macros, taps estimated %.1f um2;\
+    at %s%%, a core of %.3f x %.3f um" $cell_area $macro_area $tap_estimate $utilization $core_width $core_height]
 
-# The release 1.0 core stands; the utilization above only checks it.
+# A product's fixed core stands; the utilization above only checks it.
 if {[info exists core_size]} {
     lassign $core_size core_width core_height
 }
