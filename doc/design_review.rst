@@ -13,17 +13,18 @@ who had no part in it, and the corrected plan was reviewed again. Every
 finding was shown with a concrete failing case, and the plan was fixed where
 the table gives a fix. Findings 1 to 14 come from the first review and 15 to
 17 from the second. Finding 18 was found in closure, by the flat timing check
-of the make signoff run S07. The reviews of releases 1.3, 2.0 and 3.0 are
-kept in sections 2 to 4.
+of the make signoff run S07. The reviews of releases 1.3, 2.0, 3.0 and 4.0
+are kept in sections 2 to 5.
 
 Each finding is covered by a testbench run, named by its argument (test=),
 by one of the project's own checks, named by its make target, or by a
 sign-off run of the partition (signoff/ulc_row.toml) or the top
-(signoff/ulc.toml), and from release 3.0 also of their 1.1 GHz grade
-(signoff/ulc_row_1100.toml, signoff/ulc_1100.toml). The testbench runs at
-LANES = 5, and the same bench is built at LANES = 4 from the file list
-tb/lanes4.f. Runs are named as in the run table. The findings are listed
-below.
+(signoff/ulc.toml), from release 3.0 also of their 1.1 GHz grade
+(signoff/ulc_row_1100.toml, signoff/ulc_1100.toml), and from release 4.0
+of L4's levels (signoff/ulc_row_l4.toml, signoff/ulc_l4.toml). The
+testbench runs at LANES = 5, and the same bench is built at LANES = 4 from
+the file list tb/lanes4.f. Runs are named as in the run table. The findings
+are listed below.
 
 ===  ==============================================  ========  ============================================  ========================================
 No.  Failing case                                    Severity  Fix or reason for none                        Covered by
@@ -290,3 +291,86 @@ No.  Failing case                                    Severity  Fix or reason for
 None of the four findings changed a port, the RTL or the locked bench.
 Finding 22 changed the constraints and configurations, finding 23 the power
 goals and finding 24 the top's flow.
+
+
+Release 4.0
+===========
+
+The plan of release 4.0, which adds L4, the same RTL built at LANES = 4 on
+a smaller outline, was reviewed with the released five-lane design, its
+locked limits and its sign-off configurations. Two serious and three
+moderate faults were found, and the plan was fixed for each. The review
+recomputed the outline (about 46,700 to 51,400 um2, with strips of 16 um
+north and south of the bank stacks), the pins on the top's north edge (414
+pins in 40 um of a spine at least 110 um wide) and on the partition's pin
+edge (428 pins in 41 um of 73 um), the latency (layer l at edge 12 + 2l),
+the throughput of 62.5 M subcarriers/s, the weight-buffer and expansion
+budgets at LANES = 4 and the power (about 28.2 mW a partition and 138.9 mW
+for the block at the five-lane activity), and found them consistent. Power
+goals taken at the five-lane activity would be loose, because the
+workload's rate falls by 19% at C = 16, so L4's goals are scaled by that
+rate. Its findings are numbered on from those of the release 3.0 review.
+The bench is the locked bench, which reads LANES from the ID register.
+Sign-off runs are named by their configuration, own checks by their make
+target and CI steps by their name in the CI summary.
+
+===  ==============================================  ========  ============================================  ========================================
+No.  Failing case                                    Severity  Fix or reason for none                        Covered by
+===  ==============================================  ========  ============================================  ========================================
+25   The partition's floorplan took the five-lane    serious   The core size, macro places, pin list and     the floorplan check of the L4 partition
+     core of 105.516 x 75.870 um from its settings             top outline are settings of each product      in CI (make check-floorplan-ulc_row
+     in both products. At LANES = 4 that puts                  (flow/ulc_row/product/lanesN.tcl,             LANES=4); check-floorplan-final at both
+     3,093 um2 of cells and taps and 409 um2 of                flow/ulc/product/lanesN.tcl), chosen by       L4 levels in make signoff; make
+     weight buffers on 8,006 um2, 43.7% against                LANES. The five-lane values are unchanged.    signoff's comparison of the five-lane
+     54 +- 2%, so the floorplan check fails, and               L4's partition is 93.312 x 73.170 um and its  final DEF sums (released.sha256, ulc_row
+     the top keeps the outline of                              top 316.44 x 158.22 um, with release 1.3's    af517d50, ulc 913d629c); make
+     335.88 x 167.94 um from the partition's                   pins moved onto that die in                   grades-check for L4's pin list
+     abstract. With the core alone resized, the                constraints/ulc_l4_pins.txt, written by
+     top's pin list still puts dl_out_* at x =                 scripts/pin_list.py --list (Integration
+     335.838 um and the north pins at y = 167.898              Notes, section 2).
+     um, outside a die of about 316 x 158 um.
+26   The own checks, the hand-off and the Interface  serious   Every item that depends on the product is     make own-checks LANES=4 in make signoff
+     assume five lanes and the 1.1 GHz grade. The              chosen by LANES: the modes of flat timing     (flat-timing, gate-paths, bench-monitors
+     gate-path check stops unless it finds exactly             (func and shift for L4, func, func_1100 and   and gate-mutants on
+     five gated buffers. Flat timing and the                   shift for five lanes), the four gated         designs/ulc_row_l4.json and
+     hand-off take func_1100 for every product, and            weight-buffer clocks that the gate-path       designs/ulc_l4.json,
+     L4, repaired at 1.0 ns with a 10 ps margin,               check expects at L4, L4's descriptions for    power-table-ulc_row_l4,
+     reads about -47 ps at 0.909 ns, so make                   the monitored bench and the gate mutants,     power-table-ulc_l4); L4's hand-off
+     signoff fails. With that mode dropped from the            the power tables of ulc_row_l4 and ulc_l4,    constraints, func and shift only; the
+     checks alone, the hand-off still writes an L4             and the hand-off constraints (func and shift  grade tables of the Interface, sections
+     func_1100 SDC and the Interface still gives               for L4). The Interface states that L4 is a    1.1 and 12
+     68.8 M/s at 1.1 GHz for LANES = 4, a grade                1.0 GHz part only (section 1.1).
+     that no sign-off covers. The monitored bench
+     and the gate mutants read the five-lane
+     description and would pass L4 on the five-lane
+     RTL.
+27   CI ran coverage and mutants at LANES = 5 only.  moderate  CI runs L4's lock, design, bench, coverage    the CI steps signoff-row-l4 and
+     LANES = 4 elaborates other logic (the                     and mutants at both levels, its partition     signoff-top-l4 (lock, design, bench,
+     collector's held-sum block is not generated               flow through placement with the floorplan     coverage, mutants), place-row-l4,
+     and mac_valid is constant in every lane), and             check and equivalence, the L4 top's           floorplan-row-l4, equiv-row-l4,
+     the proofs that survivors 99 and 106 change no            synthesis and floorplan check, and early      synth-top-l4, floorplan-top-l4,
+     output hold at LANES = 5 alone. A landing that            sign-off of both L4 levels. L4's survivors    early-row-l4 and early-top-l4; make
+     drops L4 below its mutant bar would first be              get tests or proofs of their own at           formal for L4's survivors
+     seen outside CI.                                          LANES = 4 in make formal.
+28   The plan allowed an RTL change for a reason     moderate  An RTL change made for L4 must leave the      make signoff's comparison of the
+     found in L4's reports, but synthesis starts               LANES = 5 netlist and layouts as released.    five-lane final DEF sums
+     again when any shared RTL file changes. A fix             One that moves them is a new five-lane        (released.sha256)
+     in the collector re-synthesizes the five-lane             release with its own sign-off. Release 4.0
+     product, and make signoff then fails its own              changes no RTL.
+     DEF comparison unless the new netlist is byte
+     for byte the released one.
+29   Both products hand off a macro ulc, a Liberty   moderate  Each product's views are a library of their   make handoff's check of every view
+     cell ulc_row and modules ulc and ulc_row, with            own (build/handoff for five lanes,            against its own product's layout, with a
+     different sizes, pins and contents (about                 build/handoff_l4 for L4) and are never        bad case that puts a five-lane view into
+     316 x 158 um against 335.88 x 167.94 um at the            merged. The manifest names the product,       the L4 library
+     top). Read into one library or merged into one            LANES, ID value and grades, and make handoff
+     GDS, the cell read second replaces the first              fails if a view's outline, pin count or cell
+     without notice, and LVS or timing then reads              area differs from its own product's layout
+     the wrong product.                                        (Integration Notes, section 1.9).
+===  ==============================================  ========  ============================================  ========================================
+
+None of the five findings changed a port, the RTL or the locked bench.
+Finding 25 changed the flow's settings and the top's pin list, finding 26
+the own checks, the hand-off's constraints and the Interface's grades,
+finding 27 CI and the proofs of make formal, finding 28 the rule for RTL
+changes, held by make signoff, and finding 29 the hand-off.

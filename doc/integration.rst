@@ -35,6 +35,13 @@ and the figures of the release 2.0 and 3.0 layouts are given in their run
 records, "Run record: release 2.0, power recovery" and "Run record: release
 3.0, a 1.1 GHz speed grade".
 
+Release 4.0 adds a second product, L4, which is the same RTL built with
+LANES = 4 on a smaller outline of 316.44 x 158.22 um, a 1.0 GHz part only
+(section 1.9). The five-lane product stays as released in 3.0,
+layout for layout. The two products' views form separate libraries. A
+figure in this document that names no product is that of the five-lane
+product.
+
 
 Hand-off views
 ==============
@@ -44,7 +51,9 @@ Building the views
 
 ``make handoff`` builds both levels to GDS where needed and collects their
 views under build/handoff/, one folder a level (build/handoff/ulc_row/ and
-build/handoff/ulc/). Each step redoes only when the content of its inputs
+build/handoff/ulc/). This is the five-lane product's library, and ``make
+handoff LANES=4`` builds L4's in the same way under build/handoff_l4/
+(section 1.9). Each step redoes only when the content of its inputs
 changes. The views of release 3.0 come from the layouts of both levels
 built in the checkout itself, and build/handoff/manifest.txt gives the
 commit they were made from and the layout of each level, with the size and
@@ -70,7 +79,8 @@ Netlist                   LEVEL.v                      the finish stage; scripts
 SPEF                      LEVEL.spef                   the finish stage's extraction
 SDC, functional mode      LEVEL_func.sdc               scripts/handoff.tcl, from constraints/LEVEL_func.sdc
 SDC, func, 1.1 GHz grade  LEVEL_func_1100.sdc          scripts/handoff.tcl, from
-                                                       constraints/LEVEL_func_1100.sdc
+                                                       constraints/LEVEL_func_1100.sdc, in the
+                                                       five-lane library only
 SDC, scan shift mode      LEVEL_shift.sdc              scripts/handoff.tcl, from constraints/LEVEL_shift.sdc
 Scan chains               LEVEL_scan_chains.txt        scripts/scan_shift.py, traced through the netlists
 Rule report               LEVEL_rule_report.rpt        scripts/rule_report.py, from the final DEF (make
@@ -368,6 +378,77 @@ clock-tree arcs (views/ulc_row_CORNER_ports.txt in the build). The top
 balances its tree to the port registers, so that a skewed register inside
 the partition cannot move the boundary. Release 3.0 uses no useful skew.
 
+Release 4.0
+-----------
+
+Release 4.0 adds L4, the RTL of release 3.0 built with the define
+ULC_LANES=4 (Interface, section 1.1). Its ports, registers, modes, clocks
+and resets are those of the five-lane product, and its ID register reads
+0x554C_0004 where the five-lane product reads 0x554C_0005. Each partition
+holds four MAC lanes and four weight buffers, so the block holds 24 SRAMs:
+16 weight buffers (fakeregfile_32x46, four in each partition) and the 8
+factor banks. One subcarrier is combined every 16 cycles, which gives
+62.5 M subcarriers/s at 1.0 GHz against the 46.1 M subcarriers/s that
+137 PRBs need, and the latency stays 12 cycles. The five-lane product is
+not changed, and make signoff fails if either of its rebuilt final DEFs
+differs from that of release 3.0.
+
+L4 is a 1.0 GHz part only. Its flow, repair and sign-off take clk at
+1.0 ns, and no figure at 1.1 GHz is given for it. Its library holds the
+func constraints at 1.0 GHz and the shift constraints, and no func_1100
+file. The two products are listed below.
+
+=========  =====  ===========  ===============  ===========================  =================
+Product    LANES  ID           Grades           Sign-off configurations      Hand-off library
+=========  =====  ===========  ===============  ===========================  =================
+five-lane  5      0x554C_0005  1.0 and 1.1 GHz  ulc_row, ulc, ulc_row_1100,  build/handoff/
+                                                ulc_1100
+L4         4      0x554C_0004  1.0 GHz          ulc_row_l4, ulc_l4           build/handoff_l4/
+=========  =====  ===========  ===============  ===========================  =================
+
+The modules keep their names in both products, so both libraries hold a
+block cell ulc and a partition cell ulc_row, with different sizes, pins and
+contents (ulc is 335.88 x 167.94 um in one and 316.44 x 158.22 um in the
+other). Each product's views therefore form a library of their own, and the
+two libraries are never merged. Read into one library, or merged into one
+GDS, the cell read second would replace the first of its name without
+notice, and LVS or timing would then read the wrong product. A chip takes
+one of the two libraries whole.
+
+The manifest of each library names its product, LANES, ID value and
+grades, besides the commit, the source of each level and the size and
+SHA-256 of every file. Before the manifest is written, make handoff compares
+every view of a level with that level's final layout in its own product's
+build (build/ulc_row_l4 and build/ulc_l4 for L4), and fails if a view's
+outline, count of signal pins or cell area differs. With LANES = 4 it also
+puts a five-lane view into a copy of L4's partition library, and fails
+unless the check refuses that bad case.
+
+The table below lists how L4's views compare with those of the five-lane
+product.
+
+====================  ====================================================
+View                  L4 against the five-lane product
+====================  ====================================================
+GDS                   L4's own layouts at both levels, on the smaller
+                      outlines
+LEF abstract          ulc of 316.44 x 158.22 um and ulc_row of 93.312 x
+                      73.170 um; the top's pins moved with the spine and
+                      channel (section 2)
+Liberty, SS/TT/FF     written from L4's layouts; the same ports at both
+                      levels
+Netlist               synthesized with ULC_LANES=4; four lanes, four
+                      weight buffers and four gated write clocks in each
+                      partition
+SPEF                  L4's own at both levels
+SDC                   func at 1.0 GHz and shift; no func_1100
+Reserved tracks       the same rule, origin and pitch over L4's width
+Scan chains           traced through L4's netlists; the same assignment
+                      to scan_in and scan_out
+Rule report           L4's own at both levels
+Manifest              product L4, LANES 4, ID 0x554C_0004, grade 1.0 GHz
+====================  ====================================================
+
 
 Outline, pins and layers
 ========================
@@ -396,6 +477,32 @@ The partition's pins are all on its east edge on M4, with the fbc_* pins in
 the northern 45% of the edge and the psum_* pins in the southern 30%. Its
 abstract obstructs M1 to M6 over its outline, and it has no shape on M7 or
 above.
+
+L4's outline is a rectangle of 316.44 x 158.22 um (50,067 um2, aspect
+2.000), with partitions of 93.312 x 73.170 um (6,828 um2) in the corners
+and the downlink channel of 11.88 um between the north and south
+partitions. Its signal pins are those of the five-lane product, on the same
+edges, layers and order, moved with the spine and the channel: the north
+and south pins lie 9.6 um further west and the west and east pins 4.8 um
+further south. They are listed in constraints/ulc_l4_pins.txt, which
+scripts/pin_list.py --list writes from the release 1.3 list when make
+grades runs, and make grades-check fails if the file differs from what the
+script writes. L4's pins are listed below by edge, as pin centres from the
+block's lower-left corner.
+
+=====  ====  =========================  =========================
+Edge   Pins  Spine or channel           Pin centres
+=====  ====  =========================  =========================
+north  414   x from 93.31 to 223.13 um  x from 98.22 to 218.51 um
+south  79    x from 93.31 to 223.13 um  x from 98.22 to 218.51 um
+west   131   y from 73.17 to 85.05 um   y from 73.36 to 80.84 um
+east   129   y from 73.17 to 85.05 um   y from 73.36 to 80.72 um
+=====  ====  =========================  =========================
+
+The reserved M7 tracks (section 4) and the M9 supply pins (section 3.1)
+follow the same rules over L4's width, from the same origin and at the
+same pitch. L4's abstract and its ulc_reserved_tracks.txt give their
+positions.
 
 
 Power

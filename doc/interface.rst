@@ -13,12 +13,12 @@ which runs on reg_clk. The downlink precoder's bus passes through two register
 stages on dl_clk and shares nothing with the rest of the block.
 
 This document gives everything that can be seen at the ports and registers
-in release 3.0. Sections 10 to 12 list what changed from earlier releases.
+in release 4.0. Sections 10 to 13 list what changed from earlier releases.
 The arithmetic behind each layer sample is given in the Phlogopite-ULC
-Specification, section 1, and the internal schedule in its section 3. LANES
-is read from the ID register. The block is built with LANES = 5, and the RTL
-also builds with LANES = 4. C = ceil(64 / LANES) is 13 at LANES = 5 and 16 at
-LANES = 4.
+Specification, section 1, and the internal schedule in its section 3. The
+same RTL is built as two products, the five-lane product (LANES = 5) and L4
+(LANES = 4), which differ only in LANES (section 1.1). LANES is read from the
+ID register. C = ceil(64 / LANES) is 13 at LANES = 5 and 16 at LANES = 4.
 
 Edges are rising clock edges. A transfer on a valid/ready port takes place at
 an edge where valid and ready are both high. Edge numbers in this document
@@ -82,23 +82,38 @@ output comes from a flip-flop. samp_ready, fac_ready, reg_ack and
 dl_out_valid each pass through one AND gate with their domain's synchronized
 reset after the flip-flop, so they fall as soon as that reset is asserted.
 
-Speed grades
-------------
+Products and speed grades
+-------------------------
 
-The block is built in two speed grades from one layout. They differ only in
-the period of clk in functional mode, as listed below with the sign-off
-configurations and the functional constraints of each grade.
+The block is delivered as two products built from the same RTL. They differ
+only in LANES, which sets the ID value, the throughput and the schedule of
+the layer samples (section 4), and each has a layout and outline of its
+own. Ports, registers, modes, clocks and resets are the same in both. The
+products are listed below with their outlines.
 
-=======  ===============  =============================  ===============================
-Grade    clk period       Configurations                 Constraints, functional mode
-=======  ===============  =============================  ===============================
-1.0 GHz  1.0 ns           ulc, partition ulc_row         constraints/ulc_func.sdc
-1.1 GHz  0.909 ns         ulc_1100, partition            constraints/ulc_func_1100.sdc
-                          ulc_row_1100
-=======  ===============  =============================  ===============================
+=========  =====  ===========  ==================  ===================  ===============
+Product    LANES  ID           Block outline       Partition outline    Grades
+=========  =====  ===========  ==================  ===================  ===============
+five-lane  5      0x554C_0005  335.88 x 167.94 um  107.676 x 78.030 um  1.0 and 1.1 GHz
+L4         4      0x554C_0004  316.44 x 158.22 um  93.312 x 73.170 um   1.0 GHz only
+=========  =====  ===========  ==================  ===================  ===============
 
-dl_clk, reg_clk, the shift mode, the port budgets in ns and every
-handshake, schedule and latency in cycles are the same at both grades.
+The five-lane product is built in two speed grades from one layout. They
+differ only in the period of clk in functional mode. L4 is a 1.0 GHz part
+only, and no figure at 1.1 GHz is given for it. The grades are listed below
+with the sign-off configurations and the functional constraints of each.
+
+=========  =======  ==========  ==============================  ===============================
+Product    Grade    clk period  Configurations                  Constraints, functional mode
+=========  =======  ==========  ==============================  ===============================
+five-lane  1.0 GHz  1.0 ns      ulc, partition ulc_row          constraints/ulc_func.sdc
+five-lane  1.1 GHz  0.909 ns    ulc_1100, partition             constraints/ulc_func_1100.sdc
+                                ulc_row_1100
+L4         1.0 GHz  1.0 ns      ulc_l4, partition ulc_row_l4    constraints/ulc_func.sdc
+=========  =======  ==========  ==============================  ===============================
+
+dl_clk, reg_clk, the shift mode, the port budgets in ns, every handshake and
+the latency in cycles are the same at every grade of both products.
 
 
 Sample input
@@ -142,9 +157,11 @@ expects as beat 7 is accepted under these conditions even if it carries
 samp_sos, and is then handled as an early samp_sos.
 
 With samp_valid held high and the weights ready, starts are exactly C edges
-apart. One subcarrier is combined every C cycles, which at LANES = 5 is
-76.9 M subcarriers/s at 1.0 GHz and 84.6 M subcarriers/s at 1.1 GHz (62.5 M
-and 68.8 M at LANES = 4).
+apart. One subcarrier is combined every C cycles. The five-lane product
+(C = 13) combines 76.9 M subcarriers/s at 1.0 GHz and 84.6 M subcarriers/s
+at 1.1 GHz. L4 (C = 16) is a 1.0 GHz part only and combines 62.5 M
+subcarriers/s, and no figure at 1.1 GHz is given for it. Both products are
+above the 46.1 M subcarriers/s that 137 PRBs need.
 
 Symbols and groups
 ------------------
@@ -381,7 +398,8 @@ Address    Name         Access       Reset        Fields
            GAIN7
 =========  ===========  ===========  ===========  ===========================================================
 
-The reset value of GAIN is unity gain (G = 16384, S = 14). FULL_RANGE
+ID reads 0x554C_0005 in the five-lane product and 0x554C_0004 in L4. The
+reset value of GAIN is unity gain (G = 16384, S = 14). FULL_RANGE
 selects the range of the layer samples (section 4). Only a write to OPTIONS
 changes it, so the CTRL writes of a slot change leave it as it is. The
 status bits are defined as follows.
@@ -623,6 +641,9 @@ Release  Change
          are gated, which lowers the power
 3.0      no change at the ports or registers. A speed grade with clk at 1.1 GHz
          is added (section 1.1)
+4.0      no change at the ports or registers of the five-lane product. L4, the
+         same RTL at LANES = 4 with ID 0x554C_0004, is added at 1.0 GHz only
+         (section 1.1)
 =======  ======================================================================
 
 
@@ -677,15 +698,47 @@ The throughput scales with clk, and the latency in time with its period.
 The throughputs at each grade are listed below, with the latency of 12
 cycles.
 
-=======  ======================  ======================  ========
-Grade    LANES = 5               LANES = 4               Latency
-=======  ======================  ======================  ========
-1.0 GHz  76.9 M subcarriers/s    62.5 M subcarriers/s    12 ns
-1.1 GHz  84.6 M subcarriers/s    68.8 M subcarriers/s    10.9 ns
-=======  ======================  ======================  ========
+=======  ======================  ==============================  ========
+Grade    LANES = 5               LANES = 4 (L4)                  Latency
+=======  ======================  ==============================  ========
+1.0 GHz  76.9 M subcarriers/s    62.5 M subcarriers/s            12 ns
+1.1 GHz  84.6 M subcarriers/s    none, L4 is a 1.0 GHz part      10.9 ns
+                                 only
+=======  ======================  ==============================  ========
 
 The power goals on the sustained workload at the typical corner are at most
 33.3 mW for each partition and 160.0 mW for the block at 1.0 GHz, and at
 most 36.0 mW and 172.0 mW at 1.1 GHz (the Phlogopite-ULC Specification,
 section 14.7). These are estimates, and the run record of release 3.0 lists
 the sign-off figures.
+
+
+Changes from release 3.0
+========================
+
+Release 4.0 adds L4, the RTL of release 3.0 built with LANES = 4 on a
+smaller outline, and leaves the five-lane product as it was released in
+3.0. A host or testbench written for release 3.0 needs no change for the
+five-lane product, and for L4 none beyond taking LANES from the ID register.
+L4 differs from the five-lane product only in the items below.
+
+* ID reads 0x554C_0004 (section 5.2).
+* One subcarrier is combined every 16 cycles, 62.5 M subcarriers/s at
+  1.0 GHz. L4 is a 1.0 GHz part only, and no figure at 1.1 GHz is given for
+  it (sections 1.1 and 2.2).
+* Layer l is sampled at the edges of the LANES = 4 column of section 4, with
+  the same latency of 12 cycles.
+* The outline is 316.44 x 158.22 um (section 1.1). The pins are those of the
+  five-lane product on the same edges and in the same order, with the north
+  and south pins 9.6 um further west and the west and east pins 4.8 um
+  further south, counted from the lower-left corner.
+
+The items below are the same in both products and as in release 3.0.
+
+* The ports, their widths, edges and budgets in ns (section 1).
+* The handshakes and the latency of 12 cycles (sections 2 to 4).
+* The register map with its reset values, ID apart, and the outcome of a
+  change in traffic (sections 5 and 8).
+* The resets, their minimum lengths and what each clears (section 7).
+* dl_clk, reg_clk, the test ports, the shift mode and the scan chain
+  assignment (section 9).

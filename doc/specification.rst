@@ -2205,3 +2205,212 @@ old releases             1.0 to 1.3                              1.0 to 2.0
 Ports, their behaviour cycle for cycle, the register map, the RTL, the
 latency, the locked limits of the 1.0 GHz grade, the outline and the
 floorplan are those of release 2.0.
+
+Release 4.0: the four-lane derivative L4
+========================================
+
+Product
+-------
+
+L4 is the RTL of release 3.0 built with the define ULC_LANES=4, for a
+baseband variant with a smaller area budget. Ports, registers, modes,
+clocks, resets and the schedule are those that the Phlogopite-ULC Interface
+gives for LANES = 4, and ID reads 0x554C_0004. A subcarrier takes C = 16
+cycles, so L4 combines 62.5 M subcarriers/s at 1.0 GHz against the 46.1 M
+needed, with a latency of 12 cycles. Each partition holds four lanes and
+four weight buffers, and the block holds 24 SRAMs. L4 is a 1.0 GHz part
+only. The five-lane product is built from the same repository and stays as
+released in 3.0, layout for layout.
+
+The two products are compared below.
+
+==================  ===============================  ===============================
+Item                Five-lane product                L4
+==================  ===============================  ===============================
+LANES, ID           5, 0x554C_0005                   4, 0x554C_0004
+grades              1.0 GHz and 1.1 GHz              1.0 GHz
+configurations      ulc_row, ulc, ulc_row_1100,      ulc_row_l4, ulc_l4
+                    ulc_1100
+layout period       0.909 ns                         1.0 ns
+repair margins      setup 10 ps, hold 15 ps          the same
+SRAMs               28                               24
+outline             335.88 x 167.94 um, 56,408 um2   316.44 x 158.22 um, 50,067 um2
+partition outline   107.676 x 78.030 um, 8,402 um2   93.312 x 73.170 um, 6,828 um2
+==================  ===============================  ===============================
+
+The make variable LANES chooses the product (5 by default). Each level's
+sizes and places of a product are settings of their own
+(flow/ulc_row/product/lanesN.tcl and flow/ulc/product/lanesN.tcl), and L4
+builds into build/ulc_row_l4 and build/ulc_l4. Every rule of sections 5
+to 12 holds for L4, with its own sizes as derived below. The port budgets,
+the constraints of the 1.0 GHz grade and the repair margins are those of
+release 3.0 (section 14).
+
+No RTL change is made for L4. One would need a reason from a report of L4
+and would have to leave the LANES = 5 netlist and layouts as released,
+since synthesis of both products starts again on any change of a shared RTL
+file. make signoff fails if the five-lane final DEFs differ from their
+released sums (released.sha256: ulc_row af517d50, ulc 913d629c).
+
+Outline
+-------
+
+The top's height is set by the bank stack, and its width by the 2:1 ratio,
+so L4's partition is made as tall as that height allows and as wide as its
+area needs. The derivation is given below.
+
+* The die's height must hold the bank stack of 126.096 um with strips of at
+  least 16 um north and south for the top's logic and pins, so H >= 158.1 um.
+* H is twice the partition's height plus the downlink channel of 44 rows
+  (11.88 um), and the partition's die is its core plus 1.08 um on each
+  side, so the core must be at least 70.95 um high. 263 rows give a core of
+  71.010 um, a partition of 73.170 um and H = 158.22 um.
+* The partition's width follows from its first scan netlist at 54%
+  utilization: 3,074.5 um2 of cells and taps and 408.6 um2 of weight
+  buffers over a core 71.010 um high give 91.152 um (53.81%), a partition
+  of 93.312 um.
+* W = 2H = 316.44 um, and the spine between the partitions' pin edges is
+  W - 2 x 93.312 = 129.816 um.
+* The spine holds the four banks (66.88 um) with channels of 7.02 and
+  9.96 um on each side, as in the five-lane product, which leaves a centre
+  strip of 28.96 um for the top's logic, against 19.68 um in the five-lane
+  product. Its north and south strips are 15.94 and 16.19 um, against 20.83
+  and 21.01 um. The area left for the top's logic, the spine without the
+  banks and the downlink channel between the partitions, is about
+  14,320 um2 against 14,370 um2.
+
+A flatter partition would lower the die's height below the bank stack's
+need, and a taller one would raise both sides of the 2:1 outline. The
+partition's core and the die are fixed from here, as the five-lane core is;
+the core keeps its 263 rows and 91.152 um whatever later netlists need.
+
+The sizes of L4's floorplan and of its routed layouts (R21, R22) are listed
+below beside the five-lane product's.
+
+=======================================  ======================  ======================
+Item                                     Five-lane product       L4
+=======================================  ======================  ======================
+partition core                           105.516 x 75.870 um     91.152 x 71.010 um
+partition utilization, floorplan         55.58%                  53.81%
+partition utilization, routed            59.92%                  58.73%
+weight buffers, per column               3 and 2                 2 and 2
+partition pins on the east edge          428                     428
+outline                                  335.88 x 167.94 um      316.44 x 158.22 um
+ratio                                    2.0000                  2.0000
+spine between the pin edges              120.528 um              129.816 um
+channel, partition to outer bank         7.02 um                 7.02 um
+channel, outer bank to inner bank        9.96 um                 9.96 um
+centre strip                             19.68 um                28.96 um
+bank stack, y                            20.83 to 146.93 um      15.94 to 142.03 um
+downlink channel, y                      78.03 to 89.91 um       73.17 to 85.05 um
+widest plain channel                     11.874 um               11.838 um
+M9 straps, VDD and VSS                   62 and 62               58 and 58
+=======================================  ======================  ======================
+
+Both columns of weight buffers hold two buffers (33.6 um), and the west
+column stands at the core's west edge, the east column at 80% of the width
+that the columns leave, as in section 5.1.
+
+Pins and grid
+-------------
+
+The partition's pins keep their edge and regions (section 5.1). The top's
+753 signal pins are those of release 1.3 on the same edges in the same
+order, moved onto L4's die by scripts/pin_list.py (constraints/ulc_l4_pins.txt,
+written by make grades and checked by make grades-check). The north and
+south pins move 9.6 um west, two pitches of the M5 straps, which keeps them
+near the spine's centre (x from 98.22 to 218.51 um within the spine from
+93.31 to 223.13 um). The west and east pins move 4.8 um south with the
+downlink channel, on the M4 and M6 track pitches (y from 73.36 to 80.84 um
+within the channel from 73.17 to 85.05 um). None lies within a strap's
+spacing, which the floorplan checks.
+
+The power grid keeps its straps, widths and pitches (section 7): the M9
+mesh at 5.4 um from 2.0 um, the M6 straps of the top at 6.4 um and of the
+partition at 3.2 um. On L4's outline they give 58 M9 straps of each net.
+Their pitch is set by the drop along a partition's M6 rows to the nearest
+stack, which does not depend on the outline, and the smaller partition draws
+less current, so the drop is expected to fall. The M7 tracks reserved for
+the chip start from the die's first M7 track as before, 1,237 of them
+(1,312 on the five-lane die).
+
+Timing
+------
+
+L4 is synthesized, placed and repaired at 1.0 ns with the repair margins of
+release 3.0. The first placement's worst setup paths by register group
+(make unit-paths-ulc_row LANES=4) are listed below.
+
+==========================================  ==========  =========  ========================================
+Endpoint group                              Worst, ps   Endpoints  Worst path from
+==========================================  ==========  =========  ========================================
+u_expansion.g_product.real_qi               +48.5       34         u_expansion.operand_b
+g_lane.u_lane.part_qi_low                   +49.2       17         g_lane.u_lane.operand_sample
+g_lane.u_lane.part_qq_low                   +52.9       18         g_lane.u_lane.operand_sample
+g_lane.u_lane.product_i                     +53.1       31         g_lane.u_lane.part_qq_low
+u_collector.psum_data                       +74.9       21         g_lane.u_lane.acc_i
+g_lane.u_lane.acc_q                         +79.0       31         g_lane.u_lane.acc_q
+psum_data (output port)                     +131.5      12         u_collector.psum_data
+==========================================  ==========  =========  ========================================
+
+They are the groups that bound the five-lane product at 0.909 ns (section
+14.6). The flow's figures through the stages are listed below.
+
+==========================  ==============  ==============
+Stage                       Partition       Top
+==========================  ==============  ==============
+placement, setup at SS      +48.0 ps        +18.1 ps
+clock tree, setup at SS     +33.1 ps        +67.1 ps
+routed, setup at SS         +22.3 ps        +77.6 ps
+routed, hold at FF          +15.0 ps        +12.4 ps
+flat, setup at SS           +22.3 ps        (same session)
+flat, hold at FF            +12.4 ps        (same session)
+==========================  ==============  ==============
+
+The top's flat timing after its ECO round reads the boundary paths into the
+partitions at +247.8 ps (setup, SS) and +19.8 ps (hold, FF), and out of
+them at +104.7 and +63.6 ps.
+
+Power goals
+-----------
+
+Power is the sign-off command's power_mw on test=workload at TT. L4's goals
+are derived from release 3.0's power tables at 1.0 GHz (S33, S35) by unit,
+before L4's first sign-off run. Synthesis flattens the lanes' logic into
+the partition's level, so scripts/power_split.py first shares each
+flattened cell's power among the units whose registers it feeds. At C = 16
+the workload combines one subcarrier in 16 cycles against 13, so units
+whose activity follows the subcarrier rate are scaled by 13/16. The lanes
+and weight buffers work every cycle in both products (16 antennas in 16
+cycles against 12.8 in 13), so they are not scaled.
+
+.. code-block:: text
+
+   partition, release 3.0, 1.0 GHz                                  32.885 mW
+     weight buffers            4 x 3.883                           = 15.533
+     lanes, registers          4 x 0.782                           =  3.126
+     lanes, flattened logic    4 x 1.225                           =  4.899
+     clock tree                1.518 x 3,088 / 3,784 registers     =  1.239
+     collector                 1.218 x 4/5 x 13/16                 =  0.792
+     row buffer                0.295 x 13/16                       =  0.240
+     expansion unit            0.218 x 13/16                       =  0.177
+     psum ports                0.118 x 13/16                       =  0.096
+     sequencer and rest                                            =  0.064
+   partition, expected                                             = 26.17 mW
+   partition, goal             26.17 + 0.43 (4% of the logic)      = 26.6 mW
+
+   top, release 3.0, 1.0 GHz                                       157.54 mW
+     partitions                4 x 26.6 (goal)                     = 106.4
+     factor banks              16.0 stated + 1.031 leakage
+                               + (1.607 reads + 0.306 store) x 13/16 =  18.586
+     clock tree                unchanged                           =  1.019
+     gain, psum adder, sample input, broadcast into the partitions,
+     layer outputs             4.774 x 13/16                       =  3.879
+     downlink, register file and port, sequencer, resets, leakage
+                               unchanged                           =  1.272
+   top, expected (partitions at their goal)                        = 131.16 mW
+   top, goal                   131.16 + 0.69 (repair, as in 3.0)   = 132.0 mW
+
+The figures are estimates, because the SRAMs' power models are
+typical-only. The sign-off runs measured 25.38 mW in the partition (S46),
+which is 0.79 mW or 3% under the expected figure.
