@@ -316,15 +316,17 @@ PICTURE_WIDTH_ulc      = 900
 PICTURE_LEFS_ulc_row   = $(ulc_row_MACRO_LEFS)
 PICTURE_LEFS_ulc       = $(ulc_MACRO_LEFS) $(ulc_row_MACRO_LEFS)
 
-# Pictures of release 3.0, with the spare clusters marked; those of the
-# earlier releases stay in the run records.
-PICTURE_RELEASE = 3.0
+# Pictures of the product's latest release, with the spare clusters marked
+# (five lanes: 3.0, L4: 4.0); those of the earlier releases stay in the run
+# records.
+PICTURE_RELEASE = $(if $(filter 5,$(LANES)),3.0,4.0)
 
 .PHONY: pictures
-pictures: $(foreach level,ulc_row ulc,$(PICTURE_DIR)/$(level)-$(PICTURE_RELEASE).png)
+pictures: $(foreach level,ulc_row ulc,$(PICTURE_DIR)/$(level)$(VARIANT)-$(PICTURE_RELEASE).png)
 
-$(PICTURE_DIR)/%-$(PICTURE_RELEASE).png: build/%/final.gds scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --def build/$*/final.def \
+$(foreach level,ulc_row ulc,$(PICTURE_DIR)/$(level)$(VARIANT)-$(PICTURE_RELEASE).png): \
+$(PICTURE_DIR)/%$(VARIANT)-$(PICTURE_RELEASE).png: build/%$(VARIANT)/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --def $($*_BUILD)/final.def \
 	    --layers $(PLATFORM_DIR)/KLayout/asap7.lyp $(foreach lef,$(PICTURE_LEFS_$*),--lef $(lef)) \
 	    --show "$(PICTURE_SHOW_$*)" --faint $(PICTURE_FAINT) --width $(PICTURE_WIDTH_$*) --spares --out $@
 
