@@ -2327,10 +2327,13 @@ spacing, which the floorplan checks.
 
 The power grid keeps its straps, widths and pitches (section 7): the M9
 mesh at 5.4 um from 2.0 um, the M6 straps of the top at 6.4 um and of the
-partition at 3.2 um. On L4's outline they give 58 M9 straps of each net.
-Their pitch is set by the drop along a partition's M6 rows to the nearest
-stack, which does not depend on the outline, and the smaller partition draws
-less current, so the drop is expected to fall. The M7 tracks reserved for
+partition at 3.2 um. On L4's outline they give 58 M9 straps of each net,
+against 62. Their pitch was set by the drop along a partition's M6 rows to
+the nearest stack, which does not depend on the outline. The sign-off runs
+read a drop of 0.207% in the partition (S46, 0.229% in the five-lane
+product) and 0.817% at the top (S47, 0.596%), both within their limits of
+0.5% and 1.5%. The top's drop rose by 0.22 points although its partitions
+draw less; the cause was not traced. The M7 tracks reserved for
 the chip start from the die's first M7 track as before, 1,237 of them
 (1,312 on the five-lane die).
 
@@ -2413,4 +2416,7 @@ cycles against 12.8 in 13), so they are not scaled.
 
 The figures are estimates, because the SRAMs' power models are
 typical-only. The sign-off runs measured 25.38 mW in the partition (S46),
-which is 0.79 mW or 3% under the expected figure.
+0.79 mW or 3% under the expected figure, and 126.93 mW at the top (S47),
+which is 4 x 25.38 mW of partitions and 25.41 mW of the top's own, against
+24.76 mW expected for the top's own share. The top's share came 0.65 mW
+over, within the 0.69 mW left for its repair.

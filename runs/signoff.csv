@@ -47,6 +47,22 @@ ulc_fullrange,setup_slack_ns,0.02258
 ulc_fullrange,synth_cells,10467
 ulc_fullrange,timed_endpoints,12456
 ulc_fullrange,wire_length_um,323963
+ulc_l4,bench_latency_cycles,12
+ulc_l4,bench_msubcarriers_per_s,62.5
+ulc_l4,cell_area_um2,2321.34
+ulc_l4,core_area_um2,50067.1
+ulc_l4,die_area_um2,50067.1
+ulc_l4,die_aspect,2
+ulc_l4,excepted_endpoints,1168
+ulc_l4,exceptions,24
+ulc_l4,hold_slack_ns,0.010132
+ulc_l4,max_delays_ns,1
+ulc_l4,period_ns,1
+ulc_l4,power_mw,126.933
+ulc_l4,setup_slack_ns,0.088576
+ulc_l4,synth_cells,10694
+ulc_l4,timed_endpoints,12458
+ulc_l4,wire_length_um,321187
 ulc_row,bench_latency_cycles,12
 ulc_row,bench_msubcarriers_per_s,76.92
 ulc_row,cell_area_um2,4247.31
@@ -75,6 +91,20 @@ ulc_row_1100,setup_slack_ns,0.02622
 ulc_row_1100,synth_cells,25039
 ulc_row_1100,timed_endpoints,15683
 ulc_row_1100,wire_length_um,155872
+ulc_row_l4,bench_latency_cycles,12
+ulc_row_l4,bench_msubcarriers_per_s,62.5
+ulc_row_l4,cell_area_um2,3359.9
+ulc_row_l4,core_area_um2,6472.7
+ulc_row_l4,die_area_um2,6827.64
+ulc_row_l4,excepted_endpoints,0
+ulc_row_l4,exceptions,4
+ulc_row_l4,hold_slack_ns,0.014744
+ulc_row_l4,period_ns,1
+ulc_row_l4,power_mw,25.3784
+ulc_row_l4,setup_slack_ns,0.028839
+ulc_row_l4,synth_cells,18934
+ulc_row_l4,timed_endpoints,12823
+ulc_row_l4,wire_length_um,119612
 ulc_row_spare,bench_latency_cycles,12
 ulc_row_spare,bench_msubcarriers_per_s,76.92
 ulc_row_spare,cell_area_um2,4127.44
