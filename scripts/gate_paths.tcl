@@ -8,9 +8,15 @@
 # lane, the clock gating setup at the gate's enable, and the setup and hold
 # of the write pins that the gated clock samples.  A pin, gate or path that
 # cannot be found fails the run; slack is judged by the sign-off command.
+# The product has one gated buffer a lane, and GATE_BUFFERS gives their
+# count, which is checked before any timing is read.
 set run    $::env(GATE_RUN)
 set corner $::env(GATE_CORNER)
 set here   $run/timing/func/$corner
+if {![info exists ::env(GATE_BUFFERS)] || ![string is digit -strict $::env(GATE_BUFFERS)]} {
+    error "gate paths: GATE_BUFFERS gives no count of gated weight buffers"
+}
+set expected $::env(GATE_BUFFERS)
 foreach file [list $here/sta.tcl $here/effective.sdc $run/layout/final.odb $run/parasitics/$corner.spef] {
     if {![file exists $file]} { error "gate paths: no file $file" }
 }
@@ -19,6 +25,41 @@ if {![regexp {set ::so::libs \[list ([^\]]*)\]} $script -> libs]} { error "gate 
 suppress_message STA 1212
 foreach lib $libs { read_liberty [string trim $lib \"] }
 read_db $run/layout/final.odb
+
+# ----------------------------------------------------------------------------
+# Gated weight buffers
+# ----------------------------------------------------------------------------
+set block   [ord::get_db_block]
+set buffers {}
+foreach inst [lsort -dictionary [lmap inst [$block getInsts] { $inst getName }]] {
+    if {[[[$block findInst $inst] getMaster] getName] ne "fakeregfile_32x46"} continue
+    if {![regexp {^(g_lane\\?\[(\d+)\\?\])\.} $inst -> lane_prefix lane]} { error "gate paths: $inst names no lane" }
+    set macro [get_cells $inst]
+    set wclk  [get_pins -of_objects $macro -filter "name == wclk"]
+    set net   [get_nets -of_objects $wclk]
+
+    # The clock tree may put buffers between the gate and the pin (L4's does)
+    set repeaters 0
+    while 1 {
+        set gate ""
+        foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+            set gate [get_cells -of_objects $pin]
+        }
+        if {$gate eq "" || ![string match BUF* [get_property $gate ref_name]] || $repeaters == 4} break
+        set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == input"]]
+        incr repeaters
+    }
+    if {$gate eq "" || ![string match ICG* [get_property $gate ref_name]]} {
+        error "gate paths: wclk of $inst is not driven by a clock gate"
+    }
+    lappend buffers [list $inst $lane [get_full_name $gate] $repeaters]
+}
+set found [llength $buffers]
+if {$found != $expected} { error "gate paths: $found gated weight buffers against $expected lanes" }
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $run/parasitics/$corner.spef] 1]
 read_spef $run/parasitics/$corner.spef
 sta::set_path_divider /
@@ -39,22 +80,10 @@ proc arrival {pin} {
     return $time
 }
 
-set block [ord::get_db_block]
-set found 0
-foreach inst [lsort -dictionary [lmap inst [$block getInsts] { $inst getName }]] {
-    if {[[[$block findInst $inst] getMaster] getName] ne "fakeregfile_32x46"} continue
-    if {![regexp {^(g_lane\\?\[(\d+)\\?\])\.} $inst -> lane_prefix lane]} { error "gate paths: $inst names no lane" }
+foreach buffer $buffers {
+    lassign $buffer inst lane gate_name repeaters
     set macro [get_cells $inst]
     set wclk  [get_pins -of_objects $macro -filter "name == wclk"]
-    set net   [get_nets -of_objects $wclk]
-    set gate  ""
-    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
-        set gate [get_cells -of_objects $pin]
-    }
-    if {$gate eq "" || ![string match ICG* [get_property $gate ref_name]]} {
-        error "gate paths: wclk of $inst is not driven by a clock gate"
-    }
-    set gate_name [get_full_name $gate]
 
     # Lane flip-flops: the lane's registers with a clock arrival
     set times {}
@@ -70,13 +99,12 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] { $inst getName }]]
     set write_pins [lmap pin $write_pins { if {![regexp {/(wen_in|waddr_in|wdata_in)} [get_full_name $pin]]} continue; set pin }]
     if {![llength $write_pins]} { error "gate paths: no write pin of $inst" }
 
-    puts [format "gate %s lane %d %s: wclk %.1f ps, lane flip-flops %.1f-%.1f ps (%d), skew %.1f ps" \
-        $corner $lane $gate_name $late [lindex $times 0] [lindex $times end] [llength $times] $skew]
+    set through [expr {$repeaters ? " through $repeaters buffer[expr {$repeaters > 1 ? "s" : ""}]" : ""}]
+    puts [format "gate %s lane %d %s%s: wclk %.1f ps, lane flip-flops %.1f-%.1f ps (%d), skew %.1f ps" \
+        $corner $lane $gate_name $through $late [lindex $times 0] [lindex $times end] [llength $times] $skew]
     puts [format "gate %s lane %d enable setup %s ps, hold %s ps" $corner $lane \
         [slack -to [get_pins $gate_name/ENA] -path_delay max] [slack -to [get_pins $gate_name/ENA] -path_delay min]]
     puts [format "gate %s lane %d write pins setup %s ps, hold %s ps" $corner $lane \
         [slack -to $write_pins -path_delay max] [slack -to $write_pins -path_delay min]]
-    incr found
 }
-if {$found != 5} { error "gate paths: $found gated weight buffers, not 5" }
 puts "gate paths: $found gated weight buffers"

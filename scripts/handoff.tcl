@@ -66,7 +66,10 @@ if {[info exists reserved_layer]} {
     lassign [reserved_grid $reserved_layer $reserved_every] origin spacing pitch
     set origin_um [format %.3f [expr {$origin / double($dbu)}]]
     set step_um   [format %.3f [expr {$spacing / double($dbu)}]]
-    set count     [expr {([[$block getDieArea] dx] - $origin) / $spacing + 1}]
+    # Counted on the router's grid, which keeps no track within half a wire
+    # of the die's edge
+    set grid      [$block findTrackGrid [[[ord::get_db] getTech] findLayer $reserved_layer]]
+    set count     [expr {([llength [$grid getGridX]] + $reserved_every - 1) / $reserved_every}]
 
     set source [open $::env(HANDOFF_LEF)]
     set lef [read $source]

@@ -5,6 +5,8 @@
 
 import argparse
 import json
+import os
+import re
 import sys
 
 # The monitors are bound to the partition's and the weight buffer's ports,
@@ -13,8 +15,25 @@ import sys
 MONITOR_FILES = ["tb/ulc_fbc_monitor.sv", "tb/ulc_weight_write_monitor.sv", "tb/ulc_monitor_bind.sv"]
 
 
+def lanes_of(description, entry, name):
+    """ULC_LANES that a description's entry builds: its define, else the package's default."""
+    defines = entry.get("defines", {})
+    if "ULC_LANES" in defines:
+        return int(defines["ULC_LANES"])
+    packages = [path for path in description.get("files", []) if os.path.basename(path) == "ulc_pkg.sv"]
+    if len(packages) != 1:
+        sys.exit(f"monitored_design: the {name} of the description neither defines ULC_LANES nor lists "
+                 f"one ulc_pkg.sv that gives its default")
+    with open(packages[0]) as handle:
+        default = re.search(r"^\s*`define\s+ULC_LANES\s+(\d+)\s*$", handle.read(), re.M)
+    if not default:
+        sys.exit(f"monitored_design: {packages[0]} gives no default for ULC_LANES")
+    return int(default.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes", type=int, required=True, help="lanes of the product that the runs must build")
     parser.add_argument("source")
     parser.add_argument("out")
     args = parser.parse_args()
@@ -27,6 +46,12 @@ def main():
         plusargs = bench["plusargs"]
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f"monitored_design: cannot read {args.source}: {error}")
+
+    # Design and bench must both build the product's lanes
+    for entry, name in ((design, "design"), (bench, "bench")):
+        lanes = lanes_of(design, entry, name)
+        if lanes != args.lanes:
+            sys.exit(f"monitored_design: the {name} of {args.source} builds {lanes} lanes where the product has {args.lanes}")
 
     # The monitors come from the bench's own folder, which is tb/ or the tb/
     # of a release's patched copy.

@@ -22,6 +22,7 @@ PADDED_PINS    = 5
 RESERVED_LAYER = "M7"
 M7_ORIGIN_UM   = 0.016
 M7_PITCH_UM    = 0.064
+M7_WIDTH_UM    = 0.032
 RESERVED_EVERY = 4
 
 FILL = re.compile(r"^(FILLER|DECAP)")
@@ -289,7 +290,11 @@ def reserved_lines(design, units):
     """x of every reserved M7 track across the die."""
     origin = design.die[0] + round(M7_ORIGIN_UM * units)
     step = round(RESERVED_EVERY * M7_PITCH_UM * units)
-    return list(range(origin, design.die[2] + 1, step))
+
+    # A line closer to the edge than half a wire holds no track, as on the
+    # router's grid (L4's die ends 8 nm beyond such a line).
+    last = design.die[2] - round(M7_WIDTH_UM * units / 2)
+    return list(range(origin, last + 1, step))
 
 
 def count_reserved(design, lef, units, partition):

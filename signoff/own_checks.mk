@@ -36,6 +36,9 @@ expect_failure = mkdir -p $(BUILD_CHECKS); \
 # A further miss of the bad case last run: $(call expect_miss,label,message)
 expect_miss   = grep -qF -- "$(2)" $(BUILD_CHECKS)/expect.log || { echo "$(1): no miss for '$(2)'"; exit 1; }
 
+# A layout file that a check reads as it stands: $(call need_layout,file)
+need_layout   = test -f $(1) || { echo "$@: no file $(1)"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
@@ -55,6 +58,17 @@ ulc_NETLISTS       = ulc ulc_row
 ulc_CHECK_LIBS     = $(filter-out %/ulc_row_slow.lib,$(ulc_MACRO_LIBS)) $(ulc_row_MACRO_LIBS)
 ulc_MODELS         = tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_32x46.sv
 
+# Each level's 1.0 GHz configuration and design description in the product
+# that LANES names
+ulc_row_CONFIG     = ulc_row$(VARIANT)
+ulc_CONFIG         = ulc$(VARIANT)
+ulc_row_DESIGN_5   = designs/ulc_row.json
+ulc_row_DESIGN_4   = designs/ulc_row_l4.json
+ulc_DESIGN_5       = design.json
+ulc_DESIGN_4       = designs/ulc_l4.json
+ulc_row_DESIGN     = $(ulc_row_DESIGN_$(LANES))
+ulc_DESIGN         = $(ulc_DESIGN_$(LANES))
+
 KIT_MODELS    = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 CHECK_LIBS    = $(foreach lib,$(SLOW_LIBS) $($(1)_CHECK_LIBS),--lib $(lib))
 
@@ -69,19 +83,22 @@ netlist_files  = $(foreach level,$($(1)_NETLISTS),$(call check_dir,$(1))/netlist
 # left out of both sides.
 EQUIV_JOB = $(PYTHON) tools/equiv.py --synth "$(SYNTH_TOOL)" --equiv "$(EQUIV)" \
             --threads $(CHECK_THREADS) --budget 3600 \
-            --design designs/ulc_row.json --top ulc_row --define ULC_LANES=$(LANES) \
+            --design $(ulc_row_DESIGN) --top ulc_row --define ULC_LANES=$(LANES) \
             $(call CHECK_LIBS,ulc_row) \
             --remove-port scan_out --hold scan_en=0 --hold scan_mode=0 --clock clk \
             --netlist $(call check_dir,ulc_row)/place.v
 
+# Both read the placed database as it stands and never rebuild it.
 .PHONY: equiv-ulc_row equiv-bad
-equiv-ulc_row: $(ulc_row_BUILD)/place.odb
-	@$(call write_netlist,$<,$(call check_dir,ulc_row)/place.v)
+equiv-ulc_row:
+	@$(call need_layout,$(ulc_row_BUILD)/place.odb)
+	@$(call write_netlist,$(ulc_row_BUILD)/place.odb,$(call check_dir,ulc_row)/place.v)
 	$(EQUIV_JOB) --work $(call check_dir,ulc_row)/equiv
 
 # Two accumulator bits with their D nets exchanged must be proved different.
-equiv-bad: $(ulc_row_BUILD)/place.odb
-	@$(call write_netlist,$<,$(call check_dir,ulc_row)/place.v)
+equiv-bad:
+	@$(call need_layout,$(ulc_row_BUILD)/place.odb)
+	@$(call write_netlist,$(ulc_row_BUILD)/place.odb,$(call check_dir,ulc_row)/place.v)
 	$(EQUIV_JOB) --work $(call check_dir,ulc_row)/equiv_bad --swap tests/cases/equiv_swap.txt
 
 # ----------------------------------------------------------------------------
@@ -217,30 +234,53 @@ monitors-bad:
 # command's own bench and mutant runs on a copy of the design description.
 # The sign-off runs themselves keep the monitors out, since its bench may
 # not bind to the design's modules.
+# The description must build the product's LANES for design and bench, and
+# every bench run must read that LANES from the ID register, so that L4 can
+# never pass on the five-lane RTL.
 MONITOR_DIR      = build/monitors$(VARIANT)
 MONITOR_CORES   ?= 4
-ulc_DESIGN       = design.json
-ulc_row_DESIGN   = designs/ulc_row.json
-monitored_run    = python3 scripts/monitored_design.py $($(1)_DESIGN) $(MONITOR_DIR)/$(1).json > /dev/null && \
-                   signoff run signoff/$(1).toml -D design_file=$(MONITOR_DIR)/$(1).json --only $(2) -j $(MONITOR_CORES) \
+MONITORED_DESIGN = python3 scripts/monitored_design.py --lanes $(LANES)
+monitored_run    = $(MONITORED_DESIGN) $($(1)_DESIGN) $(MONITOR_DIR)/$(1).json > /dev/null && \
+                   signoff run signoff/$($(1)_CONFIG).toml -D design_file=$(MONITOR_DIR)/$(1).json --only $(2) -j $(MONITOR_CORES) \
                        --out $(MONITOR_DIR)/$(2)_$(1) > $(MONITOR_DIR)/$(2)_$(1).log 2>&1; \
                    grep -E "^(PASS|FAIL|ERROR) " $(MONITOR_DIR)/$(2)_$(1).log; \
                    grep -q "^PASS  $(2) " $(MONITOR_DIR)/$(2)_$(1).log || { echo "$(2) with monitors: $(1) failed"; failed=1; };
+bench_lanes      = runs=$$(ls $(MONITOR_DIR)/bench_$(1)/bench/run.*.log 2>/dev/null | wc -l); \
+                   others=$$(grep -L "LANES $(LANES), a subcarrier" $(MONITOR_DIR)/bench_$(1)/bench/run.*.log 2>/dev/null | wc -l); \
+                   if [ $$runs -eq 0 ] || [ $$others -ne 0 ]; then \
+                       echo "bench with monitors: $(1), $$others of $$runs runs not at LANES $(LANES)"; failed=1; fi;
 
-.PHONY: bench-monitors monitor-mutants
+.PHONY: bench-monitors monitor-mutants monitored-design-bad
 bench-monitors:
-	@mkdir -p $(MONITOR_DIR); failed=0; $(foreach level,$(LEVELS),$(call monitored_run,$(level),bench)) exit $$failed
+	@mkdir -p $(MONITOR_DIR); failed=0; $(foreach level,$(LEVELS),$(call monitored_run,$(level),bench) $(call bench_lanes,$(level))) exit $$failed
 
 monitor-mutants:
 	@mkdir -p $(MONITOR_DIR); failed=0; $(foreach level,$(LEVELS),$(call monitored_run,$(level),mutants) \
 	    grep "survivor" $(MONITOR_DIR)/mutants_$(level).log;) exit $$failed
 
+# A description of the other lane count, and one that neither defines
+# ULC_LANES nor lists the package that gives its default, must be refused.
+MONITORED_BAD_DIR = $(BUILD_CHECKS)/cases/monitored
+monitored-design-bad:
+	@mkdir -p $(MONITORED_BAD_DIR)
+	@$(call expect_failure,monitored description of four lanes,python3 scripts/monitored_design.py --lanes 5 \
+	    $(ulc_row_DESIGN_4) $(MONITORED_BAD_DIR)/four.json,builds 4 lanes where the product has 5)
+	@$(call expect_failure,monitored description of five lanes,python3 scripts/monitored_design.py --lanes 4 \
+	    $(ulc_row_DESIGN_5) $(MONITORED_BAD_DIR)/five.json,builds 5 lanes where the product has 4)
+	@$(call expect_failure,monitored description without a package,python3 scripts/monitored_design.py --lanes $(LANES) \
+	    tests/cases/monitored_no_package.json $(MONITORED_BAD_DIR)/no_package.json,neither defines ULC_LANES nor lists)
+
 # Hand mutants of the lane write gates, where the drawn mutants seldom fall.
 # Each patches a copy of the RTL, and the monitored bench of the partition
 # must fail on it with the message given. A gate left open changes no port,
 # so only the write monitor can catch it.
+# At four lanes every lane is written on every weight word, so all lane
+# write enables equal weight_valid and the gate on another lane's enable
+# changes no signal; L4 runs the other two mutants.
 GATE_MUTANT_DIR    = $(MONITOR_DIR)/gate_mutants
-GATE_MUTANTS       = open other shut
+GATE_MUTANTS_5     = open other shut
+GATE_MUTANTS_4     = open shut
+GATE_MUTANTS       = $(GATE_MUTANTS_$(LANES))
 gate_open_message  = WRITE_CLOCK
 gate_other_message = WRITE_CLOCK
 gate_shut_message  = no wclk edge at edge
@@ -248,10 +288,10 @@ gate_mutant_run    = folder=$(GATE_MUTANT_DIR)/$(1); rm -rf $$folder; mkdir -p $
                      if ! { cp -r rtl $$folder/ && \
                             patch -s -p1 -d $$folder --forward --batch < tests/cases/gate_mutant_$(1).patch && \
                             sed 's\#"rtl/\#"'$$folder'/rtl/\#' $(ulc_row_DESIGN) > $$folder/ulc_row_plain.json && \
-                            python3 scripts/monitored_design.py $$folder/ulc_row_plain.json $$folder/ulc_row.json > /dev/null; }; then \
+                            $(MONITORED_DESIGN) $$folder/ulc_row_plain.json $$folder/ulc_row.json > /dev/null; }; then \
                          echo "gate mutant $(1): the patched copy cannot be made"; failed=1; \
                      else \
-                         signoff run signoff/ulc_row.toml -D design_file=$$folder/ulc_row.json --only bench -j $(CHECK_THREADS) \
+                         signoff run signoff/$(ulc_row_CONFIG).toml -D design_file=$$folder/ulc_row.json --only bench -j $(CHECK_THREADS) \
                              --out $$folder/bench > $$folder/bench.log 2>&1; \
                          caught=$$(grep -lF -- "$(gate_$(1)_message)" $$folder/bench/bench/run.*.log 2>/dev/null | wc -l); \
                          if grep -q "^PASS  bench " $$folder/bench.log; then echo "gate mutant $(1): the monitored bench passed"; failed=1; \
@@ -279,8 +319,9 @@ $(foreach level,$(LEVELS),check-floorplan-final-$(level)): check-floorplan-final
 	    --report $(call check_dir,$*)/floorplan_final.rpt
 
 # Routing faults and an unrouted layout at each level, and a missing DEF.
-# The top's case reads the partition's abstract.
-check-floorplan-final-bad: $(ulc_PARTITION).lef
+# The top's case reads the partition's abstract as it stands.
+check-floorplan-final-bad:
+	@$(call need_layout,$(ulc_PARTITION).lef)
 	@$(call expect_failure,floorplan final partition routing,$(CHECK_FLOORPLAN) --routed \
 	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_final_bad.def,routed signal wire on M7)
 	@$(call expect_miss,floorplan final partition routing,carry no routed wire)
@@ -331,7 +372,9 @@ rule-report-bad:
 FLAT_STAGE   ?= final
 FLAT_GATED   ?= */g_lane*.u_weights.u_regfile/wclk
 FLAT_CORNERS  = slow fast
-FLAT_MODES    = func func_1100 shift
+FLAT_MODES_5  = func func_1100 shift
+FLAT_MODES_4  = func shift
+FLAT_MODES    = $(FLAT_MODES_$(LANES))
 flat_libs     = $(if $(filter fast,$(1)),$(FAST_LIBS),$(SLOW_LIBS)) $(ulc_CHECK_LIBS)
 FLAT_DIR      = $(call check_dir,ulc)/flat_$(FLAT_STAGE)
 
@@ -425,7 +468,9 @@ flat-bad:
 # Read from the sign-off command's last run of each level and from the flat
 # timing of the final netlists.
 .PHONY: worst-paths worst-paths-bad
-SIGNOFF_RUNS = ulc_row ulc_row_1100 ulc ulc_1100
+SIGNOFF_RUNS_5 = ulc_row ulc_row_1100 ulc ulc_1100
+SIGNOFF_RUNS_4 = ulc_row_l4 ulc_l4
+SIGNOFF_RUNS   = $(SIGNOFF_RUNS_$(LANES))
 $(foreach config,$(SIGNOFF_RUNS),$(eval SIGNOFF_RUN_$(config) ?= build/signoff/$(config)))
 
 worst-paths:
@@ -448,13 +493,17 @@ worst-paths-bad:
 # The open timer on the partition's last sign-off run, at SS and at FF: each
 # gated wclk pin against its lane's flip-flops, the gate's enable paths and
 # the write pins' setup and hold.
-OPEN_TIMER = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
-gate_paths = GATE_RUN=$(1) GATE_CORNER=$(2) $(OPEN_TIMER) scripts/gate_paths.tcl > $(3) 2>&1 \
-             || { tail -5 $(3); exit 1; }; grep -q "^gate paths: " $(3) || { tail -5 $(3); exit 1; }
+# One gated buffer a lane
+OPEN_TIMER   = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+GATE_BUFFERS = $(LANES)
+gate_paths   = GATE_RUN=$(1) GATE_CORNER=$(2) GATE_BUFFERS=$(GATE_BUFFERS) $(OPEN_TIMER) scripts/gate_paths.tcl > $(3) 2>&1 \
+               || { tail -5 $(3); exit 1; }; grep -q "^gate paths: " $(3) || { tail -5 $(3); exit 1; }
 
 .PHONY: gate-paths gate-paths-bad
 # Each grade's partition run, since the enable paths take its period
-GATE_CONFIGS = ulc_row ulc_row_1100
+GATE_CONFIGS_5 = ulc_row ulc_row_1100
+GATE_CONFIGS_4 = ulc_row_l4
+GATE_CONFIGS   = $(GATE_CONFIGS_$(LANES))
 gate-paths:
 	@mkdir -p $(call check_dir,ulc_row)
 	@$(foreach config,$(GATE_CONFIGS),for corner in SS FF; do \
@@ -463,10 +512,17 @@ gate-paths:
 	    $(call check_dir,ulc_row)/gate_paths_$(config)_FF.log | sed 's/^/$(config) /';) } \
 	    | tee $(call check_dir,ulc_row)/gate_paths.rpt
 
-# A run folder without its files
+# A run folder without its files, no count given, and the five-lane
+# product's partition run taken for four lanes
+GATE_FIVE_LANE_RUN ?= build/signoff/ulc_row
+
 gate-paths-bad:
-	@$(call expect_failure,gate paths missing run,GATE_RUN=tests/cases/missing GATE_CORNER=SS \
+	@$(call expect_failure,gate paths missing run,GATE_RUN=tests/cases/missing GATE_CORNER=SS GATE_BUFFERS=$(GATE_BUFFERS) \
 	    $(OPEN_TIMER) scripts/gate_paths.tcl,gate paths: no file tests/cases/missing/timing/func/SS/sta.tcl)
+	@$(call expect_failure,gate paths no count,GATE_RUN=tests/cases/missing GATE_CORNER=SS \
+	    $(OPEN_TIMER) scripts/gate_paths.tcl,gate paths: GATE_BUFFERS gives no count)
+	@$(call expect_failure,gate paths five lanes taken for four,GATE_RUN=$(GATE_FIVE_LANE_RUN) GATE_CORNER=SS GATE_BUFFERS=4 \
+	    $(OPEN_TIMER) scripts/gate_paths.tcl,gate paths: 5 gated weight buffers against 4 lanes)
 
 # ----------------------------------------------------------------------------
 # Spare map
@@ -535,8 +591,9 @@ spare-map-bad:
 # The floorplan checks of the placed layouts rebuild the placement when it is
 # out of date, so they are not run from here; those of the final layouts
 # read what is built.
-OWN_CHECKS_BAD = equiv-bad check-slvt-bad scan-shift-bad xcheck-bad monitors-bad check-floorplan-final-bad \
-                 rule-report-bad flat-bad worst-paths-bad spare-map-bad gate-paths-bad power-table-bad
+OWN_CHECKS_BAD = equiv-bad check-slvt-bad scan-shift-bad xcheck-bad monitors-bad monitored-design-bad \
+                 check-floorplan-final-bad rule-report-bad flat-bad worst-paths-bad spare-map-bad gate-paths-bad \
+                 power-table-bad
 OWN_CHECKS     = bench-monitors equiv-ulc_row $(foreach level,$(LEVELS),check-slvt-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) xcheck xcheck-netlist \
                  $(foreach level,$(LEVELS),check-floorplan-final-$(level)) \
