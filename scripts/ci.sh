@@ -23,10 +23,12 @@ mkdir -p "$RESULTS"
 # Every step, in the order of the summary.  One without a result at the end
 # did not run, and counts as failed.
 STEPS=(model floorplan-bad handoff-bad old-releases-bad grades grades-bad
-       signoff-row design-row-1100
-       signoff-top design-top-1100
+       signoff-row design-row-1100 signoff-row-l4
+       signoff-top design-top-1100 signoff-top-l4
        monitors
-       place-row sdc-row early-row floorplan-row equiv-row synth-top early-top own-checks-bad)
+       place-row sdc-row early-row floorplan-row equiv-row synth-top early-top own-checks-bad
+       place-row-l4 sdc-row-l4 early-row-l4 floorplan-row-l4 equiv-row-l4 synth-top-l4 early-top-l4
+       floorplan-top-l4)
 
 # step NAME COMMAND...: runs one check, logs it, and records its result.
 # Steps run side by side, so each prints its name with every line.
@@ -76,20 +78,25 @@ light_checks() {
     step grades-bad        make grades-bad
 }
 
-# Partition bench, coverage and mutants
+# Partition bench, coverage and mutants of both products; L4 elaborates
+# other logic, so its survivors and holes are its own
 partition_bench() {
     step signoff-row signoff_partial run signoff/ulc_row.toml --only lock,design,bench,coverage,mutants \
                          -j "$MUTANT_CORES" --out "$LOGS/signoff_ulc_row"
     step design-row-1100 signoff_partial run signoff/ulc_row_1100.toml --only lock,design \
                          --out "$LOGS/signoff_ulc_row_1100"
+    step signoff-row-l4 signoff_partial run signoff/ulc_row_l4.toml --only lock,design,bench,coverage,mutants \
+                         -j "$MUTANT_CORES" --out "$LOGS/signoff_ulc_row_l4"
 }
 
-# Top bench, coverage and mutants
+# Top bench, coverage and mutants of both products
 top_bench() {
     step signoff-top signoff_partial run signoff/ulc.toml --only lock,design,bench,coverage,mutants \
                          -j "$MUTANT_CORES" --out "$LOGS/signoff_ulc"
     step design-top-1100 signoff_partial run signoff/ulc_1100.toml --only lock,design \
                          --out "$LOGS/signoff_ulc_1100"
+    step signoff-top-l4 signoff_partial run signoff/ulc_l4.toml --only lock,design,bench,coverage,mutants \
+                         -j "$MUTANT_CORES" --out "$LOGS/signoff_ulc_l4"
 }
 
 # Both levels' benches with the interface monitors
@@ -112,10 +119,28 @@ partition_flow() {
     wait
 }
 
+# L4's partition flow through placement at 1.0 GHz and its checks, its top's
+# synthesis and floorplan on its partition's views, and early sign-off of
+# both L4 levels.  Its stamps are its own (build/ulc_row_l4, build/ulc_l4).
+partition_flow_l4() {
+    step place-row-l4      make place-ulc_row LANES=4 THREADS="$THREADS"
+    step sdc-row-l4        sdc_matches_all build/ulc_row_l4/floorplan.log build/ulc_row_l4/place.log
+    step early-row-l4      signoff_partial run signoff/ulc_row_l4.toml --early build/ulc_row_l4/place.def \
+                               -j "$LIGHT_CORES" --out "$LOGS/early_ulc_row_l4" &
+    step floorplan-row-l4  make check-floorplan-ulc_row LANES=4
+    step equiv-row-l4      make equiv-ulc_row LANES=4
+    step synth-top-l4      make synth-ulc LANES=4 THREADS="$THREADS"
+    step early-top-l4      signoff_partial run signoff/ulc_l4.toml --early build/ulc_l4/synth.v \
+                               -j "$LIGHT_CORES" --out "$LOGS/early_ulc_l4" &
+    step floorplan-top-l4  make check-floorplan-ulc LANES=4 THREADS="$THREADS"
+    wait
+}
+
 partition_bench &
 top_bench &
 monitored_bench &
 partition_flow &
+partition_flow_l4 &
 light_checks &
 wait
 
