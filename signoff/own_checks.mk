@@ -512,15 +512,20 @@ gate-paths:
 	    $(call check_dir,ulc_row)/gate_paths_$(config)_FF.log | sed 's/^/$(config) /';) } \
 	    | tee $(call check_dir,ulc_row)/gate_paths.rpt
 
-# A run folder without its files, no count given, and the five-lane
-# product's partition run taken for four lanes
-GATE_FIVE_LANE_RUN ?= build/signoff/ulc_row
-
+# A run folder without its files, and no count given
 gate-paths-bad:
 	@$(call expect_failure,gate paths missing run,GATE_RUN=tests/cases/missing GATE_CORNER=SS GATE_BUFFERS=$(GATE_BUFFERS) \
 	    $(OPEN_TIMER) scripts/gate_paths.tcl,gate paths: no file tests/cases/missing/timing/func/SS/sta.tcl)
 	@$(call expect_failure,gate paths no count,GATE_RUN=tests/cases/missing GATE_CORNER=SS \
 	    $(OPEN_TIMER) scripts/gate_paths.tcl,gate paths: GATE_BUFFERS gives no count)
+
+# The five-lane product's partition run taken for four lanes.  It reads a
+# sign-off run, so it runs with the own checks after sign-off, not with the
+# bad cases that CI runs.
+GATE_FIVE_LANE_RUN ?= build/signoff/ulc_row
+
+.PHONY: gate-paths-product-bad
+gate-paths-product-bad:
 	@$(call expect_failure,gate paths five lanes taken for four,GATE_RUN=$(GATE_FIVE_LANE_RUN) GATE_CORNER=SS GATE_BUFFERS=4 \
 	    $(OPEN_TIMER) scripts/gate_paths.tcl,gate paths: 5 gated weight buffers against 4 lanes)
 
@@ -598,7 +603,7 @@ OWN_CHECKS     = bench-monitors equiv-ulc_row $(foreach level,$(LEVELS),check-sl
                  $(foreach level,$(LEVELS),scan-shift-$(level)) xcheck xcheck-netlist \
                  $(foreach level,$(LEVELS),check-floorplan-final-$(level)) \
                  $(foreach level,$(LEVELS),rule-report-$(level)) $(foreach level,$(LEVELS),spare-map-$(level)) \
-                 flat-clock flat-timing worst-paths gate-paths \
+                 flat-clock flat-timing worst-paths gate-paths gate-paths-product-bad \
                  $(foreach config,$(SIGNOFF_RUNS),power-table-$(config)) gate-mutants
 
 .PHONY: own-checks own-checks-bad
