@@ -2333,7 +2333,11 @@ the nearest stack, which does not depend on the outline. The sign-off runs
 read a drop of 0.207% in the partition (S46, 0.229% in the five-lane
 product) and 0.817% at the top (S47, 0.596%), both within their limits of
 0.5% and 1.5%. The top's drop rose by 0.22 points although its partitions
-draw less; the cause was not traced. The M7 tracks reserved for
+draw less. Its worst points lie at the south-west corner of the
+downlink region in the centre strip (the dl_clk leaf buffer at x = 147.2,
+y = 73.17 um, 4.46 mV on VDD and 5.72 mV on VSS), where the five-lane
+product's worst VSS point also lies (4.17 mV). The cause was not traced
+further. The M7 tracks reserved for
 the chip start from the die's first M7 track as before, 1,237 of them
 (1,312 on the five-lane die).
 

@@ -14,7 +14,9 @@ fullrange-probe), whose slack is the flow's estimate of the candidate.
 From R11 on, ulc_row and ulc are the release 3.0 levels, laid out at
 0.909 ns; row1100 and ulc1100 are their 1.1 GHz sign-off configurations
 (signoff/ulc_row_1100.toml, signoff/ulc_1100.toml), whose slack is at
-0.909 ns, and R rows of release 3.0 give the flow's slack at 0.909 ns. Slack is in ps at SS unless a corner is named, hold is the worst
+0.909 ns, and R rows of release 3.0 give the flow's slack at 0.909 ns. From R21 on, rows at LANES 4 are L4, the four-lane product of
+release 4.0 at 1.0 GHz (build/ulc_row_l4, build/ulc_l4); row_l4 and ulc_l4
+are its configurations (signoff/ulc_row_l4.toml, signoff/ulc_l4.toml). Slack is in ps at SS unless a corner is named, hold is the worst
 of SS and FF, overflow is global routing's, DRC is the router's count, and
 area is standard-cell area in um2 (macros apart). A commit marked * was run
 with one setting changed and not committed, as its record says.
@@ -92,4 +94,9 @@ S41    8f85d5e   ulc_row    5      release PASS    +117.2    0      +14.7 FF  0 
 S42    8f85d5e   row1100    5      release PASS    +26.2     0      +14.7 FF  0         0      4,247    15-release-3.0-grade.rst
 S43    8f85d5e   ulc        5      release PASS    +138.0    0      +12.6 FF  0         0      2,221    15-release-3.0-grade.rst
 S44    8f85d5e   ulc1100    5      release PASS    +47.0     0      +12.6 FF  0         0      2,221    15-release-3.0-grade.rst
+R21    fdcdb3e   ulc_row    4      GDS             +22.3     0      +15.0 FF  0         0      3,393    16-release-4.0-l4-first-pass.rst
+R22    fdcdb3e   ulc        4      GDS             +77.6     0      +12.4 FF  0         0      2,486    16-release-4.0-l4-first-pass.rst
+S45    fdcdb3e   row_l4     4      sign-off        +28.8     0      +14.7 FF  0         0      3,360    16-release-4.0-l4-first-pass.rst
+S46    fdcdb3e   row_l4     4      SIGNOFF PASS    +28.8     0      +14.7 FF  0         0      3,360    16-release-4.0-l4-first-pass.rst
+S47    fdcdb3e   ulc_l4     4      SIGNOFF PASS    +88.6     0      +10.1 FF  0         0      2,321    16-release-4.0-l4-first-pass.rst
 =====  ========  =========  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
