@@ -2,10 +2,12 @@
 # formal.mk : proofs that mutant survivors change no output
 # ============================================================================
 
-FORMAL_BUILD  ?= build/formal
-FORMAL_PROOFS  = collector_reset lane_issue
-PYTHON        ?= python3
-SBY           ?= sby
+FORMAL_BUILD     ?= build/formal
+FORMAL_PROOFS_5   = collector_reset lane_issue
+FORMAL_PROOFS_L4  = lane_issue_l4 lane_reset_l4 pipe_gate_l4 write_gate_l4
+FORMAL_PROOFS     = $(FORMAL_PROOFS_5) $(FORMAL_PROOFS_L4)
+PYTHON           ?= python3
+SBY              ?= sby
 
 # ----------------------------------------------------------------------------
 # One proof case in its own folder: $(call formal_case,proof,case)
@@ -22,11 +24,17 @@ formal_case = rm -rf $(call formal_dir,$(1),$(2)) && mkdir -p $(call formal_dir,
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: formal formal-bad $(addprefix formal-,$(FORMAL_PROOFS)) $(addsuffix -bad,$(addprefix formal-,$(FORMAL_PROOFS)))
+.PHONY: formal formal-bad formal-l4 formal-l4-bad
+.PHONY: $(addprefix formal-,$(FORMAL_PROOFS)) $(addsuffix -bad,$(addprefix formal-,$(FORMAL_PROOFS)))
 
 formal: $(addprefix formal-,$(FORMAL_PROOFS))
 
 formal-bad: $(addsuffix -bad,$(addprefix formal-,$(FORMAL_PROOFS)))
+
+# The proofs of L4 alone, whose harnesses build the RTL at ULC_LANES=4
+formal-l4: $(addprefix formal-,$(FORMAL_PROOFS_L4))
+
+formal-l4-bad: $(addsuffix -bad,$(addprefix formal-,$(FORMAL_PROOFS_L4)))
 
 $(addprefix formal-,$(FORMAL_PROOFS)): formal-%:
 	@$(call formal_case,$*,proof) || { tail -20 $(call formal_dir,$*,proof)/sby.log; echo "formal-$*: not proved"; exit 1; }

@@ -29,6 +29,38 @@ MUTATIONS = {
         "bad":   ("assign mac_first = antenna < 3'(LANES);",
                   "assign mac_first = antenna < 3'(LANES) && LANE != 2;"),
     },
+    "lane_issue_l4": {
+        "source": "rtl/ulc_mac_lane.sv",
+        "module": "ulc_mac_lane",
+        "proof": ("assign issue_valid = issue & mac_valid;",
+                  "assign issue_valid = (issue | (LANE == 2)) & mac_valid;"),
+        "bad":   ("assign mac_first = antenna < 3'(LANES);",
+                  "assign mac_first = antenna < 3'(LANES) && LANE != 2;"),
+    },
+    "lane_reset_l4": {
+        "source": "rtl/ulc_mac_lane.sv",
+        "module": "ulc_mac_lane",
+        "proof": ("operand_valid <= 1'b0;",
+                  "operand_valid <= (LANE == 3) ? issue_valid : 1'b0;"),
+        "bad":   ("operand_valid <= issue_valid;",
+                  "operand_valid <= issue_valid && !(LANE == 3 && cycle == CYCLE_BITS'(CYCLES - 1));"),
+    },
+    "pipe_gate_l4": {
+        "source": "rtl/ulc_expansion.sv",
+        "module": "ulc_expansion",
+        "proof": ("(fbc_valid_reg | second_pass | operand_valid | product_valid | scan_mode)",
+                  "(1'b1)"),
+        "bad":   ("(fbc_valid_reg | second_pass | operand_valid | product_valid | scan_mode)",
+                  "(fbc_valid_reg | second_pass | operand_valid | scan_mode)"),
+    },
+    "write_gate_l4": {
+        "source": "rtl/ulc_weight_ram.sv",
+        "module": "ulc_weight_ram",
+        "proof": ("(write_enable | scan_mode)",
+                  "(write_enable)"),
+        "bad":   ("(write_enable | scan_mode)",
+                  "(scan_mode)"),
+    },
 }
 
 
