@@ -312,6 +312,14 @@ registered, but the partition's netlist serves all four rows, so its
 constraints time row_id as an input, with the short budget of a tie cell
 beside each pin at the top (section 6.5).
 
+psum_layer and psum_data change only at the edge that sets psum_valid,
+since the collector loads them through a clock gate that each take opens.
+The one exception is the first edge of the collector's reset, where a take
+already in the pipeline still loads the register while psum_valid clears.
+The top reads psum_data only with psum_valid, so a change at another edge
+shows at no block port; the monitored testbench checks this rule at every
+partition's pins.
+
 
 Schedule and latency
 ====================

@@ -12,7 +12,7 @@ import sys
 # The monitors are bound to the partition's and the weight buffer's ports,
 # which the sign-off command's bench rules do not allow, so they come in only
 # through this copy of the description.
-MONITOR_FILES = ["tb/ulc_fbc_monitor.sv", "tb/ulc_weight_write_monitor.sv", "tb/ulc_monitor_bind.sv"]
+MONITOR_FILES = ["tb/ulc_fbc_monitor.sv", "tb/ulc_weight_write_monitor.sv", "tb/ulc_psum_monitor.sv", "tb/ulc_monitor_bind.sv"]
 
 
 def lanes_of(description, entry, name):

@@ -250,9 +250,17 @@ bench_lanes      = runs=$$(ls $(MONITOR_DIR)/bench_$(1)/bench/run.*.log 2>/dev/n
                    if [ $$runs -eq 0 ] || [ $$others -ne 0 ]; then \
                        echo "bench with monitors: $(1), $$others of $$runs runs not at LANES $(LANES)"; failed=1; fi;
 
+# The locked bench counts the broadcast and weight-write monitors, not the
+# psum monitor, so every run must report one in each of the four partitions.
+bench_psum       = for log in $(MONITOR_DIR)/bench_$(1)/bench/run.*.log; do \
+                       count=$$(grep -c "NOTE  psum monitor in place" $$log); \
+                       if [ "$$count" != 4 ]; then echo "bench with monitors: $(1), $$count psum monitors in $$log"; failed=1; fi; \
+                   done;
+
 .PHONY: bench-monitors monitor-mutants monitored-design-bad
 bench-monitors:
-	@mkdir -p $(MONITOR_DIR); failed=0; $(foreach level,$(LEVELS),$(call monitored_run,$(level),bench) $(call bench_lanes,$(level))) exit $$failed
+	@mkdir -p $(MONITOR_DIR); failed=0; \
+	    $(foreach level,$(LEVELS),$(call monitored_run,$(level),bench) $(call bench_lanes,$(level)) $(call bench_psum,$(level))) exit $$failed
 
 monitor-mutants:
 	@mkdir -p $(MONITOR_DIR); failed=0; $(foreach level,$(LEVELS),$(call monitored_run,$(level),mutants) \
@@ -276,14 +284,17 @@ monitored-design-bad:
 # so only the write monitor can catch it.
 # At four lanes every lane is written on every weight word, so all lane
 # write enables equal weight_valid and the gate on another lane's enable
-# changes no signal; L4 runs the other two mutants.
+# changes no signal; L4 runs the other mutants.  The collector's psum gate
+# left open changes psum_data between takes, which no layer output shows,
+# so only the psum monitor can catch it.
 GATE_MUTANT_DIR    = $(MONITOR_DIR)/gate_mutants
-GATE_MUTANTS_5     = open other shut
-GATE_MUTANTS_4     = open shut
+GATE_MUTANTS_5     = open other shut psum
+GATE_MUTANTS_4     = open shut psum
 GATE_MUTANTS       = $(GATE_MUTANTS_$(LANES))
 gate_open_message  = WRITE_CLOCK
 gate_other_message = WRITE_CLOCK
 gate_shut_message  = no wclk edge at edge
+gate_psum_message  = PSUM_HOLD
 gate_mutant_run    = folder=$(GATE_MUTANT_DIR)/$(1); rm -rf $$folder; mkdir -p $$folder; \
                      if ! { cp -r rtl $$folder/ && \
                             patch -s -p1 -d $$folder --forward --batch < tests/cases/gate_mutant_$(1).patch && \

@@ -24,3 +24,12 @@ bind fakeregfile_32x46 ulc_weight_write_monitor u_write_monitor (
   .wdata_in (wdata_in),
   .wmask_in (wmask_in)
 );
+
+// Partial sums at the pins of each partition, held between takes
+bind ulc_row ulc_psum_monitor u_psum_monitor (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .psum_valid (psum_valid),
+  .psum_layer (psum_layer),
+  .psum_data  (psum_data)
+);
