@@ -116,7 +116,8 @@ Own checks
 ==========
 
 The own checks ran at LANES=4 on the layouts of R21 and R22 and the runs
-S46 and S47 (make own-checks LANES=4). Each passed, with its bad case. Their
+S46 and S47 (make own-checks LANES=4), and again in the make signoff run of
+S48 to S53 with the same figures. Each passed, with its bad case. Their
 figures are listed below beside the five-lane product's at 1.0 GHz (S33,
 S35 and the make signoff run of release 3.0).
 
@@ -197,6 +198,63 @@ the 0.69 mW left for its repair. The units at the layer outputs fell only
 to 0.90 of their five-lane power against the 13/16 assumed (the gain's
 registers and logic 2.24 mW against 2.43), and the top's clock tree drew
 0.21 mW more. Both goals are met.
+
+Survivors and coverage at LANES = 4
+===================================
+
+LANES = 4 elaborates other logic than LANES = 5: the collector's held-sum
+block is not generated and mac_valid is constant in every lane. The
+sign-off command's coverage reaches 100% of lines and branches at both
+levels (161 and 52 in the partition, 548 and 232 at the top), with no
+exclusion; the 7 lines and 4 branches fewer than at LANES = 5 are the
+held-sum block, which the command does not count. Its mutant check passes
+with 28 of 30 mutants caught in the partition (14 of 20 control mutants,
+exactly the bar) and 30 of 30 at the top. The survivors and their
+disposition are listed below.
+
+.. code-block:: text
+
+   survivor  level      change                                           disposition
+   6         partition  lane 3's write gate ignores scan_mode            proved, formal-write_gate_l4
+   18        partition  u_expansion.weight_valid stuck at 1              monitored bench, WRITE_UNEXPECTED
+   97        partition  lane 2 issues every cycle                        proved, formal-lane_issue_l4
+   99        partition  collector's psum gate open                       psum monitor, PSUM_HOLD
+   101       partition  lane 1's write gate left open                    monitored bench, WRITE_CLOCK
+   102       partition  operand_valid's reset value stuck at 1           monitored bench, WRITE_UNEXPECTED
+   103       partition  lane 3's operand_valid without reset             proved, formal-lane_reset_l4
+   107       partition  expansion pipeline clock always on               proved, formal-pipe_gate_l4
+   96        top        data_valid_q's reset inverted                    monitored bench, FBC_VALID
+
+Survivor 99 changes psum_data between takes, a port of the partition but
+of no block port, since the top reads psum_data only with psum_valid. The
+monitored bench now binds a psum monitor at every partition's pins, which
+fails on a change of psum_layer or psum_data at an edge that does not set
+psum_valid (Specification, section 2.3), and make gate-mutants adds a hand
+mutant with that gate tied open, which the monitored bench must refuse at
+both products. The four proofs run in make formal beside those of
+LANES = 5, each with a bad case that make formal-bad shows refused; all
+six proofs took 1,117 s, the bad cases 682 s. Survivors 6, 97, 103 and 107
+change no output and cost only power, as a clock that should be gated
+runs.
+
+The monitored runs at LANES = 4 caught 29 of 30 mutants in the partition
+(17 of 20 control mutants with the psum monitor) and 30 of 30 at the top.
+
+make signoff on a clean clone
+=============================
+
+make signoff THREADS=6 on a clean clone of e4d3683 took 112.6 minutes:
+both products' layouts in 417 s, the five-lane final DEFs equal to
+released.sha256 (af517d50, 913d629c) and L4's to the working build's
+(4cd5ae43, 278b5016), the three partition runs side by side and then the
+three top runs, 4,236 s up to there, and the own checks of both products.
+S48 to S53 gave SIGNOFF PASS with the record check, every figure equal to
+S33 to S36, S46 and S47, and both products' own checks passed
+("signoff: every level of both products passed").
+runs/S48-S53-l4-make-signoff.txt holds excerpts. After it, the psum
+monitor joined the monitored bench; make monitored-design-bad,
+bench-monitors and gate-mutants were run again at both products in the
+working build and passed.
 
 What failed on the way
 ======================

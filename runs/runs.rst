@@ -99,4 +99,10 @@ R22    fdcdb3e   ulc        4      GDS             +77.6     0      +12.4 FF  0 
 S45    fdcdb3e   row_l4     4      sign-off        +28.8     0      +14.7 FF  0         0      3,360    16-release-4.0-l4-first-pass.rst
 S46    fdcdb3e   row_l4     4      SIGNOFF PASS    +28.8     0      +14.7 FF  0         0      3,360    16-release-4.0-l4-first-pass.rst
 S47    fdcdb3e   ulc_l4     4      SIGNOFF PASS    +88.6     0      +10.1 FF  0         0      2,321    16-release-4.0-l4-first-pass.rst
+S48    e4d3683   ulc_row    5      SIGNOFF PASS    +117.2    0      +14.7 FF  0         0      4,247    16-release-4.0-l4-first-pass.rst
+S49    e4d3683   row1100    5      SIGNOFF PASS    +26.2     0      +14.7 FF  0         0      4,247    16-release-4.0-l4-first-pass.rst
+S50    e4d3683   row_l4     4      SIGNOFF PASS    +28.8     0      +14.7 FF  0         0      3,360    16-release-4.0-l4-first-pass.rst
+S51    e4d3683   ulc        5      SIGNOFF PASS    +138.0    0      +12.6 FF  0         0      2,221    16-release-4.0-l4-first-pass.rst
+S52    e4d3683   ulc1100    5      SIGNOFF PASS    +47.0     0      +12.6 FF  0         0      2,221    16-release-4.0-l4-first-pass.rst
+S53    e4d3683   ulc_l4     4      SIGNOFF PASS    +88.6     0      +10.1 FF  0         0      2,321    16-release-4.0-l4-first-pass.rst
 =====  ========  =========  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
