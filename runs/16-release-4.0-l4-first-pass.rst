@@ -256,6 +256,18 @@ monitor joined the monitored bench; make monitored-design-bad,
 bench-monitors and gate-mutants were run again at both products in the
 working build and passed.
 
+CI
+==
+
+CI runs L4's lock, design, bench, coverage and mutants at both levels
+after the five-lane runs in the same groups, L4's partition flow to
+placement with its SDC match, floorplan check and equivalence, the L4
+top's synthesis and floorplan check, and early sign-off of both L4 levels
+in a group of its own. .ci/run with an empty HOME on a fresh clone passed
+its 29 steps on d34ed7a in 9 min 56 s (about 6 minutes before L4). The
+longest steps are the monitored bench (415 s), the five-lane partition's
+bench, coverage and mutants (306 s) and L4's (266 s).
+
 What failed on the way
 ======================
 

@@ -151,7 +151,9 @@ bad case ("signoff: every level of both products passed", 112.6 minutes);
 runs/S48-S53-l4-make-signoff.txt holds excerpts. The commits after it add
 the psum monitor to the monitored bench (make bench-monitors and make
 gate-mutants, rerun at both products in the working build and passed), the
-proofs of L4's survivors and the records.
+proofs of L4's survivors and the records. CI (.ci/run with an empty HOME on
+a fresh clone) passed its 29 steps, L4's among them, on d34ed7a in 9 min
+56 s.
 
 Closed for L4's first pass: the per-product flow and checks (findings 25
 and 26), L4's outline, both L4 levels at GDS and SIGNOFF PASS, every own
@@ -178,8 +180,9 @@ Open for L4, outside any check's verdict:
   103 and 107 are proved to change no output at LANES = 4 (make formal).
   These four cost only power, since a clock that should be gated runs.
 - At four lanes every lane's write enable equals weight_valid, so the
-  gate mutant on another lane's enable cannot fail; L4 runs the open and
-  shut gate mutants.
+  gate mutant on another lane's enable cannot fail; L4 runs the open,
+  shut and psum gate mutants. make formal, which holds L4's proofs, stays
+  outside CI (about 19 minutes).
 - The top's abstract leaves the strip at its last reserved M7 line
   (x = 316.432 um) open, where the router keeps no track.
 
