@@ -299,12 +299,13 @@ module lane_issue
   // Outputs
   // ==========================================================================
 
-  // psum_data is read by the four-way adder only with psum_valid.
+  // At five lanes psum_data is read by the four-way adder only with
+  // psum_valid. At four lanes every output is compared in every cycle.
   always_comb begin
     if (armed) begin
       assert (valid_design == valid_mutant);
       assert (layer_design == layer_mutant);
-      if (valid_design)
+      if (valid_design || LANES != 5)
         assert (data_design == data_mutant);
     end
   end
@@ -337,22 +338,37 @@ module lane_issue
       assume (u_collector_design.psum_data == u_collector_mutant.psum_data);
       assume (u_lane_design.u_gate.u_icg.enable_latched == u_lane_mutant.u_gate.u_icg.enable_latched);
       assume (u_collector_design.u_gate.u_icg.enable_latched == u_collector_mutant.u_gate.u_icg.enable_latched);
-      assume (u_collector_design.g_lane[1].g_held.u_gate.u_icg.enable_latched ==
-              u_collector_mutant.g_lane[1].g_held.u_gate.u_icg.enable_latched);
-      assume (u_collector_design.g_lane[2].g_held.u_gate.u_icg.enable_latched ==
-              u_collector_mutant.g_lane[2].g_held.u_gate.u_icg.enable_latched);
-      assume (u_collector_design.g_lane[3].g_held.u_gate.u_icg.enable_latched ==
-              u_collector_mutant.g_lane[3].g_held.u_gate.u_icg.enable_latched);
-      assume (u_collector_design.g_lane[4].g_held.u_gate.u_icg.enable_latched ==
-              u_collector_mutant.g_lane[4].g_held.u_gate.u_icg.enable_latched);
-      assume (u_collector_design.g_lane[1].g_held.done_stage == u_collector_mutant.g_lane[1].g_held.done_stage);
-      assume (u_collector_design.g_lane[1].g_held.held_sum == u_collector_mutant.g_lane[1].g_held.held_sum);
-      assume (u_collector_design.g_lane[2].g_held.done_stage == u_collector_mutant.g_lane[2].g_held.done_stage);
-      assume (u_collector_design.g_lane[2].g_held.held_sum == u_collector_mutant.g_lane[2].g_held.held_sum);
-      assume (u_collector_design.g_lane[3].g_held.done_stage == u_collector_mutant.g_lane[3].g_held.done_stage);
-      assume (u_collector_design.g_lane[3].g_held.held_sum == u_collector_mutant.g_lane[3].g_held.held_sum);
-      assume (u_collector_design.g_lane[4].g_held.done_stage == u_collector_mutant.g_lane[4].g_held.done_stage);
-      assume (u_collector_design.g_lane[4].g_held.held_sum == u_collector_mutant.g_lane[4].g_held.held_sum);
+    end
+  end
+
+  // The held sums of lanes 1 to 4 exist at five lanes only.
+  if (LANES == 5) begin : g_five_start
+    always_comb begin
+      if (!armed) begin
+        assume (u_collector_design.g_lane[1].g_held.u_gate.u_icg.enable_latched ==
+                u_collector_mutant.g_lane[1].g_held.u_gate.u_icg.enable_latched);
+        assume (u_collector_design.g_lane[2].g_held.u_gate.u_icg.enable_latched ==
+                u_collector_mutant.g_lane[2].g_held.u_gate.u_icg.enable_latched);
+        assume (u_collector_design.g_lane[3].g_held.u_gate.u_icg.enable_latched ==
+                u_collector_mutant.g_lane[3].g_held.u_gate.u_icg.enable_latched);
+        assume (u_collector_design.g_lane[4].g_held.u_gate.u_icg.enable_latched ==
+                u_collector_mutant.g_lane[4].g_held.u_gate.u_icg.enable_latched);
+        assume (u_collector_design.g_lane[1].g_held.done_stage == u_collector_mutant.g_lane[1].g_held.done_stage);
+        assume (u_collector_design.g_lane[1].g_held.held_sum == u_collector_mutant.g_lane[1].g_held.held_sum);
+        assume (u_collector_design.g_lane[2].g_held.done_stage == u_collector_mutant.g_lane[2].g_held.done_stage);
+        assume (u_collector_design.g_lane[2].g_held.held_sum == u_collector_mutant.g_lane[2].g_held.held_sum);
+        assume (u_collector_design.g_lane[3].g_held.done_stage == u_collector_mutant.g_lane[3].g_held.done_stage);
+        assume (u_collector_design.g_lane[3].g_held.held_sum == u_collector_mutant.g_lane[3].g_held.held_sum);
+        assume (u_collector_design.g_lane[4].g_held.done_stage == u_collector_mutant.g_lane[4].g_held.done_stage);
+        assume (u_collector_design.g_lane[4].g_held.held_sum == u_collector_mutant.g_lane[4].g_held.held_sum);
+      end
+    end
+  end else begin : g_four_start
+    always_comb begin
+      if (!armed) begin
+        assume (u_collector_design.psum_valid == u_collector_mutant.psum_valid);
+        assume (u_collector_design.psum_layer == u_collector_mutant.psum_layer);
+      end
     end
   end
 
@@ -367,8 +383,8 @@ module lane_issue
     end
   end
 
-  // The mutant's accumulator drifts whenever its lane clock runs without the
-  // design's, until the design's next first MAC reloads both.
+  // The mutant's lane registers drift whenever its lane clock runs without
+  // the design's, until the design's next first MAC reloads both.
   logic drift = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -401,17 +417,12 @@ module lane_issue
               (u_sequencer.running ? closed_layers(u_sequencer.count) : 3'd0));
   end
 
-  // Stepping stones for the induction, proved with the outputs. Both
-  // collectors see the same schedule, and the mutant lane's stages hold the
-  // design's values wherever the design's own stage is valid.
+  // Stepping stones for the induction, proved with the outputs. Every stage
+  // that the design holds valid is valid and equal in the mutant too.
   always_comb begin
     if (armed) begin
       assert (u_collector_design.layer == u_collector_mutant.layer);
       assert (u_collector_design.close_stage == u_collector_mutant.close_stage);
-      assert (u_collector_design.g_lane[1].g_held.done_stage == u_collector_mutant.g_lane[1].g_held.done_stage);
-      assert (u_collector_design.g_lane[2].g_held.done_stage == u_collector_mutant.g_lane[2].g_held.done_stage);
-      assert (u_collector_design.g_lane[3].g_held.done_stage == u_collector_mutant.g_lane[3].g_held.done_stage);
-      assert (u_collector_design.g_lane[4].g_held.done_stage == u_collector_mutant.g_lane[4].g_held.done_stage);
       if (u_lane_design.operand_valid) begin
         assert (u_lane_mutant.operand_valid);
         assert (u_lane_design.operand_sample == u_lane_mutant.operand_sample);
@@ -440,35 +451,95 @@ module lane_issue
         assert (u_lane_design.acc_i == u_lane_mutant.acc_i);
         assert (u_lane_design.acc_q == u_lane_mutant.acc_q);
       end
-      assert (u_collector_design.g_lane[1].g_held.held_sum == u_collector_mutant.g_lane[1].g_held.held_sum);
-      assert (u_collector_design.g_lane[2].g_held.held_sum == u_collector_mutant.g_lane[2].g_held.held_sum);
-      assert (u_collector_design.g_lane[3].g_held.held_sum == u_collector_mutant.g_lane[3].g_held.held_sum);
-      assert (u_collector_design.g_lane[4].g_held.held_sum == u_collector_mutant.g_lane[4].g_held.held_sum);
-      // While the accumulator drifts, the design's lane is idle or in the
-      // first three cycles of a subcarrier, before any take or hold of lane 2.
-      // The stage patterns are those of LANES = 5.
-      if (drift) begin
+      if (drift)
         assert (u_collector_design.layer == '0);
-        if (!u_sequencer.running)
-          assert (u_sequencer.count == '0 && u_collector_design.close_stage == '0 &&
-                  u_collector_design.g_lane[2].g_held.done_stage == '0 &&
-                  !u_lane_design.operand_valid && !u_lane_design.part_valid && !u_lane_design.product_valid);
-        else
-          case (u_sequencer.count)
-            4'd1:    assert (u_collector_design.close_stage == 4'b0000 &&
-                             u_collector_design.g_lane[2].g_held.done_stage == 4'b0000 &&
-                             u_lane_design.operand_valid && !u_lane_design.part_valid &&
-                             !u_lane_design.product_valid && u_lane_design.operand_first);
-            4'd2:    assert (u_collector_design.close_stage == 4'b0001 &&
-                             u_collector_design.g_lane[2].g_held.done_stage == 4'b0001 &&
-                             u_lane_design.operand_valid && u_lane_design.part_valid &&
-                             !u_lane_design.product_valid && u_lane_design.part_first);
-            4'd3:    assert (u_collector_design.close_stage == 4'b0010 &&
-                             u_collector_design.g_lane[2].g_held.done_stage == 4'b0011 &&
-                             u_lane_design.operand_valid && u_lane_design.part_valid &&
-                             u_lane_design.product_valid && u_lane_design.product_first);
-            default: assert (1'b0);
-          endcase
+    end
+  end
+
+  // While the lane drifts, the design's lane is idle or in the first three
+  // cycles of a subcarrier, before any take or hold of lane 2. The stage
+  // patterns differ by lane count.
+  if (LANES == 5) begin : g_five_steps
+    always_comb begin
+      if (armed) begin
+        assert (u_collector_design.g_lane[1].g_held.done_stage == u_collector_mutant.g_lane[1].g_held.done_stage);
+        assert (u_collector_design.g_lane[2].g_held.done_stage == u_collector_mutant.g_lane[2].g_held.done_stage);
+        assert (u_collector_design.g_lane[3].g_held.done_stage == u_collector_mutant.g_lane[3].g_held.done_stage);
+        assert (u_collector_design.g_lane[4].g_held.done_stage == u_collector_mutant.g_lane[4].g_held.done_stage);
+        assert (u_collector_design.g_lane[1].g_held.held_sum == u_collector_mutant.g_lane[1].g_held.held_sum);
+        assert (u_collector_design.g_lane[2].g_held.held_sum == u_collector_mutant.g_lane[2].g_held.held_sum);
+        assert (u_collector_design.g_lane[3].g_held.held_sum == u_collector_mutant.g_lane[3].g_held.held_sum);
+        assert (u_collector_design.g_lane[4].g_held.held_sum == u_collector_mutant.g_lane[4].g_held.held_sum);
+        if (drift) begin
+          if (!u_sequencer.running)
+            assert (u_sequencer.count == '0 && u_collector_design.close_stage == '0 &&
+                    u_collector_design.g_lane[2].g_held.done_stage == '0 &&
+                    !u_lane_design.operand_valid && !u_lane_design.part_valid && !u_lane_design.product_valid);
+          else
+            case (u_sequencer.count)
+              4'd1:    assert (u_collector_design.close_stage == 4'b0000 &&
+                               u_collector_design.g_lane[2].g_held.done_stage == 4'b0000 &&
+                               u_lane_design.operand_valid && !u_lane_design.part_valid &&
+                               !u_lane_design.product_valid && u_lane_design.operand_first);
+              4'd2:    assert (u_collector_design.close_stage == 4'b0001 &&
+                               u_collector_design.g_lane[2].g_held.done_stage == 4'b0001 &&
+                               u_lane_design.operand_valid && u_lane_design.part_valid &&
+                               !u_lane_design.product_valid && u_lane_design.part_first);
+              4'd3:    assert (u_collector_design.close_stage == 4'b0010 &&
+                               u_collector_design.g_lane[2].g_held.done_stage == 4'b0011 &&
+                               u_lane_design.operand_valid && u_lane_design.part_valid &&
+                               u_lane_design.product_valid && u_lane_design.product_first);
+              default: assert (1'b0);
+            endcase
+        end
+      end
+    end
+
+  // At four lanes both copies clock the lane at the same edges outside a
+  // drift, so all their lane registers are equal then, and every lane starts
+  // a layer in each even cycle and ends it in the odd one.
+  end else begin : g_four_steps
+    always_comb begin
+      if (armed) begin
+        if (u_lane_design.issue_valid)
+          assert (u_lane_mutant.issue_valid);
+        if (!drift) begin
+          assert (u_lane_design.operand_sample == u_lane_mutant.operand_sample);
+          assert (u_lane_design.operand_weight == u_lane_mutant.operand_weight);
+          assert (u_lane_design.operand_first == u_lane_mutant.operand_first);
+          assert (u_lane_design.part_first == u_lane_mutant.part_first);
+          assert (u_lane_design.part_ii_high == u_lane_mutant.part_ii_high);
+          assert (u_lane_design.part_ii_low == u_lane_mutant.part_ii_low);
+          assert (u_lane_design.part_qq_high == u_lane_mutant.part_qq_high);
+          assert (u_lane_design.part_qq_low == u_lane_mutant.part_qq_low);
+          assert (u_lane_design.part_iq_high == u_lane_mutant.part_iq_high);
+          assert (u_lane_design.part_iq_low == u_lane_mutant.part_iq_low);
+          assert (u_lane_design.part_qi_high == u_lane_mutant.part_qi_high);
+          assert (u_lane_design.part_qi_low == u_lane_mutant.part_qi_low);
+          assert (u_lane_design.product_first == u_lane_mutant.product_first);
+          assert (u_lane_design.product_i == u_lane_mutant.product_i);
+          assert (u_lane_design.product_q == u_lane_mutant.product_q);
+        end
+        if (drift) begin
+          if (!u_sequencer.running)
+            assert (u_sequencer.count == '0 && u_collector_design.close_stage == '0 &&
+                    !u_lane_design.operand_valid && !u_lane_design.part_valid && !u_lane_design.product_valid);
+          else
+            case (u_sequencer.count)
+              4'd1:    assert (u_collector_design.close_stage == 4'b0000 &&
+                               u_lane_design.operand_valid && u_lane_design.operand_first &&
+                               !u_lane_design.part_valid && !u_lane_design.product_valid);
+              4'd2:    assert (u_collector_design.close_stage == 4'b0001 &&
+                               u_lane_design.operand_valid && !u_lane_design.operand_first &&
+                               u_lane_design.part_valid && u_lane_design.part_first &&
+                               !u_lane_design.product_valid);
+              4'd3:    assert (u_collector_design.close_stage == 4'b0010 &&
+                               u_lane_design.operand_valid && u_lane_design.operand_first &&
+                               u_lane_design.part_valid && !u_lane_design.part_first &&
+                               u_lane_design.product_valid && u_lane_design.product_first);
+              default: assert (1'b0);
+            endcase
+        end
       end
     end
   end
