@@ -74,8 +74,12 @@ if {[info exists reserved_layer]} {
     set source [open $::env(HANDOFF_LEF)]
     set lef [read $source]
     close $source
+    if {$count != [reserved_count $reserved_layer $reserved_every]} {
+        error "handoff: the router's grid holds $count reserved tracks, the die [reserved_count $reserved_layer $reserved_every]"
+    }
     foreach {property value} [list reservedTrackLayer "\"$reserved_layer\"" \
-                                   reservedTrackOrigin $origin_um reservedTrackPitch $step_um] {
+                                   reservedTrackOrigin $origin_um reservedTrackPitch $step_um \
+                                   reservedTrackCount $count] {
         set found none
         regexp "PROPERTY $property (\\S+) ;" $lef -> found
         if {$found ne $value} {
@@ -92,7 +96,14 @@ if {[info exists reserved_layer]} {
     puts $sink [format "%-24s %s um (every %d tracks of %.3f um)" pitch $step_um $reserved_every [expr {$pitch / double($dbu)}]]
     puts $sink [format "%-24s %d (k = 0 to %d)" tracks $count [expr {$count - 1}]]
     puts $sink [format "%-24s x = %s + k * %s um, full height" "centre lines" $origin_um $step_um]
-    puts $sink [format "%-24s reservedTrackLayer, reservedTrackOrigin, reservedTrackPitch" "abstract properties"]
+    set die  [$block getDieArea]
+    set edge [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
+    set last [expr {$origin_um + ($count - 1) * $step_um}]
+    set m7   [[ord::get_db_tech] findLayer $reserved_layer]
+    set clear [expr {([$m7 getWidth] / 2 + [$m7 getSpacing]) / double($dbu)}]
+    puts $sink [format "%-24s last reserved line x = %.3f um; M7 from x = %.3f um to the edge at %.3f um is blocked" \
+        "east edge" $last [expr {$last + $clear}] $edge]
+    puts $sink [format "%-24s reservedTrackLayer, reservedTrackOrigin, reservedTrackPitch, reservedTrackCount" "abstract properties"]
     close $sink
 }
 

@@ -4,7 +4,9 @@
 
 # Blocks every nth track of a layer over the whole die, from the first track
 # of the layer's grid, with an obstruction as wide as a minimum wire and
-# centred on the track.  Returns the origin, pitch and count in microns.
+# centred on the track.  A line closer to the die's edge than half a wire
+# holds no wire inside the die and no track on the router's grid, so it is
+# not reserved.  Returns the origin, pitch and count in microns.
 proc reserve_tracks {layer_name every} {
     set block [ord::get_db_block]
     set tech  [[ord::get_db] getTech]
@@ -23,7 +25,7 @@ proc reserve_tracks {layer_name every} {
     set die    [$block getDieArea]
     set half   [expr {[$layer getWidth] / 2}]
     set count 0
-    for {set x $origin} {$x <= [$die xMax]} {incr x [expr {$every * $pitch}]} {
+    for {set x $origin} {$x + $half <= [$die xMax]} {incr x [expr {$every * $pitch}]} {
         odb::dbObstruction_create $block $layer [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [$die yMax]
         incr count
     }
