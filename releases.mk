@@ -122,4 +122,17 @@ old-releases-bad:
 	@$(call RELEASES_EXPECT_FAILURE,missing,tests/cases/missing.sha256,no expected list)
 	@mkdir -p $(RELEASES_CASE)/folder.sha256
 	@$(call RELEASES_EXPECT_FAILURE,folder,$(RELEASES_CASE)/folder.sha256,cannot read)
+	@# A GDS, named RELEASE/NAME.gds: its own sum passes, a changed byte fails
+	@mkdir -p $(RELEASES_CASE)/gds/ulc
+	@printf 'stand-in GDS\n' > $(RELEASES_CASE)/gds/ulc/final.gds
+	@sum=$$(sha256sum < $(RELEASES_CASE)/gds/ulc/final.gds); echo "$${sum%% *}  ulc.gds  4.0" > $(RELEASES_CASE)/gds.sha256
+	@$(RELEASES_SUMS) --list $(RELEASES_CASE)/gds.sha256 --build $(RELEASES_CASE)/gds 4.0/ulc.gds \
+	    --report $(RELEASES_CASE)/gds.rpt > $(RELEASES_CASE)/gds.log 2>&1 \
+	    || { cat $(RELEASES_CASE)/gds.log; echo "old-releases-bad: the good GDS case failed"; exit 1; }
+	@printf 'stand-in GDS, one byte more\n' > $(RELEASES_CASE)/gds/ulc/final.gds
+	@if $(RELEASES_SUMS) --list $(RELEASES_CASE)/gds.sha256 --build $(RELEASES_CASE)/gds 4.0/ulc.gds \
+	    --report $(RELEASES_CASE)/gds_bad.rpt > $(RELEASES_CASE)/gds_bad.log 2>&1; then \
+	    echo "old-releases-bad: the changed GDS passed"; exit 1; fi
+	@grep -qF "ulc.gds 4.0: rebuilt sum differs from the released one" $(RELEASES_CASE)/gds_bad.log \
+	    || { cat $(RELEASES_CASE)/gds_bad.log; echo "old-releases-bad: the changed GDS failed without its miss"; exit 1; }
 	@echo "old-releases-bad: refused, with every expected miss"

@@ -102,7 +102,12 @@ def main():
         return 1
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
-    layout.write(args.out)
+    # No write time in the library and cell headers, so that a rebuilt GDS
+    # repeats byte for byte.
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     box = top.dbbox()
     print(f"merge_gds: {args.out}: top {top.name}, {drawn} drawn masters, {empty} empty, "
           f"{box.width():.3f} x {box.height():.3f} um")

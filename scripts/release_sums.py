@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
-# release_sums.py : rebuilt final DEFs against their released sums
+# release_sums.py : rebuilt final DEFs and GDS files against their released sums
 # ============================================================================
+# A layout is named RELEASE/NAME for its final DEF (FOLDER/NAME/final.def)
+# or RELEASE/NAME.gds for its final GDS (FOLDER/NAME/final.gds).
 
 import argparse
 import hashlib
@@ -11,7 +13,7 @@ import sys
 
 SUM = re.compile(r"[0-9a-f]{64}")
 RELEASE = re.compile(r"[0-9]+\.[0-9]+")
-LAYOUT = re.compile(r"([0-9]+\.[0-9]+)/([A-Za-z0-9_]+)")
+LAYOUT = re.compile(r"([0-9]+\.[0-9]+)/([A-Za-z0-9_]+(?:\.gds)?)")
 ROW = "{:<14} {:<8} {:<64} {:<64} {}\n"
 
 
@@ -65,7 +67,7 @@ def read_list(path, released, notes):
 
 def rebuilt_sum(path, label, notes):
     if not os.path.exists(path):
-        notes.append(f"{label}: no final DEF at {path}")
+        notes.append(f"{label}: no final {os.path.splitext(path)[1][1:].upper()} at {path}")
         return "missing"
     digest = hashlib.sha256()
     try:
@@ -100,7 +102,8 @@ def main():
     for (layout, release), folder in folders.items():
         label = f"{layout} {release}"
         sums = listed.get((layout, release), [])
-        rebuilt = rebuilt_sum(os.path.join(folder, layout, "final.def"), label, notes)
+        name, kind = (layout[:-len(".gds")], "gds") if layout.endswith(".gds") else (layout, "def")
+        rebuilt = rebuilt_sum(os.path.join(folder, name, f"final.{kind}"), label, notes)
         if not sums:
             expected = "unlisted"
             notes.append(f"{label} is not listed in {args.list}")
