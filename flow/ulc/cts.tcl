@@ -30,6 +30,42 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
 # ----------------------------------------------------------------------------
+# Downlink leaf buffers
+# ----------------------------------------------------------------------------
+# The downlink region admits only its members, and the tree builder puts
+# each leaf buffer where its branch enters the region's south edge, not among
+# its registers: the legalizer then moved eleven of the twelve downlink clock
+# buffers into the one row under the region, 0.24 mW on one pair of rails
+# and the top's worst drop at L4.  Where the product asks for it, every new
+# clock buffer whose loads are all region members joins the region and
+# starts from its loads' centroid, so that the legalizer spreads the leaf
+# buffers over the region's rows beside their registers.
+if {$downlink_leaves_in_region} {
+    set block  [ord::get_db_block]
+    set group  [$block findGroup downlink]
+    if {$group eq "NULL"} { error "cts: the placement left no downlink group" }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set loads {}
+        set inside 1
+        foreach term [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$term isOutputSignal]} continue
+            lappend loads [[$term getInst] getLocation]
+            if {[[$term getInst] getGroup] ne $group} { set inside 0 }
+        }
+        if {![llength $loads] || !$inside} continue
+        $group addInst $inst
+        set xs [lmap point $loads { lindex $point 0 }]
+        set ys [lmap point $loads { lindex $point 1 }]
+        $inst setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+        incr joined
+    }
+    if {!$joined} { error "cts: no clock buffer drives only downlink registers" }
+    puts "cts: $joined downlink leaf buffers joined the downlink region at their loads' centroids"
+}
+
+# ----------------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1

@@ -10,3 +10,7 @@
 # and east pins 4.8 um south (the channel's new place, on the M4 and M6
 # track pitches).
 set pin_list_file         constraints/ulc_l4_pins.txt
+
+# The downlink tree's leaf buffers are legalized inside the downlink region
+# (cts.tcl), which takes their current off the row under the region.
+set downlink_leaves_in_region 1

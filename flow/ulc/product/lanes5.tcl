@@ -5,3 +5,7 @@
 # The outline follows from the partition's abstract (config.tcl); the signal
 # pins stand where release 1.3 had them.
 set pin_list_file         constraints/ulc_pins.txt
+
+# The downlink tree's leaf buffers stay where the legalizer puts them, as in
+# release 3.0, whose layout this product keeps.
+set downlink_leaves_in_region 0
