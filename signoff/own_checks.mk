@@ -609,13 +609,14 @@ spare-map-bad:
 # read what is built.
 OWN_CHECKS_BAD = equiv-bad check-slvt-bad scan-shift-bad xcheck-bad monitors-bad monitored-design-bad \
                  check-floorplan-final-bad rule-report-bad flat-bad worst-paths-bad spare-map-bad gate-paths-bad \
-                 power-table-bad
+                 power-table-bad drop-map-bad
 OWN_CHECKS     = bench-monitors equiv-ulc_row $(foreach level,$(LEVELS),check-slvt-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) xcheck xcheck-netlist \
                  $(foreach level,$(LEVELS),check-floorplan-final-$(level)) \
                  $(foreach level,$(LEVELS),rule-report-$(level)) $(foreach level,$(LEVELS),spare-map-$(level)) \
                  flat-clock flat-timing worst-paths gate-paths gate-paths-product-bad \
-                 $(foreach config,$(SIGNOFF_RUNS),power-table-$(config)) gate-mutants
+                 $(foreach config,$(SIGNOFF_RUNS),power-table-$(config)) \
+                 $(foreach config,$(SIGNOFF_RUNS),drop-map-$(config)) gate-mutants
 
 .PHONY: own-checks own-checks-bad
 own-checks-bad:
