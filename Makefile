@@ -396,14 +396,15 @@ include releases.mk
 # Sign-off of both products
 # ----------------------------------------------------------------------------
 # Both products' layouts from synthesis to GDS, once: the five-lane product
-# (LANES 5) and L4 (LANES 4).  The five-lane product's final DEFs must equal
-# those of its release (released.sha256).  Then the sign-off command on every
-# configuration, the partitions side by side before the tops, whose levels
-# check reads their product's partition run, and every own check of each
-# product.  Every part runs, and any failure fails the target.  SIGNOFF_FLAGS
-# passes options to the sign-off command, such as --record.  Runs that
-# record their figures go one after another, since each rewrites
-# runs/signoff.csv.
+# (LANES 5) and L4 (LANES 4).  Every released layout must equal its sum in
+# released.sha256: the five-lane final DEFs of release 3.0, and the GDS files
+# of both products and L4's final DEFs of release 4.0.  Then the sign-off
+# command on every configuration, the partitions side by side before the
+# tops, whose levels check reads their product's partition run, and every
+# own check of each product.  Every part runs, and any failure fails the
+# target.  SIGNOFF_FLAGS passes options to the sign-off command, such as
+# --record or --release.  Runs that record their figures go one after
+# another, since each rewrites runs/signoff.csv.
 SIGNOFF_FLAGS    ?=
 SIGNOFF_PRODUCTS  = 5 4
 SIGNOFF_RELEASED  = released.sha256
@@ -412,13 +413,15 @@ SIGNOFF_TOPS      = ulc ulc_1100 ulc_l4
 SIGNOFF_STEPS     = $(if $(findstring --record,$(SIGNOFF_FLAGS)),$(SIGNOFF_PARTS) $(SIGNOFF_TOPS),"$(SIGNOFF_PARTS)" "$(SIGNOFF_TOPS)")
 SIGNOFF_JOBS     ?= $(if $(findstring --record,$(SIGNOFF_FLAGS)),14,5)
 SIGNOFF_LAYOUTS   = ulc_row ulc
+SIGNOFF_SUMS      = 3.0/ulc_row 3.0/ulc 4.0/ulc_row.gds 4.0/ulc.gds \
+                    4.0/ulc_row_l4 4.0/ulc_l4 4.0/ulc_row_l4.gds 4.0/ulc_l4.gds
 .PHONY: signoff
 signoff:
 	@failed=""; start=$$SECONDS; \
 	for lanes in $(SIGNOFF_PRODUCTS); do \
 	    $(MAKE) --no-print-directory $(addprefix finish-,$(SIGNOFF_LAYOUTS)) THREADS=$(THREADS) LANES=$$lanes \
 	        || failed="$$failed layout-$$lanes"; done; \
-	python3 scripts/release_sums.py --list $(SIGNOFF_RELEASED) --build build $(addprefix 3.0/,$(SIGNOFF_LAYOUTS)) \
+	python3 scripts/release_sums.py --list $(SIGNOFF_RELEASED) --build build $(SIGNOFF_SUMS) \
 	    --report build/released.rpt || failed="$$failed released-layouts"; \
 	echo "signoff: layouts took $$((SECONDS - start)) s"; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -124,7 +124,7 @@ def main():
         rows.extend(note + "\n" for note in notes)
         rows.append(f"old releases: DIFFERS from {args.list}\n")
     else:
-        rows.append("old releases: every final DEF has its released sum\n")
+        rows.append("old releases: every listed layout has its released sum\n")
 
     os.makedirs(os.path.dirname(args.report) or ".", exist_ok=True)
     with open(args.report, "w") as sink:
