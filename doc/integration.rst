@@ -442,11 +442,41 @@ Netlist               synthesized with ULC_LANES=4; four lanes, four
                       partition
 SPEF                  L4's own at both levels
 SDC                   func at 1.0 GHz and shift; no func_1100
-Reserved tracks       the same rule, origin and pitch over L4's width
+Reserved tracks       the same rule, origin and pitch over L4's width:
+                      1,236 lines (section 10)
 Scan chains           traced through L4's netlists; the same assignment
                       to scan_in and scan_out
 Rule report           L4's own at both levels
 Manifest              product L4, LANES 4, ID 0x554C_0004, grade 1.0 GHz
+====================  ====================================================
+
+In release 4.0 the five-lane library is built from the layouts of release
+3.0 (final DEFs af517d50 and 913d629c, rebuilt). Its views compare with
+those of release 3.0 as listed below; the run record of release 4.0 gives
+the comparison file by file.
+
+====================  ====================================================
+View                  Five-lane product, release 4.0 against 3.0
+====================  ====================================================
+GDS                   the same layout at both levels (equal by KLayout's
+                      layout comparison); the files differ only in the
+                      write times of their headers, which release 4.0
+                      no longer writes
+LEF abstract, top     the property reservedTrackCount 1312, a comment
+                      line, and the M7 obstruction closed from x =
+                      335.840 um to the east edge (section 4)
+LEF abstract,         equal, byte for byte
+partition
+Liberty, SS/TT/FF     equal, byte for byte, at both levels
+Netlist, SPEF         equal, byte for byte, at both levels
+SDC, all modes        equal, byte for byte, at both levels
+Reserved tracks       the line "east edge" added and the abstract
+                      properties' list with reservedTrackCount
+Scan chains           equal, byte for byte
+Rule report           equal, byte for byte, at both levels
+Manifest              product, grades and each level's layout (size,
+                      signal pins, cell area) added; the commit; the sums
+                      of the files above that changed
 ====================  ====================================================
 
 
@@ -501,8 +531,8 @@ east   129   y from 73.17 to 85.05 um   y from 73.36 to 80.72 um
 
 The reserved M7 tracks (section 4) and the M9 supply pins (section 3.1)
 follow the same rules over L4's width, from the same origin and at the
-same pitch. L4's abstract and its ulc_reserved_tracks.txt give their
-positions.
+same pitch. Section 10 lists them, and L4's abstract and its
+ulc_reserved_tracks.txt give their positions.
 
 
 Power
@@ -608,10 +638,21 @@ with a track pitch of 0.064 um, and the first track of the block's M7 grid
 lies 0.016 um from its lower-left corner. The reserved tracks are the
 vertical lines x = 0.016 + k x 0.256 um, k = 0 to 1311, over the full
 height. The abstract states them as macro properties (reservedTrackLayer
-"M7", reservedTrackOrigin 0.016, reservedTrackPitch 0.256), and
-ulc_reserved_tracks.txt gives them again from the database, which must agree
-with the abstract for the step to pass. The abstract's M7 obstruction is cut
-into strips that leave each reserved track and its spacing open.
+"M7", reservedTrackOrigin 0.016, reservedTrackPitch 0.256 and, from release
+4.0, reservedTrackCount 1312), and ulc_reserved_tracks.txt gives them again
+from the database, which must agree with the abstract for the step to pass.
+The abstract's M7 obstruction is cut into strips that leave each reserved
+track and its spacing open.
+
+A line is reserved only if a minimum M7 wire (0.032 um) centred on it lies
+inside the block, which is also where the router's grid keeps a track; the
+floorplan, the router's grid, the rule report, the abstract's count and
+ulc_reserved_tracks.txt all give the same set. East of the last reserved
+line, at x = 335.632 um, the abstract obstructs M7 from the line's
+clearance (x = 335.680 um) to the east edge, and ulc_reserved_tracks.txt
+says so in its line "east edge". Up to release 3.0 the abstract left a
+strip of 40 nm at that edge open, narrower than a wire and its spacing.
+L4's lines are given in section 10.
 
 The block has no shape of any net on these tracks, neither wire, via, pin nor
 supply landing, and the rule report of S09 counted zero wire on the 1,312
@@ -788,6 +829,122 @@ hand-off's ulc_scan_chains.txt and given in the run record "Run record:
 release 2.0, power recovery". The chains' assignment to scan_in and
 scan_out and their clocks are unchanged. The spare flip-flops are still on
 no chain, and the top's count of them follows its count of clusters.
+
+
+L4
+==
+
+This section gathers what a chip needs to take L4 (section 1.9) in place
+of the five-lane block. Everything that it does not name is as for the
+five-lane product. The figures are those of L4's release layouts: the
+partition of R21 (final DEF 4cd5ae43) and the top of R23 (final DEF
+85f4bd44), signed off in S56 and S57.
+
+Library
+-------
+
+L4's views form the library build/handoff_l4/, built by ``make handoff
+LANES=4``. Its block cell is ulc and its partition cell is ulc_row, the
+same names as in the five-lane library, so the two libraries must never be
+read together or merged (section 1.9). The manifest names the product (L4,
+LANES 4, ID 0x554C_0004, grade 1.0 GHz).
+
+Outline and pins
+----------------
+
+The block is 316.44 x 158.22 um (50,066.6 um2, aspect 2.000), and its
+partitions are 93.312 x 73.170 um (6,827.6 um2), four copies in the
+corners as in the five-lane block (u_row1 at R0 and u_row0 at MY in the
+north, u_row3 at R0 and u_row2 at MY in the south). The signal pins and
+their coordinates are given in section 2 and, pin by pin, in the abstract
+and in constraints/ulc_l4_pins.txt: the pins of release 1.3 on the same
+edges, layers and order, the north and south pins 9.6 um further west and
+the west and east pins 4.8 um further south than in the five-lane block.
+
+Supply pins and grid
+--------------------
+
+The supply pins are the M9 straps of the block's mesh, 1.6 um wide, full
+height, in VDD and VSS pairs 1.1 um apart at a pitch of 5.4 um a net, as in
+the five-lane block. On L4's width there are 58 of each.
+
+======  ====================================  =====
+Net     Strap, x extent                       Count
+======  ====================================  =====
+VDD     2.0 + k x 5.4 to 3.6 + k x 5.4 um     58 (k = 0 to 57)
+VSS     4.7 + k x 5.4 to 6.3 + k x 5.4 um     58 (k = 0 to 57)
+======  ====================================  =====
+
+The last VSS strap ends at x = 314.1 um, 2.34 um from the east edge. The
+chip's grid joins them as in section 3.2. Inside the block the M5, M6 and
+M9 pitches and the V6 to V8 stacks are those of the five-lane block.
+
+Power and IR drop
+-----------------
+
+Power is the sign-off figure on test=workload at TT. The drops are the
+sign-off command's static analysis at 0.7 V with each macro at the
+specification's power (1.0 mW for each fakeregfile_32x46, 1.5 mW for each
+fakeram_256x64 and 2.5 mW for each fakeram_256x128). Both rest on the
+SRAMs' typical-only models and are estimates.
+
+=========  =============  =========  ===========  ====  ======  ======
+Level      Power          Goal       Drop share   Run   VDD     VSS
+=========  =============  =========  ===========  ====  ======  ======
+ulc_row    25.38 mW       26.6 mW    0.5%         S56   0.207%  0.202%
+ulc        126.96 mW      132.0 mW   1.5%         S57   0.505%  0.461%
+sum                                  2.0%               0.712%  0.663%
+=========  =============  =========  ===========  ====  ======  ======
+
+The top's figure holds the four partitions at 25.38 mW each. On these
+figures a chip that holds the whole path from its bumps to the block's
+cells to 2% a rail has 1.288% (VDD) and 1.337% (VSS) left for its own grid.
+The first L4 top read 0.817% (VSS); its downlink clock's leaf buffers had
+been legalized into one row under the downlink region, and the release
+layout legalizes them inside the region at their registers (Specification,
+section 15.6).
+
+Timing models
+-------------
+
+Each level has Liberty views at SS, TT and FF (LEVEL_slow.lib,
+LEVEL_typical.lib, LEVEL_fast.lib), written from its routed layout in one
+session a corner and from the constraints less their driving cells
+(section 1.2). The partition's view is the timing model that the top's
+sign-off reads, and the block's view is the chip's. Their clock arrivals,
+from the views stage of the release layouts, are listed below.
+
+===================================  ========  ========  ========
+Figure                               SS        TT        FF
+===================================  ========  ========  ========
+ulc_row, mean register arrival       123.1 ps  94.9 ps   79.8 ps
+ulc_row, port registers' offset      -1.1 ps   -1.4 ps   -1.3 ps
+ulc, clk mean register arrival       235.2 ps  184.6 ps  157.6 ps
+ulc, dl_clk mean register arrival    94.7 ps   77.4 ps   68.7 ps
+ulc, reg_clk mean register arrival   36.3 ps   28.5 ps   24.5 ps
+===================================  ========  ========  ========
+
+The budgets of section 6 hold unchanged, counted from each clock's mean
+arrival. The hand-off SDC files are func (clk at 1.0 ns) and shift; L4 has
+no 1.1 GHz grade and no func_1100 file. Sign-off in S57 reads setup at SS
++83.2 ps and hold at FF +8.8 ps at the top; in S56, +28.8 ps and +14.7 ps in the
+partition.
+
+Reserved M7 lines
+-----------------
+
+The rule of section 4 gives 1,236 reserved lines on L4's width: x = 0.016 +
+k x 0.256 um, k = 0 to 1235, the last at x = 316.176 um. The next line of
+the rule, x = 316.432 um, lies 8 nm inside the east edge, where a wire
+(0.032 um) would cross it. The router keeps no track there, and the line is
+not reserved: the abstract obstructs M7 from x = 316.224 um (the last
+line's clearance) to the east edge, states reservedTrackCount 1236 and
+names the blocked line in a comment, and ulc_reserved_tracks.txt, the rule
+report and the floorplan count the same 1,236 lines. The chip may route M7
+over the block on these 1,236 lines only; at the east edge it keeps its M7
+outside x = 316.44 um. Mirrored (MY), the lines lie at x = 316.424 - k x
+0.256 um from the placed block's left edge, and the blocked strip lies at
+the west edge.
 
 
 Known limits

@@ -2337,17 +2337,12 @@ The power grid keeps its straps, widths and pitches (section 7): the M9
 mesh at 5.4 um from 2.0 um, the M6 straps of the top at 6.4 um and of the
 partition at 3.2 um. On L4's outline they give 58 M9 straps of each net,
 against 62. Their pitch was set by the drop along a partition's M6 rows to
-the nearest stack, which does not depend on the outline. The sign-off runs
+the nearest stack, which does not depend on the outline. The first pass
 read a drop of 0.207% in the partition (S46, 0.229% in the five-lane
-product) and 0.817% at the top (S47, 0.596%), both within their limits of
-0.5% and 1.5%. The top's drop rose by 0.22 points although its partitions
-draw less. Its worst points lie at the south-west corner of the
-downlink region in the centre strip (the dl_clk leaf buffer at x = 147.2,
-y = 73.17 um, 4.46 mV on VDD and 5.72 mV on VSS), where the five-lane
-product's worst VSS point also lies (4.17 mV). The cause was not traced
-further. The M7 tracks reserved for
-the chip start from the die's first M7 track as before, 1,237 of them
-(1,312 on the five-lane die).
+product) and 0.817% at the top (S47, 0.596%); section 15.6 traces the top's
+rise and gives the release figure. The M7 tracks reserved for the chip
+start from the die's first M7 track as before: 1,236 lines on L4's die and
+1,312 on the five-lane die (section 15.7).
 
 Timing
 ------
@@ -2432,3 +2427,102 @@ typical-only. The sign-off runs measured 25.38 mW in the partition (S46),
 which is 4 x 25.38 mW of partitions and 25.41 mW of the top's own, against
 24.76 mW expected for the top's own share. The top's share came 0.65 mW
 over, within the 0.69 mW left for its repair.
+
+Drop at the top
+---------------
+
+The first pass's L4 top read 0.817% of static drop (S47, 5.72 mV on VSS)
+against 0.596% in the five-lane top (S35), although L4's partitions and its
+own logic draw less (126.93 against 157.54 mW). The drop map of S47 (make
+drop-map-ulc_l4, scripts/drop_map.py on the sign-off run's instance
+voltages) puts every point above 3 mV on one pair of rails: the VSS rail at
+y = 72.90 um and the VDD rail at 73.17 um, across the whole centre strip
+(x = 144.83 to 171.61 um), in the row just under the downlink region. The
+rails above and below it read 1.2 to 2.5 mV. Each candidate named for the
+rise was measured as below.
+
+=========================================  ======================  ======================
+Candidate                                  Five-lane top (S35)     L4 top (S47)
+=========================================  ======================  ======================
+M9 straps, count and rule                  62 a net, 5.4 um from   58 a net, the same rule
+                                           2.0 um
+M9 strap over the worst point              VSS 163.7 to 165.3 um   VSS 145.1 to 146.7 um,
+                                                                   over the point
+partitions' supply pins (drop at the       1.21 and 2.60 mV        2.69 and 0.99 mV
+instance, west and east copies, VSS)
+M6 to M9 stacks                            5,060                   4,305
+M6 straps in the downlink channel          y = 83.86 (VSS) and     y = 77.46, 83.86 (VSS)
+                                           84.24 um (VDD)          and 77.84, 84.24 um
+                                                                   (VDD)
+centre strip's west end to the first       4.55 um                 4.51 um
+VSS M5 strap over its rows
+power in the worst row of the strip        0.143 mW (9 dl_clk      0.239 mW (11 dl_clk
+                                           buffers)                buffers)
+worst drop                                 4.17 mV (VSS)           5.72 mV (VSS)
+=========================================  ======================  ======================
+
+The grid is the same on both outlines, and the drop over the partitions and
+at the channel's stacks lies below the worst. What differs is the current
+in one row. The downlink region admits only its members, and the tree
+builder puts the downlink tree's leaf buffers where each branch enters the
+region, at its south edge; the legalizer then places them in the first row
+outside it. In L4 eleven of the twelve downlink clock buffers (BUFx12f to
+BUFx4 at about 14 to 25 uW each) stood in that one row, 0.239 mW on rails
+of 18 nm that reach an M5 strap only every 4.8 um. In the five-lane top
+nine of them stood there and four in the row above the region, 0.143 mW.
+The cause lies in the placement of the clock tree, not in the grid's
+design or the smaller outline.
+
+The fix (flow/ulc/cts.tcl, chosen by the product setting
+downlink_leaves_in_region, on for L4): after the tree is built, every
+clock buffer whose loads are all members of the downlink region joins the
+region and starts from its loads' centroid, so that the legalizer places
+it among its registers. The eleven leaf buffers then stand on six rails
+from y = 74.52 to 78.30 um. The five-lane product keeps its release 3.0
+layout, where the same mechanism gives its 0.596%.
+
+==============================  ================  ================
+Figure                          Before (S47)      After (S57)
+==============================  ================  ================
+worst drop, VDD                 4.46 mV, 0.638%   3.54 mV, 0.505%
+worst drop, VSS                 5.72 mV, 0.817%   3.22 mV, 0.461%
+worst point                     dl_clk leaf       downlink
+                                buffer row under  registers at the
+                                the region        strip's west end
+power in the worst strip row    0.239 mW          0.111 mW
+==============================  ================  ================
+
+The drop maps of both runs are runs/ulc_l4-drop-S47.png and
+runs/ulc_l4-drop-S57.png (1 um bins, colour from 0 to 6 mV, the worse of
+VDD and VSS). The remaining worst points lie at the centre strip's west
+end, whose rows start 0.29 um east of a VSS M5 strap and so reach the next
+one 4.51 um in; that geometry is the same in the five-lane top.
+
+Reserved lines at the east edge
+-------------------------------
+
+The rule of section 8 reserves every fourth M7 track from the die's first
+M7 track. On L4's die the next line after x = 316.176 um falls at
+x = 316.432 um, 8 nm inside the east edge. A minimum M7 wire (0.032 um) on
+it would cross the edge, and the router keeps no track there, so the rule
+report and the router's grid counted 1,236 lines. The floorplan, however,
+reserved every line up to the edge (1,237), and the abstract left that
+line's strip open. A line is now reserved only where its minimum wire lies
+inside the die (flow/ulc/tracks.tcl), and the abstract obstructs M7 from
+the last reserved line's clearance to the east edge and states the count
+(reservedTrackCount), which the hand-off step checks against the router's
+grid. The floorplan, the router's grid, the rule report, the abstract and
+ulc_reserved_tracks.txt now give the same 1,236 lines for L4 and 1,312 for
+the five-lane die, whose obstructions do not change; the five-lane
+abstract gains the count and closes a 40 nm strip at its own east edge.
+
+GDS without write times
+-----------------------
+
+scripts/merge_gds.py writes each level's GDS without the write time in its
+library and structure headers, so a rebuilt GDS repeats byte for byte, and
+release 4.0 lists the GDS files' sums beside the final DEFs' in
+released.sha256. The five-lane GDS files of release 4.0 hold the same
+layout as those of release 3.0 (scripts/gds_compare.py: equal by KLayout's
+layout comparison) and differ from them only in their write times, 233
+records in the partition's file and 274 in the top's.

@@ -49,20 +49,20 @@ ulc_fullrange,timed_endpoints,12456
 ulc_fullrange,wire_length_um,323963
 ulc_l4,bench_latency_cycles,12
 ulc_l4,bench_msubcarriers_per_s,62.5
-ulc_l4,cell_area_um2,2321.34
+ulc_l4,cell_area_um2,2332.45
 ulc_l4,core_area_um2,50067.1
 ulc_l4,die_area_um2,50067.1
 ulc_l4,die_aspect,2
 ulc_l4,excepted_endpoints,1168
 ulc_l4,exceptions,24
-ulc_l4,hold_slack_ns,0.010132
+ulc_l4,hold_slack_ns,0.008785
 ulc_l4,max_delays_ns,1
 ulc_l4,period_ns,1
-ulc_l4,power_mw,126.933
-ulc_l4,setup_slack_ns,0.088576
+ulc_l4,power_mw,126.964
+ulc_l4,setup_slack_ns,0.083241
 ulc_l4,synth_cells,10694
 ulc_l4,timed_endpoints,12458
-ulc_l4,wire_length_um,321187
+ulc_l4,wire_length_um,321626
 ulc_row,bench_latency_cycles,12
 ulc_row,bench_msubcarriers_per_s,76.92
 ulc_row,cell_area_um2,4247.31
