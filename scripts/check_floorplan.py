@@ -675,6 +675,19 @@ def read_tech_vias(paths):
     return vias
 
 
+def read_layer_widths(paths):
+    """Minimum width of each routing layer of the technology LEF, in microns."""
+    widths = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, body in re.findall(r"^LAYER (\S+)\s*$(.*?)^END \1", text, re.S | re.M):
+            width = re.search(r"^\s*WIDTH ([\d.]+) ;", body, re.M)
+            if width and re.search(r"^\s*TYPE ROUTING ;", body, re.M):
+                widths[name] = float(width.group(1))
+    return widths
+
+
 def check_top_outline(design, misses, notes):
     x0, y0, x1, y1 = design["die"]
     aspect = (x1 - x0) / (y1 - y0)
@@ -801,7 +814,7 @@ def check_top_pins(design, settings, misses, notes):
     notes.append(f"{len(design['pins'])} pins, {wrong} off their edge or layer")
 
 
-def check_top_layers(design, wiring, tech_vias, settings, misses, notes):
+def check_top_layers(design, wiring, tech_vias, widths, settings, misses, notes):
     top = TOP_TARGETS["top_layer"]
     for name in ("signal_layers", "clock_layers"):
         low, high = settings[name].split("-")
@@ -831,7 +844,11 @@ def check_top_layers(design, wiring, tech_vias, settings, misses, notes):
     origin, pitch = wiring["tracks"][layer]
     origin -= x0
     step = every * pitch
-    count = int((x1 - x0 - origin) / step) + 1
+    # A line is reserved where a minimum wire on it lies inside the die, as
+    # on the router's grid; one within half a wire of the edge is not.
+    if layer not in widths:
+        raise CheckError(f"lef: no width for {layer}")
+    count = int((x1 - x0 - origin - widths[layer] / 2) / step + 1e-9) + 1
     lines = [x0 + origin + k * step for k in range(count)]
     blocked = set()
     for blockage in wiring["blockages"]:
@@ -940,12 +957,13 @@ def check_top(args, misses, notes):
     settings = read_top_config(args.config)
     lef = read_lef(args.lef)
     tech_vias = read_tech_vias(args.lef[:1])
+    widths = read_layer_widths(args.lef[:1])
     placed = read_def(args.placed)
     wiring = read_wiring(args.placed)
     check_top_outline(placed, misses, notes)
     check_top_macros(placed, lef, settings, misses, notes)
     check_top_pins(placed, settings, misses, notes)
-    check_top_layers(placed, wiring, tech_vias, settings, misses, notes)
+    check_top_layers(placed, wiring, tech_vias, widths, settings, misses, notes)
     check_top_chains(placed, settings, misses, notes)
     if args.routed:
         check_routing(placed, TOP_TARGETS["top_layer"], misses, notes)
