@@ -329,6 +329,9 @@ No.  Failing case                                    Severity  Fix or reason for
      top's pin list still puts dl_out_* at x =                 scripts/pin_list.py --list (Integration
      335.838 um and the north pins at y = 167.898              Notes, section 2).
      um, outside a die of about 316 x 158 um.
+                                                                                                             at release 4.0: the outline goals in S54 to
+                                                                                                             S57 and the release runs of a230338 (S60,
+                                                                                                             S63); make signoff at a230338
 26   The own checks, the hand-off and the Interface  serious   Every item that depends on the product is     make own-checks LANES=4 in make signoff
      assume five lanes and the 1.1 GHz grade. The              chosen by LANES: the modes of flat timing     (flat-timing, gate-paths, bench-monitors
      gate-path check stops unless it finds exactly             (func and shift for L4, func, func_1100 and   and gate-mutants on
@@ -344,6 +347,8 @@ No.  Failing case                                    Severity  Fix or reason for
      and the gate mutants read the five-lane
      description and would pass L4 on the five-lane
      RTL.
+                                                                                                             at release 4.0: make signoff at a230338,
+                                                                                                             own checks of both products
 27   CI ran coverage and mutants at LANES = 5 only.  moderate  CI runs L4's lock, design, bench, coverage    the CI steps signoff-row-l4 and
      LANES = 4 elaborates other logic (the                     and mutants at both levels, its partition     signoff-top-l4 (lock, design, bench,
      collector's held-sum block is not generated               flow through placement with the floorplan     coverage, mutants), place-row-l4,
@@ -352,6 +357,8 @@ No.  Failing case                                    Severity  Fix or reason for
      output hold at LANES = 5 alone. A landing that            sign-off of both L4 levels. L4's survivors    early-row-l4 and early-top-l4; make
      drops L4 below its mutant bar would first be              get tests or proofs of their own at           formal for L4's survivors
      seen outside CI.                                          LANES = 4 in make formal.
+                                                                                                             at release 4.0: CI on a230338 and on the
+                                                                                                             commits after it
 28   The plan allowed an RTL change for a reason     moderate  An RTL change made for L4 must leave the      make signoff's comparison of the
      found in L4's reports, but synthesis starts               LANES = 5 netlist and layouts as released.    five-lane final DEF sums
      again when any shared RTL file changes. A fix             One that moves them is a new five-lane        (released.sha256)
@@ -359,6 +366,8 @@ No.  Failing case                                    Severity  Fix or reason for
      product, and make signoff then fails its own              changes no RTL.
      DEF comparison unless the new netlist is byte
      for byte the released one.
+                                                                                                             at release 4.0: make signoff at a230338
+                                                                                                             (released.sha256, eight sums)
 29   Both products hand off a macro ulc, a Liberty   moderate  Each product's views are a library of their   make handoff's check of every view
      cell ulc_row and modules ulc and ulc_row, with            own (build/handoff for five lanes,            against its own product's layout, with a
      different sizes, pins and contents (about                 build/handoff_l4 for L4) and are never        bad case that puts a five-lane view into
@@ -367,6 +376,8 @@ No.  Failing case                                    Severity  Fix or reason for
      GDS, the cell read second replaces the first              fails if a view's outline, pin count or cell
      without notice, and LVS or timing then reads              area differs from its own product's layout
      the wrong product.                                        (Integration Notes, section 1.9).
+                                                                                                             at release 4.0: make handoff and make
+                                                                                                             handoff LANES=4 at a230338
 ===  ==============================================  ========  ============================================  ========================================
 
 None of the five findings changed a port, the RTL or the locked bench.

@@ -4,7 +4,7 @@ Run table
 
 Every layout and sign-off run that decided something is listed below, with
 its record. runs/signoff.csv is written by the sign-off command's --record
-option, last in S33 to S36. symsat is the top with the release 1.1 ECO
+option, last in S56 and S57 for L4 and S33 to S36 for the five-lane product. symsat is the top with the release 1.1 ECO
 (signoff/ulc_symsat.toml); rowspare and topspare are the partition and the
 top with the release 1.2 spare cells (signoff/ulc_row_spare.toml,
 signoff/ulc_spare.toml); fullrange is the top with the release 1.3 ECO
@@ -16,7 +16,9 @@ From R11 on, ulc_row and ulc are the release 3.0 levels, laid out at
 (signoff/ulc_row_1100.toml, signoff/ulc_1100.toml), whose slack is at
 0.909 ns, and R rows of release 3.0 give the flow's slack at 0.909 ns. From R21 on, rows at LANES 4 are L4, the four-lane product of
 release 4.0 at 1.0 GHz (build/ulc_row_l4, build/ulc_l4); row_l4 and ulc_l4
-are its configurations (signoff/ulc_row_l4.toml, signoff/ulc_l4.toml). Slack is in ps at SS unless a corner is named, hold is the worst
+are its configurations (signoff/ulc_row_l4.toml, signoff/ulc_l4.toml).
+From R23 on, L4's top is the release 4.0 layout, whose downlink clock leaf
+buffers are legalized in the downlink region; its partition stays R21. Slack is in ps at SS unless a corner is named, hold is the worst
 of SS and FF, overflow is global routing's, DRC is the router's count, and
 area is standard-cell area in um2 (macros apart). A commit marked * was run
 with one setting changed and not committed, as its record says.
@@ -105,4 +107,15 @@ S50    e4d3683   row_l4     4      SIGNOFF PASS    +28.8     0      +14.7 FF  0 
 S51    e4d3683   ulc        5      SIGNOFF PASS    +138.0    0      +12.6 FF  0         0      2,221    16-release-4.0-l4-first-pass.rst
 S52    e4d3683   ulc1100    5      SIGNOFF PASS    +47.0     0      +12.6 FF  0         0      2,221    16-release-4.0-l4-first-pass.rst
 S53    e4d3683   ulc_l4     4      SIGNOFF PASS    +88.6     0      +10.1 FF  0         0      2,321    16-release-4.0-l4-first-pass.rst
+S54    1cdf437   row_l4     4      SIGNOFF PASS    +28.8     0      +14.7 FF  0         0      3,360    17-release-4.0-l4-closure.rst
+S55    1cdf437   ulc_l4     4      SIGNOFF PASS    +88.6     0      +10.1 FF  0         0      2,321    17-release-4.0-l4-closure.rst
+R23    ccf811d   ulc        4      GDS             +72.4     0      +10.3 FF  0         0      2,497    17-release-4.0-l4-closure.rst
+S56    ccf811d   row_l4     4      SIGNOFF PASS    +28.8     0      +14.7 FF  0         0      3,360    17-release-4.0-l4-closure.rst
+S57    ccf811d   ulc_l4     4      SIGNOFF PASS    +83.2     0      +8.8 FF   0         0      2,332    17-release-4.0-l4-closure.rst
+S58    a230338   ulc_row    5      release PASS    +117.2    0      +14.7 FF  0         0      4,247    17-release-4.0-l4-closure.rst
+S59    a230338   row1100    5      release PASS    +26.2     0      +14.7 FF  0         0      4,247    17-release-4.0-l4-closure.rst
+S60    a230338   row_l4     4      release PASS    +28.8     0      +14.7 FF  0         0      3,360    17-release-4.0-l4-closure.rst
+S61    a230338   ulc        5      release PASS    +138.0    0      +12.6 FF  0         0      2,221    17-release-4.0-l4-closure.rst
+S62    a230338   ulc1100    5      release PASS    +47.0     0      +12.6 FF  0         0      2,221    17-release-4.0-l4-closure.rst
+S63    a230338   ulc_l4     4      release PASS    +83.2     0      +8.8 FF   0         0      2,332    17-release-4.0-l4-closure.rst
 =====  ========  =========  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
