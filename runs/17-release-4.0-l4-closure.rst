@@ -339,3 +339,35 @@ Open and weak
   the write monitor pairs edges by simulation time.
 * tb/pending is empty, signoff/pending does not exist, and no locked limit
   was found to misstate the requirements.
+
+Review of the change
+====================
+
+The change since part one's landing (git diff 6a9a401..f3b93ca) was read
+once more after the release runs.
+
+* The reserve rule for M7 lines (a line counts where its minimum wire lies
+  inside the die) now stands in four places: the floorplan's obstructions
+  (flow/ulc/tracks.tcl) and the abstract's count (reserved_count in
+  flow/ulc/abstract.tcl), both in the layout tool's sessions, and the two
+  independent checks that read the DEF (scripts/check_floorplan.py, which
+  takes the width from the technology LEF, and scripts/rule_report.py, which
+  states it as a constant). The checks are kept apart from the flow on
+  purpose, since they judge it; the two Tcl copies could be one procedure,
+  but folding them changes the floorplan stage's inputs of both released
+  layouts for no change of result, so they were left as they are. The
+  hand-off step compares the abstract's count with the router's grid, and
+  CI's floorplan checks compare the floorplan's blockages with the rule,
+  so a copy that drifts fails a check.
+* scripts/gds_compare.py parses GDS records itself to tell write times
+  from other differences; KLayout's layout comparison, which it also runs,
+  does not see headers. scripts/drop_map.py writes its PNG with zlib, since
+  the machine's Python has no imaging package.
+* The formal harnesses and bench fixtures named as near copies of RTL or of
+  each other (formal/pipe_gate.sv, formal/lane_issue.sv,
+  formal/collector_reset.sv, tests/monitors_bad_tb.sv) were not touched in
+  this part; part one's record gives their review.
+  tests/cases/handoff_views_bad.spef is the 451-byte hand-written bad case
+  of the hand-off view check (a port left out), not a built file, and
+  stays.
+
