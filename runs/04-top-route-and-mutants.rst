@@ -12,7 +12,7 @@ views (commit daf5ff7). Figures in ps, TNS 0 throughout:
 =====================  ========  ========  =======  =======  =============================
 Stage                  Setup SS  Setup FF  Hold SS  Hold FF  Note
 =====================  ========  ========  =======  =======  =============================
-place, ideal clocks    +6.4      n/a       +35.6    n/a      psum_ is the worst path
+place, ideal clocks    +6.4      n/a       +35.6    n/a      ``psum_*`` is the worst path
 cts                    +65.8     +302.8    +35.2    +15.0    701 hold buffers
 global route           +56.6     +304.9    +34.8    +15.2    no overflow
 routed, extracted      +70.6     +303.5    +35.1    +14.6    0 router violations

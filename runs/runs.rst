@@ -3,25 +3,48 @@ Run table
 ==========
 
 Every layout and sign-off run that decided something is listed below, with
-its record. runs/signoff.csv is written by the sign-off command's --record
-option, last in S56 and S57 for L4 and S33 to S36 for the five-lane product. symsat is the top with the release 1.1 ECO
-(signoff/ulc_symsat.toml); rowspare and topspare are the partition and the
-top with the release 1.2 spare cells (signoff/ulc_row_spare.toml,
-signoff/ulc_spare.toml); fullrange is the top with the release 1.3 ECO
-(signoff/ulc_fullrange.toml); these configurations belong to the release
-1.3 commit. From R08 on, ulc_row and ulc are the release 2.0 levels. P01 is the release 1.3 probe (make
+its record. The Level column names the configuration or build of the run,
+as listed in the table that follows. The configuration files marked 1.3
+belong to the release 1.3 commit, 91106c9.
+
+=========  ===============================  =========  =========================  =======  ========
+Level      Configuration file               Product    Layouts                    Grade    From run
+=========  ===============================  =========  =========================  =======  ========
+ulc_row    signoff/ulc_row.toml             five-lane  release 1.0                1.0 GHz  R02
+ulc        signoff/ulc.toml                 five-lane  release 1.0                1.0 GHz  R03
+ulc_row    signoff/ulc_row.toml             five-lane  release 2.0                1.0 GHz  R09
+ulc        signoff/ulc.toml                 five-lane  release 2.0                1.0 GHz  R08
+ulc_row    signoff/ulc_row.toml             five-lane  release 3.0 and 4.0        1.0 GHz  R11
+ulc        signoff/ulc.toml                 five-lane  release 3.0 and 4.0        1.0 GHz  R15
+both       signoff/ulc_row.toml, ulc.toml   five-lane  RTL of 1.0 and 1.1         1.0 GHz  M02
+symsat     signoff/ulc_symsat.toml (1.3)    five-lane  release 1.1 top ECO        1.0 GHz  S14
+rowspare   signoff/ulc_row_spare.toml       five-lane  release 1.2 partition      1.0 GHz  S17
+           (1.3)
+topspare   signoff/ulc_spare.toml (1.3)     five-lane  release 1.2 top            1.0 GHz  S18
+fullrange  signoff/ulc_fullrange.toml       five-lane  release 1.3 top ECO        1.0 GHz  P01
+           (1.3)
+row1100    signoff/ulc_row_1100.toml        five-lane  release 3.0 and 4.0        1.1 GHz  S32
+ulc1100    signoff/ulc_1100.toml            five-lane  release 3.0 and 4.0        1.1 GHz  S36
+ulc_row    build/ulc_row_l4 (LANES 4)       L4         release 4.0                1.0 GHz  R21
+ulc        build/ulc_l4 (LANES 4)           L4         first pass, release R23    1.0 GHz  R22
+row_l4     signoff/ulc_row_l4.toml          L4         release 4.0                1.0 GHz  S45
+ulc_l4     signoff/ulc_l4.toml              L4         first pass, release S57    1.0 GHz  S47
+=========  ===============================  =========  =========================  =======  ========
+
+Rows with LANES 4 before R21 (R01) are a first placement of the partition
+with four lanes, made before L4 was a product. The five-lane layouts of
+release 3.0 were closed at 0.909 ns, so their R rows (R11 to R20) and the
+rows of the 1.1 GHz configurations give slack at 0.909 ns. L4's top from
+R23 on is the release layout, whose downlink clock's leaf buffers are
+legalized in the downlink region. P01 is the release 1.3 probe (make
 fullrange-probe), whose slack is the flow's estimate of the candidate.
-From R11 on, ulc_row and ulc are the release 3.0 levels, laid out at
-0.909 ns; row1100 and ulc1100 are their 1.1 GHz sign-off configurations
-(signoff/ulc_row_1100.toml, signoff/ulc_1100.toml), whose slack is at
-0.909 ns, and R rows of release 3.0 give the flow's slack at 0.909 ns. From R21 on, rows at LANES 4 are L4, the four-lane product of
-release 4.0 at 1.0 GHz (build/ulc_row_l4, build/ulc_l4); row_l4 and ulc_l4
-are its configurations (signoff/ulc_row_l4.toml, signoff/ulc_l4.toml).
-From R23 on, L4's top is the release 4.0 layout, whose downlink clock leaf
-buffers are legalized in the downlink region; its partition stays R21. Slack is in ps at SS unless a corner is named, hold is the worst
-of SS and FF, overflow is global routing's, DRC is the router's count, and
-area is standard-cell area in um2 (macros apart). A commit marked * was run
-with one setting changed and not committed, as its record says.
+
+Slack is in ps at SS unless a corner is named, hold is the worst of SS and
+FF, overflow is global routing's, DRC is the router's count, and area is
+standard-cell area in um2 (macros apart). A commit marked * was run with
+one setting changed and not committed, as its record says.
+runs/signoff.csv is written by the sign-off command's --record option,
+last in S56 and S57 for L4 and in S33 to S36 for the five-lane product.
 
 =====  ========  =========  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
 Run    Commit    Level      LANES  Stage reached   WNS       TNS    Hold      Overflow  DRC    Area     Record
