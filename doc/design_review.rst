@@ -375,7 +375,7 @@ No.  Failing case                                    Severity  Fix or reason for
      top). Read into one library or merged into one            LANES, ID value and grades, and make handoff
      GDS, the cell read second replaces the first              fails if a view's outline, pin count or cell
      without notice, and LVS or timing then reads              area differs from its own product's layout
-     the wrong product.                                        (Integration Notes, section 1.9).
+     the wrong product.                                        (Integration Notes, sections 1.1, 1.2).
                                                                                                              at release 4.0: make handoff and make
                                                                                                              handoff LANES=4 at a230338
 ===  ==============================================  ========  ============================================  ========================================

@@ -364,7 +364,7 @@ working build. make handoff wrote the 21 views from the clean work tree, and
 the manifest names release 1.3, the 1.2 partition and the 1.3 top; the
 top's LEF, tracks and scan chains equal those of the 1.2 release checkout,
 and the partition's views are the same but for the GDS merge's time
-stamps (Phlogopite-ULC Integration Notes, section 1.6). The frozen check
+stamps (Phlogopite-ULC Integration Notes, section 13.4). The frozen check
 and the goals of S22:
 
 .. code-block:: text
