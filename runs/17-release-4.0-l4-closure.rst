@@ -242,6 +242,10 @@ at both, 28 and 29 checks, goals 6,827.6 / 6,870 and 50,067 / 50,400 um2,
 power 25.38 / 26.6 and 126.96 / 132.0 mW. runs/signoff.csv holds S57's
 figures for ulc_l4 and S56's (equal to S54's) for ulc_row_l4.
 
+Counted on the final DEFs of the release build of a230338 without taps,
+fill, decaps, spares and macros, R21 and R23 place 106,530 instances (four
+partitions of 22,145 and the top's 17,950), against 106,391 at R22.
+
 S56's run folder was emptied after the run by three partition runs started
 by mistake (a dry run of make signoff, whose recipe starts the sign-off
 command itself), which were stopped within a minute; its log and drop
