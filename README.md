@@ -93,7 +93,7 @@ Open items:
 
 - L4 partition's control mutants in the sign-off command's run: 14 of 20, exactly at the bar, as that run has no monitors; 18, 101, 102 and the top's 96 are caught by the monitored bench, 99 by the psum monitor, and 6, 97, 103, 107 are proved (record "release 4.0, part two", "Control mutants of the L4 partition").
 - L4 top hold at FF: +8.8 ps in S57 (+10.1 ps in S47; five-lane +12.6 ps).
-- L4 top drop: 0.505% (S57) at the centre strip's west end, 4.51 um short of its first VSS M5 strap, the same in both products (Specification, 15.6).
+- L4 top drop: 0.505% (S57) at the centre strip's west end, 4.51 um short of its first VSS M5 strap, the same in both products (Specification, 15.6; drop maps runs/ulc_l4-drop-S47.png and -S57.png).
 - Five-lane top drop: 0.596% (S35), with the buffer row under the downlink region that L4 fixed, since its layout is release 3.0's (Specification, 15.6).
 - Gate mutant on another lane's enable: cannot fail at four lanes, so L4 runs the open, shut and psum gate mutants (record "release 4.0, part one", "Open and weak").
 - make formal: outside CI (record "release 4.0, part two", "Open and weak").
