@@ -14,12 +14,10 @@ Specification.
 
 Release 4.0, commit a230338, delivers the block as two products built from
 one RTL. The five-lane product is built with LANES = 5, so each partition
-holds 5 MAC lanes and 5 weight buffers. It measures 335.88 x 167.94 um with
-partitions of 107.676 x 78.030 um, runs at 1.0 GHz or at 1.1 GHz in the
-speed grade of release 3.0, and its ID register reads 0x554C_0005. L4 is
-built with LANES = 4 and measures 316.44 x 158.22 um with partitions of
-93.312 x 73.170 um. It is a 1.0 GHz part only, and its ID register reads
-0x554C_0004.
+holds 5 MAC lanes and 5 weight buffers, and it runs at 1.0 GHz or at
+1.1 GHz in the speed grade of release 3.0. L4 is built with LANES = 4 on a
+smaller outline and is a 1.0 GHz part only. Section 1.1 lists the products
+and section 2 their sizes.
 
 The five-lane figures are those of the layouts of release 3.0, the
 partition R19 and the top R20 (final DEFs af517d50 and 913d629c). They were
@@ -40,10 +38,10 @@ Products
 
 L4 is the RTL of release 3.0 built with the define ULC_LANES=4 (Interface,
 section 1.1). Its ports, registers, modes, clocks and resets are those of
-the five-lane product, and its ID register reads 0x554C_0004 where the
-five-lane product reads 0x554C_0005. Each L4 partition holds four MAC
-lanes and four weight buffers, so the block holds 24 SRAMs: 16 weight
-buffers (fakeregfile_32x46, four in each partition) and the 8 factor banks. One subcarrier is combined every 16 cycles, which gives
+the five-lane product except the ID register's value (table below). Each
+L4 partition holds four MAC lanes and four weight buffers, so the block
+holds 24 SRAMs: 16 weight buffers (fakeregfile_32x46, four in each
+partition) and the 8 factor banks. One subcarrier is combined every 16 cycles, which gives
 62.5 M subcarriers/s at 1.0 GHz against the 46.1 M subcarriers/s that
 137 PRBs need, and the latency stays 12 cycles. The five-lane product is
 that of release 3.0, layout for layout, and make signoff fails if either of
