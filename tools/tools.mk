@@ -25,3 +25,16 @@ TOOL_VERSIONS  = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --ve
 
 # Hooks of the layout tool's own commands, sourced by the flow's stages
 PNR_HOOKS      = tools/hooks/net_layers.tcl tools/hooks/joint_inputs.tcl tools/hooks/fanout.tcl
+
+# Messages of the constraints, read by the check for constraints that match
+# nothing (scripts/check_constraints_log.py).  A stage's log must show the
+# constraints applied, and holds no message of an object not found or of a
+# command that does nothing.  Synthesis: its FLOW-040 note names the clock
+# period taken from the constraints, and every SDC message is a miss.  Place
+# and route: the timer names each constraint file that it read, and reports
+# a miss as a timer warning or error.
+SYNTH_SDC_APPLIED = \[FLOW-040\].*the\sclock\sof\s[0-9]+\sps
+SYNTH_SDC_MISSES  = '^(Warning|Error|Note):\s\[SDC-[0-9]+\]'
+PNR_SDC_APPLIED   = ^read\s\S+\.sdc(\s|$$)
+PNR_SDC_MISSES    = '\[(WARNING|ERROR)\sSTA-[0-9]+\].*(not\sfound|does\snothing|no\sclock|empty|names\snothing|no\slibrary\scell)' \
+                    '^Error:.*\.sdc'
