@@ -294,6 +294,63 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: refused, with every expected miss"
 
 # ----------------------------------------------------------------------------
+# Constraints that match nothing
+# ----------------------------------------------------------------------------
+# The logs of a level's stages must show its constraints applied, with no
+# object that they name missing and no command that does nothing.  The logs
+# are read as they stand; CONSTRAINT_STAGES chooses the stages, and a stage
+# without its log fails.
+CHECK_CONSTRAINTS  = python3 scripts/check_constraints_log.py
+CONSTRAINT_STAGES ?= synth floorplan place
+SYNTH_SDC_CHECK    = $(CHECK_CONSTRAINTS) --applied '$(SYNTH_SDC_APPLIED)' $(addprefix --miss ,$(SYNTH_SDC_MISSES))
+PNR_SDC_CHECK      = $(CHECK_CONSTRAINTS) --applied '$(PNR_SDC_APPLIED)' $(addprefix --miss ,$(PNR_SDC_MISSES))
+
+define constraints_rules
+.PHONY: check-constraints-$(1)
+check-constraints-$(1):
+	$(if $(filter synth,$(CONSTRAINT_STAGES)),$$(SYNTH_SDC_CHECK) $($(1)_BUILD)/synth.log)
+	$(if $(filter-out synth,$(CONSTRAINT_STAGES)),$$(PNR_SDC_CHECK) $(foreach stage,$(filter-out synth,$(CONSTRAINT_STAGES)),$($(1)_BUILD)/$(stage).log))
+endef
+$(foreach level,$(LEVELS),$(eval $(call constraints_rules,$(level))))
+
+# The bad case: a two-register design under constraints whose every command
+# after the clock names a missing object.  Synthesis and the timer read
+# them, and the check must refuse both logs, naming each missing object.
+# It must also refuse a log that is not there, and a stage's log that shows
+# no constraints read (the synthesis log read as a layout stage's).
+CONSTRAINTS_BAD        = build/checks/constraints_bad
+CONSTRAINTS_BAD_MISSES = "clk_core" "*/fakeregfile_32x64" "scan_mode" "smp_*" "clk_out" "no_net" \
+                         "no_register*" "no_cell/A" "no_stage" "reg_clk"
+
+# $(call constraints_refused,log,check): the check must refuse the bad
+# case's log and name every missing object in it
+constraints_refused = if $(2) $(CONSTRAINTS_BAD)/$(1).log > $(CONSTRAINTS_BAD)/$(1).rpt 2>&1; then \
+                          cat $(CONSTRAINTS_BAD)/$(1).rpt; echo "check-constraints-bad: the $(1) log passed"; exit 1; fi; \
+                      for miss in $(CONSTRAINTS_BAD_MISSES); do \
+                          grep -qF -- "$$miss" $(CONSTRAINTS_BAD)/$(1).rpt || \
+                          { cat $(CONSTRAINTS_BAD)/$(1).rpt; echo "check-constraints-bad: the $(1) log has no miss for $$miss"; exit 1; }; done
+
+.PHONY: check-constraints-bad
+check-constraints-bad:
+	@rm -rf $(CONSTRAINTS_BAD) && mkdir -p $(CONSTRAINTS_BAD)
+	@SYNTH_TOP=constraints_bad SYNTH_OUT=$(CONSTRAINTS_BAD) THREADS=1 SYNTH_RTL=tests/cases/constraints_bad.sv \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=tests/cases/constraints_bad.sdc SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	$(SYNTH) > $(CONSTRAINTS_BAD)/synth.log 2>&1 || { tail -20 $(CONSTRAINTS_BAD)/synth.log; exit 1; }
+	@BAD_LIBS="$(SLOW_LIBS)" BAD_NETLIST=$(CONSTRAINTS_BAD)/synth.v BAD_TOP=constraints_bad \
+	BAD_SDC=tests/cases/constraints_bad.sdc \
+	$(let THREADS,1,$(call PNR_RUN,$(CONSTRAINTS_BAD)/timer.log,scripts/constraints_bad.tcl)) > /dev/null 2>&1 \
+	    || { tail -20 $(CONSTRAINTS_BAD)/timer.log; exit 1; }
+	@$(call constraints_refused,synth,$(SYNTH_SDC_CHECK))
+	@$(call constraints_refused,timer,$(PNR_SDC_CHECK))
+	@if $(PNR_SDC_CHECK) $(CONSTRAINTS_BAD)/no_such.log > $(CONSTRAINTS_BAD)/absent.rpt 2>&1; then \
+	    echo "check-constraints-bad: a missing log passed"; exit 1; fi
+	@grep -qF "cannot be read" $(CONSTRAINTS_BAD)/absent.rpt || { cat $(CONSTRAINTS_BAD)/absent.rpt; exit 1; }
+	@if $(PNR_SDC_CHECK) $(CONSTRAINTS_BAD)/synth.log > $(CONSTRAINTS_BAD)/unread.rpt 2>&1; then \
+	    echo "check-constraints-bad: a log without constraints read passed"; exit 1; fi
+	@grep -qF "no line shows the constraints applied" $(CONSTRAINTS_BAD)/unread.rpt || { cat $(CONSTRAINTS_BAD)/unread.rpt; exit 1; }
+	@echo "check-constraints-bad: refused both logs with a miss for each missing object, a missing log and one without constraints read"
+
+# ----------------------------------------------------------------------------
 # Levels and cleaning
 # ----------------------------------------------------------------------------
 .PHONY: synth floorplan place versions

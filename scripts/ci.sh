@@ -22,13 +22,14 @@ mkdir -p "$RESULTS"
 
 # Every step, in the order of the summary.  One without a result at the end
 # did not run, and counts as failed.
-STEPS=(model floorplan-bad handoff-bad old-releases-bad grades grades-bad
+STEPS=(model floorplan-bad handoff-bad old-releases-bad grades grades-bad constraints-bad
        signoff-row design-row-1100 signoff-row-l4
        signoff-top design-top-1100 signoff-top-l4
        monitors
-       place-row sdc-row early-row floorplan-row equiv-row synth-top early-top own-checks-bad
-       place-row-l4 sdc-row-l4 early-row-l4 floorplan-row-l4 equiv-row-l4 synth-top-l4 early-top-l4
-       floorplan-top-l4)
+       place-row constraints-row early-row floorplan-row equiv-row synth-top constraints-top early-top
+       own-checks-bad
+       place-row-l4 constraints-row-l4 early-row-l4 floorplan-row-l4 equiv-row-l4 synth-top-l4 early-top-l4
+       floorplan-top-l4 constraints-top-l4)
 
 # step NAME COMMAND...: runs one check, logs it, and records its result.
 # Steps run side by side, so each prints its name with every line.
@@ -45,13 +46,6 @@ step() {
         printf '%s\n' "   $name: FAIL ($((SECONDS - start)) s), last lines of $LOGS/$name.log:" \
             "$(tail -n 15 "$LOGS/$name.log" | sed "s/^/   $name | /")"
     fi
-}
-
-# A constraint that matches nothing is a warning of the timer; here it fails.
-sdc_matches_all() {
-    local hits
-    hits=$(grep -h -E '\[WARNING STA-0(36[0-9]|47[01])\]' "$@" || true)
-    [ -z "$hits" ] || { echo "$hits"; return 1; }
 }
 
 # Sign-off verdicts: PARTIAL is the best that --only or --early can give
@@ -76,6 +70,7 @@ light_checks() {
     step old-releases-bad  make old-releases-bad
     step grades            make grades-check
     step grades-bad        make grades-bad
+    step constraints-bad   make check-constraints-bad
 }
 
 # Partition bench, coverage and mutants of both products; L4 elaborates
@@ -109,11 +104,12 @@ monitored_bench() {
 # that grade, and the own checks' bad cases, which read those views
 partition_flow() {
     step place-row      make place-ulc_row THREADS="$THREADS"
-    step sdc-row        sdc_matches_all build/ulc_row/floorplan.log build/ulc_row/place.log
+    step constraints-row make check-constraints-ulc_row
     step early-row      signoff_partial run signoff/ulc_row_1100.toml --early build/ulc_row/place.def -j "$LIGHT_CORES" &
     step floorplan-row  make check-floorplan-ulc_row
     step equiv-row      make equiv-ulc_row
     step synth-top      make synth-ulc THREADS="$THREADS"
+    step constraints-top make check-constraints-ulc CONSTRAINT_STAGES=synth
     step early-top      signoff_partial run signoff/ulc_1100.toml --early build/ulc/synth.v -j "$LIGHT_CORES" &
     step own-checks-bad make own-checks-bad
     wait
@@ -124,7 +120,7 @@ partition_flow() {
 # both L4 levels.  Its stamps are its own (build/ulc_row_l4, build/ulc_l4).
 partition_flow_l4() {
     step place-row-l4      make place-ulc_row LANES=4 THREADS="$THREADS"
-    step sdc-row-l4        sdc_matches_all build/ulc_row_l4/floorplan.log build/ulc_row_l4/place.log
+    step constraints-row-l4 make check-constraints-ulc_row LANES=4
     step early-row-l4      signoff_partial run signoff/ulc_row_l4.toml --early build/ulc_row_l4/place.def \
                                -j "$LIGHT_CORES" --out "$LOGS/early_ulc_row_l4" &
     step floorplan-row-l4  make check-floorplan-ulc_row LANES=4
@@ -133,6 +129,7 @@ partition_flow_l4() {
     step early-top-l4      signoff_partial run signoff/ulc_l4.toml --early build/ulc_l4/synth.v \
                                -j "$LIGHT_CORES" --out "$LOGS/early_ulc_l4" &
     step floorplan-top-l4  make check-floorplan-ulc LANES=4 THREADS="$THREADS"
+    step constraints-top-l4 make check-constraints-ulc LANES=4
     wait
 }
 
