@@ -85,11 +85,13 @@ module ulc_reg_port (
     end
   end
 
-  // Read data, held until the next read
+  // Read data, held until the next read completes. A read completes with
+  // reg_ack, so the load is qualified by the handshake's reset as reg_ack
+  // is: a read cut by either reset leaves reg_rdata as it was.
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n)
       reg_rdata <= '0;
-    else if (cross_request && cross_acknowledge_sync && !write_q)
+    else if (handshake_rst_n && cross_request && cross_acknowledge_sync && !write_q)
       reg_rdata <= access_rdata_q;
   end
 

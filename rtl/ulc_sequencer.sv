@@ -158,12 +158,15 @@ module ulc_sequencer
   // Slots
   // ==========================================================================
 
+  // The active slot is taken at the symbol's first start. When group 0 is
+  // also the last group, that start loads the prefetch slot for the next
+  // symbol, so later starts of the group must not copy it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_slot   <= 1'b0;
       prefetch_slot <= 1'b0;
     end else begin
-      if (start && group_q == '0)
+      if (start && symbol_first)
         active_slot <= prefetch_slot;
       if (launch_group_zero || (launch_next_group && last_group))
         prefetch_slot <= ctrl_slot;
