@@ -142,7 +142,8 @@ except when the next beat is beat 7 of a subcarrier and beat 7 cannot yet be
 accepted. Beats 0 to 6 are therefore accepted at every edge at which
 samp_valid is high. samp_ready follows a write to CTRL.ENABLE within 2 clk
 edges after the write is performed, and so before that write's reg_ack
-rises.
+rises. A beat accepted before samp_ready falls is handled as with ENABLE =
+1, so a beat 7 among them starts its subcarrier.
 
 Beat 7 starts the combination of its subcarrier (the start). It is accepted
 at the first edge at which samp_valid is high and both of these hold.
@@ -171,7 +172,8 @@ ceil(NPRB / 4) groups of 48 subcarriers. The last group holds
 12 x (NPRB - 4 x (NG - 1)) subcarriers, which is 12 at the reset value of
 137 PRBs. NPRB is read at every group start (the edge that accepts beat 7
 of the group's first subcarrier), where it fixes that group's size and
-whether the group is the last of its symbol. A write to NPRB therefore
+whether the group is the last of its symbol. A group whose number is NG - 1
+or more at its start is the last of its symbol. A write to NPRB therefore
 takes effect at the next group start (section 8), and a host that changes
 the size of whole symbols writes NPRB while the block is not framed.
 
@@ -368,9 +370,11 @@ The register port uses a 4-phase handshake on reg_clk with these rules.
    samples reg_req low.
 5. The host raises the next request only after it has seen reg_ack low.
 
-A write is performed in clk before reg_ack rises. After a read, reg_rdata
-holds the data while reg_ack is high and keeps it until the next read
-completes. A write does not change reg_rdata. reg_rdata is 0 after reg_rst_n.
+A write is performed in clk before reg_ack rises. A read completes at the
+reg_clk edge at which its reg_ack rises, and reg_rdata takes its data at
+that edge. After a read, reg_rdata holds the data while reg_ack is high and
+keeps it until the next read completes. A write does not change reg_rdata.
+reg_rdata is 0 after reg_rst_n.
 
 Register map
 ------------
@@ -411,8 +415,9 @@ status bits are defined as follows.
 * PREFETCH_SLOT is the slot of the latest group-0 expansion, whether a
   prefetch or one started by a samp_sos.
 
-A write of any value to SOS_EARLY or SOS_MISSING clears it. A marker that
-arrives at the edge at which the clearing write is performed is not counted.
+A write of any value to SOS_EARLY or SOS_MISSING clears it. A marker at
+the edge that performs the clearing write is counted, so the count then
+reads 1.
 A read returns the value at the edge at which it is performed.
 
 
@@ -479,10 +484,10 @@ fac_ready         falls at once, stays 0            rises at the third clk edge 
 lay_*             0 from the next clk edge          0 until a subcarrier started after the reset completes
 OPTIONS           0 from the next clk edge          0 until written, so layer samples saturate to
                                                     [-32767, 32767]
-reg_ack           falls at once, stays 0            a request is served once reg_req has been low at the
-                                                    second reg_clk edge after the release or at any later
-                                                    edge. A request held high through the reset is served
-                                                    only after reg_req has been seen low
+reg_ack           falls at once, stays 0            a request that is high at the first reg_clk edge of
+                                                    the reset is served only after reg_req has been seen
+                                                    low. Any other request, also one raised during the
+                                                    reset, is served once the port leaves reset
 reg_rdata         keeps its value                   keeps its value until the next read completes
 dl_*              not affected                      not affected
 ================  ================================  ========================================================
@@ -501,10 +506,10 @@ and downlink ports are not affected.
 ================  ================================  ========================================================
 Port or register  During reg_rst_n                  After the release
 ================  ================================  ========================================================
-reg_ack           falls at once, stays 0            a request is served once reg_req has been low at the
-                                                    second reg_clk edge after the release or at any later
-                                                    edge. A request held high through the reset is served
-                                                    only after reg_req has been seen low
+reg_ack           falls at once, stays 0            a request that is high at the first reg_clk edge of
+                                                    the reset is served only after reg_req has been seen
+                                                    low. Any other request, also one raised during the
+                                                    reset, is served once the port leaves reset
 reg_rdata         0 from the next reg_clk edge      0 until the next read completes
 OPTIONS           keeps its value. A write that     keeps its value
                   the clk side has begun is
@@ -534,8 +539,9 @@ Resets together
 ---------------
 
 When resets overlap, each acts as it does alone. The register port waits for
-the later of the rst_n and reg_rst_n releases, and the rule for reg_req
-applies from that release.
+the later of the rst_n and reg_rst_n releases. In the rule for reg_req of
+sections 7.2 and 7.3, the first reg_clk edge of the reset is then the first
+edge at which either reset is asserted.
 
 
 Requests that meet
@@ -574,7 +580,7 @@ GAIN write while samples flow        A layer sample output after reg_ack of the 
 OPTIONS write while samples flow     A layer sample output after reg_ack of the write rose uses the new
                                      FULL_RANGE. A sample output before reg_req rose uses the old value. A sample
                                      between the two may use either, and its I and Q halves use the same one.
-Counter clear and a marker           A marker at the edge that performs the clear is counted: the count reads 1.
+Counter clear and a marker           As in section 5.2.
 CTRL.ENABLE cleared in traffic       samp_ready falls within 2 clk edges after the write is performed. A partly
                                      received subcarrier is discarded, and started ones finish.
 Register access cut by rst_n         reg_ack falls at once and the access is not completed. The register file is

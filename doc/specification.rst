@@ -566,7 +566,9 @@ active slot is seen by a read of its entry more than 3 cycles after the
 write was accepted, and a read within 3 cycles may see either word. The
 host avoids the question by writing the inactive slot and moving CTRL.SLOT
 before the last group of a symbol starts, so that the prefetch already uses
-the new slot and no expansion is repeated.
+the new slot and no expansion is repeated. At NPRB of 4 or less group 0 is
+the last group, so this holds only for a move between the samp_sos beat and
+the first start. A later move makes the next samp_sos expand group 0 again.
 
 Framing and slots
 -----------------

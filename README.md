@@ -48,7 +48,7 @@ same figures.
 | Flat clock insertion, skew | <= 595, <= 100 ps | 279.7 SS, 179.8 FF; 24.1 / 20.5 ps | the same | make signoff |
 | Static IR drop | partition 0.5%, top 1.5% | partition 0.229%, top 0.596% (estimates) | partition 0.251%, top 0.605% | S33 to S36 |
 | Rule report: trunk, pads, reserved M7 | 0, 0, 0 | 0, 0, 0 (1,312 lines) | the same | make signoff |
-| Scan | every flip-flop but synchronizers | 16 partition chains of 946; top 795, 796, 258, 70; shift passes | the same | make signoff |
+| Scan | every flip-flop but the ten of the five reset synchronizers | 16 partition chains of 946; top 795, 796, 258, 70; shift passes | the same | make signoff |
 | Sign-off command | SIGNOFF PASS, --release | ulc_row, ulc: S33, S35; --release S41, S43, S58, S61 | ulc_row_1100, ulc_1100: S34, S36; --release S42, S44, S59, S62 | runs/runs.rst |
 
 ### L4
@@ -75,7 +75,7 @@ S56 and S57 at ccf811d, and in S60 and S63 at a230338 with the same figures.
 | Flat clock insertion, skew | <= 595, <= 100 ps | 299.6 SS, 193.3 FF; 34.9 / 23.1 ps | make signoff |
 | Static IR drop | partition 0.5%, top 1.5% | partition 0.207%, top 0.505% (0.817% in S47; estimates) | S56, S57 |
 | Rule report: trunk, pads, reserved M7 | 0, 0, 0 | 0, 0, 0 (1,236 lines) | make signoff |
-| Scan | every flip-flop but synchronizers | 4 partition chains of 772; top 795, 796, 258, 70; shift passes through all 20 and the partition's 4 | make signoff |
+| Scan | every flip-flop but the ten of the five reset synchronizers | 4 partition chains of 772; top 795, 796, 258, 70; shift passes through all 20 and the partition's 4 | make signoff |
 | Sign-off command | SIGNOFF PASS, --release | ulc_row_l4, ulc_l4: S56, S57; --release S60, S63 | runs/runs.rst |
 
 ## Status
@@ -137,7 +137,7 @@ flow's platform folder. build/ is never committed. LANES=4 chooses L4.
 
 | Command | What it does |
 |---|---|
-| `scripts/ci.sh` | the test command, run by .ci/run: model tests, early sign-off, lock, design, bench, coverage and mutants of both products, monitored bench, partition flows to placement with floorplan and equivalence checks, synthesis of both tops, and the bad cases of the own checks |
+| `scripts/ci.sh` | the test command, run by .ci/run: model tests, early sign-off, lock, design, bench, coverage and mutants of both products, monitored bench, partition flows to placement with floorplan, constraints and equivalence checks, synthesis of both tops, and the bad cases of the own checks and of the constraints check |
 | `make signoff` | both products from RTL to GDS, the released layouts against released.sha256, the six sign-off configurations (partitions, then tops) and every own check with its bad case; `SIGNOFF_FLAGS=--release` or `--record` |
 | `signoff run signoff/CONFIG.toml` | one configuration's sign-off; a top reads its partition's run |
 | `make finish-ulc_row`, `make finish-ulc` | one level to GDS and views; stages redo on changed content |
