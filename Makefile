@@ -454,8 +454,8 @@ include releases.mk
 # ----------------------------------------------------------------------------
 # Both products' layouts from synthesis to GDS, once: the five-lane product
 # (LANES 5) and L4 (LANES 4).  Every released layout must equal its sum in
-# released.sha256: the five-lane final DEFs of release 3.0, and the GDS files
-# of both products and L4's final DEFs of release 4.0.  Then the sign-off
+# released.sha256: the partitions of releases 3.0 and 4.0 and the tops of
+# release 4.1, DEF and GDS of each level.  Then the sign-off
 # command on every configuration, the partitions side by side before the
 # tops, whose levels check reads their product's partition run, and every
 # own check of each product.  Every part runs, and any failure fails the
@@ -470,8 +470,8 @@ SIGNOFF_TOPS      = ulc ulc_1100 ulc_l4
 SIGNOFF_STEPS     = $(if $(findstring --record,$(SIGNOFF_FLAGS)),$(SIGNOFF_PARTS) $(SIGNOFF_TOPS),"$(SIGNOFF_PARTS)" "$(SIGNOFF_TOPS)")
 SIGNOFF_JOBS     ?= $(if $(findstring --record,$(SIGNOFF_FLAGS)),14,5)
 SIGNOFF_LAYOUTS   = ulc_row ulc
-SIGNOFF_SUMS      = 3.0/ulc_row 3.0/ulc 4.0/ulc_row.gds 4.0/ulc.gds \
-                    4.0/ulc_row_l4 4.0/ulc_l4 4.0/ulc_row_l4.gds 4.0/ulc_l4.gds
+SIGNOFF_SUMS      = 3.0/ulc_row 4.1/ulc 4.0/ulc_row.gds 4.1/ulc.gds \
+                    4.0/ulc_row_l4 4.1/ulc_l4 4.0/ulc_row_l4.gds 4.1/ulc_l4.gds
 .PHONY: signoff
 signoff:
 	@failed=""; start=$$SECONDS; \

@@ -1,5 +1,5 @@
 # ============================================================================
-# releases.mk : rebuild of releases 1.0 to 2.0 against their sums
+# releases.mk : rebuild of releases 1.0 to 4.0 against their sums
 # ============================================================================
 
 # Each release tree builds its layouts in a build folder of its own, under
@@ -22,12 +22,27 @@ RELEASES_2.0_TREE    = $(RELEASES_DIR)/tree-2.0
 RELEASES_2.0_BUILD   = $(RELEASES_DIR)/build-2.0
 RELEASES_2.0_LAYOUTS = 2.0/ulc_row 2.0/ulc
 
-RELEASES_TREES       = 1.3 2.0
+# Release 4.0 tree: the tops that release 4.1 replaced, the five-lane one of
+# releases 3.0 and 4.0 and L4's of release 4.0.  Its partitions are still
+# released, and make signoff compares them.  The tree builds each product
+# by its LANES.
+RELEASES_4.0_COMMIT  = a230338920f7c9567dde22e4ee8bfbee32f13c66
+RELEASES_4.0_TREE    = $(RELEASES_DIR)/tree-4.0
+RELEASES_4.0_BUILD   = $(RELEASES_DIR)/build-4.0
+RELEASES_4.0_LAYOUTS = 3.0/ulc 4.0/ulc_l4
+RELEASES_4.0_LANES   = 5 4
+RELEASES_4.0_TARGETS = finish-ulc
+
+RELEASES_TREES       = 1.3 2.0 4.0
 
 # Placement and routing split their work by thread, so a layout repeats
 # exactly only at the thread count of its release, which was 6 for each.
+# A tree builds its layouts' finish targets at LANES 5 unless it names its
+# own lane counts and targets.
 RELEASES_THREADS = 6
 RELEASES_LANES   = 5
+releases_lanes   = $(or $(RELEASES_$(1)_LANES),$(RELEASES_LANES))
+releases_targets = $(or $(RELEASES_$(1)_TARGETS),$(addprefix finish-,$(notdir $(RELEASES_$(1)_LAYOUTS))))
 
 # ----------------------------------------------------------------------------
 # Rebuild
@@ -48,8 +63,9 @@ $(RELEASES_CHAINS): old-releases-tree-%:
 	@ln -s ../$(notdir $(RELEASES_$*_BUILD)) $(RELEASES_$*_TREE)/build
 	@echo "old releases: $(RELEASES_$*_LAYOUTS), THREADS $(RELEASES_THREADS)"
 	@start=$$SECONDS; \
-	$(MAKE) --no-print-directory -C $(RELEASES_$*_TREE) $(addprefix finish-,$(notdir $(RELEASES_$*_LAYOUTS))) \
-	    THREADS=$(RELEASES_THREADS) LANES=$(RELEASES_LANES) || touch $(RELEASES_DIR)/chain-$*.failed; \
+	for lanes in $(call releases_lanes,$*); do \
+	    $(MAKE) --no-print-directory -C $(RELEASES_$*_TREE) $(call releases_targets,$*) \
+	        THREADS=$(RELEASES_THREADS) LANES=$$lanes || touch $(RELEASES_DIR)/chain-$*.failed; done; \
 	echo "old releases: tree $* took $$((SECONDS - start)) s"
 
 old-releases: $(RELEASES_CHAINS)
