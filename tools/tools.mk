@@ -28,13 +28,15 @@ PNR_HOOKS      = tools/hooks/net_layers.tcl tools/hooks/joint_inputs.tcl tools/h
 
 # Messages of the constraints, read by the check for constraints that match
 # nothing (scripts/check_constraints_log.py).  A stage's log must show the
-# constraints applied, and holds no message of an object not found or of a
-# command that does nothing.  Synthesis: its FLOW-040 note names the clock
-# period taken from the constraints, and every SDC message is a miss.  Place
-# and route: the timer names each constraint file that it read, and reports
-# a miss as a timer warning or error.
+# constraints applied, and holds no message of an object not found, of a
+# command that does nothing, or of an exception dropped because an instance
+# that it named was destroyed after the constraints were read.  Synthesis:
+# its FLOW-040 note names the clock period taken from the constraints, and
+# every SDC message is a miss.  Place and route: the timer names each
+# constraint file that it read, and reports a miss as a timer warning or
+# error.
 SYNTH_SDC_APPLIED = \[FLOW-040\].*the\sclock\sof\s[0-9]+\sps
 SYNTH_SDC_MISSES  = '^(Warning|Error|Note):\s\[SDC-[0-9]+\]'
 PNR_SDC_APPLIED   = ^read\s\S+\.sdc(\s|$$)
-PNR_SDC_MISSES    = '\[(WARNING|ERROR)\sSTA-[0-9]+\].*(not\sfound|does\snothing|no\sclock|empty|names\snothing|no\slibrary\scell)' \
+PNR_SDC_MISSES    = '\[(WARNING|ERROR)\sSTA-[0-9]+\].*(not\sfound|does\snothing|no\sclock|empty|names\snothing|no\slibrary\scell|dropped|is\sgone)' \
                     '^Error:.*\.sdc'
