@@ -16,7 +16,6 @@ foreach lef $::env(FLOW_LEFS) { read_lef $lef }
 foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
 read_verilog $::env(FLOW_NETLIST)
 link_design $::env(FLOW_TOP)
-read_sdc $::env(FLOW_SDC)
 load_hooks
 source $::env(FLOW_RC)
 set_dont_use $::env(FLOW_DONT_USE)
@@ -181,6 +180,12 @@ foreach {name corner orientation} $partitions {
         drive_port $block $scan_out\[$chain\] [$inst findITerm $scan_out\[$bit\]]
     }
 }
+
+# The constraints are read once the flip-flops are swapped: the swap builds
+# each flip-flop anew under its name, and the timer drops an exception that
+# names an instance destroyed after it was read (the register port's
+# synchronizer and crossing exceptions).  Nothing before this point is timed.
+read_sdc $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
 # Power grid
