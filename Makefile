@@ -373,19 +373,23 @@ PICTURE_WIDTH_ulc      = 900
 PICTURE_LEFS_ulc_row   = $(ulc_row_MACRO_LEFS)
 PICTURE_LEFS_ulc       = $(ulc_MACRO_LEFS) $(ulc_row_MACRO_LEFS)
 
-# Pictures of the product's latest release, with the spare clusters marked
-# (five lanes: 3.0, L4: 4.0); those of the earlier releases stay in the run
-# records.
-PICTURE_RELEASE = $(if $(filter 5,$(LANES)),3.0,4.0)
+# Pictures of each level's latest release, with the spare clusters marked
+# (partitions: five lanes 3.0, L4 4.0; tops: 4.1); those of the earlier
+# releases stay in the run records.
+PICTURE_RELEASE_ulc_row = $(if $(filter 5,$(LANES)),3.0,4.0)
+PICTURE_RELEASE_ulc     = 4.1
+picture_file            = $(PICTURE_DIR)/$(1)$(VARIANT)-$(PICTURE_RELEASE_$(1)).png
 
 .PHONY: pictures
-pictures: $(foreach level,ulc_row ulc,$(PICTURE_DIR)/$(level)$(VARIANT)-$(PICTURE_RELEASE).png)
+pictures: $(foreach level,ulc_row ulc,$(call picture_file,$(level)))
 
-$(foreach level,ulc_row ulc,$(PICTURE_DIR)/$(level)$(VARIANT)-$(PICTURE_RELEASE).png): \
-$(PICTURE_DIR)/%$(VARIANT)-$(PICTURE_RELEASE).png: build/%$(VARIANT)/final.gds scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --def $($*_BUILD)/final.def \
-	    --layers $(PLATFORM_DIR)/KLayout/asap7.lyp $(foreach lef,$(PICTURE_LEFS_$*),--lef $(lef)) \
-	    --show "$(PICTURE_SHOW_$*)" --faint $(PICTURE_FAINT) --width $(PICTURE_WIDTH_$*) --spares --out $@
+define picture_rule
+$(call picture_file,$(1)): $($(1)_BUILD)/final.gds scripts/layout_picture.py
+	$$(PYTHON_EXE) scripts/layout_picture.py --gds $$< --def $($(1)_BUILD)/final.def \
+	    --layers $$(PLATFORM_DIR)/KLayout/asap7.lyp $$(foreach lef,$$(PICTURE_LEFS_$(1)),--lef $$(lef)) \
+	    --show "$$(PICTURE_SHOW_$(1))" --faint $$(PICTURE_FAINT) --width $$(PICTURE_WIDTH_$(1)) --spares --out $$@
+endef
+$(foreach level,ulc_row ulc,$(eval $(call picture_rule,$(level))))
 
 .PHONY: clean-ulc_row clean-ulc
 clean-ulc_row clean-ulc: clean-%:
