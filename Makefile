@@ -44,7 +44,7 @@ SIGNOFF_SDC_DIR = /opt/signoff
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
-# LANES chooses the product: 5 is the five-lane product of release 3.0, 4 is
+# LANES chooses the product: 5 is the five-lane product (release 3.0 on), 4 is
 # L4, the four-lane product on its own outline, built into folders of its own
 # (build/ulc_row_l4, build/ulc_l4).  Each level's sizes and places of a
 # product stand in flow/LEVEL/product/lanesN.tcl.  The five-lane product is

@@ -7,5 +7,6 @@
 set pin_list_file         constraints/ulc_pins.txt
 
 # The downlink tree's leaf buffers stay where the legalizer puts them, as in
-# release 3.0, whose layout this product keeps.
+# release 3.0.  Release 4.1 laid the top out again for its RTL mends alone,
+# with the settings of release 3.0.
 set downlink_leaves_in_region 0
