@@ -1,36 +1,36 @@
 name,figure,value
 ulc,bench_latency_cycles,12
 ulc,bench_msubcarriers_per_s,76.92
-ulc,cell_area_um2,2221.04
+ulc,cell_area_um2,2216.03
 ulc,core_area_um2,56407.7
 ulc,die_area_um2,56407.7
 ulc,die_aspect,2
 ulc,excepted_endpoints,1168
 ulc,exceptions,24
-ulc,hold_slack_ns,0.01256
+ulc,hold_slack_ns,0.012344
 ulc,max_delays_ns,1
 ulc,period_ns,1
-ulc,power_mw,157.54
-ulc,setup_slack_ns,0.137999
-ulc,synth_cells,10708
+ulc,power_mw,157.659
+ulc,setup_slack_ns,0.151124
+ulc,synth_cells,10735
 ulc,timed_endpoints,12458
-ulc,wire_length_um,317340
+ulc,wire_length_um,319183
 ulc_1100,bench_latency_cycles,12
 ulc_1100,bench_msubcarriers_per_s,84.62
-ulc_1100,cell_area_um2,2221.04
+ulc_1100,cell_area_um2,2216.03
 ulc_1100,core_area_um2,56407.7
 ulc_1100,die_area_um2,56407.7
 ulc_1100,die_aspect,2
 ulc_1100,excepted_endpoints,1168
 ulc_1100,exceptions,24
-ulc_1100,hold_slack_ns,0.01256
+ulc_1100,hold_slack_ns,0.012344
 ulc_1100,max_delays_ns,1
 ulc_1100,period_ns,0.909
-ulc_1100,power_mw,169.022
-ulc_1100,setup_slack_ns,0.046999
-ulc_1100,synth_cells,10708
+ulc_1100,power_mw,169.155
+ulc_1100,setup_slack_ns,0.060124
+ulc_1100,synth_cells,10735
 ulc_1100,timed_endpoints,12458
-ulc_1100,wire_length_um,317340
+ulc_1100,wire_length_um,319183
 ulc_fullrange,bench_latency_cycles,12
 ulc_fullrange,bench_msubcarriers_per_s,76.92
 ulc_fullrange,cell_area_um2,2242.49
@@ -49,20 +49,20 @@ ulc_fullrange,timed_endpoints,12456
 ulc_fullrange,wire_length_um,323963
 ulc_l4,bench_latency_cycles,12
 ulc_l4,bench_msubcarriers_per_s,62.5
-ulc_l4,cell_area_um2,2332.45
+ulc_l4,cell_area_um2,2297.46
 ulc_l4,core_area_um2,50067.1
 ulc_l4,die_area_um2,50067.1
 ulc_l4,die_aspect,2
 ulc_l4,excepted_endpoints,1168
 ulc_l4,exceptions,24
-ulc_l4,hold_slack_ns,0.008785
+ulc_l4,hold_slack_ns,0.010683
 ulc_l4,max_delays_ns,1
 ulc_l4,period_ns,1
-ulc_l4,power_mw,126.964
-ulc_l4,setup_slack_ns,0.083241
-ulc_l4,synth_cells,10694
+ulc_l4,power_mw,126.786
+ulc_l4,setup_slack_ns,0.077194
+ulc_l4,synth_cells,10376
 ulc_l4,timed_endpoints,12458
-ulc_l4,wire_length_um,321626
+ulc_l4,wire_length_um,321647
 ulc_row,bench_latency_cycles,12
 ulc_row,bench_msubcarriers_per_s,76.92
 ulc_row,cell_area_um2,4247.31
