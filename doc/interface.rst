@@ -748,3 +748,23 @@ The items below are the same in both products and as in release 3.0.
 * The resets, their minimum lengths and what each clears (section 7).
 * dl_clk, reg_clk, the test ports, the shift mode and the scan chain
   assignment (section 9).
+
+
+Changes from release 4.0
+========================
+
+Release 4.1 changes no port, register or rule of this document. It mends
+two cases in which the blocks of release 4.0, both products alike,
+departed from the rules above.
+
+* A read cut by rst_n at the reg_clk edge at which its reg_ack would have
+  risen loaded its data into reg_rdata although reg_ack stayed low. In
+  release 4.1 reg_rdata keeps the last completed read (sections 5.1, 7.2
+  and 8).
+* On symbols of one group (NPRB of 4 or less), STATUS.ACTIVE_SLOT showed
+  CTRL.SLOT as it was at the symbol's first start, the slot of the next
+  symbol's prefetch, from the second subcarrier on. In release 4.1 it shows
+  the slot of the group being combined (sections 2.5 and 5.2).
+
+A host that does not read reg_rdata after a cut read, and does not read
+ACTIVE_SLOT on such symbols, sees no difference.

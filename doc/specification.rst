@@ -2229,8 +2229,9 @@ gives for LANES = 4, and ID reads 0x554C_0004. A subcarrier takes C = 16
 cycles, so L4 combines 62.5 M subcarriers/s at 1.0 GHz against the 46.1 M
 needed, with a latency of 12 cycles. Each partition holds four lanes and
 four weight buffers, and the block holds 24 SRAMs. L4 is a 1.0 GHz part
-only. The five-lane product is built from the same repository and stays as
-released in 3.0, layout for layout.
+only. The five-lane product is built from the same repository. In release
+4.0 it stays as released in 3.0, layout for layout; release 4.1 lays out
+the tops of both products again for two RTL mends (section 16).
 
 The two products are compared below.
 
@@ -2259,8 +2260,9 @@ release 3.0 (section 14).
 No RTL change is made for L4. One would need a reason from a report of L4
 and would have to leave the LANES = 5 netlist and layouts as released,
 since synthesis of both products starts again on any change of a shared RTL
-file. make signoff fails if the five-lane final DEFs differ from their
-released sums (released.sha256: ulc_row af517d50, ulc 913d629c).
+file. make signoff fails if a final DEF differs from its released sum
+(released.sha256: five-lane ulc_row af517d50 of release 3.0; ulc 913d629c
+in release 4.0, 071c996f from release 4.1).
 
 Outline
 -------
@@ -2480,8 +2482,10 @@ downlink_leaves_in_region, on for L4): after the tree is built, every
 clock buffer whose loads are all members of the downlink region joins the
 region and starts from its loads' centroid, so that the legalizer places
 it among its registers. The eleven leaf buffers then stand on six rails
-from y = 74.52 to 78.30 um. The five-lane product keeps its release 3.0
-layout, where the same mechanism gives its 0.596%.
+from y = 74.52 to 78.30 um. The five-lane product keeps the setting off,
+as in release 3.0, where the same mechanism gives its 0.596%; its release
+4.1 top reads 1.212% there (section 16). L4's release 4.1 top, laid out
+again with the setting on, reads 0.446% (VDD, S69).
 
 ==============================  ================  ================
 Figure                          Before (S47)      After (S57)
@@ -2528,3 +2532,50 @@ released.sha256. The five-lane GDS files of release 4.0 hold the same
 layout as those of release 3.0 (scripts/gds_compare.py: equal by KLayout's
 layout comparison) and differ from them only in their write times, 233
 records in the partition's file and 274 in the top's.
+
+
+Release 4.1: two mends in the top's RTL
+=======================================
+
+Release 4.1 mends two defects of the top's RTL, both outside the
+partition, and lays out the tops of both products again. Ports, registers,
+modes, clocks, limits, outlines, pins and the floorplan stay those of
+release 4.0, and so do both partitions, layout for layout.
+
+Mends
+-----
+
+* Read data and rst_n. ulc_reg_port loads reg_rdata only while the
+  register handshake is out of reset (handshake_rst_n), as reg_ack is
+  qualified. Before, a read cut by rst_n between the edge at which the
+  acknowledge leaves its synchronizer and the edge of reg_ack still loaded
+  its data (Interface, sections 5.1, 7.2 and 8).
+* Active slot. ulc_sequencer loads STATUS.ACTIVE_SLOT at the first start of
+  each symbol (symbol_first) only. Before, it loaded it at every start of
+  group 0, and when group 0 is the last group (NPRB of 4 or less) its first
+  start had already loaded PREFETCH_SLOT for the next symbol, so the later
+  starts showed the next symbol's slot (Interface, sections 2.5 and 5.2).
+
+The locked bench checks both (test=reset_core, REG_RDATA_HOLD; test=framing,
+ONE_GROUP_SLOT_STATUS), and both checks fail on the RTL of release 4.0.
+
+Layout and sign-off
+-------------------
+
+The mends move the tops' netlists, so each top is laid out again by the
+flow of release 4.0 with the same settings, on the partitions' released
+views (five-lane ulc 071c996f, L4 ulc_l4 d2686ae8). An ECO on the released
+tops was not chosen: a new run of the flow rebuilds from the repository as
+every other layout does, and needs no patch or frozen copy. Every
+configuration of both products is signed off again at its limits (five-lane
+at 1.0 and 1.1 GHz, L4 at 1.0 GHz), and released.sha256 holds the new tops
+beside the partitions of releases 3.0 and 4.0. The replaced tops join make
+old-releases (ulc 913d629c of releases 3.0 and 4.0, ulc_l4 85f4bd44 of
+release 4.0), built from the release 4.0 commit.
+
+The five-lane top keeps release 3.0's setting for the downlink leaf buffers
+(section 15.6). Its new tree puts the first-level clk buffer in the row
+under the downlink region, beside seven downlink leaf buffers, and its
+worst drop rises from 0.596% to 1.212% (1.282% at 1.1 GHz), within the
+1.5% limit of the top. The run record "release 4.1, two mends in the top's
+RTL" gives the figures of every run.
