@@ -14,8 +14,9 @@ ulc_row    signoff/ulc_row.toml             five-lane  release 1.0              
 ulc        signoff/ulc.toml                 five-lane  release 1.0                1.0 GHz  R03
 ulc_row    signoff/ulc_row.toml             five-lane  release 2.0                1.0 GHz  R09
 ulc        signoff/ulc.toml                 five-lane  release 2.0                1.0 GHz  R08
-ulc_row    signoff/ulc_row.toml             five-lane  release 3.0 and 4.0        1.0 GHz  R11
+ulc_row    signoff/ulc_row.toml             five-lane  releases 3.0 to 4.1        1.0 GHz  R11
 ulc        signoff/ulc.toml                 five-lane  release 3.0 and 4.0        1.0 GHz  R15
+ulc        signoff/ulc.toml                 five-lane  release 4.1                1.0 GHz  R24
 both       signoff/ulc_row.toml, ulc.toml   five-lane  RTL of 1.0 and 1.1         1.0 GHz  M02
 symsat     signoff/ulc_symsat.toml (1.3)    five-lane  release 1.1 top ECO        1.0 GHz  S14
 rowspare   signoff/ulc_row_spare.toml       five-lane  release 1.2 partition      1.0 GHz  S17
@@ -23,12 +24,15 @@ rowspare   signoff/ulc_row_spare.toml       five-lane  release 1.2 partition    
 topspare   signoff/ulc_spare.toml (1.3)     five-lane  release 1.2 top            1.0 GHz  S18
 fullrange  signoff/ulc_fullrange.toml       five-lane  release 1.3 top ECO        1.0 GHz  P01
            (1.3)
-row1100    signoff/ulc_row_1100.toml        five-lane  release 3.0 and 4.0        1.1 GHz  S32
+row1100    signoff/ulc_row_1100.toml        five-lane  releases 3.0 to 4.1        1.1 GHz  S32
 ulc1100    signoff/ulc_1100.toml            five-lane  release 3.0 and 4.0        1.1 GHz  S36
-ulc_row    build/ulc_row_l4 (LANES 4)       L4         release 4.0                1.0 GHz  R21
+ulc1100    signoff/ulc_1100.toml            five-lane  release 4.1                1.1 GHz  S68
+ulc_row    build/ulc_row_l4 (LANES 4)       L4         releases 4.0 and 4.1       1.0 GHz  R21
 ulc        build/ulc_l4 (LANES 4)           L4         first pass, release R23    1.0 GHz  R22
-row_l4     signoff/ulc_row_l4.toml          L4         release 4.0                1.0 GHz  S45
+ulc        build/ulc_l4 (LANES 4)           L4         release 4.1                1.0 GHz  R25
+row_l4     signoff/ulc_row_l4.toml          L4         releases 4.0 and 4.1       1.0 GHz  S45
 ulc_l4     signoff/ulc_l4.toml              L4         first pass, release S57    1.0 GHz  S47
+ulc_l4     signoff/ulc_l4.toml              L4         release 4.1                1.0 GHz  S69
 =========  ===============================  =========  =========================  =======  ========
 
 Rows with LANES 4 before R21 (R01) are a first placement of the partition
@@ -44,7 +48,8 @@ FF, overflow is global routing's, DRC is the router's count, and area is
 standard-cell area in um2 (macros apart). A commit marked * was run with
 one setting changed and not committed, as its record says.
 runs/signoff.csv is written by the sign-off command's --record option,
-last in S56 and S57 for L4 and in S33 to S36 for the five-lane product.
+last in S67 to S69 for the tops of release 4.1, in S56 for L4's partition
+and in S33 and S34 for the five-lane partition.
 
 =====  ========  =========  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
 Run    Commit    Level      LANES  Stage reached   WNS       TNS    Hold      Overflow  DRC    Area     Record
@@ -141,4 +146,18 @@ S60    a230338   row_l4     4      release PASS    +28.8     0      +14.7 FF  0 
 S61    a230338   ulc        5      release PASS    +138.0    0      +12.6 FF  0         0      2,221    17-release-4.0-l4-closure.rst
 S62    a230338   ulc1100    5      release PASS    +47.0     0      +12.6 FF  0         0      2,221    17-release-4.0-l4-closure.rst
 S63    a230338   ulc_l4     4      release PASS    +83.2     0      +8.8 FF   0         0      2,332    17-release-4.0-l4-closure.rst
+R24    2afdd73   ulc        5      GDS             +49.5     0      +15.2 FF  0         0      2,376    18-release-4.1-top-mends.rst
+R25    2afdd73   ulc        4      GDS             +69.9     0      +11.7 FF  0         0      2,462    18-release-4.1-top-mends.rst
+S64    23acad2   ulc_row    5      SIGNOFF PASS    +117.2    0      +14.7 FF  0         0      4,247    18-release-4.1-top-mends.rst
+S65    23acad2   row1100    5      SIGNOFF PASS    +26.2     0      +14.7 FF  0         0      4,247    18-release-4.1-top-mends.rst
+S66    23acad2   row_l4     4      SIGNOFF PASS    +28.8     0      +14.7 FF  0         0      3,360    18-release-4.1-top-mends.rst
+S67    eb74286   ulc        5      SIGNOFF PASS    +151.1    0      +12.3 FF  0         0      2,216    18-release-4.1-top-mends.rst
+S68    eb74286   ulc1100    5      SIGNOFF PASS    +60.1     0      +12.3 FF  0         0      2,216    18-release-4.1-top-mends.rst
+S69    eb74286   ulc_l4     4      SIGNOFF PASS    +77.2     0      +10.7 FF  0         0      2,297    18-release-4.1-top-mends.rst
+S70    5f837ff   ulc_row    5      release PASS    +117.2    0      +14.7 FF  0         0      4,247    18-release-4.1-top-mends.rst
+S71    5f837ff   row1100    5      release PASS    +26.2     0      +14.7 FF  0         0      4,247    18-release-4.1-top-mends.rst
+S72    5f837ff   row_l4     4      release PASS    +28.8     0      +14.7 FF  0         0      3,360    18-release-4.1-top-mends.rst
+S73    5f837ff   ulc        5      release PASS    +151.1    0      +12.3 FF  0         0      2,216    18-release-4.1-top-mends.rst
+S74    5f837ff   ulc1100    5      release PASS    +60.1     0      +12.3 FF  0         0      2,216    18-release-4.1-top-mends.rst
+S75    5f837ff   ulc_l4     4      release PASS    +77.2     0      +10.7 FF  0         0      2,297    18-release-4.1-top-mends.rst
 =====  ========  =========  =====  ==============  ========  =====  ========  ========  =====  =======  ============================
