@@ -323,7 +323,7 @@ No.  Failing case                                    Severity  Fix or reason for
      3,093 um2 of cells and taps and 409 um2 of                flow/ulc/product/lanesN.tcl), chosen by       L4 levels in make signoff; make
      weight buffers on 8,006 um2, 43.7% against                LANES. The five-lane values are unchanged.    signoff's comparison of the five-lane
      54 +- 2%, so the floorplan check fails, and               L4's partition is 93.312 x 73.170 um and its  final DEF sums (released.sha256, ulc_row
-     the top keeps the outline of                              top 316.44 x 158.22 um, with release 1.3's    af517d50, ulc 913d629c); make
+     the top keeps the outline of                              top 316.44 x 158.22 um, with release 1.3's    af517d50, ulc 071c996f); make
      335.88 x 167.94 um from the partition's                   pins moved onto that die in                   grades-check for L4's pin list
      abstract. With the core alone resized, the                constraints/ulc_l4_pins.txt, written by
      top's pin list still puts dl_out_* at x =                 scripts/pin_list.py --list (Integration
@@ -332,6 +332,7 @@ No.  Failing case                                    Severity  Fix or reason for
                                                                                                              at release 4.0: the outline goals in S54 to
                                                                                                              S57 and the release runs of a230338 (S60,
                                                                                                              S63); make signoff at a230338
+                                                                                                             at release 4.1: make signoff at 5f837ff
 26   The own checks, the hand-off and the Interface  serious   Every item that depends on the product is     make own-checks LANES=4 in make signoff
      assume five lanes and the 1.1 GHz grade. The              chosen by LANES: the modes of flat timing     (flat-timing, gate-paths, bench-monitors
      gate-path check stops unless it finds exactly             (func and shift for L4, func, func_1100 and   and gate-mutants on
@@ -363,11 +364,12 @@ No.  Failing case                                    Severity  Fix or reason for
      found in L4's reports, but synthesis starts               LANES = 5 netlist and layouts as released.    five-lane final DEF sums
      again when any shared RTL file changes. A fix             One that moves them is a new five-lane        (released.sha256)
      in the collector re-synthesizes the five-lane             release with its own sign-off. Release 4.0
-     product, and make signoff then fails its own              changes no RTL.
-     DEF comparison unless the new netlist is byte
-     for byte the released one.
+     product, and make signoff then fails its own              changes no RTL. Release 4.1 mends the top's
+     DEF comparison unless the new netlist is byte             RTL, which moves both products' tops, and is
+     for byte the released one.                                a release of both with its own sign-off.
                                                                                                              at release 4.0: make signoff at a230338
                                                                                                              (released.sha256, eight sums)
+                                                                                                             at release 4.1: make signoff at 5f837ff
 29   Both products hand off a macro ulc, a Liberty   moderate  Each product's views are a library of their   make handoff's check of every view
      cell ulc_row and modules ulc and ulc_row, with            own (build/handoff for five lanes,            against its own product's layout, with a
      different sizes, pins and contents (about                 build/handoff_l4 for L4) and are never        bad case that puts a five-lane view into
@@ -378,6 +380,8 @@ No.  Failing case                                    Severity  Fix or reason for
      the wrong product.                                        (Integration Notes, sections 1.1, 1.2).
                                                                                                              at release 4.0: make handoff and make
                                                                                                              handoff LANES=4 at a230338
+                                                                                                             at release 4.1: make handoff and make
+                                                                                                             handoff LANES=4 at 5f837ff
 ===  ==============================================  ========  ============================================  ========================================
 
 None of the five findings changed a port, the RTL or the locked bench.

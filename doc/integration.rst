@@ -12,21 +12,22 @@ SRAMs and the top's logic, and it combines the 32 antenna streams of half a
 given in the Phlogopite-ULC Interface and the design in the Phlogopite-ULC
 Specification.
 
-Release 4.0, commit a230338, delivers the block as two products built from
+Release 4.1, commit 5f837ff, delivers the block as two products built from
 one RTL. The five-lane product is built with LANES = 5, so each partition
 holds 5 MAC lanes and 5 weight buffers, and it runs at 1.0 GHz or at
 1.1 GHz in the speed grade of release 3.0. L4 is built with LANES = 4 on a
 smaller outline and is a 1.0 GHz part only. Section 1.1 lists the products
 and section 2 their sizes.
 
-The five-lane figures are those of the layouts of release 3.0, the
-partition R19 and the top R20 (final DEFs af517d50 and 913d629c). They were
-signed off in S33 to S36 by make signoff with --record in the working build
-at 0174ecc, and released again in S58, S59, S61 and S62 on a clean clone of
-a230338 with the same figures. The L4 figures are those of the partition
-R21 (final DEF 4cd5ae43) and the top R23 (final DEF 85f4bd44), signed off
-in S56 and S57 and released in S60 and S63. Every figure names the run that
-produced it, and a figure that names no product holds for both. The history
+The partitions are those of releases 3.0 and 4.0 and the tops those of
+release 4.1. The five-lane figures are those of the partition R19 (final
+DEF af517d50), signed off in S33 and S34, and the top R24 (071c996f),
+signed off in S67 and S68. The L4 figures are those of the partition R21
+(4cd5ae43), signed off in S56, and the top R25 (d2686ae8), signed off in
+S69. S64 to S66 repeated the partitions' runs with the same figures, and
+the release runs S70 to S75 on a clean clone of 5f837ff gave the figures of
+the record. Every figure names the run that produced it, and a figure that
+names no product holds for both. The history
 of the views from release 1.0 on is given last, in section 13.
 
 
@@ -36,16 +37,16 @@ Products and libraries
 Products
 --------
 
-L4 is the RTL of release 3.0 built with the define ULC_LANES=4 (Interface,
-section 1.1). Its ports, registers, modes, clocks and resets are those of
+L4 is the same RTL built with the define ULC_LANES=4 (Interface, section
+1.1). Its ports, registers, modes, clocks and resets are those of
 the five-lane product except the ID register's value (table below). Each
 L4 partition holds four MAC lanes and four weight buffers, so the block
 holds 24 SRAMs: 16 weight buffers (fakeregfile_32x46, four in each
 partition) and the 8 factor banks. One subcarrier is combined every 16 cycles, which gives
 62.5 M subcarriers/s at 1.0 GHz against the 46.1 M subcarriers/s that
-137 PRBs need, and the latency stays 12 cycles. The five-lane product is
-that of release 3.0, layout for layout, and make signoff fails if either of
-its rebuilt final DEFs differs from that of release 3.0.
+137 PRBs need, and the latency stays 12 cycles. make signoff fails if a
+rebuilt final DEF or GDS of either product differs from its released sum
+(released.sha256).
 
 L4 is a 1.0 GHz part only. Its flow, repair and sign-off take clk at
 1.0 ns, and no figure at 1.1 GHz is given for it. Its library holds the
@@ -77,7 +78,7 @@ build/handoff/ulc/). This is the five-lane product's library, and ``make
 handoff LANES=4`` builds L4's in the same way under build/handoff_l4/. Each
 step redoes only when the content of its inputs changes. The views come
 from the layouts of both levels built in the checkout itself. The
-hand-off library of release 4.0 (a230338) holds 25 files for the five-lane
+hand-off library of release 4.1 (5f837ff) holds 25 files for the five-lane
 product and 23 for L4, which has no func_1100 files. Sections 13.2 to 13.4
 describe the views of releases 1.1 to 1.3 as they were made in the
 checkouts of those releases.
@@ -228,7 +229,7 @@ partition    107.676 x 78.030 um             93.312 x 73.170 um
 Every signal pin is a minimum-width pin at the edge, on the edges listed
 below. Both products have the same pins on the same edges, layers and
 order, counted below in the abstracts of the hand-off library of release
-4.0 (a230338). The exact position of each pin is given by the abstract.
+4.1 (5f837ff). The exact position of each pin is given by the abstract.
 
 =====  ==================================  ==========  ====
 Edge   Ports                               Layers      Pins
@@ -323,38 +324,41 @@ drop in the chip's grid up to the M9 pins is outside the block's budget.
 The sign-off figures of both products are listed below. The top's power
 includes its four partitions, and L4's top counts them at 25.38 mW each.
 Power and drops rest on the SRAMs' typical-only models and are estimates.
-The records of the five-lane runs give each level's worst rail, not VDD and
-VSS apart.
+The records of the five-lane partition's runs give its worst rail, not VDD
+and VSS apart.
 
 =========  =======  =======  ====  =========  ========  =====  ==========================
 Product    Level    Grade    Run   Power      Goal      Share  Static drop
 =========  =======  =======  ====  =========  ========  =====  ==========================
 five-lane  ulc_row  1.0 GHz  S33   32.89 mW   33.3 mW   0.5%   0.229% (worst rail)
 five-lane  ulc_row  1.1 GHz  S34   35.57 mW   36.0 mW   0.5%   0.251% (worst rail)
-five-lane  ulc      1.0 GHz  S35   157.54 mW  160.0 mW  1.5%   0.596% (worst rail)
-five-lane  ulc      1.1 GHz  S36   169.02 mW  172.0 mW  1.5%   0.605% (worst rail)
+five-lane  ulc      1.0 GHz  S67   157.66 mW  160.0 mW  1.5%   1.175% (VDD), 1.212% (VSS)
+five-lane  ulc      1.1 GHz  S68   169.15 mW  172.0 mW  1.5%   1.254% (VDD), 1.282% (VSS)
 L4         ulc_row  1.0 GHz  S56   25.38 mW   26.6 mW   0.5%   0.207% (VDD), 0.202% (VSS)
-L4         ulc      1.0 GHz  S57   126.96 mW  132.0 mW  1.5%   0.505% (VDD), 0.461% (VSS)
+L4         ulc      1.0 GHz  S69   126.79 mW  132.0 mW  1.5%   0.446% (VDD), 0.429% (VSS)
 =========  =======  =======  ====  =========  ========  =====  ==========================
 
 Each goal is an upper limit. A chip that holds the whole path from its bumps
 to the block's cells to 2% per rail has the rest of that limit for its own
-grid, as listed below. For the five-lane product the sum takes each level's
-worst rail, so it bounds both rails.
+grid, as listed below. For the five-lane product the sum takes the
+partition's worst rail, so it bounds both rails.
 
 =========  =======  ===========================  ============================
 Product    Grade    Partition and top            Left for the chip's grid
 =========  =======  ===========================  ============================
-five-lane  1.0 GHz  at most 0.825%               at least 1.175%
-five-lane  1.1 GHz  at most 0.856%               at least 1.144%
-L4         1.0 GHz  0.712% (VDD), 0.663% (VSS)   1.288% (VDD), 1.337% (VSS)
+five-lane  1.0 GHz  at most 1.404% (VDD),        at least 0.596% (VDD),
+                    1.441% (VSS)                 0.559% (VSS)
+five-lane  1.1 GHz  at most 1.505% (VDD),        at least 0.495% (VDD),
+                    1.533% (VSS)                 0.467% (VSS)
+L4         1.0 GHz  0.653% (VDD), 0.631% (VSS)   1.347% (VDD), 1.369% (VSS)
 =========  =======  ===========================  ============================
 
-The first L4 top read 0.817% (VSS, S47). Its downlink clock's leaf buffers
-had been legalized into one row under the downlink region, and the release
-layout legalizes them inside the region at their registers (Specification,
-section 15.6). The five-lane top keeps its release 3.0 layout, in which the
-same mechanism sets its 0.596%.
+L4's top legalizes its downlink clock's leaf buffers inside the downlink
+region at their registers (Specification, section 15.6). The five-lane top
+keeps the flow settings of release 3.0, in which seven of those buffers
+stand in the row under the region's south edge, and its tree of release
+4.1 put the first-level clk buffer clkbuf_1_0__f_clk in that row as well
+(x = 160.2 um), which sets its worst drop.
 
 
 Clocks
@@ -393,18 +397,17 @@ The clk tree of the block is measured flat, from the clk pin to every
 register and SRAM clock pin across the hierarchy, by the project's flat
 clock check (make flat-clock). The top's tree places a balance cell in front
 of each partition's clk pin, which balances the top's own registers with the
-partitions' (Specification, section 6.3). The figures below come from make
-signoff, in the working build at 0174ecc on the five-lane layouts of S33 to
-S36 and on the clean clone of a230338 for L4, against the specification's
-limits of 595 ps and 100 ps.
+partitions' (Specification, section 6.3). The figures below come from the own
+checks of make signoff on the release 4.1 layouts at 5f837ff, against the
+specification's limits of 595 ps and 100 ps.
 
 ==========================  =========  ========
 Figure                      Five-lane  L4
 ==========================  =========  ========
-flat insertion, clk, SS     279.7 ps   299.6 ps
-flat insertion, clk, FF     179.8 ps   193.3 ps
-flat skew, clk, SS          24.1 ps    34.9 ps
-flat skew, clk, FF          20.5 ps    23.1 ps
+flat insertion, clk, SS     286.1 ps   298.7 ps
+flat insertion, clk, FF     189.8 ps   193.5 ps
+flat skew, clk, SS          20.6 ps    24.6 ps
+flat skew, clk, FF          19.1 ps    25.4 ps
 ==========================  =========  ========
 
 The Liberty views carry each clock's insertion as clock-tree arcs that
@@ -501,7 +504,7 @@ and opens every clock gate. In functional mode scan_en and scan_mode must be
 held at 0, and scan_out then shows the last flip-flop of each chain. A
 chain of odd length delivers its data inverted. The chains traced through
 the hand-off netlists (ulc_scan_chains.txt in the hand-off library of
-release 4.0, a230338) are listed below.
+release 4.1, 5f837ff) are listed below.
 
 =============  ========  ==================================  =========  ======  ========
 Chains         Clock     Flip-flops                          Five-lane  L4      Inverted
@@ -559,7 +562,7 @@ in a comment, and the chip keeps its M7 outside x = 316.44 um at that edge.
 
 The block has no shape of any net on these tracks, neither wire, via, pin
 nor supply landing, and the rule reports in the hand-off library of release
-4.0 (a230338) count zero wire on the 1,312 and 1,236 tracks they examine.
+4.1 (5f837ff) count zero wire on the 1,312 and 1,236 tracks they examine.
 The other M7 tracks over the block are obstructed. The chip may route M7
 over the block on the reserved lines only, and its M7 grid must meet them.
 At R0 this holds when the block's x origin plus 0.016 um falls on a chip M7
@@ -579,7 +582,7 @@ LEVEL_typical.lib, LEVEL_fast.lib), written from its routed layout in one
 session a corner and from the constraints less their driving cells
 (section 1.4). The partition's view is the timing model that the top's
 sign-off reads, and the block's view is the chip's. Their clock arrivals,
-from the views stage of make signoff at a230338, are listed below. The
+from the views stage of make signoff at 5f837ff, are listed below. The
 budgets of section 6 hold in both products, counted from each clock's mean
 arrival.
 
@@ -590,12 +593,12 @@ ulc_row, mean register arrival       five-lane  127.7 ps  98.5 ps   83.0 ps
 ulc_row, mean register arrival       L4         123.1 ps  94.9 ps   79.8 ps
 ulc_row, port registers' offset      five-lane  +0.4 ps   +1.1 ps   +1.6 ps
 ulc_row, port registers' offset      L4         -1.1 ps   -1.4 ps   -1.3 ps
-ulc, clk mean register arrival       five-lane  226.4 ps  173.3 ps  144.7 ps
-ulc, clk mean register arrival       L4         235.2 ps  184.6 ps  157.6 ps
-ulc, dl_clk mean register arrival    five-lane  96.4 ps   78.7 ps   69.5 ps
-ulc, dl_clk mean register arrival    L4         94.7 ps   77.4 ps   68.7 ps
-ulc, reg_clk mean register arrival   five-lane  40.7 ps   31.8 ps   27.1 ps
-ulc, reg_clk mean register arrival   L4         36.3 ps   28.5 ps   24.5 ps
+ulc, clk mean register arrival       five-lane  235.2 ps  182.4 ps  154.4 ps
+ulc, clk mean register arrival       L4         243.2 ps  186.9 ps  156.3 ps
+ulc, dl_clk mean register arrival    five-lane  97.7 ps   79.1 ps   69.2 ps
+ulc, dl_clk mean register arrival    L4         93.6 ps   76.3 ps   67.2 ps
+ulc, reg_clk mean register arrival   five-lane  37.3 ps   29.4 ps   25.3 ps
+ulc, reg_clk mean register arrival   L4         41.1 ps   32.0 ps   27.2 ps
 ===================================  =========  ========  ========  ========
 
 Port registers
@@ -640,8 +643,8 @@ Figure              Five-lane,        Five-lane,        L4
 ==================  ================  ================  ================
 partition setup     +117.2 ps (S33)   +26.2 ps (S34)    +28.8 ps (S56)
 partition hold      +14.7 ps (S33)    +14.7 ps (S34)    +14.7 ps (S56)
-top setup           +138.0 ps (S35)   +47.0 ps (S36)    +83.2 ps (S57)
-top hold            +12.6 ps (S35)    +12.6 ps (S36)    +8.8 ps (S57)
+top setup           +151.1 ps (S67)   +60.1 ps (S68)    +77.2 ps (S69)
+top hold            +12.3 ps (S67)    +12.3 ps (S68)    +10.7 ps (S69)
 ==================  ================  ================  ================
 
 
@@ -660,12 +663,12 @@ Known limits
 * The top's Liberty views are written with the partitions as their own
   timing views, so the top's arcs through a partition rest on an abstract
   and are estimates.
-* Hold at FF is thin at the top's inputs: +12.6 ps in the five-lane top's
-  sign-off (S35, S36) and +8.8 ps in L4's (S57). In the release runs the
-  worst hold path starts at an input port in both products, at scan_in[16]
-  in the five-lane top (S61) and at samp_data[72] into its port register
-  in L4 (S63), as it started at samp_data in releases 1.0 to 1.3 (section
-  13.1). The port budgets' minimum delay is 0, so a chip path that
+* Hold at FF is thin at the top's inputs: +12.3 ps in the five-lane top's
+  sign-off (S67, S68) and +10.7 ps in L4's (S69). The worst hold path
+  starts at an input port in both products, at scan_in[17] into
+  u_gain.layer_add[2] in the five-lane top and at scan_in[16] into
+  u_gain.lay_layer[1] in L4, as it started at samp_data in releases 1.0 to
+  1.3 (section 13.1). The port budgets' minimum delay is 0, so a chip path that
   delivers an input sooner than the mean clock arrival at the block's port
   registers eats into that input's hold margin.
 * The partition's DRC in sign-off runs on sampled windows. In release 1.2
@@ -695,10 +698,13 @@ ports, outline, pins, clocks, port budgets and resets are those of release
 1.3. Release 3.0 lays both levels out again on one new mask set, closed at
 1.1 GHz, and signs each layout off at two speed grades, 1.0 GHz and 1.1 GHz
 (section 13.6). The figures of the release 2.0 layouts are given in the run
-record "release 2.0, power recovery", and the release 3.0 layouts are the
-five-lane layouts of release 4.0, whose figures the sections above give.
-Release 4.0 adds L4 (section 13.7). Every figure of this section is that
-of the five-lane product.
+record "release 2.0, power recovery", and those of the release 3.0 layouts,
+which release 4.0 keeps for the five-lane product, in the run records
+"release 3.0" and "release 4.0, part two". Release 4.0 adds L4 (section
+13.7). Release 4.1 mends two defects of the top's RTL and lays out the
+tops of both products again, with the partitions of releases 3.0 and 4.0
+(section 13.8). Every figure of this section up to section 13.7 is that of
+the five-lane product.
 
 Release 1.0
 -----------
@@ -1035,4 +1041,35 @@ Rule report           equal, byte for byte, at both levels
 Manifest              product, grades and each level's layout (size,
                       signal pins, cell area) added; the commit; the sums
                       of the files above that changed
+====================  ====================================================
+
+Release 4.1
+-----------
+
+Release 4.1 mends two defects of the top's RTL (Specification, section 16)
+and lays out the tops of both products again on the partitions of releases
+3.0 and 4.0. Its views compare with those of release 4.0 as listed below,
+for each product; the release 4.0 libraries were rebuilt for the comparison
+by make handoff in a checkout of a230338, on the layouts that make
+old-releases rebuilt from it (both tops equal to their released sums).
+
+====================  ====================================================
+View                  Release 4.1 against 4.0, both products
+====================  ====================================================
+Partition, every      equal, byte for byte
+view
+LEF abstract, top     equal, byte for byte: the same outline, pins,
+                      obstructions and reserved tracks
+Reserved tracks       equal, byte for byte
+Scan chains           equal, byte for byte: the same chains and lengths
+GDS, netlist, SPEF    the new top layouts
+Liberty, SS/TT/FF     written from the new top layouts; the clock
+                      arrivals of section 11.1
+SDC, all modes        the same budgets and exceptions; each budget's
+                      reference pin is the register clock pin nearest
+                      the clock's mean arrival in the new tree
+Rule report           the same counts (0, 0, 0) over the new layouts'
+                      clock wire and listed cells
+Manifest              the commit, the layouts' cell areas and the sums of
+                      the files that changed
 ====================  ====================================================
