@@ -316,9 +316,12 @@ $(foreach level,$(LEVELS),$(eval $(call constraints_rules,$(level))))
 # The bad case: a two-register design under constraints whose every command
 # after the clock names a missing object.  Synthesis and the timer read
 # them, and the check must refuse both logs, naming each missing object.
-# It must also refuse a log that is not there, and a stage's log that shows
-# no constraints read (the synthesis log read as a layout stage's).
+# It must also refuse a log that is not there, a stage's log that shows no
+# constraints read (the synthesis log read as a layout stage's), and the
+# tools' excerpt of a floorplan log in which the timer dropped four
+# exceptions whose flip-flops were rebuilt after the constraints were read.
 CONSTRAINTS_BAD        = build/checks/constraints_bad
+CONSTRAINTS_DROPPED    = tools/logs/constraints_dropped.log
 CONSTRAINTS_BAD_MISSES = "clk_core" "*/fakeregfile_32x64" "scan_mode" "smp_*" "clk_out" "no_net" \
                          "no_register*" "no_cell/A" "no_stage" "reg_clk"
 
@@ -348,7 +351,10 @@ check-constraints-bad:
 	@if $(PNR_SDC_CHECK) $(CONSTRAINTS_BAD)/synth.log > $(CONSTRAINTS_BAD)/unread.rpt 2>&1; then \
 	    echo "check-constraints-bad: a log without constraints read passed"; exit 1; fi
 	@grep -qF "no line shows the constraints applied" $(CONSTRAINTS_BAD)/unread.rpt || { cat $(CONSTRAINTS_BAD)/unread.rpt; exit 1; }
-	@echo "check-constraints-bad: refused both logs with a miss for each missing object, a missing log and one without constraints read"
+	@if $(PNR_SDC_CHECK) $(CONSTRAINTS_DROPPED) > $(CONSTRAINTS_BAD)/dropped.rpt 2>&1; then \
+	    echo "check-constraints-bad: a log with dropped exceptions passed"; exit 1; fi
+	@test "$$(grep -c '^miss: .*is dropped' $(CONSTRAINTS_BAD)/dropped.rpt)" = 4 || { cat $(CONSTRAINTS_BAD)/dropped.rpt; exit 1; }
+	@echo "check-constraints-bad: refused both logs with a miss for each missing object, a missing log, one without constraints read and one with 4 dropped exceptions"
 
 # ----------------------------------------------------------------------------
 # Levels and cleaning
