@@ -137,7 +137,10 @@ stage times nothing and every later stage reads the constraints afresh,
 so no layout had used the reduced set. The top's floorplan now reads the
 constraints after the swap (3d7bd7a); both tops' floorplan databases and
 DEFs rebuilt byte for byte, and the check reads no miss in the synthesis,
-floorplan, placement, tree, route and ECO logs of all four levels.
+floorplan, placement, tree, route and ECO logs of all four levels. Five
+lines of that failing log stand in tools/logs/constraints_dropped.log, and
+the bad case requires the check to refuse them with four dropped
+exceptions.
 
 Sign-off runs
 =============
@@ -279,9 +282,6 @@ Open and weak
   0.467% at 1.1 GHz), where release 4.0 left it 1.175%.
 * Top hold at FF stays thin at scan_in inputs: +12.3 ps (five-lane) and
   +10.7 ps (L4).
-* The constraints check's case of an exception dropped with a destroyed
-  instance was seen to fail on real logs (CI at 34bc657), not on a bad
-  case of its own; the bad case covers objects not found.
 * Carried from release 4.0: the L4 partition's control mutants at the bar
   in the sign-off command's run; the gate mutant on another lane's enable
   cannot fail at four lanes; make formal stays outside CI; the M7 reserve
